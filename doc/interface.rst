@@ -1,0 +1,190 @@
+Grackle-IER interface
+=====================
+
+This is what the block shows at its ports and registers. The arithmetic
+behind the values is in the specification.
+
+Ports
+-----
+
+Every output comes from a flip-flop, and every data and valid input goes
+straight into one.
+
+=====================  ====  =====  ========  ===============================================
+port                   dir   width  clock     use
+=====================  ====  =====  ========  ===============================================
+clk_core               in    1                75 MHz core clock
+div_sync               in    1      clk_core  phase pulse, every fourth cycle
+rst_core_n             in    1                core domain reset, active low
+rst_half_n             in    1                clk_half domain reset, active low
+rst_qtr_n              in    1                clk_qtr domain reset, active low
+smp0_data, smp1_data   in    32     clk_core  samples, I in 15:0, Q in 31:16
+smp0_valid, smp1_valid in    1      clk_core  one sample per cycle at most
+pt_in                  in    144    clk_core  payload bus, west edge
+pt_out                 out   144    clk_core  payload bus, east edge, two cycles later
+map_valid              in    1      clk_qtr   burst map entry offered
+map_ready              out   1      clk_qtr   entry taken
+map_data               in    34     clk_qtr   burst map entry
+sym_valid              out   1      clk_qtr   soft symbol offered
+sym_ready              in    1      clk_qtr   symbol taken
+sym_data               out   36     clk_qtr   soft symbol
+s_axi_awvalid          in    1      clk_half  AXI4-Lite write address
+s_axi_awready          out   1      clk_half
+s_axi_awaddr           in    12     clk_half
+s_axi_wvalid           in    1      clk_half  write data
+s_axi_wready           out   1      clk_half
+s_axi_wdata            in    32     clk_half
+s_axi_wstrb            in    4      clk_half
+s_axi_bvalid           out   1      clk_half  write response
+s_axi_bready           in    1      clk_half
+s_axi_bresp            out   2      clk_half
+s_axi_arvalid          in    1      clk_half  read address
+s_axi_arready          out   1      clk_half
+s_axi_araddr           in    12     clk_half
+s_axi_rvalid           out   1      clk_half  read data
+s_axi_rready           in    1      clk_half
+s_axi_rdata            out   32     clk_half
+s_axi_rresp            out   2      clk_half
+irq                    out   1      clk_half  interrupt, active high, level
+scan_clk               in    1                25 MHz shift clock
+scan_mode              in    1                1 in shift mode
+scan_en                in    1                1 while shifting
+scan_in                in    8      scan_clk  chain inputs
+scan_out               out   8      scan_clk  chain outputs
+=====================  ====  =====  ========  ===============================================
+
+The payload bus has no reset: ``pt_out`` equals ``pt_in`` delayed by two
+``clk_core`` cycles.
+
+Sample ports
+~~~~~~~~~~~~
+
+A sample is taken on every ``clk_core`` edge with its valid high. The first
+sample of each symbol is on time. The block cannot refuse samples: those
+that arrive while the core is in reset are dropped, and a sample that
+would overwrite one not yet read sets the channel's overflow flag (the
+filtered output is then undefined until the next long gap).
+
+Burst map
+~~~~~~~~~
+
+========  ======  =========================================================
+bits      field   meaning
+========  ======  =========================================================
+0         chan    channel
+1         kind    0 burst, 1 quiet gap
+17:2      start   index of the first sample of the interval
+33:18     length  samples in the interval, at least 2; even for a burst
+========  ======  =========================================================
+
+A channel's entries come in order of start and do not overlap. Samples
+that no entry covers are idle. An entry must be taken before its first
+sample arrives; a later one is dropped and counted. A burst is at least
+32 samples long and starts on a symbol. A gap of 256 samples or more
+closes the filter stream and is used for estimation; a shorter gap is
+filtered like idle time.
+
+The port holds up to two entries on the clk_qtr side, then up to four
+entries of each channel on the core side. ``map_ready`` is low while the
+clk_qtr or the core domain is in reset or while the input register is
+full.
+
+Soft symbols
+~~~~~~~~~~~~
+
+========  ======  =========================================================
+bits      field   meaning
+========  ======  =========================================================
+15:0      i       soft symbol, real part, same scale as the samples
+31:16     q       soft symbol, imaginary part
+32        chan    channel
+33        first   first symbol of its burst
+34        last    last symbol of its burst
+35        train   preamble symbol
+========  ======  =========================================================
+
+Each channel's symbols leave in order. The order between channels is
+free. ``sym_valid`` falls only after a transfer, and ``sym_data`` is
+stable while it waits. ``sym_ready`` only loads the two-entry output stage,
+so a transfer can happen on every clk_qtr cycle.
+
+Register port
+~~~~~~~~~~~~~
+
+AXI4-Lite with 32-bit data and 12-bit byte addresses. Address bits 1:0
+are ignored, and ``s_axi_wstrb`` selects the bytes written. Address and
+data of a write may come in either order; the block takes both before it
+answers. One read and one write are served at a time, a write first when
+both wait. Reads and writes of unmapped addresses answer OKAY, read 0 and
+change nothing. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
+are low while the clk_half domain is in reset. A read of the average
+window while the core is in reset answers SLVERR with data 0.
+
+Registers
+---------
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+=======  ===========  ====  ==========  ==================================================
+address  name         type  reset       fields
+=======  ===========  ====  ==========  ==================================================
+0x000    ID           RO    0x47494552
+0x004    STATUS       RO    0           0 locked, 1 div_error, 2 resp_valid0,
+                                        3 resp_valid1, 4 overflow0, 5 overflow1
+0x008    IRQ_STATUS   W1C   0           0 update_done0, 1 update_done1,
+                                        2 update_skipped0, 3 update_skipped1,
+                                        4 overflow0, 5 overflow1, 6 div_error,
+                                        7 map_late
+0x00C    IRQ_ENABLE   RW    0           same bits; ``irq`` is the OR of enabled status bits
+0x010    PERF_CTRL    WO                bit 0 written as 1 clears the PERF counters
+0x014    PERF_BLOCKS  RO    0           filter blocks through the engine
+0x018    PERF_FCYC    RO    0           engine cycles of F and I passes
+0x01C    PERF_SYMS    RO    0           symbols from the equalizer
+0x020    PERF_SCYC    RO    0           clk_half cycles in symbol slots
+0x024    MAP_LATE     RO    0           burst map entries dropped as late (saturating)
+=======  ===========  ====  ==========  ==================================================
+
+The overflow flags and ``div_error`` are sticky until the chip reset (the
+overflow flags until a core reset). ``IRQ_STATUS`` bits are set when the
+matching event or flag occurs and cleared by writing 1. Counters in the
+core that change while the core is in reset raise no interrupt.
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+Channel ``c`` has its registers at ``0x100 + 0x40*c``.
+
+======  ============  ====  ==========  ===================================================
+offset  name          type  reset       fields
+======  ============  ====  ==========  ===================================================
+0x00    THRESH        RW    0x80        7:0 ``T``, notch when ``16*A[k] > F*T``
+0x04    MIN_COUNT     RW    0x04        7:0 estimation blocks needed for an update (0 acts as 1)
+0x08    EQ_CFG        RW    0x00102940  1:0 constellation (0 QPSK, 1 16-QAM, 2 64-QAM,
+                                        3 256-QAM), 8:4 ``MU_FF`` shift, 14:10 ``MU_FB``
+                                        shift, 21:16 preamble length in symbols (above
+                                        32 acts as 32)
+0x0C    EQ_SCALE      RW    0x0800      15:0 level spacing ``D``
+0x10    EST_STATUS    RO    0           7:0 block count, 15:8 estimation blocks skipped
+0x14    UPD_COUNT     RO    0           15:0 updates done, 31:16 updates skipped
+0x18    UPD_CYCLES    RO    0           15:0 cycles of the last update from its last
+                                        estimation block, 31:16 from its gap end
+                                        (0 when written before the gap end)
+0x1C    NOTCHED       RO    0           8:0 bins notched by the last update
+======  ============  ====  ==========  ===================================================
+
+Preamble store
+~~~~~~~~~~~~~~
+
+Channel ``c`` has 32 preamble symbols at ``0x200 + 0x80*c + 4*n``, each
+RW with reset 0: bits 3:0 hold the I level code and bits 7:4 the Q level
+code. Code ``v`` stands for level ``2*v - (S-1)``, where ``S`` is the
+constellation's number of levels a side.
+
+Average window
+~~~~~~~~~~~~~~
+
+``0x800 + 4*(256*c + k)`` reads ``mem_avg`` word ``256*c + k`` (RO). A
+read that meets a pending estimator write of the same word waits one
+cycle and returns the new value. While an update runs, words 0 to 64 of
+its channel hold the windowed taps.

@@ -1,0 +1,386 @@
+Grackle-IER specification
+=========================
+
+Grackle-IER removes narrowband ingress from two upstream SC-QAM channels
+before their bursts are equalized. Each channel's spectrum is measured in
+quiet gaps, bins that stand above the channel's noise floor are notched,
+and the notch mask is turned into a windowed linear-phase FIR response of
+65 taps by frequency sampling (GNSS SDR explained, part 2, section
+"Narrowband interference", subsection "Digital filters approach"). Bursts
+are filtered by overlap-add in the frequency domain and then equalized by
+a decision-feedback equalizer trained on each preamble. The block also
+carries the node's 144-bit downstream payload bus from its west edge to
+its east edge through two registers.
+
+The design is one flat level, ``grackle_ier``, in sky130hd, clocked at
+75 MHz. What is seen at the ports and registers is given in the interface
+specification. This document fixes the arithmetic, the block schedule and
+the rules that the RTL, the reference model and the testbench share.
+
+Conventions
+-----------
+
+* A sample or spectrum word is 32 bits, I (real) in bits 15:0 and Q
+  (imaginary) in bits 31:16, both two's complement.
+* ``sat16(v)`` clamps ``v`` to -32768 .. 32767.
+* ``rsh(v, s)`` is ``v`` for ``s = 0`` and ``floor((v + 2**(s-1)) / 2**s)``
+  otherwise, computed exactly on the full-width value.
+* ``bitrev8(p)`` reverses the 8 bits of ``p``.
+* Complex products are exact before any shift. A complex product
+  ``a * b`` has real part ``ar*br - ai*bi`` and imaginary part
+  ``ar*bi + ai*br``. The RTL may use the three-multiplier form, which
+  gives the same exact integers.
+* Sample indices are 16-bit counts per channel that wrap. Comparisons of
+  indices use the 16-bit difference as a signed number.
+
+Data flow
+---------
+
+1. The sample framer registers each channel's samples at the pins, gives
+   each one the next index of its channel and writes it into the channel's
+   input buffer (``mem_in0``, ``mem_in1``) at address ``index mod 512``.
+   It classifies every sample from the burst map as stream or gap.
+2. A marked gap of 256 samples or more is a *long gap*. Every other
+   sample, including bursts, idle time and short gaps, belongs to the
+   channel's *stream*. The stream is cut into filter blocks of 192 new
+   samples, which the engine pads with 64 zeros at the end.
+3. At the start of a long gap the stream closes with a *close block* that
+   holds the ``m`` samples not yet in a block (``0 <= m <= 191``). Its
+   output includes the remaining tail, and the tail is then cleared, so
+   the stream restarts empty at the gap end.
+4. Inside a long gap, every whole group of 256 gap samples, counted from
+   the gap start, is an estimation block. The last whole block of the gap
+   is marked as last.
+5. The FFT engine runs passes of 256 samples through one radix-2²
+   single-path delay-feedback pipeline. The filter forward pass (F) reads
+   a filter block from the input buffer, its spectrum is weighted by the
+   channel's response ``H[k]`` and written into ``mem_reorder``, and the
+   filter inverse pass (I) reads it back in natural order. Overlap-add
+   adds the previous block's tail and writes the filtered samples into the
+   equalizer input FIFO in the upper 128 words of ``mem_tail``.
+6. An estimation pass (E) reads an estimation block, and the spectral
+   estimator accumulates ``|X[k]|**2`` into ``mem_avg`` and counts the
+   blocks.
+7. After the last estimation block of a long gap, or at the gap end if
+   that block was skipped, the notch designer checks the block count. If
+   it reaches the programmed minimum, the designer computes the noise
+   floor, builds the mask, runs the notch inverse pass (NI), windows the
+   65 taps, runs the notch forward pass (NF) and writes ``H[k]`` into
+   ``mem_resp``. The channel's first filter block after the gap waits
+   until the response is written. Otherwise the update is skipped and
+   counted, and the averages carry on into the next long gap.
+8. The equalizer on clk_half takes the burst samples of both channels,
+   two per symbol, and sends one soft symbol per symbol through a FIFO to
+   the clk_qtr symbol port.
+
+The filter has a group delay of 32 samples. A burst that occupies input
+indices ``s .. s+L-1`` occupies filtered indices ``s+32 .. s+L+31``.
+
+Sizes and rates
+---------------
+
+At 5.12 Msym/s a channel delivers 10.24 Msps, one sample every 7.32
+clk_core cycles, and both channels together 20.48 Msps. A filter block
+takes 512 engine cycles for 192 samples, so the engine alone sustains
+28.1 Msps and is 73% busy at full input rate. The equalizer takes a
+symbol every three clk_half cycles, 12.5 Msym/s against the 10.24 Msym/s
+needed. Non-burst samples are dropped at the FIFO output at one per
+cycle, so they cost the equalizer nothing.
+
+FFT engine
+----------
+
+Pipeline
+~~~~~~~~
+
+The pipeline computes a 256-point decimation-in-frequency radix-2² FFT in
+four radix-2² stages ``m = 0..3`` of size ``L = 256 / 4**m``. Each has a
+BF2I butterfly (stage ``2m``, span ``L/2``) and a BF2II butterfly (stage
+``2m+1``, span ``L/4``), followed for ``m = 0, 1, 2`` by a twiddle
+multiplier. Feedback delays of 128 and 64 words are in ``mem_dly0`` and
+``mem_dly1``; the delays of 32, 16, 8, 4, 2 and 1 words (2,016
+flip-flops) are registers.
+
+The array form below is exact, and the pipeline must give the same
+integers. ``x`` holds the 256 words of a pass in input order.
+
+* BF2I, for each sub-block of ``L`` words and ``i < L/2``::
+
+      a = x[i]; b = x[i + L/2]
+      x[i]       = sat16(rsh(a + b, s[2m]))
+      x[i + L/2] = sat16(rsh(a - b, s[2m]))
+
+* BF2II, for each half of ``L/2`` words of a sub-block (``h = 0`` for the
+  first half, ``h = 1`` for the second) and ``i < L/4``. In the second half
+  ``b`` is first multiplied by ``-j``, that is ``(bi, -br)``::
+
+      a = x[i]; b = x[i + L/4]
+      x[i]       = sat16(rsh(a + b, s[2m+1]))
+      x[i + L/4] = sat16(rsh(a - b, s[2m+1]))
+
+* Twiddle, for ``m < 3`` and position ``q`` of a sub-block,
+  ``k1 = q div (L/2)``, ``k2 = (q div (L/4)) mod 2``, ``n3 = q mod (L/4)``,
+  ``e = n3 * (k1 + 2*k2) * 4**m``. For ``e = 0`` the word passes
+  unchanged. Otherwise it becomes
+  ``(sat16(rsh(Re(x*W), 15)), sat16(rsh(Im(x*W), 15)))`` with
+  ``W = (floor(32767*cos(2*pi*e/256) + 0.5), floor(-32767*sin(2*pi*e/256) + 0.5))``.
+
+Output position ``p`` (0..255, in emission order) holds bin
+``bitrev8(p)``. An inverse pass swaps I and Q of every input word and
+of every output word, which gives the unscaled inverse transform.
+
+Scaling
+~~~~~~~
+
+Each kind of pass has its own shifts ``s[0..7]``.
+
+===========  ===================  ==============  =========================
+pass         shifts s[0..7]       gain            reason
+===========  ===================  ==============  =========================
+F and E      1 1 1 1 1 1 1 1      1/256           a full-scale tone fits
+I            0 0 0 0 0 0 0 0      1               unity round trip
+NI           1 1 1 1 1 1 1 1      1/256           taps in Q1.15
+NF           0 0 0 0 0 0 0 0      1               ``H[k]`` of full range
+===========  ===================  ==============  =========================
+
+With a sample of magnitude at most 32767, no butterfly of an F or E pass
+can exceed 32767 in magnitude, because each stage at most doubles the
+magnitude and halves it again. A full-scale tone in a filter block gives
+``|X| <= 24575`` at its bin, which the I pass returns without growth. The
+notch passes keep ``H[k]`` at full scale: an all-pass mask gives a centre
+tap of 32766 and ``|H[k]|`` of about 32766. Saturation catches the rare
+inputs that break these bounds.
+
+Timing
+~~~~~~
+
+The pipeline moves only on cycles where ``advance`` is high. The output
+word of input position ``p`` leaves ``FFT_LATENCY`` advancing cycles
+after that word entered, so a pass's output follows its input with no
+gap. Once a pass has started, the engine runs passes back to back while
+any pass output is still inside. When no real pass is ready, a flush pass
+of zeros (Z) pushes the last output out; a real pass waits for a flush
+pass that has already begun.
+
+``advance`` is low in exactly the cycles where an output word of an I
+pass would overwrite a word of the reorder time half that overlap-add has
+not read yet, or where an input word cannot be supplied. A stall delays
+every pass in the pipeline alike.
+
+Block schedule
+~~~~~~~~~~~~~~
+
+The scheduler chooses the next pass at each pass boundary, in this order:
+
+1. the I pass that a lockstep rule below has committed;
+2. an NI or NF pass of an update in progress;
+3. the I pass of the waiting spectrum, when allowed;
+4. the oldest ready filter block (F), the channels taking turns;
+5. the waiting estimation block (E);
+6. a flush pass (Z), if any output is still inside.
+
+Its rules:
+
+* ``mem_reorder`` holds one spectrum. The F pass of block B writes it; an
+  I pass of B may not follow F(B) directly, since bins arrive in
+  bit-reversed order. If another F pass starts while B's spectrum waits,
+  I(B) must follow that F pass directly. Its output then writes each word
+  just after I(B) has read it.
+* Spectrum words are written at address ``p`` and read at address
+  ``bitrev8(k)`` in one block, and written at ``bitrev8(p)`` and read at
+  ``k`` in the next, alternating. The time half alternates the same way
+  between I output and overlap-add, which keeps its read and write orders
+  in step.
+* No F pass of channel ``c`` starts while channel ``c`` has an update
+  requested or running.
+* An NF pass of channel ``c`` starts only after every filter block of
+  ``c`` from before the update request has finished its F pass output.
+* The pass just before an NI or NF pass is never an E pass, because both
+  would read ``mem_avg`` through port 1 in the same cycles.
+* Each channel has one waiting estimation block. A newer one replaces it,
+  and the older is counted as skipped.
+
+Weighting and overlap-add
+-------------------------
+
+The word at F output position ``p`` of channel ``c`` is bin
+``k = bitrev8(p)``. It is multiplied by ``H = mem_resp[c][p]`` when the
+channel's response-valid flag is set, and otherwise by the 32-sample
+delay ``R8[k mod 8]``:
+
+====  ====================  ====  ====================
+j     R8[j]                 j     R8[j]
+====  ====================  ====  ====================
+0     (32767, 0)            4     (-32767, 0)
+1     (23170, -23170)       5     (-23170, 23170)
+2     (0, -32767)           6     (0, 32767)
+3     (-23170, -23170)      7     (23170, 23170)
+====  ====================  ====  ====================
+
+``Y = (sat16(rsh(Re(X*H), 15)), sat16(rsh(Im(X*H), 15)))``. The
+response-valid flag is cleared by a core reset and set when an update's
+last ``H`` word is written.
+
+The I pass gives ``y[n]`` at position ``p``, ``n = bitrev8(p)``. For a
+block of ``m`` new samples (``m = 192`` for an ordinary block), the
+emitted samples are ``o[n] = sat16(y[n] + t[n])`` componentwise, where
+``t[n]`` is the channel's tail for ``n < 64`` while its tail is valid, and
+0 otherwise. An ordinary block emits ``n = 0..191`` and stores
+``y[192..255]`` as the new tail. A close block emits ``n = 0..m+63`` and
+clears the tail. Emitted sample ``n`` has filtered index
+``first + n``, where ``first`` is the index of the block's first input
+sample.
+
+The equalizer input FIFO holds 128 words. Overlap-add pauses when it is
+full, and the block stays in the reorder time half meanwhile. At the FIFO
+output each sample is compared with the channel's burst windows, shifted
+by 32. Samples outside every burst are dropped; burst samples go to
+clk_half through a four-entry register FIFO with their channel and the
+first and last flags of their burst.
+
+Spectral estimator
+------------------
+
+For E output word ``X`` at position ``p`` of channel ``c``, with
+``k = bitrev8(p)`` and ``P = (Xr*Xr + Xi*Xi) >> 4``::
+
+    A[c][k] = P                               when the count is 0
+    A[c][k] = min(A[c][k] + P, 2**32 - 1)     otherwise
+
+After the block the count rises by one, saturating at 255. ``A`` is
+stored at ``mem_avg`` word ``256*c + k``. A served update, a core reset
+and nothing else set the count to 0, so the next block overwrites.
+
+Notch designer
+--------------
+
+An update of channel ``c`` runs:
+
+1. Floor pass 1 reads the 256 averages: ``mu = (sum of A) >> 8``.
+2. Floor pass 2: ``F = (sum of min(A[k], 2*mu)) >> 8``, a winsorized mean
+   that keeps strong ingress out of the floor.
+3. NI pass. Bin ``k`` is notched when ``16 * A[k] > F * T``, where ``T`` is
+   the channel's threshold register. The input word is 0 for a notched
+   bin and ``R8[k mod 8]`` otherwise.
+4. The NI output at position ``p`` is ``h[n]``, ``n = bitrev8(p)``. For
+   ``n <= 64`` the tap ``t[n] = (sat16(rsh(hr*w[n], 15)), sat16(rsh(hi*w[n], 15)))``
+   is written to ``mem_avg`` word ``256*c + n``, where
+   ``w[n] = floor(32767*(0.54 - 0.46*cos(2*pi*n/64)) + 0.5)`` is a Hamming
+   window with ``w[32] = 32767``.
+5. NF pass. The input word is ``t[n]`` for ``n <= 64`` and 0 otherwise. Its
+   output at position ``p`` is written to ``mem_resp`` word ``256*c + p``.
+6. The count is set to 0, the response-valid flag is set and the update is
+   counted.
+
+An update starts when the accumulation of the estimation block marked
+last has finished, or at the gap end when no estimation block of ``c`` is
+still waiting or running. If the count is below the minimum then, the
+update is skipped and counted. The two floor passes use no engine time.
+Without contention an update takes 512 + 536 + 536 = 1,584 cycles, and
+its last response word is written at most 2,120 cycles after the gap end
+(the last estimation pass takes 536 of them). The requirement allows
+2,500.
+
+When both channels' gaps end together, the second update finishes about
+3,200 cycles after the gap end, while about 437 samples of that channel
+wait in its 512-sample buffer.
+
+Equalizer
+---------
+
+The equalizer keeps a separate state for each channel: ``FF_TAPS``
+feedforward coefficients ``c[i]`` (8 planned, Q2.14), four feedback
+coefficients ``b[j]``, the last ``FF_TAPS`` samples ``x[0]`` (newest) to
+``x[FF_TAPS-1]``, and the last four decision levels ``l[0]`` (newest) to
+``l[3]``. Levels are odd integers, with ``S`` = 2, 4, 8 or 16 levels a
+side for QPSK, 16-, 64- and 256-QAM.
+
+At the first sample of a burst the state is cleared: ``c[1] = (16384, 0)``,
+all other coefficients, samples and levels 0, symbol count 0. Each symbol
+shifts in its two samples, the on-time sample first, and then::
+
+    acc = sum over i of c[i] * x[i]
+    fb  = sum over j of b[j] * l[j]
+    y   = (sat16(rsh(acc_r, 14) - fb_r), sat16(rsh(acc_i, 14) - fb_i))
+
+The decision of each component is
+``clamp(2*floor(y/(2*D)) + 1, -(S-1), S-1)``, with ``D`` the channel's
+level spacing. For symbol ``n`` below the preamble length, the reference
+``r`` is the preamble store's symbol ``n``, the error is
+``e = (sat16(r_r*D - y_r), sat16(r_i*D - y_i))``, and the coefficients
+are updated::
+
+    c[i] = sat16(c[i] + rsh(e * conj(x[i]), MU_FF))
+    b[j] = sat16(b[j] - rsh(e * conj(l[j]), MU_FB))
+
+and ``r`` enters the level history. After the preamble the
+coefficients hold and the decision enters the history. The soft symbol
+``y`` leaves with the channel, and flags for the first and last symbol
+of the burst and for preamble symbols.
+
+The newest level ``l[0]`` feeds back within one clk_half cycle: ``b[0]*l[0]``
+is chosen from precomputed multiples of ``b[0]`` and subtracted in the
+same cycle as the slicer. Every other multiplier output is registered
+before it is summed. Each feedforward tap has one complex multiplier,
+which forms the filter product and the update product of a symbol in its
+three-cycle slot.
+
+Clocks and resets
+-----------------
+
+``clk_core`` enters at the south edge. The core multiplexer selects
+``clk_core`` or ``scan_clk`` and drives the root buffer. Two divider
+flip-flops hang on the root: their outputs are the plain Q of each flop,
+and each passes its own multiplexer (divider or ``scan_clk``), on whose
+output ``clk_half`` and ``clk_qtr`` are defined.
+
+A two-bit phase ``ph`` advances on every core edge; ``clk_half`` is high
+for ``ph`` = 0 and 2 and ``clk_qtr`` for ``ph`` = 0 and 1, so both rise as
+``ph`` becomes 0. ``div_sync`` is high in the core cycle before that
+edge, so it is sampled with ``ph = 3``. The divider and its check have no
+functional reset. After a chip reset (all three reset pins low) the lock
+flag is clear, the first ``div_sync`` loads ``ph = 3`` and sets the lock
+flag, and the divided domains stay in reset until then. After lock, a
+pulse at ``ph != 3`` or a missing one at ``ph = 3`` sets the sticky
+``div_error`` flag and moves no edge.
+
+Each domain's reset pin is synchronized by two flip-flops on its own
+clock, so it is asserted and released synchronously. Only the chip reset
+asserts asynchronously, while every domain is in reset. In shift mode the
+synchronizer outputs are held inactive.
+
+What a reset of one domain alone does:
+
+* ``rst_core_n``: framer, engine, overlap-add, estimator and designer
+  return to their reset state. Sample indices restart at 0, averages,
+  counts, tails and response-valid flags clear, and the equalizer input
+  FIFO empties. ``map_ready`` is low and the map input register empties.
+  The equalizer drops its current bursts.
+* ``rst_half_n``: the equalizer and the register port return to reset;
+  every register takes its default. The FIFOs into and out of clk_half
+  empty. Meanwhile the core drops burst samples at the FIFO output.
+* ``rst_qtr_n``: the map port and the symbol port return to reset, with
+  ``map_ready`` and ``sym_valid`` low, and the symbol FIFO empties.
+  Meanwhile the equalizer drops its symbols.
+
+Each side of a crossing sees the other domain's reset as a synchronous
+signal and treats the crossing as empty while it is asserted.
+
+Modes
+-----
+
+In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
+every clock multiplexer selects ``scan_clk`` and only ``scan_clk`` is
+timed. Eight balanced chains are stitched by location after placement,
+with a lockup latch where a chain changes domain, and no chain ends on
+the first stage of a synchronizer. Clock gates are ``sdlclkp`` cells
+whose test enable is ``scan_en``.
+
+Crossings
+---------
+
+All three functional clocks come from one root with a fixed phase. Every
+crossing is a single ``clk_core`` cycle path, timed as such, with no
+synchronizer and no multicycle path. Events from the core reach the
+register port as counters, which the register port compares with its
+last copy, so no pulse can fall between two clk_half edges.

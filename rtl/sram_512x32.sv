@@ -1,0 +1,28 @@
+// Wrapper of the 512-word 1RW+1R kit macro, with full-word writes.
+module sram_512x32 (
+  input  logic        clk,
+  input  logic        p0_en,
+  input  logic        p0_we,
+  input  logic [8:0]  p0_addr,
+  input  logic [31:0] p0_wdata,
+  output logic [31:0] p0_rdata,
+  input  logic        p1_en,
+  input  logic [8:0]  p1_addr,
+  output logic [31:0] p1_rdata
+);
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~p0_en),
+    .web0   (~p0_we),
+    .wmask0 (4'hf),
+    .addr0  (p0_addr),
+    .din0   (p0_wdata),
+    .dout0  (p0_rdata),
+    .clk1   (clk),
+    .csb1   (~p1_en),
+    .addr1  (p1_addr),
+    .dout1  (p1_rdata)
+  );
+
+endmodule
