@@ -158,9 +158,10 @@ Channel ``c`` has its registers at ``0x100 + 0x40*c``.
 ======  ============  ====  ==========  ===================================================
 offset  name          type  reset       fields
 ======  ============  ====  ==========  ===================================================
-0x00    THRESH        RW    0x80        7:0 ``T``, notch when ``16*A[k] > F*T``
+0x00    THRESH        RW    0x680       7:0 ``T``, a bin stands out when ``16*A[k] > F*T``;
+                                        11:8 guard ``g``, bins notched each side of it
 0x04    MIN_COUNT     RW    0x04        7:0 estimation blocks needed for an update (0 acts as 1)
-0x08    EQ_CFG        RW    0x00102940  1:0 constellation (0 QPSK, 1 16-QAM, 2 64-QAM,
+0x08    EQ_CFG        RW    0x00100CE0  1:0 constellation (0 QPSK, 1 16-QAM, 2 64-QAM,
                                         3 256-QAM), 8:4 ``MU_FF`` shift, 14:10 ``MU_FB``
                                         shift, 21:16 preamble length in symbols (above
                                         32 acts as 32)

@@ -25,6 +25,10 @@ Conventions
 * ``sat16(v)`` clamps ``v`` to -32768 .. 32767.
 * ``rsh(v, s)`` is ``v`` for ``s = 0`` and ``floor((v + 2**(s-1)) / 2**s)``
   otherwise, computed exactly on the full-width value.
+* ``rshe(v, s)`` is ``v`` shifted right by ``s`` and rounded to nearest,
+  with ties to the even result. The butterflies use it, because the
+  ties of ``rsh`` add half an LSB to every bin of a forward pass, which
+  the inverse pass turns into a spike of about 128 LSB at block offset 32.
 * ``bitrev8(p)`` reverses the 8 bits of ``p``.
 * Complex products are exact before any shift. A complex product
   ``a * b`` has real part ``ar*br - ai*bi`` and imaginary part
@@ -107,16 +111,16 @@ integers. ``x`` holds the 256 words of a pass in input order.
 * BF2I, for each sub-block of ``L`` words and ``i < L/2``::
 
       a = x[i]; b = x[i + L/2]
-      x[i]       = sat16(rsh(a + b, s[2m]))
-      x[i + L/2] = sat16(rsh(a - b, s[2m]))
+      x[i]       = sat16(rshe(a + b, s[2m]))
+      x[i + L/2] = sat16(rshe(a - b, s[2m]))
 
 * BF2II, for each half of ``L/2`` words of a sub-block (``h = 0`` for the
   first half, ``h = 1`` for the second) and ``i < L/4``. In the second half
   ``b`` is first multiplied by ``-j``, that is ``(bi, -br)``::
 
       a = x[i]; b = x[i + L/4]
-      x[i]       = sat16(rsh(a + b, s[2m+1]))
-      x[i + L/4] = sat16(rsh(a - b, s[2m+1]))
+      x[i]       = sat16(rshe(a + b, s[2m+1]))
+      x[i + L/4] = sat16(rshe(a - b, s[2m+1]))
 
 * Twiddle, for ``m < 3`` and position ``q`` of a sub-block,
   ``k1 = q div (L/2)``, ``k2 = (q div (L/4)) mod 2``, ``n3 = q mod (L/4)``,
@@ -148,7 +152,7 @@ can exceed 32767 in magnitude, because each stage at most doubles the
 magnitude and halves it again. A full-scale tone in a filter block gives
 ``|X| <= 24575`` at its bin, which the I pass returns without growth. The
 notch passes keep ``H[k]`` at full scale: an all-pass mask gives a centre
-tap of 32766 and ``|H[k]|`` of about 32766. Saturation catches the rare
+tap of 32765 and ``|H[k]|`` of about 32766. Saturation catches the rare
 inputs that break these bounds.
 
 Timing
@@ -259,9 +263,14 @@ An update of channel ``c`` runs:
 1. Floor pass 1 reads the 256 averages: ``mu = (sum of A) >> 8``.
 2. Floor pass 2: ``F = (sum of min(A[k], 2*mu)) >> 8``, a winsorized mean
    that keeps strong ingress out of the floor.
-3. NI pass. Bin ``k`` is notched when ``16 * A[k] > F * T``, where ``T`` is
-   the channel's threshold register. The input word is 0 for a notched
-   bin and ``R8[k mod 8]`` otherwise.
+3. NI pass. Bin ``k`` stands out when ``16 * A[k] > F * T``, where ``T`` is
+   the channel's threshold. Bin ``k`` is notched when any bin within the
+   guard ``g`` of it stands out, counting around the band (bin 255 lies
+   next to bin 0). The input word is 0 for a notched bin and
+   ``R8[k mod 8]`` otherwise. The guard is needed because the 65-tap
+   window smears the mask over about 8 bins each side: a tone centred on
+   a bin marks a single bin, which alone gives about 1 dB of attenuation,
+   while the default guard of 6 gives over 40 dB.
 4. The NI output at position ``p`` is ``h[n]``, ``n = bitrev8(p)``. For
    ``n <= 64`` the tap ``t[n] = (sat16(rsh(hr*w[n], 15)), sat16(rsh(hi*w[n], 15)))``
    is written to ``mem_avg`` word ``256*c + n``, where

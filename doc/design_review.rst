@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed twice by reading, against the requirements, before
+the RTL was written. Each row gives the failing case that was shown, its
+severity, what the design does about it, and the testbench run or flow
+step that covers it. Runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - Both channels at 5.12 Msym/s. Overlap-add emits 192 samples at one a
+       cycle while the equalizer takes one every three, so the next inverse
+       output overwrites samples, or the chain falls to 17 Msps.
+     - Equalizer input FIFO in the upper 128 words of ``mem_tail``.
+       Overlap-add pauses when it is full, and the engine stalls before an
+       inverse output word would overwrite an unread time-half word.
+     - ``workload``, with assertions that the FIFO never overflows and no
+       time-half word is overwritten unread; ``stall``
+   * - R2
+     - serious
+     - AXI read with ``s_axi_rready`` held high. A ready registered at the
+       pin arrives an edge late, so RVALID repeats or drops a response. The
+       same holds for BVALID and ``sym_valid``.
+     - Outputs come from flip-flops, and a sending channel's ready drives
+       only the load enable of a two-entry output stage.
+     - ``r2_ports``
+   * - R3
+     - serious
+     - A 384-sample burst followed by a gap. The last 32 filtered samples
+       stay in the tail and are lost, and the next burst gets the old
+       burst's ringing.
+     - The stream closes at a long gap with a close block whose output
+       includes the tail, which is then cleared.
+     - ``r3_tail``
+   * - R4
+     - serious
+     - Both channels' gaps end in the same cycle with bursts after them;
+       the second update ends near cycle 3,800 while 519 to 710 samples
+       arrive for a 512-sample buffer.
+     - Updates start at the gap end and run back to back; the first filter
+       block after a gap waits for its update, which ends about 3,200
+       cycles after the gap end with about 437 samples buffered.
+     - ``r4_gaps``
+   * - R5
+     - serious
+     - A common reset releases all domains while the divider load window is
+       one or two core edges, so most power-ups leave the divided clocks in
+       the wrong phase. A missing pulse is never flagged.
+     - The dividers have no functional reset and load their phase from the
+       first ``div_sync`` after a chip reset; the divided domains stay in
+       reset until then. A missing or misplaced pulse sets a sticky error.
+     - ``r5_divsync``
+   * - R6
+     - serious
+     - A 200-sample gap holds no estimation block, yet an update on empty
+       averages replaces the notches with an all-pass response. Unbounded
+       sums wrap after 16 blocks of a full-scale tone.
+     - Blocks are counted, sums saturate, an update needs a programmed
+       minimum count, averages restart only after use, and a skipped update
+       is counted.
+     - ``r6_estimation``
+   * - R7
+     - serious
+     - The drawn bands are too low for 416.5 um macros with channels, and a
+       40 um channel under soft blockage leaves no room for read capture
+       flops.
+     - Bands derived from the LEF sizes, with 60 um channels on read-data
+       edges.
+     - First floorplan and placement; floorplan check in CI
+   * - R8
+     - minor
+     - At about 2,800 cells a tap the design is near 45,000 cells even at
+       six taps.
+     - Estimate from multiplier counts; the tap count is set from the first
+       synthesis, and a size that the range cannot reach is recorded.
+     - Cell count per unit at the first synthesis
+   * - R9
+     - minor
+     - A clock path to a north corner is about 3.2 mm, which leaves 0.3 ns
+       of the 3.5 ns insertion target.
+     - No clock sink more than 2.5 mm from the clock entry; north corners
+       empty.
+     - Insertion and skew script after the clock tree (not built yet)
+   * - R10
+     - minor
+     - The one-cycle decision feedback conflicts with the rule that every
+       multiplier output is registered.
+     - Named exception, built as a selection among precomputed multiples of
+       ``b[0]``.
+     - Assertion in the equalizer on the one-cycle loop; timing
+   * - R11
+     - minor
+     - One scaling schedule cannot serve both the filter round trip and the
+       notch passes.
+     - A schedule for each kind of pass and saturating outputs.
+     - ``r6_estimation`` (full-scale tone), ``workload``
+   * - R12
+     - minor
+     - Divider flops clocked ahead of the core multiplexer have no clock in
+       shift.
+     - The dividers hang on the root after the multiplexer and are scanned.
+     - Shift-mode timing and the scan shift simulation (not built yet)
+   * - R13
+     - minor
+     - An AXI read of a ``mem_avg`` word meets the estimator's write of it.
+     - The read waits one cycle and returns the new value.
+     - ``axi_meet``
+   * - R14
+     - minor
+     - A response that changes less than 32 samples before a burst mixes
+       old and new taps over its preamble.
+     - A response changes only where the stream restarts after a long gap.
+     - ``r4_gaps``
+   * - R15
+     - minor
+     - Some read-port address pins lie on the bottom edge, and the 256-word
+       macro has ``clk0`` on the bottom edge.
+     - Pin edges are taken from the LEF.
+     - First floorplan
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - The FIFO holds 128 words but a block delivers 192, so an inverse
+       pass that waits for room never starts, and one that counts on
+       draining loses samples when the MAC holds ``sym_ready`` low.
+     - Overlap-add pauses on a full FIFO and the block stays in the time
+       half; the engine stalls rather than overwrite it.
+     - ``stall``
+   * - S2
+     - serious
+     - Gaps of 400 samples at full rate hold an estimation block but leave
+       no time for an update before the gap end, so persistent ingress is
+       never notched.
+     - No update margin. An update starts at the gap end and may run past
+       it while the channel's first filter block waits.
+     - ``workload``, ``r4_gaps``
+   * - S3
+     - serious
+     - A single domain's reset asserted asynchronously clears registers that
+       other domains read without synchronizers, at any time.
+     - A single-domain reset asserts synchronously on its own clock; only
+       the chip reset asserts asynchronously. Each side of a crossing treats
+       it as empty while the other side is in reset.
+     - ``reset_core``, ``reset_half``, ``reset_qtr``
+   * - S4
+     - serious
+     - Repeated 193-sample traffic with 32-sample marked gaps makes each
+       channel need two filter blocks per period and overloads the engine.
+     - Only gaps of 256 samples or more close the stream; shorter gaps are
+       filtered as idle time.
+     - ``short_gaps_powerup``
+   * - S5
+     - serious
+     - ``mem_resp`` holds random data after power-up, and a core reset in
+       the middle of an update leaves a response that is half old, half new.
+     - A response-valid flag per channel, cleared by a core reset and set
+       when an update completes; while clear, weighting uses the
+       32-sample-delay response.
+     - ``short_gaps_powerup``, ``reset_core``
