@@ -168,9 +168,10 @@ offset  name          type  reset       fields
 0x0C    EQ_SCALE      RW    0x0800      15:0 level spacing ``D``
 0x10    EST_STATUS    RO    0           7:0 block count, 15:8 estimation blocks skipped
 0x14    UPD_COUNT     RO    0           15:0 updates done, 31:16 updates skipped
-0x18    UPD_CYCLES    RO    0           15:0 cycles of the last update from its last
-                                        estimation block, 31:16 from its gap end
-                                        (0 when written before the gap end)
+0x18    UPD_CYCLES    RO    0           15:0 cycles of the last update from the last
+                                        word of its last estimation block, 31:16 from
+                                        its gap end, each to its last response write
+                                        (saturating)
 0x1C    NOTCHED       RO    0           8:0 bins notched by the last update
 ======  ============  ====  ==========  ===================================================
 
@@ -186,6 +187,7 @@ Average window
 ~~~~~~~~~~~~~~
 
 ``0x800 + 4*(256*c + k)`` reads ``mem_avg`` word ``256*c + k`` (RO). A
-read that meets a pending estimator write of the same word waits one
-cycle and returns the new value. While an update runs, words 0 to 64 of
+read that meets a pending estimator or tap write of the same word waits
+until that write is done (at most five core cycles) and returns the new
+value. While an update runs, words 0 to 64 of
 its channel hold the windowed taps.

@@ -290,6 +290,12 @@ its last response word is written at most 2,120 cycles after the gap end
 (the last estimation pass takes 536 of them). The requirement allows
 2,500.
 
+Estimation words of a channel that arrive while its own update runs are
+dropped, because words 0 to 64 hold taps then. A skip resolves at once;
+two updates that are ready together take turns. Each close block gives
+its channel one credit and each resolved update takes one, and an NF pass
+starts only with a credit in hand.
+
 When both channels' gaps end together, the second update finishes about
 3,200 cycles after the gap end, while about 437 samples of that channel
 wait in its 512-sample buffer.

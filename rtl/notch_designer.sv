@@ -1,0 +1,474 @@
+// Notch update sequencer: noise floor, mask, windowed taps and the new response.
+module notch_designer
+  import grackle_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             eng_adv,
+  input  logic             eng_out_valid,
+  input  logic [2:0]       eng_out_type,
+  input  logic             eng_out_ch,
+  input  logic [7:0]       eng_out_pos,
+  input  logic [31:0]      eng_out_data,
+
+  output logic             nd_pass_req,
+  output logic [2:0]       nd_pass_type,
+  output logic             nd_pass_ch,
+  input  logic             nd_pass_start,
+  output logic             nd_src_valid,
+  output logic [31:0]      nd_src_data,
+  input  logic             nd_src_take,
+
+  input  logic [1:0]       gap_end,
+  input  logic [1:0]       e_pending,
+  input  logic [1:0]       fclose_done,
+  output logic [1:0]       upd_resolved,
+
+  output logic             resp_wr_en,
+  output logic [8:0]       resp_wr_addr,
+  output logic [31:0]      resp_wr_data,
+  output logic [1:0]       resp_valid,
+
+  input  logic [1:0][7:0]  thresh,
+  input  logic [1:0][7:0]  min_count,
+  input  logic [1:0][7:0]  est_count,
+  input  logic [1:0]       block_done,   // last word of an accumulated block
+  input  logic [1:0]       pipe_busy,    // words of the channel still in the estimator pipeline
+  output logic [1:0]       count_clear,
+  output logic             upd_active,
+  output logic             upd_ch,
+
+  output logic             rd_req,
+  output logic [8:0]       rd_addr,
+  input  logic             rd_grant,
+  input  logic [31:0]      rd_data,      // mem_avg word of the read two cycles back
+
+  output logic [1:0][15:0] upd_done_cnt,
+  output logic [1:0][15:0] upd_skip_cnt,
+  output logic [1:0][31:0] upd_cycles,
+  output logic [1:0][8:0]  notched
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    FLOOR_MEAN,
+    FLOOR_CLIP,
+    PRODUCT,
+    NI_FEED,
+    NI_OUT,
+    NF_FEED,
+    NF_OUT
+  } state_t;
+
+  state_t state;
+
+  // BUS EVENTS
+  logic bus_take;
+  logic ni_last_word;
+  logic nf_word;
+  logic nf_last_word;
+
+  assign bus_take = eng_adv && eng_out_valid;
+  assign ni_last_word = bus_take && eng_out_type == PASS_NI && eng_out_pos == 8'd255;
+  assign nf_word = bus_take && eng_out_type == PASS_NF && upd_active;
+  assign nf_last_word = nf_word && eng_out_pos == 8'd255;
+
+  // DECISIONS
+  logic [1:0] gap_seen;
+  logic [1:0] ready;
+  logic [1:0] below;
+  logic [1:0] skip;
+  logic [1:0] want;
+  logic       start;
+  logic       start_ch;
+  logic       turn;
+  logic       resp_last;
+  logic       finish;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      ready[c] = gap_seen[c] && !e_pending[c] && !pipe_busy[c] && !(upd_active && upd_ch == c[0]);
+      below[c] = est_count[c] == 8'd0 || est_count[c] < min_count[c];
+      skip[c] = ready[c] && below[c];
+      want[c] = ready[c] && !below[c];
+    end
+  end
+
+  assign upd_active = state != IDLE;
+  assign start = !upd_active && want != 2'b00;
+  assign start_ch = want[1] && (!want[0] || turn);
+  assign finish = state == NF_OUT && resp_last;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      count_clear[c] = finish && upd_ch == c[0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_seen <= 2'b00;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (gap_end[c]) begin
+          gap_seen[c] <= 1'b1;
+        end else if (skip[c] || (start && start_ch == c[0])) begin
+          gap_seen[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // CLOSE BLOCK CREDIT
+  // Counts close blocks through their F pass against resolved gaps, so an NF pass waits for
+  // the close block of its own gap even when an earlier gap was skipped before its close.
+  logic [1:0][1:0] credit;
+  logic            close_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (fclose_done[c] && !(skip[c] || count_clear[c]) && credit[c] != 2'b01) begin
+          credit[c] <= credit[c] + 2'b01;
+        end else if (!fclose_done[c] && (skip[c] || count_clear[c]) && credit[c] != 2'b10) begin
+          credit[c] <= credit[c] - 2'b01;
+        end
+      end
+    end
+  end
+
+  assign close_ready = credit[upd_ch] == 2'b01;
+
+  // READ SEQUENCE
+  logic       floor_state;
+  logic       feeding;
+  logic       forward;
+  logic [8:0] read_index;
+  logic [2:0] fifo_count;
+  logic       d1_valid;
+  logic       d1_zero;
+  logic [2:0] d1_bin;
+  logic       d2_valid;
+  logic       d2_zero;
+  logic [2:0] d2_bin;
+  logic [3:0] in_flight;
+  logic       fetch;
+  logic       zero_word;
+  logic       floor_fetch;
+  logic       launch;
+
+  assign floor_state = state == FLOOR_MEAN || state == FLOOR_CLIP;
+  assign feeding = state == NI_FEED || state == NF_FEED;
+  assign forward = state == NF_FEED;
+
+  assign in_flight = {1'b0, fifo_count} + {3'd0, d1_valid} + {3'd0, d2_valid};
+  assign fetch = feeding && in_flight < 4'd4 && !read_index[8];
+  assign zero_word = forward && (read_index[7] || (read_index[6] && read_index[5:0] != 6'd0));
+  assign floor_fetch = floor_state && !read_index[8];
+
+  assign rd_req = floor_fetch || (fetch && !zero_word);
+  assign rd_addr = {upd_ch, read_index[7:0]};
+  assign launch = (rd_req && rd_grant) || (fetch && zero_word);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d1_valid <= 1'b0;
+      d2_valid <= 1'b0;
+    end else begin
+      d1_valid <= launch;
+      d2_valid <= d1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d1_zero <= zero_word;
+    d1_bin <= read_index[2:0];
+    d2_zero <= d1_zero;
+    d2_bin <= d1_bin;
+  end
+
+  // FLOOR SUMS
+  // One 40-bit accumulator serves both floor passes and then forms F*T by shift and add.
+  logic        clip_valid;
+  logic [31:0] clip_value;
+  logic [39:0] acc;
+  logic [31:0] level;          // mu after the first pass, F after the second
+  logic        floor_end;
+  logic [7:0]  threshold;      // T, shifted out from its top bit during the product
+
+  assign floor_end = floor_state && read_index[8] && !d1_valid && !d2_valid && !clip_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clip_valid <= 1'b0;
+    end else begin
+      clip_valid <= d2_valid && floor_state;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == FLOOR_CLIP && {1'b0, rd_data} > {level, 1'b0}) begin
+      clip_value <= {level[30:0], 1'b0};
+    end else begin
+      clip_value <= rd_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start || floor_end) begin
+      acc <= 40'd0;
+    end else if (state == PRODUCT) begin
+      acc <= {acc[38:0], 1'b0} + (threshold[7] ? {8'd0, level} : 40'd0);
+    end else if (clip_valid) begin
+      acc <= acc + {8'd0, clip_value};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (floor_end) begin
+      level <= acc[39:8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (floor_end) begin
+      threshold <= upd_ch ? thresh[1] : thresh[0];
+    end else if (state == PRODUCT) begin
+      threshold <= {threshold[6:0], 1'b0};
+    end
+  end
+
+  // SOURCE WORDS
+  logic        notch;
+  logic [31:0] pass_word;
+  logic [31:0] default_word;
+  logic [8:0]  notch_total;
+
+  assign notch = {4'd0, rd_data, 4'd0} > acc;
+
+  always_comb begin
+    case (d2_bin)
+      3'd0: default_word = 32'h0000_7fff;
+      3'd1: default_word = 32'ha57e_5a82;
+      3'd2: default_word = 32'h8001_0000;
+      3'd3: default_word = 32'ha57e_a57e;
+      3'd4: default_word = 32'h0000_8001;
+      3'd5: default_word = 32'h5a82_a57e;
+      3'd6: default_word = 32'h7fff_0000;
+      default: default_word = 32'h5a82_5a82;
+    endcase
+  end
+
+  always_comb begin
+    if (forward) begin
+      pass_word = d2_zero ? 32'd0 : rd_data;
+    end else begin
+      pass_word = notch ? 32'd0 : default_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == PRODUCT) begin
+      notch_total <= 9'd0;
+    end else if (state == NI_FEED && d2_valid && notch) begin
+      notch_total <= notch_total + 9'd1;
+    end
+  end
+
+  // SOURCE BUFFER
+  // Four words keep one word a cycle flowing past the two-cycle read latency.
+  logic [31:0] fifo_data [4];
+  logic [1:0]  fifo_wr_ptr;
+  logic [1:0]  fifo_rd_ptr;
+  logic        push;
+  logic        pop;
+  logic        pass_started;
+
+  assign push = d2_valid && feeding;
+  assign pop = nd_src_take && fifo_count != 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_wr_ptr <= 2'd0;
+      fifo_rd_ptr <= 2'd0;
+      fifo_count <= 3'd0;
+    end else begin
+      if (push) begin
+        fifo_wr_ptr <= fifo_wr_ptr + 2'd1;
+      end
+      if (pop) begin
+        fifo_rd_ptr <= fifo_rd_ptr + 2'd1;
+      end
+      fifo_count <= fifo_count + {2'd0, push} - {2'd0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo_data[fifo_wr_ptr] <= pass_word;
+    end
+  end
+
+  assign nd_src_valid = fifo_count != 3'd0;
+  assign nd_src_data = fifo_data[fifo_rd_ptr];
+  assign nd_pass_req = feeding && !pass_started && fifo_count == 3'd4;
+  assign nd_pass_type = forward ? PASS_NF : PASS_NI;
+  assign nd_pass_ch = upd_ch;
+
+  // SEQUENCE
+  logic feed_done;
+  logic ni_last;
+
+  assign feed_done = pass_started && read_index[8] && !d1_valid && !d2_valid && fifo_count == 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      upd_ch <= 1'b0;
+      turn <= 1'b0;
+      read_index <= 9'd0;
+      pass_started <= 1'b0;
+      ni_last <= 1'b0;
+      resp_last <= 1'b0;
+    end else begin
+      if (feeding && nd_pass_start) begin
+        pass_started <= 1'b1;
+      end
+      if (ni_last_word && upd_active) begin
+        ni_last <= 1'b1;
+      end
+      if (nf_last_word) begin
+        resp_last <= 1'b1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= FLOOR_MEAN;
+            upd_ch <= start_ch;
+            turn <= !start_ch;
+            read_index <= 9'd0;
+          end
+        end
+
+        FLOOR_MEAN,
+        FLOOR_CLIP: begin
+          if (floor_end && state == FLOOR_MEAN) begin
+            state <= FLOOR_CLIP;
+            read_index <= 9'd0;
+          end else if (floor_end) begin
+            state <= PRODUCT;
+            read_index <= 9'd0;
+          end else if (launch) begin
+            read_index <= read_index + 9'd1;
+          end
+        end
+
+        PRODUCT: begin
+          if (read_index[2:0] == 3'd7) begin
+            state <= NI_FEED;
+            read_index <= 9'd0;
+            pass_started <= 1'b0;
+            ni_last <= 1'b0;
+          end else begin
+            read_index <= read_index + 9'd1;
+          end
+        end
+
+        NI_FEED,
+        NF_FEED: begin
+          if (feed_done && state == NI_FEED) begin
+            state <= NI_OUT;
+          end else if (feed_done) begin
+            state <= NF_OUT;
+          end else if (launch) begin
+            read_index <= read_index + 9'd1;
+          end
+        end
+
+        NI_OUT: begin
+          // Taps are read back only once the last one has reached the macro.
+          if (ni_last && !pipe_busy[upd_ch] && close_ready) begin
+            state <= NF_FEED;
+            read_index <= 9'd0;
+            pass_started <= 1'b0;
+          end
+        end
+
+        default: begin
+          if (finish) begin
+            state <= IDLE;
+            resp_last <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // RESPONSE WRITES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resp_wr_en <= 1'b0;
+    end else begin
+      resp_wr_en <= nf_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    resp_wr_addr <= {eng_out_ch, eng_out_pos};
+    resp_wr_data <= eng_out_data;
+  end
+
+  // CYCLE COUNTS
+  logic [1:0][15:0] since_block;
+  logic [1:0][15:0] since_gap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_block <= '0;
+      since_gap <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (block_done[c]) begin
+          since_block[c] <= 16'd1;
+        end else if (since_block[c] != 16'hffff) begin
+          since_block[c] <= since_block[c] + 16'd1;
+        end
+        if (gap_end[c]) begin
+          since_gap[c] <= 16'd1;
+        end else if (since_gap[c] != 16'hffff) begin
+          since_gap[c] <= since_gap[c] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // STATUS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upd_resolved <= 2'b00;
+      resp_valid <= 2'b00;
+      upd_done_cnt <= '0;
+      upd_skip_cnt <= '0;
+      upd_cycles <= '0;
+      notched <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        upd_resolved[c] <= skip[c] || count_clear[c];
+        if (skip[c]) begin
+          upd_skip_cnt[c] <= upd_skip_cnt[c] + 16'd1;
+        end
+        if (count_clear[c]) begin
+          resp_valid[c] <= 1'b1;
+          upd_done_cnt[c] <= upd_done_cnt[c] + 16'd1;
+          upd_cycles[c] <= {since_gap[c], since_block[c]};
+          notched[c] <= notch_total;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,424 @@
+// Bin power averages of estimation blocks, kept in mem_avg for the notch designer.
+module spectral_estimator
+  import grackle_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             eng_adv,
+  input  logic             eng_out_valid,
+  input  logic [2:0]       eng_out_type,
+  input  logic             eng_out_ch,
+  input  logic [7:0]       eng_out_pos,
+  input  logic [31:0]      eng_out_data,
+
+  output logic             nd_pass_req,
+  output logic [2:0]       nd_pass_type,
+  output logic             nd_pass_ch,
+  input  logic             nd_pass_start,
+  output logic             nd_src_valid,
+  output logic [31:0]      nd_src_data,
+  input  logic             nd_src_take,
+
+  input  logic [1:0]       gap_end,
+  input  logic [1:0]       e_pending,
+  input  logic [1:0]       fclose_done,
+  output logic [1:0]       upd_resolved,
+
+  output logic             resp_wr_en,
+  output logic [8:0]       resp_wr_addr,
+  output logic [31:0]      resp_wr_data,
+  output logic [1:0]       resp_valid,
+
+  input  logic [1:0][7:0]  thresh,
+  input  logic [1:0][7:0]  min_count,
+
+  input  logic             avg_rd_req,
+  input  logic [8:0]       avg_rd_addr,
+  output logic             avg_rd_ack,
+  output logic [31:0]      avg_rd_data,
+
+  output logic [1:0][7:0]  est_count,
+  output logic [1:0][15:0] upd_done_cnt,
+  output logic [1:0][15:0] upd_skip_cnt,
+  output logic [1:0][31:0] upd_cycles,
+  output logic [1:0][8:0]  notched
+);
+
+  // BUS DECODE
+  logic        bus_take;
+  logic [7:0]  bus_bin;
+  logic [8:0]  bus_addr;
+  logic        bus_tap_bin;
+  logic        upd_active;
+  logic        upd_ch;
+  logic        est_word;
+  logic        tap_word;
+  logic [15:0] window_weight;
+
+  assign bus_take = eng_adv && eng_out_valid;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      bus_bin[i] = eng_out_pos[7 - i];
+    end
+  end
+
+  assign bus_addr = {eng_out_ch, bus_bin};
+  assign bus_tap_bin = !bus_bin[7] && (!bus_bin[6] || bus_bin[5:0] == 6'd0);
+
+  // Blocks of a channel whose update is running belong to the next gap. They are dropped,
+  // because words 0 to 64 of the channel hold taps and the count is cleared at the end.
+  assign est_word = bus_take && eng_out_type == PASS_E && !(upd_active && eng_out_ch == upd_ch);
+  assign tap_word = bus_take && eng_out_type == PASS_NI && upd_active && bus_tap_bin;
+
+  window_rom u_window_rom (
+    .index  (bus_bin[6:0]),
+    .weight (window_weight)
+  );
+
+  // BLOCK COUNT
+  logic [1:0] block_done;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      block_done[c] = est_word && eng_out_ch == c[0] && eng_out_pos == 8'd255;
+    end
+  end
+
+  logic [1:0] count_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_count <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (count_clear[c]) begin
+          est_count[c] <= 8'd0;
+        end else if (block_done[c] && est_count[c] != 8'd255) begin
+          est_count[c] <= est_count[c] + 8'd1;
+        end
+      end
+    end
+  end
+
+  // SQUARER OPERANDS
+  // Two squarers serve both kinds of word. A power word needs |Xr| and |Xi|. A tap needs two
+  // products h*w, each formed in its own cycle as ((h+w)**2 - (h-w)**2) / 4. This works because
+  // tap positions (multiples of 4, and 2) are at least two words apart.
+  typedef enum logic [1:0] {
+    POWER,
+    TAP_RE,
+    TAP_IM
+  } kind_t;
+
+  logic               s1_valid;
+  kind_t              s1_kind;
+  logic               s1_first;
+  logic [8:0]         s1_addr;
+  logic [15:0]        s1_root_a;
+  logic [15:0]        s1_root_b;
+  logic signed [15:0] s1_held_im;
+  logic signed [15:0] s1_held_weight;
+  logic               second_half;
+  logic signed [16:0] left_a;
+  logic signed [16:0] left_b;
+  logic signed [16:0] right;
+  logic signed [16:0] sum_a;
+  logic signed [16:0] difference_b;
+
+  assign second_half = s1_valid && s1_kind == TAP_RE;
+
+  always_comb begin
+    if (second_half) begin
+      left_a = 17'(s1_held_im);
+      left_b = 17'(s1_held_im);
+      right = 17'(s1_held_weight);
+    end else if (est_word) begin
+      left_a = 17'($signed(eng_out_data[15:0]));
+      left_b = 17'($signed(eng_out_data[31:16]));
+      right = 17'sd0;
+    end else begin
+      left_a = 17'($signed(eng_out_data[15:0]));
+      left_b = 17'($signed(eng_out_data[15:0]));
+      right = 17'(window_weight);
+    end
+  end
+
+  assign sum_a = left_a + right;
+  assign difference_b = left_b - right;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= est_word || tap_word || second_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_half) begin
+      s1_kind <= TAP_IM;
+    end else if (est_word) begin
+      s1_kind <= POWER;
+    end else begin
+      s1_kind <= TAP_RE;
+    end
+    if (!second_half) begin
+      s1_first <= est_count[eng_out_ch] == 8'd0;
+      s1_addr <= bus_addr;
+      s1_held_im <= eng_out_data[31:16];
+      s1_held_weight <= window_weight;
+    end
+    s1_root_a <= sum_a[16] ? 16'(-sum_a) : sum_a[15:0];
+    s1_root_b <= difference_b[16] ? 16'(-difference_b) : difference_b[15:0];
+  end
+
+  // SQUARES
+  logic        s2_valid;
+  kind_t       s2_kind;
+  logic        s2_first;
+  logic [8:0]  s2_addr;
+  logic [31:0] square_a;
+  logic [31:0] square_b;
+  logic [31:0] s2_square_a;
+  logic [31:0] s2_square_b;
+
+  squarer u_squarer_a (
+    .value  (s1_root_a),
+    .square (square_a)
+  );
+
+  squarer u_squarer_b (
+    .value  (s1_root_b),
+    .square (square_b)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_kind <= s1_kind;
+    s2_first <= s1_first;
+    s2_addr <= s1_addr;
+    s2_square_a <= square_a;
+    s2_square_b <= square_b;
+  end
+
+  // POWER AND TAP ROUNDING
+  // rsh(h*w, 15) is (square_a - square_b + 2**16) >> 17. A tap never leaves 16 bits
+  // (|h*w| < 2**30 with w <= 32767), so it needs no clamp.
+  logic        s3_valid;
+  logic        s3_power;
+  logic        s3_first;
+  logic [8:0]  s3_addr;
+  logic [31:0] s3_data;
+  logic [32:0] power_sum;
+  logic [33:0] product_round;
+  logic [15:0] tap_re;
+
+  assign power_sum = {1'b0, s2_square_a} + {1'b0, s2_square_b};
+  assign product_round = {2'b00, s2_square_a} - {2'b00, s2_square_b} + 34'd65536;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid && s2_kind != TAP_RE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_kind == TAP_RE) begin
+      tap_re <= product_round[32:17];
+    end
+    s3_power <= s2_kind == POWER;
+    s3_first <= s2_first;
+    s3_addr <= s2_addr;
+    if (s2_kind == POWER) begin
+      s3_data <= {3'd0, power_sum[32:4]};
+    end else begin
+      s3_data <= {product_round[32:17], tap_re};
+    end
+  end
+
+  // SATURATING SUM
+  logic [31:0] avg_data;
+  logic [32:0] sum;
+  logic        wr_en;
+  logic [8:0]  wr_addr;
+  logic [31:0] wr_data;
+
+  assign sum = {1'b0, avg_data} + {1'b0, s3_data};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_en <= 1'b0;
+    end else begin
+      wr_en <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_addr <= s3_addr;
+    if (!s3_power || s3_first) begin
+      wr_data <= s3_data;
+    end else if (sum[32]) begin
+      wr_data <= 32'hffff_ffff;
+    end else begin
+      wr_data <= sum[31:0];
+    end
+  end
+
+  // A word arriving while a tap's second half holds stage 1 would be lost.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(second_half && (est_word || tap_word)));
+    end
+  end
+
+  // PIPELINE OCCUPANCY
+  logic [1:0] pipe_busy;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      pipe_busy[c] = ((est_word || tap_word) && eng_out_ch == c[0])
+                  || (s1_valid && s1_addr[8] == c[0])
+                  || (s2_valid && s2_addr[8] == c[0])
+                  || (s3_valid && s3_addr[8] == c[0])
+                  || (wr_en && wr_addr[8] == c[0]);
+    end
+  end
+
+  // READ PORT ARBITRATION
+  // Power reads come first, then the designer, then the average window.
+  logic       power_read;
+  logic       design_req;
+  logic [8:0] design_addr;
+  logic       design_grant;
+  logic       window_want;
+  logic       window_hit;
+  logic       window_read;
+  logic       window_wait1;
+  logic       window_wait2;
+  logic       rd_en;
+  logic [8:0] rd_addr;
+
+  assign power_read = s1_valid && s1_kind == POWER;
+  assign design_grant = design_req && !power_read;
+
+  // A window read must not meet a write to its word still in flight: the macro gives no
+  // defined result for a read and a write of one address in the same cycle.
+  assign window_hit = ((est_word || tap_word) && bus_addr == avg_rd_addr)
+                   || (s1_valid && s1_addr == avg_rd_addr)
+                   || (s2_valid && s2_addr == avg_rd_addr)
+                   || (s3_valid && s3_addr == avg_rd_addr)
+                   || (wr_en && wr_addr == avg_rd_addr);
+  assign window_want = avg_rd_req && !avg_rd_ack && !window_wait1 && !window_wait2;
+  assign window_read = window_want && !power_read && !design_req && !window_hit;
+
+  assign rd_en = power_read || design_req || window_read;
+
+  always_comb begin
+    if (power_read) begin
+      rd_addr = s1_addr;
+    end else if (design_req) begin
+      rd_addr = design_addr;
+    end else begin
+      rd_addr = avg_rd_addr;
+    end
+  end
+
+  // AVERAGE MEMORY
+  logic [31:0] rd_data;
+  logic [31:0] unused_rdata;
+
+  sram_512x32 mem_avg (
+    .clk      (clk),
+    .p0_en    (wr_en),
+    .p0_we    (wr_en),
+    .p0_addr  (wr_addr),
+    .p0_wdata (wr_data),
+    .p0_rdata (unused_rdata),
+    .p1_en    (rd_en),
+    .p1_addr  (rd_addr),
+    .p1_rdata (rd_data)
+  );
+
+  // Read data is captured straight from the macro pins.
+  always_ff @(posedge clk) begin
+    avg_data <= rd_data;
+  end
+
+  // AVERAGE WINDOW
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_wait1 <= 1'b0;
+      window_wait2 <= 1'b0;
+      avg_rd_ack <= 1'b0;
+    end else begin
+      window_wait1 <= window_read;
+      window_wait2 <= window_wait1;
+      if (window_wait2) begin
+        avg_rd_ack <= 1'b1;
+      end else if (!avg_rd_req) begin
+        avg_rd_ack <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_wait2) begin
+      avg_rd_data <= avg_data;
+    end
+  end
+
+  // NOTCH DESIGNER
+  notch_designer u_notch_designer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .eng_adv       (eng_adv),
+    .eng_out_valid (eng_out_valid),
+    .eng_out_type  (eng_out_type),
+    .eng_out_ch    (eng_out_ch),
+    .eng_out_pos   (eng_out_pos),
+    .eng_out_data  (eng_out_data),
+    .nd_pass_req   (nd_pass_req),
+    .nd_pass_type  (nd_pass_type),
+    .nd_pass_ch    (nd_pass_ch),
+    .nd_pass_start (nd_pass_start),
+    .nd_src_valid  (nd_src_valid),
+    .nd_src_data   (nd_src_data),
+    .nd_src_take   (nd_src_take),
+    .gap_end       (gap_end),
+    .e_pending     (e_pending),
+    .fclose_done   (fclose_done),
+    .upd_resolved  (upd_resolved),
+    .resp_wr_en    (resp_wr_en),
+    .resp_wr_addr  (resp_wr_addr),
+    .resp_wr_data  (resp_wr_data),
+    .resp_valid    (resp_valid),
+    .thresh        (thresh),
+    .min_count     (min_count),
+    .est_count     (est_count),
+    .block_done    (block_done),
+    .pipe_busy     (pipe_busy),
+    .count_clear   (count_clear),
+    .upd_active    (upd_active),
+    .upd_ch        (upd_ch),
+    .rd_req        (design_req),
+    .rd_addr       (design_addr),
+    .rd_grant      (design_grant),
+    .rd_data       (avg_data),
+    .upd_done_cnt  (upd_done_cnt),
+    .upd_skip_cnt  (upd_skip_cnt),
+    .upd_cycles    (upd_cycles),
+    .notched       (notched)
+  );
+
+endmodule

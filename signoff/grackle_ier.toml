@@ -1,0 +1,40 @@
+include = "signoff/grackle_ier.limits.toml"
+design = "design.json"
+patience = 4
+related_clocks = [["clk_core", "clk_half", "clk_qtr"]]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_half_n", "rst_qtr_n"]
+modes = ["func"]
+reason = "each domain's reset pin is synchronized by two flip-flops on its own clock; the chip reset, all three pins low, clears the synchronizers asynchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_half_n", "rst_qtr_n"]
+modes = ["shift"]
+reason = "in shift mode the synchronizer outputs are held inactive by scan_mode and the tester keeps the reset pins high"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; the RTL declares the scan ports and holds scan_out low"
