@@ -1,0 +1,186 @@
+// Equalizer FIFO output: filtered indices, burst windows and the burst sample stream.
+module ola_drain
+  import grackle_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              seg_push,
+  input  logic              seg_ch,
+  input  logic [15:0]       seg_first,
+  input  logic [7:0]        seg_len,
+  output logic              seg_room,
+
+  input  logic [7:0]        fifo_written,
+  output logic              take,
+  output logic              rd_req,
+  output logic [6:0]        rd_addr,
+  input  logic              rd_grant,
+  input  logic [31:0]       rd_data,
+
+  input  logic [1:0]        win_valid,
+  input  logic [1:0][15:0]  win_start,
+  input  logic [1:0][15:0]  win_len,
+  output logic [1:0]        win_pop,
+
+  output logic              eqf_valid,
+  input  logic              eqf_ready,
+  output logic [EQIN_W-1:0] eqf_data
+);
+
+  // SEGMENTS
+  // One segment per block: its channel, the filtered index of its first
+  // sample and the number of samples it puts into the FIFO.
+  logic        seg_ch_q [4];
+  logic [15:0] seg_first_q [4];
+  logic [7:0]  seg_len_q [4];
+  logic [1:0]  seg_rp;
+  logic [1:0]  seg_wp;
+  logic [2:0]  seg_cnt;
+  logic [7:0]  pos;                // samples of the head segment taken
+  logic [7:0]  fifo_read;          // FIFO words taken, with wrap bit
+
+  assign seg_room = seg_cnt != 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (seg_push) begin
+      seg_ch_q[seg_wp] <= seg_ch;
+      seg_first_q[seg_wp] <= seg_first;
+      seg_len_q[seg_wp] <= seg_len;
+    end
+  end
+
+  // WINDOW COMPARE
+  logic        have;
+  logic        ch;
+  logic [15:0] idx;
+  logic [15:0] offset;
+  logic        win;
+  logic        ahead;
+  logic        past;
+  logic        burst;
+  logic        last;
+  logic        pop_wait;           // the framer shows the next window after a pop
+  logic        credit;
+  logic        seg_end;
+  logic        t1_v;
+  logic [2:0]  t1_tag;
+  logic        t2_v;
+  logic [2:0]  t2_tag;
+  logic [1:0]  out_cnt;
+
+  assign have = seg_cnt != 3'd0 && fifo_written != fifo_read && !pop_wait;
+  assign ch = seg_ch_q[seg_rp];
+  assign idx = seg_first_q[seg_rp] + {8'd0, pos};
+  assign offset = idx - win_start[ch] - GROUP_DELAY[15:0];
+  assign win = win_valid[ch];
+  assign ahead = offset[15];
+  assign past = win && !ahead && offset >= win_len[ch];
+  assign burst = win && !ahead && offset < win_len[ch];
+  assign last = offset == win_len[ch] - 16'd1;
+
+  // Reads in flight and the output stage never hold more than two samples.
+  assign credit = ({1'b0, out_cnt} + {2'b00, t1_v} + {2'b00, t2_v}) < 3'd2;
+
+  assign rd_req = have && burst && credit;
+  assign rd_addr = fifo_read[6:0];
+  assign take = have && (!burst && !past || rd_req && rd_grant);
+  assign seg_end = take && pos == seg_len_q[seg_rp] - 8'd1;
+
+  always_comb begin
+    win_pop = 2'b00;
+    if (have && (past || (rd_req && rd_grant && last))) begin
+      win_pop[ch] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_rp <= '0;
+      seg_wp <= '0;
+      seg_cnt <= '0;
+      pos <= '0;
+      fifo_read <= '0;
+      pop_wait <= 1'b0;
+      t1_v <= 1'b0;
+      t2_v <= 1'b0;
+    end else begin
+      if (seg_push) begin
+        seg_wp <= seg_wp + 2'd1;
+      end
+      if (seg_end) begin
+        seg_rp <= seg_rp + 2'd1;
+      end
+      seg_cnt <= seg_cnt + {2'b00, seg_push} - {2'b00, seg_end};
+      if (take) begin
+        fifo_read <= fifo_read + 8'd1;
+        pos <= seg_end ? 8'd0 : pos + 8'd1;
+      end
+      pop_wait <= win_pop != 2'b00;
+      t1_v <= rd_req && rd_grant;
+      t2_v <= t1_v;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t1_tag <= {last, offset == 16'd0, ch};
+    t2_tag <= t1_tag;
+  end
+
+  // OUTPUT STAGE
+  logic [EQIN_W-1:0] out_q [2];
+  logic              out_wp;
+  logic              out_rp;
+  logic              out_pop;
+
+  assign eqf_valid = out_cnt != 2'd0;
+  assign eqf_data = out_q[out_rp];
+  assign out_pop = eqf_valid && eqf_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_wp <= 1'b0;
+      out_rp <= 1'b0;
+      out_cnt <= '0;
+    end else begin
+      if (t2_v) begin
+        out_wp <= !out_wp;
+      end
+      if (out_pop) begin
+        out_rp <= !out_rp;
+      end
+      out_cnt <= out_cnt + {1'b0, t2_v} - {1'b0, out_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (t2_v) begin
+      out_q[out_wp] <= {t2_tag, rd_data};
+    end
+  end
+
+  // ASSERTIONS
+`ifndef SYNTHESIS
+`ifndef __ICARUS__
+  // Icarus does not parse concurrent assertions.
+  property fifo_bounds;
+    @(posedge clk) disable iff (!rst_n)
+      (fifo_written - fifo_read) <= 8'd128;
+  endproperty
+  assert property (fifo_bounds);
+
+  property segment_bounds;
+    @(posedge clk) disable iff (!rst_n)
+      seg_push |-> seg_room;
+  endproperty
+  assert property (segment_bounds);
+
+  property output_bounds;
+    @(posedge clk) disable iff (!rst_n)
+      out_cnt <= 2'd2 && !(t2_v && out_cnt == 2'd2 && !out_pop);
+  endproperty
+  assert property (output_bounds);
+`endif
+`endif
+
+endmodule
