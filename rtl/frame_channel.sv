@@ -1,0 +1,352 @@
+// Sample index, stream and gap classification and block queues of one channel.
+module frame_channel
+  import grackle_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        smp_valid,     // pin register holds a sample, written in this cycle
+  output logic [8:0]  wr_addr,
+
+  input  logic        map_valid,     // burst map entry of this channel offered
+  input  logic        map_kind,
+  input  logic [15:0] map_start,
+  input  logic [15:0] map_len,
+  output logic        map_take,
+  output logic        map_late,
+
+  output logic        fblk_valid,
+  output logic [8:0]  fblk_addr,
+  output logic [7:0]  fblk_count,
+  output logic        fblk_close,
+  output logic [15:0] fblk_first,
+  input  logic        fblk_take,
+  input  logic        fblk_done,
+  output logic        eblk_valid,
+  output logic [8:0]  eblk_addr,
+  input  logic        eblk_take,
+  output logic        gap_end,
+  input  logic        upd_resolved,
+
+  output logic        win_valid,
+  output logic [15:0] win_start,
+  output logic [15:0] win_len,
+  input  logic        win_pop,
+
+  output logic        overflow,
+  output logic [7:0]  est_skip
+);
+
+  // SAMPLE INDEX
+  logic [15:0] index;
+  logic [15:0] index_next;
+  logic [15:0] overwritten;          // index of the sample that this write replaces
+
+  assign index_next = index + {15'd0, smp_valid};
+  assign overwritten = index - 16'd512;
+  assign wr_addr = index[8:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index <= '0;
+    end else begin
+      index <= index_next;
+    end
+  end
+
+  // MAP ENTRIES
+  // An entry is late when a sample at or after its start has already been classified.
+  logic        late;
+  logic        long_gap;
+  logic        gap_full;
+  logic        win_full;
+  logic        gap_push;
+  logic        win_push;
+  logic [15:0] lead;
+
+  assign lead = map_start - index_next;
+  assign late = lead[15];
+  assign long_gap = map_kind && (map_len[15:8] != 8'd0);
+
+  always_comb begin
+    map_take = 1'b0;
+    gap_push = 1'b0;
+    win_push = 1'b0;
+    if (map_valid) begin
+      if (late) begin
+        map_take = 1'b1;
+      end else if (!map_kind) begin
+        map_take = !win_full;
+        win_push = !win_full;
+      end else if (long_gap) begin
+        map_take = !gap_full;
+        gap_push = !gap_full;
+      end else begin
+        map_take = 1'b1;
+      end
+    end
+  end
+
+  assign map_late = map_valid & late;
+
+  // LONG GAP QUEUE
+  logic        gap_valid;
+  logic [31:0] gap_head;
+  logic [15:0] gap_start;
+  logic [15:0] gap_len;
+  logic [15:0] gap_offset;
+  logic        in_gap;
+  logic        gap_first;
+  logic        gap_last;
+  logic        gap_pop;
+  logic        gap_active;
+  logic [15:0] gap_position;
+
+  shift_queue #(.W(32), .DEPTH(4)) u_gap_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (gap_push),
+    .push_data  ({map_len, map_start}),
+    .full       (gap_full),
+    .pop        (gap_pop),
+    .head_valid (gap_valid),
+    .head_data  (gap_head)
+  );
+
+  assign gap_start = gap_head[15:0];
+  assign gap_len = gap_head[31:16];
+  assign gap_first = !gap_active && gap_valid && (index == gap_start);
+  assign in_gap = gap_active || gap_first;
+  assign gap_offset = gap_active ? gap_position : 16'd0;
+  assign gap_last = in_gap && (gap_offset == gap_len - 16'd1);
+  assign gap_pop = smp_valid && gap_last;
+
+  // Position within the head gap, so that gaps of any length compare exactly
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_active <= 1'b0;
+    end else if (smp_valid && in_gap) begin
+      gap_active <= !gap_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (smp_valid && in_gap) begin
+      gap_position <= gap_offset + 16'd1;
+    end
+  end
+
+  // BURST WINDOW QUEUE
+  logic [31:0] win_head;
+
+  shift_queue #(.W(32), .DEPTH(4)) u_win_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (win_push),
+    .push_data  ({map_len, map_start}),
+    .full       (win_full),
+    .pop        (win_pop),
+    .head_valid (win_valid),
+    .head_data  (win_head)
+  );
+
+  assign win_start = win_head[15:0];
+  assign win_len = win_head[31:16];
+
+  // CLASSIFIED SAMPLE
+  logic        cls_valid;
+  logic        cls_gap;
+  logic        cls_first;
+  logic        cls_last;
+  logic        cls_eblk;             // completes a group of 256 gap samples
+  logic [15:0] cls_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cls_valid <= 1'b0;
+    end else begin
+      cls_valid <= smp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cls_gap <= in_gap;
+    cls_first <= gap_first;
+    cls_last <= gap_last;
+    cls_eblk <= in_gap && (gap_offset[7:0] == 8'hff);
+    cls_index <= index;
+  end
+
+  // STREAM BLOCKS
+  // Stream samples are contiguous up to a gap start, so a block's first index follows from the count.
+  logic [7:0]  stream_count;
+  logic        stream_sample;
+  logic        block_full;
+  logic        block_close;
+  logic        block_push;
+  logic [15:0] block_first;
+  logic [7:0]  block_count;
+
+  assign stream_sample = cls_valid && !cls_gap;
+  assign block_full = stream_sample && (stream_count == 8'd191);
+  assign block_close = cls_valid && cls_first;
+  assign block_push = block_full || block_close;
+  assign block_first = block_close ? cls_index - {8'd0, stream_count} : cls_index - 16'd191;
+  assign block_count = block_close ? stream_count : 8'd192;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_count <= '0;
+    end else if (block_push) begin
+      stream_count <= '0;
+    end else if (stream_sample) begin
+      stream_count <= stream_count + 8'd1;
+    end
+  end
+
+  // UPDATE HOLD
+  // Each block carries the number of long gaps ended before it and waits until as many
+  // updates have resolved. Two bits suffice because at most two updates are outstanding.
+  logic [1:0] gaps_ended;
+  logic [1:0] updates_resolved;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gaps_ended <= '0;
+      updates_resolved <= '0;
+    end else begin
+      if (cls_valid && cls_last) begin
+        gaps_ended <= gaps_ended + 2'd1;
+      end
+      if (upd_resolved) begin
+        updates_resolved <= updates_resolved + 2'd1;
+      end
+    end
+  end
+
+  // FILTER BLOCK QUEUE
+  // Entries run from done_ptr (oldest not yet read) over take_ptr (next to show) to write_ptr.
+  logic [15:0] queue_first [4];
+  logic [7:0]  queue_count [4];
+  logic        queue_close [4];
+  logic [1:0]  queue_gen [4];
+  logic [2:0]  done_ptr;
+  logic [2:0]  take_ptr;
+  logic [2:0]  write_ptr;
+  logic [2:0]  used;
+  logic        queue_room;
+  logic [1:0]  head;
+  logic [1:0]  head_wait;
+  logic        block_lost;
+
+  assign used = write_ptr - done_ptr;
+  assign queue_room = used != 3'd4;
+  assign head = take_ptr[1:0];
+  assign head_wait = updates_resolved - queue_gen[head];
+  assign block_lost = block_push && !queue_room;
+
+  assign fblk_valid = (take_ptr != write_ptr) && !head_wait[1];
+  assign fblk_first = queue_first[head];
+  assign fblk_addr = queue_first[head][8:0];
+  assign fblk_count = queue_count[head];
+  assign fblk_close = queue_close[head];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_ptr <= '0;
+      take_ptr <= '0;
+      write_ptr <= '0;
+    end else begin
+      if (block_push && queue_room) begin
+        write_ptr <= write_ptr + 3'd1;
+      end
+      if (fblk_take) begin
+        take_ptr <= take_ptr + 3'd1;
+      end
+      if (fblk_done) begin
+        done_ptr <= done_ptr + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_push && queue_room) begin
+      queue_first[write_ptr[1:0]] <= block_first;
+      queue_count[write_ptr[1:0]] <= block_count;
+      queue_close[write_ptr[1:0]] <= block_close;
+      queue_gen[write_ptr[1:0]] <= gaps_ended;
+    end
+  end
+
+  // OVERWRITE CHECK
+  // Writes advance one index at a time, so a block is first hit at its first sample.
+  logic hit_block;
+  logic [1:0] slot_age;
+
+  always_comb begin
+    hit_block = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      slot_age = i[1:0] - done_ptr[1:0];
+      if ({1'b0, slot_age} < used && queue_count[i] != 8'd0 && queue_first[i] == overwritten) begin
+        hit_block = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow <= 1'b0;
+    end else if ((smp_valid && hit_block) || block_lost) begin
+      overflow <= 1'b1;
+    end
+  end
+
+  // ESTIMATION BLOCK
+  // A waiting block is withdrawn once a write reaches its first sample.
+  logic [15:0] eblk_first;
+  logic        eblk_new;
+  logic        eblk_hit;
+  logic        eblk_skip;
+
+  assign eblk_new = cls_valid && cls_eblk;
+  assign eblk_hit = smp_valid && eblk_valid && !eblk_take && (eblk_first == overwritten);
+  assign eblk_skip = eblk_valid && !eblk_take && (eblk_new || eblk_hit);
+  assign eblk_addr = eblk_first[8:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eblk_valid <= 1'b0;
+      est_skip <= '0;
+    end else begin
+      if (eblk_new) begin
+        eblk_valid <= 1'b1;
+      end else if (eblk_take || eblk_hit) begin
+        eblk_valid <= 1'b0;
+      end
+      if (eblk_skip && est_skip != 8'hff) begin
+        est_skip <= est_skip + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (eblk_new) begin
+      eblk_first <= cls_index - 16'd255;
+    end
+  end
+
+  // GAP END
+  // Raised one cycle after the gap's last estimation block becomes visible.
+  logic gap_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_done <= 1'b0;
+      gap_end <= 1'b0;
+    end else begin
+      gap_done <= cls_valid && cls_last;
+      gap_end <= gap_done;
+    end
+  end
+
+endmodule

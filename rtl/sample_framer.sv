@@ -1,0 +1,181 @@
+// Sample pin registers, input buffers, burst map port and block formation of both channels.
+module sample_framer
+  import grackle_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   qclk,
+  input  logic                   qrst_n,
+
+  input  logic [31:0]            smp0_data,
+  input  logic                   smp0_valid,
+  input  logic [31:0]            smp1_data,
+  input  logic                   smp1_valid,
+
+  input  logic                   map_valid,
+  output logic                   map_ready,
+  input  logic [MAP_W-1:0]       map_data,
+
+  input  logic [1:0]             in_rd_en,
+  input  logic [1:0][8:0]        in_rd_addr,
+  output logic [1:0][31:0]       in_rd_data,
+
+  output logic [1:0]             fblk_valid,
+  output logic [1:0][8:0]        fblk_addr,
+  output logic [1:0][7:0]        fblk_count,
+  output logic [1:0]             fblk_close,
+  output logic [1:0][15:0]       fblk_first,
+  input  logic [1:0]             fblk_take,
+  input  logic [1:0]             fblk_done,
+  output logic [1:0]             eblk_valid,
+  output logic [1:0][8:0]        eblk_addr,
+  input  logic [1:0]             eblk_take,
+  input  logic [1:0]             eblk_done,
+  output logic [1:0]             gap_end,
+  input  logic [1:0]             upd_resolved,
+
+  output logic [1:0]             win_valid,
+  output logic [1:0][15:0]       win_start,
+  output logic [1:0][15:0]       win_len,
+  input  logic [1:0]             win_pop,
+
+  output logic [1:0]             overflow,
+  output logic [1:0][7:0]        est_skip,
+  output logic [7:0]             map_late
+);
+
+  // PIN REGISTERS
+  logic [1:0][31:0] smp_data_q;
+  logic [1:0]       smp_valid_q;
+
+  always_ff @(posedge clk) begin
+    smp_data_q[0] <= smp0_data;
+    smp_data_q[1] <= smp1_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_valid_q <= '0;
+    end else begin
+      smp_valid_q <= {smp1_valid, smp0_valid};
+    end
+  end
+
+  // MAP PORT
+  logic             stage_valid;
+  logic             stage_ready;
+  logic [MAP_W-1:0] stage_data;
+  logic             entry_valid;
+  logic             entry_ready;
+  logic [MAP_W-1:0] entry_data;
+
+  map_port u_map_port (
+    .qclk       (qclk),
+    .qrst_n     (qrst_n),
+    .core_rst_n (rst_n),
+    .map_valid  (map_valid),
+    .map_ready  (map_ready),
+    .map_data   (map_data),
+    .out_valid  (stage_valid),
+    .out_ready  (stage_ready),
+    .out_data   (stage_data)
+  );
+
+  xfer_fifo #(.W(MAP_W), .DEPTH(2)) u_map_fifo (
+    .wclk         (qclk),
+    .wrst_n       (qrst_n),
+    .w_peer_rst_n (rst_n),
+    .w_valid      (stage_valid),
+    .w_ready      (stage_ready),
+    .w_data       (stage_data),
+    .rclk         (clk),
+    .rrst_n       (rst_n),
+    .r_peer_rst_n (qrst_n),
+    .r_valid      (entry_valid),
+    .r_ready      (entry_ready),
+    .r_data       (entry_data)
+  );
+
+  // ENTRY ROUTING
+  logic       entry_chan;
+  logic [1:0] offer;
+  logic [1:0] take;
+  logic [1:0] late;
+
+  assign entry_chan = entry_data[0];
+  assign offer[0] = entry_valid && !entry_chan;
+  assign offer[1] = entry_valid && entry_chan;
+  assign entry_ready = entry_chan ? take[1] : take[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_late <= '0;
+    end else if ((late != 2'b00) && (map_late != 8'hff)) begin
+      map_late <= map_late + 8'd1;
+    end
+  end
+
+  // CHANNELS
+  logic [1:0][8:0] wr_addr;
+
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    frame_channel u_channel (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .smp_valid    (smp_valid_q[c]),
+      .wr_addr      (wr_addr[c]),
+      .map_valid    (offer[c]),
+      .map_kind     (entry_data[1]),
+      .map_start    (entry_data[17:2]),
+      .map_len      (entry_data[33:18]),
+      .map_take     (take[c]),
+      .map_late     (late[c]),
+      .fblk_valid   (fblk_valid[c]),
+      .fblk_addr    (fblk_addr[c]),
+      .fblk_count   (fblk_count[c]),
+      .fblk_close   (fblk_close[c]),
+      .fblk_first   (fblk_first[c]),
+      .fblk_take    (fblk_take[c]),
+      .fblk_done    (fblk_done[c]),
+      .eblk_valid   (eblk_valid[c]),
+      .eblk_addr    (eblk_addr[c]),
+      .eblk_take    (eblk_take[c]),
+      .gap_end      (gap_end[c]),
+      .upd_resolved (upd_resolved[c]),
+      .win_valid    (win_valid[c]),
+      .win_start    (win_start[c]),
+      .win_len      (win_len[c]),
+      .win_pop      (win_pop[c]),
+      .overflow     (overflow[c]),
+      .est_skip     (est_skip[c])
+    );
+  end
+
+  // INPUT BUFFERS
+  logic [1:0][31:0] unused_rdata;
+
+  sram_512x32 mem_in0 (
+    .clk      (clk),
+    .p0_en    (smp_valid_q[0]),
+    .p0_we    (1'b1),
+    .p0_addr  (wr_addr[0]),
+    .p0_wdata (smp_data_q[0]),
+    .p0_rdata (unused_rdata[0]),
+    .p1_en    (in_rd_en[0]),
+    .p1_addr  (in_rd_addr[0]),
+    .p1_rdata (in_rd_data[0])
+  );
+
+  sram_512x32 mem_in1 (
+    .clk      (clk),
+    .p0_en    (smp_valid_q[1]),
+    .p0_we    (1'b1),
+    .p0_addr  (wr_addr[1]),
+    .p0_wdata (smp_data_q[1]),
+    .p0_rdata (unused_rdata[1]),
+    .p1_en    (in_rd_en[1]),
+    .p1_addr  (in_rd_addr[1]),
+    .p1_rdata (in_rd_data[1])
+  );
+
+endmodule
