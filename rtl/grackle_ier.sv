@@ -141,7 +141,7 @@ module grackle_ier
   logic [31:0]       resp_wr_data;
   logic [1:0]        resp_valid;
 
-  logic [1:0][7:0]   thresh;
+  logic [1:0][11:0]  thresh;
   logic [1:0][7:0]   min_count;
   logic [1:0][31:0]  eq_cfg;
   logic [1:0][15:0]  eq_scale;

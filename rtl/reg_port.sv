@@ -23,7 +23,7 @@ module reg_port (
   output logic [1:0]        s_axi_rresp,
   output logic              irq,
 
-  output logic [1:0][7:0]   thresh,
+  output logic [1:0][11:0]  thresh,
   output logic [1:0][7:0]   min_count,
   output logic [1:0][31:0]  eq_cfg,
   output logic [1:0][15:0]  eq_scale,
@@ -115,13 +115,13 @@ module reg_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 2; c++) begin
-        thresh[c] <= 8'h80;
+        thresh[c] <= 12'h680;
         min_count[c] <= 8'h04;
-        eq_cfg[c] <= 32'h0010_2940;
+        eq_cfg[c] <= 32'h0010_0ce0;
         eq_scale[c] <= 16'h0800;
       end
-    end else if (wr_channel && wr_strb[0] && wr_addr[5:2] == 4'd0) begin
-      thresh[wr_chan] <= wr_data[7:0];
+    end else if (wr_channel && wr_addr[5:2] == 4'd0) begin
+      thresh[wr_chan] <= (thresh[wr_chan] & ~byte_mask[11:0]) | (wr_data[11:0] & byte_mask[11:0]);
     end else if (wr_channel && wr_strb[0] && wr_addr[5:2] == 4'd1) begin
       min_count[wr_chan] <= wr_data[7:0];
     end else if (wr_channel && wr_addr[5:2] == 4'd2) begin
@@ -253,7 +253,7 @@ module reg_port (
 
   always_comb begin
     case (rd_addr[5:2])
-      4'd0: channel_word = {24'd0, thresh[rd_chan]};
+      4'd0: channel_word = {20'd0, thresh[rd_chan]};
       4'd1: channel_word = {24'd0, min_count[rd_chan]};
       4'd2: channel_word = eq_cfg[rd_chan];
       4'd3: channel_word = {16'd0, eq_scale[rd_chan]};

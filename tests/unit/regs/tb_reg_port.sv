@@ -27,7 +27,7 @@ module tb_reg_port;
   logic [31:0]       rdata;
   logic [1:0]        rresp;
   logic              irq;
-  logic [1:0][7:0]   thresh;
+  logic [1:0][11:0]  thresh;
   logic [1:0][7:0]   min_count;
   logic [1:0][31:0]  eq_cfg;
   logic [1:0][15:0]  eq_scale;
@@ -315,12 +315,12 @@ module tb_reg_port;
   // TESTS
   task automatic defaults_check(input string name);
     check_read(12'h000, 32'h4749_4552);
-    check_read(12'h100, 32'h80);
+    check_read(12'h100, 32'h680);
     check_read(12'h104, 32'h04);
-    check_read(12'h108, 32'h0010_2940);
+    check_read(12'h108, 32'h0010_0ce0);
     check_read(12'h10c, 32'h0800);
-    check_read(12'h140, 32'h80);
-    check_read(12'h148, 32'h0010_2940);
+    check_read(12'h140, 32'h680);
+    check_read(12'h148, 32'h0010_0ce0);
     check_read(12'h008, 32'h0);
     check_read(12'h00c, 32'h0);
     check_read(12'h27c, 32'h0);
@@ -398,10 +398,10 @@ module tb_reg_port;
     axi_write(12'h14c, 32'h1234_5678, 4'b1111, 1, 4);
     check_read(12'h14c, 32'h0000_5678);
     axi_write(12'h108, 32'hffff_ffff, 4'b0101, 0, 1);
-    check_read(12'h108, (32'h0010_2940 & 32'hff00_ff00) | (32'h00ff_00ff & 32'h003f_7df3));
+    check_read(12'h108, (32'h0010_0ce0 & 32'hff00_ff00) | (32'h00ff_00ff & 32'h003f_7df3));
     axi_write(12'h100, 32'h0000_0033, 4'b0001, 1, 1);
     axi_write(12'h144, 32'h0000_0009, 4'b1110);
-    if (thresh[0] != 8'h33 || min_count[1] != 8'h04 || eq_scale[1] != 16'h5678) begin
+    if (thresh[0] != 12'h633 || min_count[1] != 8'h04 || eq_scale[1] != 16'h5678) begin
       fail("configuration outputs");
     end
 
@@ -413,7 +413,7 @@ module tb_reg_port;
     check_read(12'h180, 32'h0);
     check_read(12'h1fc, 32'h0);
     check_read(12'h3fc, 32'h0);
-    check_read(12'h100, 32'h33);
+    check_read(12'h100, 32'h633);
     check_read(12'h004, {26'd0, 2'b00, 2'b01, 1'b0, 1'b1});
 
     // Preamble store through AXI and the equalizer's read port
