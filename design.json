@@ -64,7 +64,10 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {"top": "grackle_tb", "files": ["tb/grackle_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 8,
+            "plusargs": ["+test=workload", "+test=r2_ports", "+test=r3_tail", "+test=r4_gaps",
+                         "+test=r5_divsync", "+test=r6_estimation", "+test=reset_core", "+test=reset_half",
+                         "+test=reset_qtr", "+test=axi_meet", "+test=short_gaps_powerup", "+test=stall"]},
   "spec": "doc/specification.rst",
   "model": "model/grackle_model/chain.py",
   "macros": [
