@@ -3,7 +3,7 @@ package grackle_pkg;
 
   // FFT PIPELINE
   localparam int FFT_N = 256;
-  localparam int FFT_LATENCY = 280;     // advancing cycles from input position p to output position p
+  localparam int FFT_LATENCY = 274;     // advancing cycles from input position p to output position p
 
   // PASS KINDS
   localparam logic [2:0] PASS_F  = 3'd0;  // filter forward

@@ -1,0 +1,70 @@
+// Butterfly stage of the FFT pipeline with its feedback delay in flip-flops.
+module fft_stage_reg
+  import grackle_pkg::*;
+#(
+  parameter int SPAN = 32,              // feedback delay in words
+  parameter bit ROTATE = 1'b0           // BF2II: -j on the second half of each sub-block
+) (
+  input  logic        clk,              // gated by advance
+  input  logic [1:0]  in_sched,
+  input  logic [7:0]  in_pos,
+  input  logic [31:0] in_data,
+  output logic [7:0]  next_pos,         // tag that out_pos takes at the next edge
+  output logic [1:0]  out_sched,
+  output logic [7:0]  out_pos,
+  output logic [31:0] out_data
+);
+
+  localparam int SPAN_BITS = $clog2(SPAN);
+
+  logic [31:0] delay_line [SPAN];
+  logic [31:0] delayed;
+  logic [31:0] sum;
+  logic [31:0] diff;
+  logic        second;
+  logic        rotate;
+  logic        halve;
+  logic [1:0]  last_sched;              // schedule of the previous pass
+  logic [1:0]  next_sched;
+
+  // CONTROL FROM THE POSITION TAG
+  assign second = in_pos[SPAN_BITS];
+  assign rotate = ROTATE && in_pos[SPAN_BITS + 1];
+  assign halve = (in_sched == SCHED_FWD) || (in_sched == SCHED_NINV);
+  assign next_pos = in_pos - 8'(SPAN);
+  assign next_sched = (in_pos >= 8'(SPAN)) ? in_sched : last_sched;
+
+  // BUTTERFLY
+  assign delayed = delay_line[SPAN - 1];
+
+  fft_butterfly u_butterfly (
+    .a      (delayed),
+    .b      (in_data),
+    .rotate (rotate),
+    .halve  (halve),
+    .sum    (sum),
+    .diff   (diff)
+  );
+
+  // FEEDBACK DELAY
+  always_ff @(posedge clk) begin
+    delay_line[0] <= second ? diff : in_data;
+    for (int k = 1; k < SPAN; k++) begin
+      delay_line[k] <= delay_line[k - 1];
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    out_data <= second ? sum : delayed;
+    out_pos <= next_pos;
+    out_sched <= next_sched;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_pos == 8'd255) begin
+      last_sched <= in_sched;
+    end
+  end
+
+endmodule
