@@ -162,9 +162,11 @@ The pipeline moves only on cycles where ``advance`` is high. The output
 word of input position ``p`` leaves ``FFT_LATENCY`` advancing cycles
 after that word entered, so a pass's output follows its input with no
 gap. Once a pass has started, the engine runs passes back to back while
-any pass output is still inside. When no real pass is ready, a flush pass
-of zeros (Z) pushes the last output out; a real pass waits for a flush
-pass that has already begun.
+any pass output is still inside. When no real pass is ready, flush passes
+of zeros (Z) push the last output out; with a latency above 256 that
+takes two of them. A real pass waits for a flush pass that has already
+begun. The next pass is chosen as soon as the last word of the current
+one has been fetched.
 
 ``advance`` is low in exactly the cycles where an output word of an I
 pass would overwrite a word of the reorder time half that overlap-add has
@@ -190,9 +192,10 @@ Its rules:
   bit-reversed order. If another F pass starts while B's spectrum waits,
   I(B) must follow that F pass directly. Its output then writes each word
   just after I(B) has read it.
-* Spectrum words are written at address ``p`` and read at address
-  ``bitrev8(k)`` in one block, and written at ``bitrev8(p)`` and read at
-  ``k`` in the next, alternating. The time half alternates the same way
+* ``mem_reorder`` words 0 to 255 hold the spectrum and 256 to 511 the
+  time samples. Spectrum words are written at address ``p`` and read at
+  address ``bitrev8(k)`` in one block, and written at ``bitrev8(p)`` and
+  read at ``k`` in the next, alternating. The time half alternates the same way
   between I output and overlap-add, which keeps its read and write orders
   in step.
 * No F pass of channel ``c`` starts while channel ``c`` has an update
@@ -202,7 +205,10 @@ Its rules:
 * The pass just before an NI or NF pass is never an E pass, because both
   would read ``mem_avg`` through port 1 in the same cycles.
 * Each channel has one waiting estimation block. A newer one replaces it,
-  and the older is counted as skipped.
+  and the older is counted as skipped; so is a waiting block whose first
+  sample is about to be overwritten.
+* F passes take the channels in turn, and so do E passes. While an NI or
+  NF pass waits and the last pass was E, no further E pass is chosen.
 
 Weighting and overlap-add
 -------------------------

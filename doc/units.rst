@@ -52,7 +52,10 @@ update.
 Engine output bus
 -----------------
 
-``eng_adv`` is high in every cycle in which the pipeline moves. In such a
+``eng_adv`` is high in every cycle in which the pipeline moves. A word
+that enters in advancing cycle ``a`` leaves in advancing cycle
+``a + FFT_LATENCY``. The pipeline has no reset, so the engine keeps its
+own record of which output words are valid. In such a
 cycle, with ``eng_out_valid`` high, the output word ``eng_out_data`` at
 position ``eng_out_pos`` of a pass of kind ``eng_out_type`` (the
 ``PASS_*`` codes) and channel ``eng_out_ch`` leaves the pipeline. For F
