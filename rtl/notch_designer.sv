@@ -30,7 +30,7 @@ module notch_designer
   output logic [31:0]      resp_wr_data,
   output logic [1:0]       resp_valid,
 
-  input  logic [1:0][7:0]  thresh,
+  input  logic [1:0][11:0] thresh,
   input  logic [1:0][7:0]  min_count,
   input  logic [1:0][7:0]  est_count,
   input  logic [1:0]       block_done,   // last word of an accumulated block
@@ -75,6 +75,10 @@ module notch_designer
   assign nf_last_word = nf_word && eng_out_pos == 8'd255;
 
   // DECISIONS
+  // The block minimum arrives from clk_half and is copied first, to keep the crossing out of
+  // the decision logic. A new value takes effect one cycle later.
+  logic [1:0][7:0] minimum;
+  logic [1:0][1:0] gap_count;     // gap ends not yet resolved, one resolution each
   logic [1:0] gap_seen;
   logic [1:0] ready;
   logic [1:0] below;
@@ -89,7 +93,7 @@ module notch_designer
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       ready[c] = gap_seen[c] && !e_pending[c] && !pipe_busy[c] && !(upd_active && upd_ch == c[0]);
-      below[c] = est_count[c] == 8'd0 || est_count[c] < min_count[c];
+      below[c] = est_count[c] == 8'd0 || est_count[c] < minimum[c];
       skip[c] = ready[c] && below[c];
       want[c] = ready[c] && !below[c];
     end
@@ -106,15 +110,25 @@ module notch_designer
     end
   end
 
+  always_ff @(posedge clk) begin
+    minimum <= min_count;
+  end
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      gap_seen[c] = gap_count[c] != 2'd0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gap_seen <= 2'b00;
+      gap_count <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        if (gap_end[c]) begin
-          gap_seen[c] <= 1'b1;
-        end else if (skip[c] || (start && start_ch == c[0])) begin
-          gap_seen[c] <= 1'b0;
+        if (gap_end[c] && !(skip[c] || (start && start_ch == c[0]))) begin
+          gap_count[c] <= gap_count[c] + 2'd1;
+        end else if (!gap_end[c] && (skip[c] || (start && start_ch == c[0]))) begin
+          gap_count[c] <= gap_count[c] - 2'd1;
         end
       end
     end
@@ -143,16 +157,26 @@ module notch_designer
   assign close_ready = credit[upd_ch] == 2'b01;
 
   // READ SEQUENCE
+  // The NI feed starts g bins below bin 0 and runs g bins past bin 255, so every source word
+  // sees the stand-out bits of its whole guard, around the band edge included. The first 2g
+  // reads only fill the stand-out history.
   logic       floor_state;
   logic       feeding;
   logic       forward;
   logic [8:0] read_index;
+  logic [3:0] guard;           // g, taken with T
+  logic [3:0] lead;
+  logic [8:0] read_end;
+  logic [7:0] read_bin;
+  logic       emit;
   logic [2:0] fifo_count;
   logic       d1_valid;
   logic       d1_zero;
+  logic       d1_emit;
   logic [2:0] d1_bin;
   logic       d2_valid;
   logic       d2_zero;
+  logic       d2_emit;
   logic [2:0] d2_bin;
   logic [3:0] in_flight;
   logic       fetch;
@@ -164,13 +188,18 @@ module notch_designer
   assign feeding = state == NI_FEED || state == NF_FEED;
   assign forward = state == NF_FEED;
 
+  assign lead = state == NI_FEED ? guard : 4'd0;
+  assign read_end = 9'd256 + {4'd0, lead, 1'b0};
+  assign read_bin = read_index[7:0] - {4'd0, lead};
+  assign emit = read_index >= {4'd0, lead, 1'b0};
+
   assign in_flight = {1'b0, fifo_count} + {3'd0, d1_valid} + {3'd0, d2_valid};
-  assign fetch = feeding && in_flight < 4'd4 && !read_index[8];
+  assign fetch = feeding && in_flight < 4'd4 && read_index != read_end;
   assign zero_word = forward && (read_index[7] || (read_index[6] && read_index[5:0] != 6'd0));
   assign floor_fetch = floor_state && !read_index[8];
 
   assign rd_req = floor_fetch || (fetch && !zero_word);
-  assign rd_addr = {upd_ch, read_index[7:0]};
+  assign rd_addr = {upd_ch, read_bin};
   assign launch = (rd_req && rd_grant) || (fetch && zero_word);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -185,13 +214,17 @@ module notch_designer
 
   always_ff @(posedge clk) begin
     d1_zero <= zero_word;
-    d1_bin <= read_index[2:0];
+    d1_emit <= emit;
+    d1_bin <= read_index[2:0] - {lead[1:0], 1'b0};
     d2_zero <= d1_zero;
+    d2_emit <= d1_emit;
     d2_bin <= d1_bin;
   end
 
   // FLOOR SUMS
-  // One 40-bit accumulator serves both floor passes and then forms F*T by shift and add.
+  // One 40-bit accumulator serves both floor passes and then forms F*T by shift and add. Its
+  // addend is always the registered clip value, which carries T's bits times F during the
+  // product, so the product takes one cycle more than T has bits.
   logic        clip_valid;
   logic [31:0] clip_value;
   logic [39:0] acc;
@@ -210,7 +243,11 @@ module notch_designer
   end
 
   always_ff @(posedge clk) begin
-    if (state == FLOOR_CLIP && {1'b0, rd_data} > {level, 1'b0}) begin
+    if (floor_end) begin
+      clip_value <= 32'd0;
+    end else if (state == PRODUCT) begin
+      clip_value <= threshold[7] ? level : 32'd0;
+    end else if (state == FLOOR_CLIP && {1'b0, rd_data} > {level, 1'b0}) begin
       clip_value <= {level[30:0], 1'b0};
     end else begin
       clip_value <= rd_data;
@@ -221,7 +258,7 @@ module notch_designer
     if (start || floor_end) begin
       acc <= 40'd0;
     end else if (state == PRODUCT) begin
-      acc <= {acc[38:0], 1'b0} + (threshold[7] ? {8'd0, level} : 40'd0);
+      acc <= {acc[38:0], 1'b0} + {8'd0, clip_value};
     end else if (clip_valid) begin
       acc <= acc + {8'd0, clip_value};
     end
@@ -235,19 +272,38 @@ module notch_designer
 
   always_ff @(posedge clk) begin
     if (floor_end) begin
-      threshold <= upd_ch ? thresh[1] : thresh[0];
+      {guard, threshold} <= upd_ch ? thresh[1] : thresh[0];
     end else if (state == PRODUCT) begin
       threshold <= {threshold[6:0], 1'b0};
     end
   end
 
-  // SOURCE WORDS
+  // STAND-OUT HISTORY
+  logic        stand_out;
+  logic [29:0] history;        // newest stand-out bit in bit 0
+  logic [29:0] guard_mask;
   logic        notch;
+
+  assign stand_out = {4'd0, rd_data, 4'd0} > acc;
+
+  always_ff @(posedge clk) begin
+    if (state == NI_FEED && d2_valid) begin
+      history <= {history[28:0], stand_out};
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 30; i++) begin
+      guard_mask[i] = i < 2 * int'(guard);
+    end
+  end
+
+  assign notch = stand_out || (history & guard_mask) != 30'd0;
+
+  // SOURCE WORDS
   logic [31:0] pass_word;
   logic [31:0] default_word;
   logic [8:0]  notch_total;
-
-  assign notch = {4'd0, rd_data, 4'd0} > acc;
 
   always_comb begin
     case (d2_bin)
@@ -270,14 +326,6 @@ module notch_designer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == PRODUCT) begin
-      notch_total <= 9'd0;
-    end else if (state == NI_FEED && d2_valid && notch) begin
-      notch_total <= notch_total + 9'd1;
-    end
-  end
-
   // SOURCE BUFFER
   // Four words keep one word a cycle flowing past the two-cycle read latency.
   logic [31:0] fifo_data [4];
@@ -287,8 +335,16 @@ module notch_designer
   logic        pop;
   logic        pass_started;
 
-  assign push = d2_valid && feeding;
+  assign push = d2_valid && d2_emit && feeding;
   assign pop = nd_src_take && fifo_count != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (state == PRODUCT) begin
+      notch_total <= 9'd0;
+    end else if (state == NI_FEED && push && notch) begin
+      notch_total <= notch_total + 9'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -322,7 +378,7 @@ module notch_designer
   logic feed_done;
   logic ni_last;
 
-  assign feed_done = pass_started && read_index[8] && !d1_valid && !d2_valid && fifo_count == 3'd0;
+  assign feed_done = pass_started && read_index == read_end && !d1_valid && !d2_valid && fifo_count == 3'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -368,7 +424,7 @@ module notch_designer
         end
 
         PRODUCT: begin
-          if (read_index[2:0] == 3'd7) begin
+          if (read_index[3:0] == 4'd8) begin
             state <= NI_FEED;
             read_index <= 9'd0;
             pass_started <= 1'b0;

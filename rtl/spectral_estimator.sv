@@ -30,7 +30,7 @@ module spectral_estimator
   output logic [31:0]      resp_wr_data,
   output logic [1:0]       resp_valid,
 
-  input  logic [1:0][7:0]  thresh,
+  input  logic [1:0][11:0] thresh,
   input  logic [1:0][7:0]  min_count,
 
   input  logic             avg_rd_req,
@@ -102,7 +102,7 @@ module spectral_estimator
     end
   end
 
-  // SQUARER OPERANDS
+  // BUS REGISTER
   // Two squarers serve both kinds of word. A power word needs |Xr| and |Xi|. A tap needs two
   // products h*w, each formed in its own cycle as ((h+w)**2 - (h-w)**2) / 4. This works because
   // tap positions (multiples of 4, and 2) are at least two words apart.
@@ -112,6 +112,36 @@ module spectral_estimator
     TAP_IM
   } kind_t;
 
+  logic               s0_valid;
+  kind_t              s0_kind;
+  logic               s0_first;
+  logic [8:0]         s0_addr;
+  logic [31:0]        s0_data;
+  logic [15:0]        s0_left_b;
+  logic [15:0]        s0_weight;   // 0 for a power word
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+    end else begin
+      s0_valid <= est_word || tap_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (est_word) begin
+      s0_kind <= POWER;
+    end else begin
+      s0_kind <= TAP_RE;
+    end
+    s0_first <= est_count[eng_out_ch] == 8'd0;
+    s0_addr <= bus_addr;
+    s0_data <= eng_out_data;
+    s0_left_b <= est_word ? eng_out_data[31:16] : eng_out_data[15:0];
+    s0_weight <= est_word ? 16'd0 : window_weight;
+  end
+
+  // SQUARER OPERANDS
   logic               s1_valid;
   kind_t              s1_kind;
   logic               s1_first;
@@ -134,14 +164,10 @@ module spectral_estimator
       left_a = 17'(s1_held_im);
       left_b = 17'(s1_held_im);
       right = 17'(s1_held_weight);
-    end else if (est_word) begin
-      left_a = 17'($signed(eng_out_data[15:0]));
-      left_b = 17'($signed(eng_out_data[31:16]));
-      right = 17'sd0;
     end else begin
-      left_a = 17'($signed(eng_out_data[15:0]));
-      left_b = 17'($signed(eng_out_data[15:0]));
-      right = 17'(window_weight);
+      left_a = 17'($signed(s0_data[15:0]));
+      left_b = 17'($signed(s0_left_b));
+      right = 17'(s0_weight);
     end
   end
 
@@ -152,23 +178,21 @@ module spectral_estimator
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= est_word || tap_word || second_half;
+      s1_valid <= s0_valid || second_half;
     end
   end
 
   always_ff @(posedge clk) begin
     if (second_half) begin
       s1_kind <= TAP_IM;
-    end else if (est_word) begin
-      s1_kind <= POWER;
     end else begin
-      s1_kind <= TAP_RE;
+      s1_kind <= s0_kind;
     end
     if (!second_half) begin
-      s1_first <= est_count[eng_out_ch] == 8'd0;
-      s1_addr <= bus_addr;
-      s1_held_im <= eng_out_data[31:16];
-      s1_held_weight <= window_weight;
+      s1_first <= s0_first;
+      s1_addr <= s0_addr;
+      s1_held_im <= s0_data[31:16];
+      s1_held_weight <= s0_weight;
     end
     s1_root_a <= sum_a[16] ? 16'(-sum_a) : sum_a[15:0];
     s1_root_b <= difference_b[16] ? 16'(-difference_b) : difference_b[15:0];
@@ -179,17 +203,23 @@ module spectral_estimator
   kind_t       s2_kind;
   logic        s2_first;
   logic [8:0]  s2_addr;
+  logic        s3_valid;
+  kind_t       s3_kind;
+  logic        s3_first;
+  logic [8:0]  s3_addr;
   logic [31:0] square_a;
   logic [31:0] square_b;
-  logic [31:0] s2_square_a;
-  logic [31:0] s2_square_b;
+  logic [31:0] s3_square_a;
+  logic [31:0] s3_square_b;
 
   squarer u_squarer_a (
+    .clk    (clk),
     .value  (s1_root_a),
     .square (square_a)
   );
 
   squarer u_squarer_b (
+    .clk    (clk),
     .value  (s1_root_b),
     .square (square_b)
   );
@@ -197,8 +227,10 @@ module spectral_estimator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
     end
   end
 
@@ -206,44 +238,47 @@ module spectral_estimator
     s2_kind <= s1_kind;
     s2_first <= s1_first;
     s2_addr <= s1_addr;
-    s2_square_a <= square_a;
-    s2_square_b <= square_b;
+    s3_kind <= s2_kind;
+    s3_first <= s2_first;
+    s3_addr <= s2_addr;
+    s3_square_a <= square_a;
+    s3_square_b <= square_b;
   end
 
   // POWER AND TAP ROUNDING
   // rsh(h*w, 15) is (square_a - square_b + 2**16) >> 17. A tap never leaves 16 bits
   // (|h*w| < 2**30 with w <= 32767), so it needs no clamp.
-  logic        s3_valid;
-  logic        s3_power;
-  logic        s3_first;
-  logic [8:0]  s3_addr;
-  logic [31:0] s3_data;
+  logic        s4_valid;
+  logic        s4_power;
+  logic        s4_first;
+  logic [8:0]  s4_addr;
+  logic [31:0] s4_data;
   logic [32:0] power_sum;
   logic [33:0] product_round;
   logic [15:0] tap_re;
 
-  assign power_sum = {1'b0, s2_square_a} + {1'b0, s2_square_b};
-  assign product_round = {2'b00, s2_square_a} - {2'b00, s2_square_b} + 34'd65536;
+  assign power_sum = {1'b0, s3_square_a} + {1'b0, s3_square_b};
+  assign product_round = {2'b00, s3_square_a} - {2'b00, s3_square_b} + 34'd65536;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_valid && s2_kind != TAP_RE;
+      s4_valid <= s3_valid && s3_kind != TAP_RE;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s2_kind == TAP_RE) begin
+    if (s3_kind == TAP_RE) begin
       tap_re <= product_round[32:17];
     end
-    s3_power <= s2_kind == POWER;
-    s3_first <= s2_first;
-    s3_addr <= s2_addr;
-    if (s2_kind == POWER) begin
-      s3_data <= {3'd0, power_sum[32:4]};
+    s4_power <= s3_kind == POWER;
+    s4_first <= s3_first;
+    s4_addr <= s3_addr;
+    if (s3_kind == POWER) begin
+      s4_data <= {3'd0, power_sum[32:4]};
     end else begin
-      s3_data <= {product_round[32:17], tap_re};
+      s4_data <= {product_round[32:17], tap_re};
     end
   end
 
@@ -254,20 +289,20 @@ module spectral_estimator
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
 
-  assign sum = {1'b0, avg_data} + {1'b0, s3_data};
+  assign sum = {1'b0, avg_data} + {1'b0, s4_data};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_en <= 1'b0;
     end else begin
-      wr_en <= s3_valid;
+      wr_en <= s4_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    wr_addr <= s3_addr;
-    if (!s3_power || s3_first) begin
-      wr_data <= s3_data;
+    wr_addr <= s4_addr;
+    if (!s4_power || s4_first) begin
+      wr_data <= s4_data;
     end else if (sum[32]) begin
       wr_data <= 32'hffff_ffff;
     end else begin
@@ -278,7 +313,7 @@ module spectral_estimator
   // A word arriving while a tap's second half holds stage 1 would be lost.
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(second_half && (est_word || tap_word)));
+      assert (!(second_half && s0_valid));
     end
   end
 
@@ -288,9 +323,11 @@ module spectral_estimator
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       pipe_busy[c] = ((est_word || tap_word) && eng_out_ch == c[0])
+                  || (s0_valid && s0_addr[8] == c[0])
                   || (s1_valid && s1_addr[8] == c[0])
                   || (s2_valid && s2_addr[8] == c[0])
                   || (s3_valid && s3_addr[8] == c[0])
+                  || (s4_valid && s4_addr[8] == c[0])
                   || (wr_en && wr_addr[8] == c[0]);
     end
   end
@@ -309,15 +346,17 @@ module spectral_estimator
   logic       rd_en;
   logic [8:0] rd_addr;
 
-  assign power_read = s1_valid && s1_kind == POWER;
+  assign power_read = s2_valid && s2_kind == POWER;
   assign design_grant = design_req && !power_read;
 
   // A window read must not meet a write to its word still in flight: the macro gives no
   // defined result for a read and a write of one address in the same cycle.
   assign window_hit = ((est_word || tap_word) && bus_addr == avg_rd_addr)
+                   || (s0_valid && s0_addr == avg_rd_addr)
                    || (s1_valid && s1_addr == avg_rd_addr)
                    || (s2_valid && s2_addr == avg_rd_addr)
                    || (s3_valid && s3_addr == avg_rd_addr)
+                   || (s4_valid && s4_addr == avg_rd_addr)
                    || (wr_en && wr_addr == avg_rd_addr);
   assign window_want = avg_rd_req && !avg_rd_ack && !window_wait1 && !window_wait2;
   assign window_read = window_want && !power_read && !design_req && !window_hit;
@@ -326,7 +365,7 @@ module spectral_estimator
 
   always_comb begin
     if (power_read) begin
-      rd_addr = s1_addr;
+      rd_addr = s2_addr;
     end else if (design_req) begin
       rd_addr = design_addr;
     end else begin

@@ -1,16 +1,35 @@
-// Square of a 16-bit unsigned value.
+// Square of a 16-bit unsigned value, two cycles from value to square.
 module squarer (
+  input  logic        clk,
   input  logic [15:0] value,
   output logic [31:0] square
 );
 
+  // HALF PRODUCTS
+  // With value = high*256 + low, the square is {high**2, low**2} + high*low*2**9, so the
+  // two 8-bit squares meet only in the final add.
+  logic [15:0] high_square;
+  logic [15:0] low_square;
+  logic [15:0] cross_product;
+
+  always_ff @(posedge clk) begin
+    high_square <= square8(value[15:8]);
+    low_square <= square8(value[7:0]);
+    cross_product <= value[15:8] * value[7:0];
+  end
+
+  // FINAL ADD
+  assign square = {high_square, low_square} + {7'd0, cross_product, 9'd0};
+
   // Row i holds x[i]*2**(2i) and the cross products x[i]*x[j] (j > i) doubled, so only half
   // of the partial products of a full multiplier are formed.
-  always_comb begin
-    square = 32'd0;
-    for (int i = 0; i < 16; i++) begin
-      square = square + ({32{value[i]}} & ((32'd1 << (2 * i)) | ((32'(value) >> (i + 1)) << (2 * i + 2))));
+  function automatic logic [15:0] square8(input logic [7:0] x);
+    logic [15:0] sum;
+    sum = 16'd0;
+    for (int i = 0; i < 8; i++) begin
+      sum = sum + ({16{x[i]}} & ((16'd1 << (2 * i)) | ((16'(x) >> (i + 1)) << (2 * i + 2))));
     end
-  end
+    return sum;
+  endfunction
 
 endmodule

@@ -21,10 +21,11 @@ OP_GAP_END = 3
 OP_WAIT_RESOLVED = 4
 OP_WAIT_ACTIVE = 5
 OP_DELAY = 6
+OP_THRESH = 7
 
 RECORD_WORDS = 5 + 5 * N + TAPS
 
-THRESH = (0x80, 0x40)
+THRESH = (0x680, 0x040)
 MIN_COUNT = (0x04, 0x00)
 
 
@@ -83,6 +84,10 @@ class Scenario:
     def wait_active(self, channel):
         self.script.append((OP_WAIT_ACTIVE << 28) | channel)
 
+    def set_thresh(self, channel, value):
+        self.script.append((OP_THRESH << 28) | (value << 8) | channel)
+        self.channels[channel].thresh = value
+
     def delay(self, cycles):
         self.script.append((OP_DELAY << 28) | cycles)
 
@@ -97,7 +102,7 @@ class Scenario:
         if not record["done"]:
             return words
         design = record["design"]
-        product = design["floor"] * THRESH[channel]
+        product = design["floor"] * (self.channels[channel].thresh & 0xFF)
         words[0] = 1
         words[2] = design["notched"]
         words[3] = product >> 32
@@ -123,7 +128,7 @@ def build(seed):
     ingress0 = [(37, 6000.0), (200, 2500.0)]
     ingress1 = [(100, 9000.0)]
 
-    # First gaps: channel 0 has too few blocks and is skipped, channel 1 updates
+    # First gaps: channel 0 has too few blocks and is skipped, channel 1 updates with guard 0
     s.filter_pass(0)
     s.filter_pass(1)
     s.filter_pass(0, close=True)
@@ -147,8 +152,9 @@ def build(seed):
     s.wait_active(0)
     s.estimate(0, s.tone_block(ingress0, 1500.0), dropped=True)
 
-    # Channel 1 saturates bin 0 with full-scale blocks
+    # Channel 1 saturates bin 0 with full-scale blocks, and guard 15 wraps below bin 0
     s.wait_resolved(1)
+    s.set_thresh(1, 0xF40)
     s.filter_pass(1)
     s.filter_pass(1, close=True)
     for index in range(36):
@@ -157,8 +163,10 @@ def build(seed):
         else:
             s.estimate(1, s.tone_block(ingress1, 600.0))
 
-    # Channel 0 restarts its averages, and its close block arrives after the floor passes
+    # Channel 0 restarts its averages with guard 1, and its close block arrives after the
+    # floor passes
     s.wait_resolved(0)
+    s.set_thresh(0, 0x180)
     s.filter_pass(0)
     for _ in range(4):
         s.estimate(0, s.tone_block(ingress0 + [(150, 4000.0)], 800.0))
@@ -170,6 +178,24 @@ def build(seed):
     # Channel 1 gap without a block after its update: skipped although MIN_COUNT is 0
     s.wait_resolved(1)
     s.filter_pass(1, close=True)
+    s.gap_end(1)
+    s.wait_resolved(0)
+    s.wait_resolved(1)
+
+    # Ingress at bin 255 with guard 15 wraps above the band edge
+    s.set_thresh(0, 0xF80)
+    s.filter_pass(0)
+    s.filter_pass(0, close=True)
+    for _ in range(4):
+        s.estimate(0, s.tone_block([(255, 7000.0), (128, 3000.0)], 1000.0))
+    s.gap_end(0)
+
+    # Ingress at bins 0 and 254 with guard 1 meets at the band edge
+    s.set_thresh(1, 0x140)
+    s.filter_pass(1)
+    s.filter_pass(1, close=True)
+    for _ in range(2):
+        s.estimate(1, s.tone_block([(0, 8000.0), (254, 5000.0)], 1000.0))
     s.gap_end(1)
     s.wait_resolved(0)
     s.wait_resolved(1)

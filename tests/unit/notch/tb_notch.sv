@@ -12,6 +12,7 @@ module tb_notch;
   localparam int NF_SRC_AT = 5 + 768 + 65;
   localparam int NF_OUT_AT = 5 + 1024 + 65;
   localparam int MAX_CYCLES = 400000;
+  localparam int WINDOW_HOLD_MAX = 8;
 
   localparam int KIND_Z = 0;
   localparam int KIND_E = 1;
@@ -52,7 +53,7 @@ module tb_notch;
   logic [8:0]       resp_wr_addr;
   logic [31:0]      resp_wr_data;
   logic [1:0]       resp_valid;
-  logic [1:0][7:0]  thresh;
+  logic [1:0][11:0] thresh;
   logic [1:0][7:0]  min_count;
   logic             avg_rd_req;
   logic [8:0]       avg_rd_addr;
@@ -324,6 +325,10 @@ module tb_notch;
               end
             end
             4'd6: delay_left = int'(command[19:0]);
+            4'd7: begin
+              thresh[command[0]] = command[19:8];
+              sp++;
+            end
             default: ;
           endcase
         end
@@ -417,12 +422,26 @@ module tb_notch;
   end
 
   // AVERAGE WINDOW READS
-  // Half of the reads aim at the word the estimator is about to write; each must return
-  // what the memory holds once the read is answered.
+  // Half of the reads aim at the average or tap word the estimator is about to write. Each
+  // must return what the memory holds once the read is answered.
   int   window_state = 0;
   int   window_wait = 10;
   int   window_reads = 0;
   int   window_hits = 0;
+  int   held_cycles = 0;
+  int   held_longest = 0;
+
+  // A read held by a pending write of its word waits at most WINDOW_HOLD_MAX cycles.
+  always @(posedge clk) begin
+    if (rst_n && dut.window_want && dut.window_hit) begin
+      held_cycles = held_cycles + 1;
+      if (held_cycles > held_longest) begin
+        held_longest = held_cycles;
+      end
+    end else begin
+      held_cycles = 0;
+    end
+  end
 
   always @(negedge clk) begin
     if (!rst_n) begin
@@ -434,7 +453,8 @@ module tb_notch;
           if (window_wait > 0) begin
             window_wait--;
           end else begin
-            if (eng_adv && eng_out_valid && out_kind == KIND_E && ($urandom % 2) == 0) begin
+            if (eng_adv && eng_out_valid && ($urandom % 2) == 0
+                && (out_kind == KIND_E || (out_kind == KIND_NI && bitrev8(out_pos[7:0]) <= 8'd64))) begin
               avg_rd_addr <= {out_ch[0], bitrev8(out_pos[7:0])};
               window_hits++;
             end else begin
@@ -475,8 +495,8 @@ module tb_notch;
     $readmemh({vector_dir, "/config.hex"}, config_words);
     $readmemh({vector_dir, "/expect0.hex"}, expect0);
     $readmemh({vector_dir, "/expect1.hex"}, expect1);
-    thresh[0] = config_words[0][7:0];
-    thresh[1] = config_words[1][7:0];
+    thresh[0] = config_words[0][11:0];
+    thresh[1] = config_words[1][11:0];
     min_count[0] = config_words[2][7:0];
     min_count[1] = config_words[3][7:0];
     for (int i = 0; i < 4; i++) begin
@@ -508,7 +528,10 @@ module tb_notch;
             $sformatf("channel %0d resolved %0d gaps, expected %0d", c, record_index[c], config_words[4 + c]));
     end
     check(window_hits > 5, $sformatf("only %0d window reads met a pending write", window_hits));
-    $display("window reads %0d, of which %0d met a pending write", window_reads, window_hits);
+    check(held_longest <= WINDOW_HOLD_MAX,
+          $sformatf("a window read waited %0d cycles for a pending write", held_longest));
+    $display("window reads %0d, of which %0d met a pending write, held for at most %0d cycles",
+             window_reads, window_hits, held_longest);
     $display("cycles %0d", cycle);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
