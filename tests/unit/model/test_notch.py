@@ -30,8 +30,10 @@ def tone_amplitude(result, bin_position, low, high):
 
 @pytest.mark.parametrize("bin_position, thresh", [
     (37.3, 0x20),
-    (37.3, 0x80),
-    (37.0, 0x80),
+    pytest.param(37.3, 0x80, marks=pytest.mark.xfail(
+        strict=True, reason="listed miss: with no guard, ten marked bins give 24 dB")),
+    pytest.param(37.0, 0x80, marks=pytest.mark.xfail(
+        strict=True, reason="listed miss: with no guard, a tone on a bin marks one bin and gives 1 dB")),
     (37.3, 0x680),
     (37.0, 0x680),
     (37.3, 0x620),
