@@ -22,6 +22,7 @@ module frame_channel
   output logic [15:0] fblk_first,
   input  logic        fblk_take,
   input  logic        fblk_done,
+  input  logic [8:0]  fetch_addr,    // next input buffer read of the block being fetched
   output logic        eblk_valid,
   output logic [8:0]  eblk_addr,
   input  logic        eblk_take,
@@ -279,15 +280,22 @@ module frame_channel
   end
 
   // OVERWRITE CHECK
-  // Writes advance one index at a time, so a block is first hit at its first sample.
-  logic hit_block;
+  // Writes advance one index at a time, so a waiting block is first hit at its first sample
+  // and the block being fetched at its next unread sample. Its earlier samples are already
+  // read and may be overwritten.
+  logic       hit_block;
+  logic       hit_fetch;
   logic [1:0] slot_age;
+  logic [2:0] waiting;
+
+  assign waiting = write_ptr - take_ptr;
+  assign hit_fetch = (take_ptr != done_ptr) && queue_count[done_ptr[1:0]] != 8'd0 && (wr_addr == fetch_addr);
 
   always_comb begin
     hit_block = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      slot_age = i[1:0] - done_ptr[1:0];
-      if ({1'b0, slot_age} < used && queue_count[i] != 8'd0 && queue_first[i] == overwritten) begin
+      slot_age = i[1:0] - take_ptr[1:0];
+      if ({1'b0, slot_age} < waiting && queue_count[i] != 8'd0 && queue_first[i] == overwritten) begin
         hit_block = 1'b1;
       end
     end
@@ -296,7 +304,7 @@ module frame_channel
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow <= 1'b0;
-    end else if ((smp_valid && hit_block) || block_lost) begin
+    end else if ((smp_valid && (hit_block || hit_fetch)) || block_lost) begin
       overflow <= 1'b1;
     end
   end

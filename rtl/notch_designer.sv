@@ -74,6 +74,17 @@ module notch_designer
   assign nf_word = bus_take && eng_out_type == PASS_NF && upd_active;
   assign nf_last_word = nf_word && eng_out_pos == 8'd255;
 
+  // TAP TRACKING
+  // The NF feed reads tap n as soon as NI output position bitrev8(n) is in mem_avg, so the
+  // NF pass can start one pass after the NI pass has been fed instead of two. A tap is
+  // written seven cycles after it leaves the pipeline, and a read waits until eight more
+  // positions have left. No tap needs a word that leaves after its own NF input slot, so
+  // a short stall of the NF pass cannot lock the pipeline.
+  logic [8:0] ni_seen;         // NI output words of this update on the bus
+  logic       ni_last;
+  logic [7:0] tap_position;
+  logic       tap_written;
+
   // DECISIONS
   // The block minimum arrives from clk_half and is copied first, to keep the crossing out of
   // the decision logic. A new value takes effect one cycle later.
@@ -194,9 +205,17 @@ module notch_designer
   assign emit = read_index >= {4'd0, lead, 1'b0};
 
   assign in_flight = {1'b0, fifo_count} + {3'd0, d1_valid} + {3'd0, d2_valid};
-  assign fetch = feeding && in_flight < 4'd4 && read_index != read_end;
+  assign fetch = feeding && in_flight < 4'd4 && read_index != read_end && (!forward || zero_word || tap_written);
   assign zero_word = forward && (read_index[7] || (read_index[6] && read_index[5:0] != 6'd0));
   assign floor_fetch = floor_state && !read_index[8];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      tap_position[i] = read_bin[7 - i];
+    end
+  end
+
+  assign tap_written = ni_seen >= {1'b0, tap_position} + 9'd9 || (ni_last && !pipe_busy[upd_ch]);
 
   assign rd_req = floor_fetch || (fetch && !zero_word);
   assign rd_addr = {upd_ch, read_bin};
@@ -376,7 +395,6 @@ module notch_designer
 
   // SEQUENCE
   logic feed_done;
-  logic ni_last;
 
   assign feed_done = pass_started && read_index == read_end && !d1_valid && !d2_valid && fifo_count == 3'd0;
 
@@ -387,11 +405,15 @@ module notch_designer
       turn <= 1'b0;
       read_index <= 9'd0;
       pass_started <= 1'b0;
+      ni_seen <= 9'd0;
       ni_last <= 1'b0;
       resp_last <= 1'b0;
     end else begin
       if (feeding && nd_pass_start) begin
         pass_started <= 1'b1;
+      end
+      if (bus_take && eng_out_type == PASS_NI && upd_active) begin
+        ni_seen <= {1'b0, eng_out_pos} + 9'd1;
       end
       if (ni_last_word && upd_active) begin
         ni_last <= 1'b1;
@@ -428,6 +450,7 @@ module notch_designer
             state <= NI_FEED;
             read_index <= 9'd0;
             pass_started <= 1'b0;
+            ni_seen <= 9'd0;
             ni_last <= 1'b0;
           end else begin
             read_index <= read_index + 9'd1;
@@ -446,8 +469,7 @@ module notch_designer
         end
 
         NI_OUT: begin
-          // Taps are read back only once the last one has reached the macro.
-          if (ni_last && !pipe_busy[upd_ch] && close_ready) begin
+          if (close_ready) begin
             state <= NF_FEED;
             read_index <= 9'd0;
             pass_started <= 1'b0;

@@ -137,6 +137,7 @@ module sample_framer
       .fblk_first   (fblk_first[c]),
       .fblk_take    (fblk_take[c]),
       .fblk_done    (fblk_done[c]),
+      .fetch_addr   (in_rd_addr[c]),
       .eblk_valid   (eblk_valid[c]),
       .eblk_addr    (eblk_addr[c]),
       .eblk_take    (eblk_take[c]),
