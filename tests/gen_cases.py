@@ -419,6 +419,9 @@ def workload():
         case.op(OP_UPDATE_WAIT, chan, 30000, count)
     case.wait_symbols()
     case.op(OP_IRQ_PIN, 1)
+    # Blocks of the trailing idle samples are still in the engine when the last symbol
+    # leaves; the counters are read once they have drained, so both count whole blocks.
+    case.wait(2000)
     case.op(OP_PERF)
     case.op(OP_UPDATE_FIGURE)
     case.final_checks()
