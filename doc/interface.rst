@@ -191,3 +191,34 @@ read that meets a pending estimator or tap write of the same word waits
 until that write is done (at most five core cycles) and returns the new
 value. While an update runs, words 0 to 64 of
 its channel hold the windowed taps.
+
+Requests that meet
+------------------
+
+Where two requests meet on one register, word or port, the outcome is
+fixed as below. Nothing else in the block is shared between the AXI port
+and the hardware.
+
+==========================================  ===========================================
+meeting                                     outcome
+==========================================  ===========================================
+AXI write and AXI read waiting together     the write is served first
+write of a register and read of the same    the read returns the written value
+register, back to back
+W1C of an ``IRQ_STATUS`` bit in the cycle   the bit stays set (the event wins)
+its event occurs
+``PERF_CTRL`` clear in the cycle a PERF     the counter reads 0 afterwards (the clear
+counter counts                              wins)
+read of an average word with an estimator   the read waits until the write is in the
+or tap write of it pending                  macro and returns the new value
+read of the average window while the core   SLVERR, data 0
+is in reset, or when it enters reset
+during the read
+write of THRESH, MIN_COUNT, EQ_CFG or       the new value is used from the next
+EQ_SCALE while an update or burst runs      decision or burst; an update that has
+                                            passed its floor passes keeps its values
+map entry taken in the ``clk_qtr`` cycle    the entry is dropped with the input register
+in which the core reset asserts
+two channels' symbols ready together        either may leave first; each channel's
+                                            symbols keep their order
+==========================================  ===========================================
