@@ -35,9 +35,10 @@ module notch_designer
   input  logic [1:0][7:0]  est_count,
   input  logic [1:0]       block_done,   // last word of an accumulated block
   input  logic [1:0]       pipe_busy,    // words of the channel still in the estimator pipeline
+  input  logic [1:0]       mean_valid,   // the last block was written whole
+  input  logic [1:0][31:0] block_mean,   // its 256 averages summed, shifted right by 8
   output logic [1:0]       count_clear,
-  output logic             upd_active,
-  output logic             upd_ch,
+  output logic [1:0]       upd_active,
 
   output logic             rd_req,
   output logic [8:0]       rd_addr,
@@ -50,28 +51,41 @@ module notch_designer
   output logic [1:0][8:0]  notched
 );
 
+  // An update holds the floor unit through its floor passes and the F*T product, and then
+  // the pass unit through its NI and NF feeds. The floor unit takes the other channel's
+  // update as soon as the first one has moved on, so its floor passes overlap those passes.
   typedef enum logic [2:0] {
-    IDLE,
+    FLOOR_IDLE,
     FLOOR_MEAN,
     FLOOR_CLIP,
     PRODUCT,
+    FLOOR_HELD
+  } floor_state_t;
+
+  typedef enum logic [1:0] {
+    PASS_IDLE,
     NI_FEED,
     NI_OUT,
-    NF_FEED,
-    NF_OUT
-  } state_t;
+    NF_FEED
+  } pass_state_t;
 
-  state_t state;
+  floor_state_t floor_state;
+  pass_state_t  pass_state;
+  logic         floor_ch;
+  logic         pass_ch;
+  logic         hand_off;
+
+  assign hand_off = floor_state == FLOOR_HELD && pass_state == PASS_IDLE;
 
   // BUS EVENTS
   logic bus_take;
-  logic ni_last_word;
+  logic ni_word;
   logic nf_word;
   logic nf_last_word;
 
   assign bus_take = eng_adv && eng_out_valid;
-  assign ni_last_word = bus_take && eng_out_type == PASS_NI && eng_out_pos == 8'd255;
-  assign nf_word = bus_take && eng_out_type == PASS_NF && upd_active;
+  assign ni_word = bus_take && eng_out_type == PASS_NI;
+  assign nf_word = bus_take && eng_out_type == PASS_NF;
   assign nf_last_word = nf_word && eng_out_pos == 8'd255;
 
   // TAP TRACKING
@@ -80,7 +94,7 @@ module notch_designer
   // written seven cycles after it leaves the pipeline, and a read waits until eight more
   // positions have left. No tap needs a word that leaves after its own NF input slot, so
   // a short stall of the NF pass cannot lock the pipeline.
-  logic [8:0] ni_seen;         // NI output words of this update on the bus
+  logic [8:0] ni_seen;         // NI output words of the pass unit's update on the bus
   logic       ni_last;
   logic [7:0] tap_position;
   logic       tap_written;
@@ -98,28 +112,20 @@ module notch_designer
   logic       start;
   logic       start_ch;
   logic       turn;
-  logic       resp_last;
-  logic       finish;
+  logic [1:0] response_done;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      ready[c] = gap_seen[c] && !e_pending[c] && !pipe_busy[c] && !(upd_active && upd_ch == c[0]);
+      ready[c] = gap_seen[c] && !e_pending[c] && !pipe_busy[c] && !upd_active[c];
       below[c] = est_count[c] == 8'd0 || est_count[c] < minimum[c];
       skip[c] = ready[c] && below[c];
       want[c] = ready[c] && !below[c];
     end
   end
 
-  assign upd_active = state != IDLE;
-  assign start = !upd_active && want != 2'b00;
+  assign start = floor_state == FLOOR_IDLE && want != 2'b00;
   assign start_ch = want[1] && (!want[0] || turn);
-  assign finish = state == NF_OUT && resp_last;
-
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      count_clear[c] = finish && upd_ch == c[0];
-    end
-  end
+  assign count_clear = response_done;
 
   always_ff @(posedge clk) begin
     minimum <= min_count;
@@ -134,12 +140,18 @@ module notch_designer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gap_count <= '0;
+      upd_active <= 2'b00;
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (gap_end[c] && !(skip[c] || (start && start_ch == c[0]))) begin
           gap_count[c] <= gap_count[c] + 2'd1;
         end else if (!gap_end[c] && (skip[c] || (start && start_ch == c[0]))) begin
           gap_count[c] <= gap_count[c] - 2'd1;
+        end
+        if (start && start_ch == c[0]) begin
+          upd_active[c] <= 1'b1;
+        end else if (count_clear[c]) begin
+          upd_active[c] <= 1'b0;
         end
       end
     end
@@ -165,49 +177,53 @@ module notch_designer
     end
   end
 
-  assign close_ready = credit[upd_ch] == 2'b01;
+  assign close_ready = credit[pass_ch] == 2'b01;
 
-  // READ SEQUENCE
+  // FLOOR READS
+  logic       floor_reading;
+  logic [8:0] floor_index;
+  logic       floor_req;
+  logic       floor_launch;
+  logic       floor_d1;
+  logic       floor_d2;
+
+  assign floor_reading = floor_state == FLOOR_MEAN || floor_state == FLOOR_CLIP;
+  assign floor_req = floor_reading && !floor_index[8];
+
+  // FEED READS
   // The NI feed starts g bins below bin 0 and runs g bins past bin 255, so every source word
   // sees the stand-out bits of its whole guard, around the band edge included. The first 2g
   // reads only fill the stand-out history.
-  logic       floor_state;
   logic       feeding;
   logic       forward;
   logic [8:0] read_index;
-  logic [3:0] guard;           // g, taken with T
+  logic [3:0] guard;           // g of the pass unit's update
   logic [3:0] lead;
   logic [8:0] read_end;
   logic [7:0] read_bin;
   logic       emit;
   logic [2:0] fifo_count;
   logic       d1_valid;
-  logic       d1_zero;
   logic       d1_emit;
   logic [2:0] d1_bin;
   logic       d2_valid;
-  logic       d2_zero;
   logic       d2_emit;
   logic [2:0] d2_bin;
   logic [3:0] in_flight;
   logic       fetch;
-  logic       zero_word;
-  logic       floor_fetch;
+  logic       feed_req;
   logic       launch;
 
-  assign floor_state = state == FLOOR_MEAN || state == FLOOR_CLIP;
-  assign feeding = state == NI_FEED || state == NF_FEED;
-  assign forward = state == NF_FEED;
+  assign feeding = pass_state == NI_FEED || pass_state == NF_FEED;
+  assign forward = pass_state == NF_FEED;
 
-  assign lead = state == NI_FEED ? guard : 4'd0;
-  assign read_end = 9'd256 + {4'd0, lead, 1'b0};
+  assign lead = pass_state == NI_FEED ? guard : 4'd0;
+  assign read_end = forward ? 9'd65 : 9'd256 + {4'd0, lead, 1'b0};
   assign read_bin = read_index[7:0] - {4'd0, lead};
   assign emit = read_index >= {4'd0, lead, 1'b0};
 
   assign in_flight = {1'b0, fifo_count} + {3'd0, d1_valid} + {3'd0, d2_valid};
-  assign fetch = feeding && in_flight < 4'd4 && read_index != read_end && (!forward || zero_word || tap_written);
-  assign zero_word = forward && (read_index[7] || (read_index[6] && read_index[5:0] != 6'd0));
-  assign floor_fetch = floor_state && !read_index[8];
+  assign fetch = feeding && in_flight < 4'd4 && read_index != read_end && (!forward || tap_written);
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -215,27 +231,33 @@ module notch_designer
     end
   end
 
-  assign tap_written = ni_seen >= {1'b0, tap_position} + 9'd9 || (ni_last && !pipe_busy[upd_ch]);
+  assign tap_written = ni_seen >= {1'b0, tap_position} + 9'd9 || (ni_last && !pipe_busy[pass_ch]);
 
-  assign rd_req = floor_fetch || (fetch && !zero_word);
-  assign rd_addr = {upd_ch, read_bin};
-  assign launch = (rd_req && rd_grant) || (fetch && zero_word);
+  // READ PORT
+  // Feed reads go ahead of floor reads, because the engine waits on the feed.
+  assign feed_req = fetch;
+  assign rd_req = feed_req || floor_req;
+  assign rd_addr = feed_req ? {pass_ch, read_bin} : {floor_ch, floor_index[7:0]};
+  assign launch = feed_req && rd_grant;
+  assign floor_launch = floor_req && !feed_req && rd_grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d1_valid <= 1'b0;
       d2_valid <= 1'b0;
+      floor_d1 <= 1'b0;
+      floor_d2 <= 1'b0;
     end else begin
       d1_valid <= launch;
       d2_valid <= d1_valid;
+      floor_d1 <= floor_launch;
+      floor_d2 <= floor_d1;
     end
   end
 
   always_ff @(posedge clk) begin
-    d1_zero <= zero_word;
     d1_emit <= emit;
     d1_bin <= read_index[2:0] - {lead[1:0], 1'b0};
-    d2_zero <= d1_zero;
     d2_emit <= d1_emit;
     d2_bin <= d1_bin;
   end
@@ -243,30 +265,32 @@ module notch_designer
   // FLOOR SUMS
   // One 40-bit accumulator serves both floor passes and then forms F*T by shift and add. Its
   // addend is always the registered clip value, which carries T's bits times F during the
-  // product, so the product takes one cycle more than T has bits.
+  // product, so the product takes one cycle more than T has bits. When the last block was
+  // written whole, the estimator has already summed it and the first pass is left out.
   logic        clip_valid;
   logic [31:0] clip_value;
   logic [39:0] acc;
-  logic [31:0] level;          // mu after the first pass, F after the second
+  logic [31:0] level;          // mu, then F
   logic        floor_end;
   logic [7:0]  threshold;      // T, shifted out from its top bit during the product
+  logic [3:0]  floor_guard;
 
-  assign floor_end = floor_state && read_index[8] && !d1_valid && !d2_valid && !clip_valid;
+  assign floor_end = floor_reading && floor_index[8] && !floor_d1 && !floor_d2 && !clip_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clip_valid <= 1'b0;
     end else begin
-      clip_valid <= d2_valid && floor_state;
+      clip_valid <= floor_d2;
     end
   end
 
   always_ff @(posedge clk) begin
     if (floor_end) begin
       clip_value <= 32'd0;
-    end else if (state == PRODUCT) begin
+    end else if (floor_state == PRODUCT) begin
       clip_value <= threshold[7] ? level : 32'd0;
-    end else if (state == FLOOR_CLIP && {1'b0, rd_data} > {level, 1'b0}) begin
+    end else if (floor_state == FLOOR_CLIP && {1'b0, rd_data} > {level, 1'b0}) begin
       clip_value <= {level[30:0], 1'b0};
     end else begin
       clip_value <= rd_data;
@@ -276,7 +300,7 @@ module notch_designer
   always_ff @(posedge clk) begin
     if (start || floor_end) begin
       acc <= 40'd0;
-    end else if (state == PRODUCT) begin
+    end else if (floor_state == PRODUCT) begin
       acc <= {acc[38:0], 1'b0} + {8'd0, clip_value};
     end else if (clip_valid) begin
       acc <= acc + {8'd0, clip_value};
@@ -284,29 +308,90 @@ module notch_designer
   end
 
   always_ff @(posedge clk) begin
-    if (floor_end) begin
+    if (start) begin
+      level <= block_mean[start_ch];
+    end else if (floor_end) begin
       level <= acc[39:8];
     end
   end
 
   always_ff @(posedge clk) begin
     if (floor_end) begin
-      {guard, threshold} <= upd_ch ? thresh[1] : thresh[0];
-    end else if (state == PRODUCT) begin
+      {floor_guard, threshold} <= floor_ch ? thresh[1] : thresh[0];
+    end else if (floor_state == PRODUCT) begin
       threshold <= {threshold[6:0], 1'b0};
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      floor_state <= FLOOR_IDLE;
+      floor_ch <= 1'b0;
+      turn <= 1'b0;
+      floor_index <= 9'd0;
+    end else begin
+      case (floor_state)
+        FLOOR_IDLE: begin
+          if (start && mean_valid[start_ch]) begin
+            floor_state <= FLOOR_CLIP;
+          end else if (start) begin
+            floor_state <= FLOOR_MEAN;
+          end
+          if (start) begin
+            floor_ch <= start_ch;
+            turn <= !start_ch;
+            floor_index <= 9'd0;
+          end
+        end
+
+        FLOOR_MEAN,
+        FLOOR_CLIP: begin
+          if (floor_end && floor_state == FLOOR_MEAN) begin
+            floor_state <= FLOOR_CLIP;
+            floor_index <= 9'd0;
+          end else if (floor_end) begin
+            floor_state <= PRODUCT;
+            floor_index <= 9'd0;
+          end else if (floor_launch) begin
+            floor_index <= floor_index + 9'd1;
+          end
+        end
+
+        PRODUCT: begin
+          if (floor_index[3:0] == 4'd8) begin
+            floor_state <= FLOOR_HELD;
+          end else begin
+            floor_index <= floor_index + 9'd1;
+          end
+        end
+
+        default: begin
+          if (hand_off) begin
+            floor_state <= FLOOR_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
   // STAND-OUT HISTORY
+  logic [39:0] limit;          // F*T of the pass unit's update
   logic        stand_out;
   logic [29:0] history;        // newest stand-out bit in bit 0
   logic [29:0] guard_mask;
   logic        notch;
 
-  assign stand_out = {4'd0, rd_data, 4'd0} > acc;
+  always_ff @(posedge clk) begin
+    if (hand_off) begin
+      limit <= acc;
+      guard <= floor_guard;
+    end
+  end
+
+  assign stand_out = {4'd0, rd_data, 4'd0} > limit;
 
   always_ff @(posedge clk) begin
-    if (state == NI_FEED && d2_valid) begin
+    if (pass_state == NI_FEED && d2_valid) begin
       history <= {history[28:0], stand_out};
     end
   end
@@ -323,6 +408,7 @@ module notch_designer
   logic [31:0] pass_word;
   logic [31:0] default_word;
   logic [8:0]  notch_total;
+  logic [8:0]  notch_held;     // kept for the response count while the next NI pass counts
 
   always_comb begin
     case (d2_bin)
@@ -339,28 +425,44 @@ module notch_designer
 
   always_comb begin
     if (forward) begin
-      pass_word = d2_zero ? 32'd0 : rd_data;
+      pass_word = rd_data;
     end else begin
       pass_word = notch ? 32'd0 : default_word;
     end
   end
 
   // SOURCE BUFFER
-  // Four words keep one word a cycle flowing past the two-cycle read latency.
+  // Four words keep one word a cycle flowing past the two-cycle read latency. The NF pass
+  // takes its 191 zeros after tap 64 from a counter instead, which frees the buffer for the
+  // next update's NI words while the NF pass still runs, so that NI pass can follow it
+  // directly.
   logic [31:0] fifo_data [4];
   logic [1:0]  fifo_wr_ptr;
   logic [1:0]  fifo_rd_ptr;
   logic        push;
   logic        pop;
   logic        pass_started;
+  logic        last_tap_taken;
+  logic [7:0]  zeros_left;
 
   assign push = d2_valid && d2_emit && feeding;
-  assign pop = nd_src_take && fifo_count != 3'd0;
+  assign pop = nd_src_take && zeros_left == 8'd0 && fifo_count != 3'd0;
+  assign last_tap_taken = pop && forward && read_index == read_end && !d1_valid && !d2_valid && fifo_count == 3'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zeros_left <= 8'd0;
+    end else if (last_tap_taken) begin
+      zeros_left <= 8'd191;
+    end else if (nd_src_take && zeros_left != 8'd0) begin
+      zeros_left <= zeros_left - 8'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (state == PRODUCT) begin
+    if (hand_off) begin
       notch_total <= 9'd0;
-    end else if (state == NI_FEED && push && notch) begin
+    end else if (pass_state == NI_FEED && push && notch) begin
       notch_total <= notch_total + 9'd1;
     end
   end
@@ -387,99 +489,72 @@ module notch_designer
     end
   end
 
-  assign nd_src_valid = fifo_count != 3'd0;
-  assign nd_src_data = fifo_data[fifo_rd_ptr];
+  assign nd_src_valid = fifo_count != 3'd0 || zeros_left != 8'd0;
+  assign nd_src_data = zeros_left != 8'd0 ? 32'd0 : fifo_data[fifo_rd_ptr];
   assign nd_pass_req = feeding && !pass_started && fifo_count == 3'd4;
   assign nd_pass_type = forward ? PASS_NF : PASS_NI;
-  assign nd_pass_ch = upd_ch;
+  assign nd_pass_ch = pass_ch;
 
-  // SEQUENCE
+  // PASS SEQUENCE
+  // The pass unit is free once tap 64 has been taken. Response words are counted per channel
+  // from the bus.
   logic feed_done;
 
   assign feed_done = pass_started && read_index == read_end && !d1_valid && !d2_valid && fifo_count == 3'd0;
 
+  always_ff @(posedge clk) begin
+    if (pass_state == NF_FEED && feed_done) begin
+      notch_held <= notch_total;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
-      upd_ch <= 1'b0;
-      turn <= 1'b0;
+      pass_state <= PASS_IDLE;
+      pass_ch <= 1'b0;
       read_index <= 9'd0;
       pass_started <= 1'b0;
       ni_seen <= 9'd0;
       ni_last <= 1'b0;
-      resp_last <= 1'b0;
     end else begin
       if (feeding && nd_pass_start) begin
         pass_started <= 1'b1;
       end
-      if (bus_take && eng_out_type == PASS_NI && upd_active) begin
+      if (ni_word) begin
         ni_seen <= {1'b0, eng_out_pos} + 9'd1;
       end
-      if (ni_last_word && upd_active) begin
+      if (ni_word && eng_out_pos == 8'd255) begin
         ni_last <= 1'b1;
       end
-      if (nf_last_word) begin
-        resp_last <= 1'b1;
-      end
 
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state <= FLOOR_MEAN;
-            upd_ch <= start_ch;
-            turn <= !start_ch;
-            read_index <= 9'd0;
-          end
-        end
-
-        FLOOR_MEAN,
-        FLOOR_CLIP: begin
-          if (floor_end && state == FLOOR_MEAN) begin
-            state <= FLOOR_CLIP;
-            read_index <= 9'd0;
-          end else if (floor_end) begin
-            state <= PRODUCT;
-            read_index <= 9'd0;
-          end else if (launch) begin
-            read_index <= read_index + 9'd1;
-          end
-        end
-
-        PRODUCT: begin
-          if (read_index[3:0] == 4'd8) begin
-            state <= NI_FEED;
+      case (pass_state)
+        PASS_IDLE: begin
+          if (hand_off) begin
+            pass_state <= NI_FEED;
+            pass_ch <= floor_ch;
             read_index <= 9'd0;
             pass_started <= 1'b0;
             ni_seen <= 9'd0;
             ni_last <= 1'b0;
-          end else begin
-            read_index <= read_index + 9'd1;
           end
         end
 
         NI_FEED,
         NF_FEED: begin
-          if (feed_done && state == NI_FEED) begin
-            state <= NI_OUT;
+          if (feed_done && pass_state == NI_FEED) begin
+            pass_state <= NI_OUT;
           end else if (feed_done) begin
-            state <= NF_OUT;
+            pass_state <= PASS_IDLE;
           end else if (launch) begin
             read_index <= read_index + 9'd1;
           end
         end
 
-        NI_OUT: begin
+        default: begin
           if (close_ready) begin
-            state <= NF_FEED;
+            pass_state <= NF_FEED;
             read_index <= 9'd0;
             pass_started <= 1'b0;
-          end
-        end
-
-        default: begin
-          if (finish) begin
-            state <= IDLE;
-            resp_last <= 1'b0;
           end
         end
       endcase
@@ -490,8 +565,12 @@ module notch_designer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resp_wr_en <= 1'b0;
+      response_done <= 2'b00;
     end else begin
       resp_wr_en <= nf_word;
+      for (int c = 0; c < 2; c++) begin
+        response_done[c] <= nf_last_word && eng_out_ch == c[0];
+      end
     end
   end
 
@@ -543,9 +622,17 @@ module notch_designer
           resp_valid[c] <= 1'b1;
           upd_done_cnt[c] <= upd_done_cnt[c] + 16'd1;
           upd_cycles[c] <= {since_gap[c], since_block[c]};
-          notched[c] <= notch_total;
+          notched[c] <= notch_held;
         end
       end
+    end
+  end
+
+  // The held notch count belongs to the update whose response words are still in flight. An
+  // active channel outside both units is such an update.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pass_state == NF_FEED && feed_done && upd_active[!pass_ch] && floor_state == FLOOR_IDLE));
     end
   end
 

@@ -50,8 +50,7 @@ module spectral_estimator
   logic [7:0]  bus_bin;
   logic [8:0]  bus_addr;
   logic        bus_tap_bin;
-  logic        upd_active;
-  logic        upd_ch;
+  logic [1:0]  upd_active;
   logic        est_word;
   logic        tap_word;
   logic [15:0] window_weight;
@@ -69,8 +68,8 @@ module spectral_estimator
 
   // Blocks of a channel whose update is running belong to the next gap. They are dropped,
   // because words 0 to 64 of the channel hold taps and the count is cleared at the end.
-  assign est_word = bus_take && eng_out_type == PASS_E && !(upd_active && eng_out_ch == upd_ch);
-  assign tap_word = bus_take && eng_out_type == PASS_NI && upd_active && bus_tap_bin;
+  assign est_word = bus_take && eng_out_type == PASS_E && !upd_active[eng_out_ch];
+  assign tap_word = bus_take && eng_out_type == PASS_NI && upd_active[eng_out_ch] && bus_tap_bin;
 
   window_rom u_window_rom (
     .index  (bus_bin[6:0]),
@@ -286,6 +285,7 @@ module spectral_estimator
   logic [31:0] avg_data;
   logic [32:0] sum;
   logic        wr_en;
+  logic        wr_power;
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
 
@@ -300,6 +300,7 @@ module spectral_estimator
   end
 
   always_ff @(posedge clk) begin
+    wr_power <= s4_power;
     wr_addr <= s4_addr;
     if (!s4_power || s4_first) begin
       wr_data <= s4_data;
@@ -307,6 +308,52 @@ module spectral_estimator
       wr_data <= 32'hffff_ffff;
     end else begin
       wr_data <= sum[31:0];
+    end
+  end
+
+  // BLOCK SUMS
+  // The designer's first floor pass would read back exactly the words of the last block when
+  // all 256 of them were written, so their sum is kept as they go to the macro. Bin 255 is
+  // the last word of every block. Any other write of the channel (a tap, or a block whose
+  // first words were dropped) leaves the sum unusable until a whole block follows.
+  logic [1:0][39:0] block_sum;
+  logic [1:0][8:0]  block_words;
+  logic [1:0]       mean_valid;
+  logic [1:0][31:0] block_mean;
+  logic [1:0]       sum_write;
+  logic [1:0]       block_end;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      sum_write[c] = wr_en && wr_addr[8] == c[0];
+      block_end[c] = sum_write[c] && wr_power && wr_addr[7:0] == 8'd255;
+      block_mean[c] = block_sum[c][39:8];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_words <= '0;
+      mean_valid <= 2'b00;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (block_end[c] || (sum_write[c] && !wr_power)) begin
+          block_words[c] <= 9'd0;
+        end else if (sum_write[c] && !block_words[c][8]) begin
+          block_words[c] <= block_words[c] + 9'd1;
+        end
+        if (sum_write[c]) begin
+          mean_valid[c] <= block_end[c] && block_words[c] == 9'd255;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (sum_write[c] && wr_power) begin
+        block_sum[c] <= (block_words[c] == 9'd0 ? 40'd0 : block_sum[c]) + {8'd0, wr_data};
+      end
     end
   end
 
@@ -333,7 +380,8 @@ module spectral_estimator
   end
 
   // READ PORT ARBITRATION
-  // Power reads come first, then the designer, then the average window.
+  // Power reads come first, then the designer (its feed reads ahead of its floor reads), then
+  // the average window.
   logic       power_read;
   logic       design_req;
   logic [8:0] design_addr;
@@ -447,9 +495,10 @@ module spectral_estimator
     .est_count     (est_count),
     .block_done    (block_done),
     .pipe_busy     (pipe_busy),
+    .mean_valid    (mean_valid),
+    .block_mean    (block_mean),
     .count_clear   (count_clear),
     .upd_active    (upd_active),
-    .upd_ch        (upd_ch),
     .rd_req        (design_req),
     .rd_addr       (design_addr),
     .rd_grant      (design_grant),

@@ -11,7 +11,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from grackle_model.arith import BITREV8, pack  # noqa: E402
 from grackle_model.fft import N, fft_pass  # noqa: E402
 from grackle_model.filter import R8  # noqa: E402
-from grackle_model.notch import TAPS, NotchChannel  # noqa: E402
+from grackle_model.notch import AVG_MAX, COUNT_MAX, TAPS, NotchChannel  # noqa: E402
 
 # Script opcodes in bits 31:28. The stand-in engine plays passes and events in script order.
 OP_END = 0
@@ -22,8 +22,16 @@ OP_WAIT_RESOLVED = 4
 OP_WAIT_ACTIVE = 5
 OP_DELAY = 6
 OP_THRESH = 7
+OP_WAIT_NF = 8
+OP_STALL = 9
 
-RECORD_WORDS = 5 + 5 * N + TAPS
+# Record: flags (bit 0 done, bit 1 floor read back), count, notched, F*T high and low, the
+# window, NI source, NI output, taps, NF source, NF output and mu.
+RECORD_WORDS = 5 + 5 * N + TAPS + 1
+
+# Words of an E pass that follows the NF pass of its channel directly, without stalls, and
+# still meet the update. Only position 0 leaves before the update ends.
+STRADDLE = 1
 
 THRESH = (0x680, 0x040)
 MIN_COUNT = (0x04, 0x00)
@@ -41,6 +49,7 @@ class Scenario:
         self.channels = [NotchChannel(THRESH[c], MIN_COUNT[c]) for c in range(2)]
         self.records = [[], []]
         self.resolved = [0, 0]
+        self.whole = [False, False]
 
     # BLOCKS
     def tone_block(self, tones, noise):
@@ -59,12 +68,33 @@ class Scenario:
         return [(-32768, -32768)] * N
 
     # SCRIPT
-    def estimate(self, channel, block, dropped=False):
+    def estimate(self, channel, block, dropped=0):
+        """E pass whose first `dropped` words meet the channel's update (N for all)."""
         emitted = fft_pass(block, "E")
         self.e_words.extend(pack(word) for word in emitted)
-        self.script.append((OP_E << 28) | (int(dropped) << 1) | channel)
-        if not dropped:
+        self.script.append((OP_E << 28) | (dropped << 8) | channel)
+        if dropped == 0:
             self.channels[channel].accumulate(block)
+            self.whole[channel] = True
+        elif dropped < N:
+            self.partial_accumulate(channel, emitted, dropped)
+            self.whole[channel] = False
+
+    def partial_accumulate(self, channel, emitted, dropped):
+        # The dropped bins keep what mem_avg held (taps in words 0 to 64), and the floor
+        # passes read mem_avg, so the averages become the memory words.
+        estimator = self.channels[channel].estimator
+        for position, (re, im) in enumerate(emitted):
+            if position < dropped:
+                continue
+            k = BITREV8[position]
+            power = (re * re + im * im) >> 4
+            if estimator.count == 0:
+                estimator.words[k] = power
+            else:
+                estimator.words[k] = min(estimator.words[k] + power, AVG_MAX)
+        estimator.averages = list(estimator.words)
+        estimator.count = min(estimator.count + 1, COUNT_MAX)
 
     def filter_pass(self, channel, close=False):
         self.script.append((OP_F << 28) | (int(close) << 1) | channel)
@@ -74,9 +104,12 @@ class Scenario:
         estimator = self.channels[channel].estimator
         window = estimator.window_contents()
         count = estimator.count
+        read_back = not self.whole[channel]
         record = self.channels[channel].update()
+        if record["done"]:
+            self.whole[channel] = False
         self.resolved[channel] += 1
-        self.records[channel].append(self.make_record(record, count, window, channel))
+        self.records[channel].append(self.make_record(record, count, window, channel, read_back))
 
     def wait_resolved(self, channel):
         self.script.append((OP_WAIT_RESOLVED << 28) | (self.resolved[channel] << 8) | channel)
@@ -88,6 +121,12 @@ class Scenario:
         self.script.append((OP_THRESH << 28) | (value << 8) | channel)
         self.channels[channel].thresh = value
 
+    def wait_nf(self, channel):
+        self.script.append((OP_WAIT_NF << 28) | channel)
+
+    def stall(self, percent):
+        self.script.append((OP_STALL << 28) | (percent << 8))
+
     def delay(self, cycles):
         self.script.append((OP_DELAY << 28) | cycles)
 
@@ -95,7 +134,7 @@ class Scenario:
         self.script.append(OP_END << 28)
 
     # EXPECTED RESULTS
-    def make_record(self, record, count, window, channel):
+    def make_record(self, record, count, window, channel, read_back):
         words = [0] * RECORD_WORDS
         words[1] = count
         words[5:5 + N] = window
@@ -103,7 +142,7 @@ class Scenario:
             return words
         design = record["design"]
         product = design["floor"] * (self.channels[channel].thresh & 0xFF)
-        words[0] = 1
+        words[0] = 1 | (int(read_back) << 1)
         words[2] = design["notched"]
         words[3] = product >> 32
         words[4] = product & 0xFFFFFFFF
@@ -120,6 +159,8 @@ class Scenario:
         words[base:base + N] = [pack(w) for w in padded]
         base += N
         words[base:base + N] = [pack(w) for w in design["response"]]
+        base += N
+        words[base] = design["mu"]
         return words
 
 
@@ -150,7 +191,7 @@ def build(seed):
 
     # A block of channel 0 that reaches the estimator during its own update is dropped
     s.wait_active(0)
-    s.estimate(0, s.tone_block(ingress0, 1500.0), dropped=True)
+    s.estimate(0, s.tone_block(ingress0, 1500.0), dropped=N)
 
     # Channel 1 saturates bin 0 with full-scale blocks, and guard 15 wraps below bin 0
     s.wait_resolved(1)
@@ -199,6 +240,28 @@ def build(seed):
     s.gap_end(1)
     s.wait_resolved(0)
     s.wait_resolved(1)
+
+    # An E pass right after channel 1's NF pass loses its first word to the update, so the
+    # next update cannot use the estimator's sum and reads its floor mean back
+    s.filter_pass(1)
+    s.filter_pass(1, close=True)
+    for _ in range(2):
+        s.estimate(1, s.tone_block(ingress1, 1000.0))
+    s.gap_end(1)
+    s.stall(0)
+    s.wait_nf(1)
+    s.estimate(1, s.tone_block([(64, 5000.0)], 900.0), dropped=STRADDLE)
+    s.delay(600)
+    s.stall(25)
+    s.filter_pass(1, close=True)
+    s.gap_end(1)
+    s.wait_resolved(1)
+
+    # A whole block after the read-back update brings the sum back
+    s.filter_pass(1, close=True)
+    s.estimate(1, s.tone_block(ingress1, 1000.0))
+    s.gap_end(1)
+    s.wait_resolved(1)
     s.end()
     return s
 
@@ -224,7 +287,8 @@ def main():
     summary = []
     for c in range(2):
         for r in s.records[c]:
-            summary.append(f"channel {c}: {'update' if r[0] else 'skip'} count {r[1]} notched {r[2]}")
+            kind = "skip" if not r[0] & 1 else "update, floor read back" if r[0] & 2 else "update"
+            summary.append(f"channel {c}: {kind} count {r[1]} notched {r[2]}")
     (args.out / "summary.txt").write_text("\n".join(summary) + "\n")
     print("\n".join(summary))
 

@@ -4,13 +4,14 @@
 module tb_notch;
   import grackle_pkg::*;
 
-  localparam int RECORD_WORDS = 5 + 5 * 256 + 65;
+  localparam int RECORD_WORDS = 5 + 5 * 256 + 65 + 1;
   localparam int WINDOW_AT = 5;
   localparam int NI_SRC_AT = 5 + 256;
   localparam int NI_OUT_AT = 5 + 512;
   localparam int TAPS_AT = 5 + 768;
   localparam int NF_SRC_AT = 5 + 768 + 65;
   localparam int NF_OUT_AT = 5 + 1024 + 65;
+  localparam int MU_AT = 5 + 1280 + 65;
   localparam int MAX_CYCLES = 400000;
   localparam int WINDOW_HOLD_MAX = 8;
 
@@ -117,7 +118,7 @@ module tb_notch;
   int  slot_kind [4];
   int  slot_ch [4];
   bit  slot_close [4];
-  bit  slot_dropped [4];
+  int  slot_dropped [4];       // leading E words expected to meet the channel's update
   int  slot_base [4];
   int  sp = 0;
   int  e_next = 0;
@@ -195,6 +196,7 @@ module tb_notch;
   assign fclose_done = close_pulse;
 
   int gap_cycle [2];
+  int ni_after_nf = 0;          // NI passes started right behind another update's NF pass
   int last_e_cycle [2];
   int last_resp_cycle [2];
 
@@ -207,22 +209,20 @@ module tb_notch;
     pending = (j > 0 && is_real(slot_kind[(j - 1) % 4])) || (j > 1 && is_real(slot_kind[(j - 2) % 4]));
     command = script[sp];
     consumed = 1'b0;
-    slot_dropped[j % 4] = 1'b0;
+    slot_dropped[j % 4] = 0;
     slot_close[j % 4] = 1'b0;
     if (nd_pass_req && previous != KIND_E) begin
       slot_kind[j % 4] = nd_pass_type == PASS_NI ? KIND_NI : KIND_NF;
+      if (previous == KIND_NF && nd_pass_type == PASS_NI) begin
+        ni_after_nf++;
+      end
       slot_ch[j % 4] = int'(nd_pass_ch);
       slot_base[j % 4] = record_index[nd_pass_ch] * RECORD_WORDS;
-      check(expected(nd_pass_ch, slot_base[j % 4]) == 32'd1, "pass requested for a gap that expects a skip");
+      check(expected(nd_pass_ch, slot_base[j % 4])[0], "pass requested for a gap that expects a skip");
       if (nd_pass_type == PASS_NI) begin
-        check(dut.u_notch_designer.acc == {expected(nd_pass_ch, slot_base[j % 4] + 3)[7:0],
-                                           expected(nd_pass_ch, slot_base[j % 4] + 4)},
+        check(dut.u_notch_designer.limit == {expected(nd_pass_ch, slot_base[j % 4] + 3)[7:0],
+                                             expected(nd_pass_ch, slot_base[j % 4] + 4)},
               $sformatf("F*T of channel %0d", nd_pass_ch));
-      end else begin
-        for (int n = 0; n < 65; n++) begin
-          check(avg_word(256 * nd_pass_ch + n) == expected(nd_pass_ch, slot_base[j % 4] + TAPS_AT + n),
-                $sformatf("tap %0d of channel %0d", n, nd_pass_ch));
-        end
       end
       running = 1'b1;
     end else if (nd_pass_req && pending) begin
@@ -233,7 +233,7 @@ module tb_notch;
       slot_kind[j % 4] = command[31:28] == 4'd1 ? KIND_E : KIND_F;
       slot_ch[j % 4] = int'(command[0]);
       slot_close[j % 4] = command[1] && command[31:28] == 4'd2;
-      slot_dropped[j % 4] = command[1] && command[31:28] == 4'd1;
+      slot_dropped[j % 4] = command[31:28] == 4'd1 ? int'(command[16:8]) : 0;
       if (command[31:28] == 4'd1) begin
         slot_base[j % 4] = e_next;
         e_next += 256;
@@ -258,9 +258,10 @@ module tb_notch;
     adv_seen <= eng_adv;
     if (rst_n) begin
       if (eng_adv && eng_out_valid && out_kind == KIND_E) begin
-        if (slot_dropped[out_slot % 4]) begin
-          check(dut.upd_active && dut.upd_ch == out_ch[0], "dropped block outside its channel's update");
-        end else if (out_pos == 255) begin
+        check(dut.upd_active[out_ch] == (out_pos < slot_dropped[out_slot % 4]),
+              $sformatf("E word %0d of channel %0d %s its channel's update", out_pos, out_ch,
+                        dut.upd_active[out_ch] ? "met" : "missed"));
+        if (out_pos == 255 && slot_dropped[out_slot % 4] < 256) begin
           last_e_cycle[out_ch] = cycle;
         end
       end
@@ -320,13 +321,22 @@ module tb_notch;
               end
             end
             4'd5: begin
-              if (dut.upd_active && dut.upd_ch == command[0]) begin
+              if (dut.upd_active[command[0]]) begin
                 sp++;
               end
             end
             4'd6: delay_left = int'(command[19:0]);
             4'd7: begin
               thresh[command[0]] = command[19:8];
+              sp++;
+            end
+            4'd8: begin
+              if (nd_pass_start && nd_pass_type == PASS_NF && nd_pass_ch == command[0]) begin
+                sp++;
+              end
+            end
+            4'd9: begin
+              stall_percent = int'(command[15:8]);
               sp++;
             end
             default: ;
@@ -350,7 +360,7 @@ module tb_notch;
   end
 
   // UPDATE CHECKS
-  bit active_seen = 1'b0;
+  logic [1:0] active_seen = 2'b00;
   logic [1:0][15:0] done_before;
   logic [1:0][15:0] skip_before;
 
@@ -374,8 +384,10 @@ module tb_notch;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      if (dut.upd_active && !active_seen) begin
-        check_window(int'(dut.upd_ch), record_index[dut.upd_ch] * RECORD_WORDS, "at the update start");
+      for (int c = 0; c < 2; c++) begin
+        if (dut.upd_active[c] && !active_seen[c]) begin
+          check_window(c, record_index[c] * RECORD_WORDS, "at the update start");
+        end
       end
       active_seen = dut.upd_active;
 
@@ -383,7 +395,7 @@ module tb_notch;
         if (upd_resolved[c]) begin
           int base;
           base = record_index[c] * RECORD_WORDS;
-          if (expected(c, base) == 32'd1) begin
+          if (expected(c, base)[0]) begin
             int wrong;
             wrong = 0;
             for (int p = 0; p < 256; p++) begin
@@ -417,6 +429,79 @@ module tb_notch;
           record_index[c]++;
           resolved_count[c]++;
         end
+      end
+    end
+  end
+
+  // FLOOR MEAN
+  // mu is in place when the second floor pass begins. It comes from the estimator's block sum
+  // unless the last block lost words, and then from the first floor pass.
+  int floor_was = 0;
+  int folded_means = 0;
+  int read_means = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      int fc;
+      int base;
+      fc = int'(dut.u_notch_designer.floor_ch);
+      base = record_index[fc] * RECORD_WORDS;
+      if (dut.u_notch_designer.floor_state == dut.u_notch_designer.FLOOR_CLIP
+          && floor_was != int'(dut.u_notch_designer.FLOOR_CLIP)) begin
+        check(dut.u_notch_designer.level == expected(fc, base + MU_AT),
+              $sformatf("mu of channel %0d is %0d, expected %0d", fc, dut.u_notch_designer.level,
+                        expected(fc, base + MU_AT)));
+        check((floor_was == int'(dut.u_notch_designer.FLOOR_MEAN)) == expected(fc, base)[1],
+              $sformatf("floor mean of channel %0d %s", fc,
+                        expected(fc, base)[1] ? "taken from a partial block" : "read back"));
+        if (floor_was == int'(dut.u_notch_designer.FLOOR_MEAN)) begin
+          read_means++;
+        end else begin
+          folded_means++;
+        end
+      end
+      floor_was = int'(dut.u_notch_designer.floor_state);
+    end
+  end
+
+  // TAP READS
+  // Each tap the NF feed reads from mem_avg must already be the final tap.
+  logic [1:0] tap_read_valid = 2'b00;
+  logic [1:0][8:0] tap_read_addr;
+  int tap_reads = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (tap_read_valid[1]) begin
+        int c;
+        int n;
+        c = int'(tap_read_addr[1][8]);
+        n = int'(tap_read_addr[1][7:0]);
+        check(dut.u_notch_designer.d2_valid && dut.u_notch_designer.forward
+              && dut.u_notch_designer.rd_data == expected(c, record_index[c] * RECORD_WORDS + TAPS_AT + n),
+              $sformatf("tap %0d of channel %0d read as %08x, expected %08x", n, c,
+                        dut.u_notch_designer.rd_data, expected(c, record_index[c] * RECORD_WORDS + TAPS_AT + n)));
+        tap_reads++;
+      end
+      tap_read_valid <= {tap_read_valid[0], dut.u_notch_designer.forward && dut.u_notch_designer.feed_req
+                                            && dut.u_notch_designer.rd_grant};
+      tap_read_addr <= {tap_read_addr[0], dut.u_notch_designer.rd_addr};
+    end
+  end
+
+  // OVERLAP
+  // Cycles in which one channel's floor unit work runs beside the other channel's passes.
+  int overlap_cycles = 0;
+  int overlap_reads = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_notch_designer.floor_state != dut.u_notch_designer.FLOOR_IDLE
+        && dut.u_notch_designer.floor_state != dut.u_notch_designer.FLOOR_HELD
+        && dut.u_notch_designer.pass_state != dut.u_notch_designer.PASS_IDLE
+        && dut.u_notch_designer.floor_ch != dut.u_notch_designer.pass_ch) begin
+      overlap_cycles++;
+      if (dut.u_notch_designer.floor_launch) begin
+        overlap_reads++;
       end
     end
   end
@@ -528,6 +613,15 @@ module tb_notch;
             $sformatf("channel %0d resolved %0d gaps, expected %0d", c, record_index[c], config_words[4 + c]));
     end
     check(window_hits > 5, $sformatf("only %0d window reads met a pending write", window_hits));
+    check(folded_means >= 5 && read_means >= 1,
+          $sformatf("floor means: %0d from block sums, %0d read back", folded_means, read_means));
+    check(tap_reads == 65 * (folded_means + read_means),
+          $sformatf("%0d tap reads for %0d updates", tap_reads, folded_means + read_means));
+    check(overlap_reads > 0, "no floor read ran beside the other channel's passes");
+    check(ni_after_nf > 0, "no NI pass followed another update's NF pass directly");
+    $display("floor means: %0d from block sums, %0d read back; %0d tap reads", folded_means, read_means, tap_reads);
+    $display("floor unit beside the other channel's passes for %0d cycles, %0d reads", overlap_cycles, overlap_reads);
+    $display("%0d NI passes right behind an NF pass", ni_after_nf);
     check(held_longest <= WINDOW_HOLD_MAX,
           $sformatf("a window read waited %0d cycles for a pending write", held_longest));
     $display("window reads %0d, of which %0d met a pending write, held for at most %0d cycles",
