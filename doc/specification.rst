@@ -266,8 +266,10 @@ Notch designer
 
 An update of channel ``c`` runs:
 
-1. Floor pass 1 reads the 256 averages: ``mu = (sum of A) >> 8``.
-2. Floor pass 2: ``F = (sum of min(A[k], 2*mu)) >> 8``, a winsorized mean
+1. ``mu = (sum of A) >> 8``. The estimator forms this sum while it writes
+   the channel's last block, and the designer reads the 256 averages
+   again only when that block was not written whole.
+2. Floor pass: ``F = (sum of min(A[k], 2*mu)) >> 8``, a winsorized mean
    that keeps strong ingress out of the floor.
 3. NI pass. Bin ``k`` stands out when ``16 * A[k] > F * T``, where ``T`` is
    the channel's threshold. Bin ``k`` is notched when any bin within the
@@ -290,21 +292,27 @@ An update of channel ``c`` runs:
 An update starts when the accumulation of the estimation block marked
 last has finished, or at the gap end when no estimation block of ``c`` is
 still waiting or running. If the count is below the minimum then, the
-update is skipped and counted. The two floor passes use no engine time.
-Without contention an update takes 512 + 536 + 536 = 1,584 cycles, and
-its last response word is written at most 2,120 cycles after the gap end
-(the last estimation pass takes 536 of them). The requirement allows
-2,500.
+update is skipped and counted. The floor passes use no engine time. The NF feed reads tap ``n`` as soon
+as NI output position ``bitrev8(n)`` has been written, so the NF pass
+follows the NI pass after one pass. Without contention an update takes
+about 256 + 530 + 530 cycles, 1,547 as measured, and its last response
+word is written about 2,100 cycles after the gap end at most (the last
+estimation pass takes about 530 of them). The requirement allows 2,500.
 
 Estimation words of a channel that arrive while its own update runs are
-dropped, because words 0 to 64 hold taps then. A skip resolves at once;
-two updates that are ready together take turns. Each close block gives
+dropped, because words 0 to 64 hold taps then. A skip resolves at once.
+When both channels have an update, the second one's floor pass runs while
+the first is in its NI and NF passes; the NI and NF passes go one update
+after the other, and the second NI pass may follow the first NF pass
+directly. Port 1 of ``mem_avg`` serves the estimator first, then the
+designer's mask and tap reads, then its floor reads, then the average
+window. Each close block gives
 its channel one credit and each resolved update takes one, and an NF pass
 starts only with a credit in hand.
 
 When both channels' gaps end together, the second update finishes about
-3,200 cycles after the gap end, while about 437 samples of that channel
-wait in its 512-sample buffer.
+2,560 cycles after the gap end, while up to about 350 samples of that
+channel wait in its 512-sample buffer (run ``r4_gaps``).
 
 Equalizer
 ---------
