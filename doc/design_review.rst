@@ -49,9 +49,11 @@ First review
      - Both channels' gaps end in the same cycle with bursts after them;
        the second update ends near cycle 3,800 while 519 to 710 samples
        arrive for a 512-sample buffer.
-     - Updates start at the gap end and run back to back; the first filter
-       block after a gap waits for its update, which ends about 3,200
-       cycles after the gap end with about 437 samples buffered.
+     - Updates start at the gap end, the second channel's floor pass runs
+       during the first update's transforms, and the first filter block
+       after a gap waits for its update. The second update ends about
+       2,560 cycles after the gap end with at most about 350 samples
+       buffered.
      - ``r4_gaps``
    * - R5
      - serious
