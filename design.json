@@ -7,7 +7,10 @@
     "rtl/clock_mux.sv",
     "rtl/clock_reset.sv",
     "rtl/dfe.sv",
+    "rtl/dfe_csa_tree.sv",
     "rtl/dfe_feedback.sv",
+    "rtl/dfe_level_product.sv",
+    "rtl/dfe_multiples.sv",
     "rtl/dfe_slicer.sv",
     "rtl/dfe_step.sv",
     "rtl/dfe_tap.sv",
@@ -64,10 +67,31 @@
       "sync": false
     }
   ],
-  "bench": {"top": "grackle_tb", "files": ["tb/grackle_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 8,
-            "plusargs": ["+test=workload", "+test=r2_ports", "+test=r3_tail", "+test=r4_gaps",
-                         "+test=r5_divsync", "+test=r6_estimation", "+test=reset_core", "+test=reset_half",
-                         "+test=reset_qtr", "+test=axi_meet", "+test=short_gaps_powerup", "+test=stall"]},
+  "bench": {
+    "top": "grackle_tb",
+    "files": [
+      "tb/grackle_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload",
+      "+test=r2_ports",
+      "+test=r3_tail",
+      "+test=r4_gaps",
+      "+test=r5_divsync",
+      "+test=r6_estimation",
+      "+test=reset_core",
+      "+test=reset_half",
+      "+test=reset_qtr",
+      "+test=axi_meet",
+      "+test=short_gaps_powerup",
+      "+test=stall"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/grackle_model/chain.py",
   "macros": [

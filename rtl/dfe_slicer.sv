@@ -2,7 +2,7 @@
 module dfe_slicer (
   input  logic signed [15:0] value,
   input  logic [1:0]         constellation,   // 0 QPSK .. 3 256-QAM
-  input  logic [15:0]        spacing,
+  input  logic [6:0][20:0]   bounds,          // bounds[k-1] = 2kD
   output logic signed [4:0]  level
 );
 
@@ -15,9 +15,7 @@ module dfe_slicer (
 
   // THRESHOLDS AT 2kD
   for (genvar k = 1; k <= 7; k++) begin : g_threshold
-    logic [19:0] bound;
-    assign bound = 20'(spacing) * 20'(2 * k);
-    assign above[k-1] = (20'(magnitude) >= bound) && (k < (1 << constellation));
+    assign above[k-1] = (21'(magnitude) >= bounds[k-1]) && (k < (1 << constellation));
   end
 
   always_comb begin

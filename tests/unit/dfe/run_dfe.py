@@ -13,8 +13,9 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from grackle_model.dfe import Equalizer, EqualizerSettings  # noqa: E402
 
 PDK_VERILOG = "/opt/pdk/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
-RTL_FILES = ["grackle_pkg.sv", "clock_gate.sv", "xfer_fifo.sv", "dfe_step.sv", "dfe_tap.sv",
-             "dfe_feedback.sv", "dfe_slicer.sv", "sym_port.sv", "dfe.sv"]
+RTL_FILES = ["grackle_pkg.sv", "clock_gate.sv", "xfer_fifo.sv", "fft_multiplier.sv", "dfe_csa_tree.sv",
+             "dfe_multiples.sv", "dfe_level_product.sv", "dfe_step.sv", "dfe_tap.sv", "dfe_feedback.sv",
+             "dfe_slicer.sv", "sym_port.sv", "dfe.sv"]
 
 # Channel at half-symbol spacing, main tap on the on-time sample.
 ISI = np.array([0.92 * np.exp(0.35j), 0.30 - 0.10j, 0.28 * np.exp(-0.9j), 0.12j, -0.10, 0.05 + 0.04j])
