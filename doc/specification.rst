@@ -413,3 +413,92 @@ crossing is a single ``clk_core`` cycle path, timed as such, with no
 synchronizer and no multicycle path. Events from the core reach the
 register port as counters, which the register port compares with its
 last copy, so no pulse can fall between two clk_half edges.
+
+Floorplan
+---------
+
+The core is 2,655.1 x 2,042.7 um (1.3:1) inside a die of 2,675.4 x
+2,064.5 um, the plan's outline until the RTL is frozen. The eight macros
+cover 1.995 mm2 (five of 683.1 x 416.5 um and three of 479.8 x 397.5 um),
+so at 46% utilization the logic may take about 0.50 mm2 before the
+outline grows; the measured area decides it at RTL freeze.
+
+The macros stand in three rows that follow the data from north to south.
+Each row is 416.5 um high. Channels between rows are 60 um, because every
+row has read-data pins on an edge that faces a channel and the capture
+flops must sit within about 100 um of them. Each row's top edge is moved
+onto 0.8 um above a 6.9 um grid line of the die, where the SRAM pins
+route cleanly.
+
+============  ===================  ===============================================
+band (um)     row                  contents
+============  ===================  ===============================================
+1,880-2,043   pass-through         payload stages, partial blockage for all else
+1,749-1,880   framer               sample pins above, framer logic
+1,333-1,749   input                ``mem_in0`` and ``mem_in1`` (MX), north corners empty
+1,266-1,333   channel              read capture of the input buffers
+850-1,266     engine               ``mem_dly0`` (MY), FFT engine, ``mem_dly1``, ``mem_reorder``
+783-850       channel              engine outputs, weighting
+367-783       estimate             ``mem_resp``, weighting and overlap-add, ``mem_tail``,
+                                   estimator and designer, ``mem_avg``
+0-367         south                equalizer, register port, MAC ports, clock entry
+============  ===================  ===============================================
+
+* The input buffers are mirrored so that their write port faces the
+  framer and their read port faces the engine.
+* The delay-line macros flank the engine's stage logic with their port
+  edges towards it.
+* No register may lie more than 2.5 mm (Manhattan) from the clock entry at
+  the south edge centre, so the corners above the engine row are blocked
+  in 40 um steps.
+* Channels that carry no capture flops have soft blockages.
+* The 144-bit bus enters on the west edge and leaves on the east edge on
+  met3, in the top 150 um of the core; the samples enter at the north
+  edge centre; clock, resets and test pins sit at the south edge centre,
+  the register port west of them and the MAC ports east of them.
+
+Power grid
+----------
+
+The grid has met1 rails under every row, met4 straps of 1.6 um every
+27.14 um and met5 straps of 4 um at the chip's 180 um pitch. The met5
+straps are the block's supply pins and join the met4 rings of the
+macros. With about 100 mW (48 mW in the macros at 6 mW each, about 50 mW
+of logic at the typical corner), a 4 um met5 strap that carries the whole
+current from the block edge drops under 0.7% of the supply, which leaves
+most of the 3% limit to the met4 and met1 levels.
+
+Clock tree
+----------
+
+The clock enters at the south edge centre. The core multiplexer and root
+buffer sit there, with the two divider flip-flops on the root; a trunk
+runs to the die centre, from which the core tree spreads. The divided
+trees cover mainly the south band and are balanced against the core tree
+at the crossing registers. Clock nets route on met3 and met4 with double
+width and spacing.
+
+=============================================  ===========  ============
+figure                                         planned, ss  required
+=============================================  ===========  ============
+clk_core insertion delay                       3.1 ns       3.5 ns
+clk_half, clk_qtr insertion from clk_core      3.5 ns       4.0 ns
+skew within a domain                           0.4 ns       0.6 ns
+skew between domains at crossing registers     0.4 ns       0.6 ns
+=============================================  ===========  ============
+
+Timing budgets
+--------------
+
+* Setup uncertainty is 3% of each period (0.40, 0.80 and 1.60 ns) and hold
+  uncertainty 50 ps; cells and nets carry 5% derates early and late, and
+  the typical-only SRAMs 10%.
+* An SRAM read delivers data after the falling edge, about 7.3 ns into the
+  13.333 ns cycle at the slow corner with the 10% derate, so its capture
+  flop, with no logic in front, has about 5 ns of slack. These figures rest
+  on the typical view and are estimates.
+* After the port budgets, pin-to-register paths keep 6.2 ns (pass-through)
+  to 27.7 ns (MAC ports).
+* Every multiplier output is registered before it is summed, except the
+  equalizer's newest-decision product, which is a selection among
+  precomputed multiples of ``b[0]``.
