@@ -420,8 +420,9 @@ def workload():
     case.wait_symbols()
     case.op(OP_IRQ_PIN, 1)
     # Blocks of the trailing idle samples are still in the engine when the last symbol
-    # leaves; the counters are read once they have drained, so both count whole blocks.
-    case.wait(2000)
+    # leaves; the counters are read 2,000 cycles after the last sample, once they have
+    # drained, so both count whole blocks.
+    case.wait(max(end_time(lanes) for lanes in case.segments) + 2000)
     case.op(OP_PERF)
     case.op(OP_UPDATE_FIGURE)
     case.final_checks()
