@@ -1,0 +1,91 @@
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+PYTHON       ?= python3
+NUM_CORES    ?= 8
+FLOW_VARIANT ?= base
+
+export FLOW_HOME PDK_ROOT
+SHELL := /bin/bash
+
+# The flow's own settings give the Liberty lists to the checks.
+PROJECT_DIR := $(CURDIR)
+include flow/config.mk
+
+WORK_HOME = $(CURDIR)/build/flow
+RESULTS   = $(WORK_HOME)/results/sky130hd/grackle_ier/$(FLOW_VARIANT)
+RUN_DIR   = $(CURDIR)/build/flow_runs/$(FLOW_VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+
+VIEWS = $(foreach m,$(SRAMS),$(VIEWS_DIR)/$(m).lef $(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
+
+.PHONY: all views synth unit-cells floorplan gplace place ci-flow check-flow check-floorplan \
+	test-floorplan images clean-flow
+
+all: place
+
+# SRAM VIEWS
+views: $(VIEWS)
+
+$(VIEWS) &: scripts/make_views.py
+	$(PYTHON) scripts/make_views.py $(VIEWS_DIR)
+
+# FLOW STAGES
+synth: views
+	$(ORFS) synth
+
+floorplan: views
+	$(ORFS) floorplan
+
+gplace: views
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+place: views
+	$(ORFS) place
+
+unit-cells: synth
+	$(PYTHON) scripts/unit_cells.py $(WORK_HOME)/reports/sky130hd/grackle_ier/$(FLOW_VARIANT)/synth_stat.txt
+
+# CI: THROUGH GLOBAL PLACEMENT
+ci-flow: gplace
+	$(MAKE) --no-print-directory check-flow check-floorplan ODB=$(RESULTS)/3_3_place_gp.odb LEGAL=0
+	$(MAKE) --no-print-directory test-floorplan
+
+ODB   ?= $(RESULTS)/3_place.odb
+LEGAL ?= 1
+
+check-flow:
+	mkdir -p $(RUN_DIR)
+	for mode in func shift; do \
+		ODB=$(ODB) MODE=$$mode LEGAL=$(LEGAL) SLOW_LIBS="$(SLOW_LIB_FILES)" FAST_LIBS="$(FAST_LIB_FILES)" \
+			openroad -no_init -exit flow/checks.tcl > $(RUN_DIR)/checks_$$mode.log 2>&1; \
+		status=$$?; grep -E "^(FAIL|unconstrained|worst|tns|all checks)" $(RUN_DIR)/checks_$$mode.log; \
+		[ $$status -eq 0 ] || { echo "check-flow failed in $$mode mode, see $(RUN_DIR)/checks_$$mode.log"; exit 1; }; \
+	done
+
+check-floorplan:
+	mkdir -p $(RUN_DIR)
+	openroad -python -no_init -exit scripts/check_floorplan.py \
+		--odb $(ODB) --config flow/config.mk --scan 2>&1 | tee $(RUN_DIR)/check_floorplan.log; \
+		exit $${PIPESTATUS[0]}
+
+# The bad floorplan must be refused; the target fails if the check passes it.
+test-floorplan:
+	@if openroad -python -no_init -exit scripts/check_floorplan.py \
+		--def tests/floorplan/bad_macro_on_edge.def --config flow/config.mk; then \
+		echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else echo "check_floorplan refused the bad floorplan, as it must"; fi
+
+# PICTURES AND REPORTS FOR runs/
+images:
+	mkdir -p $(RUN_DIR)
+	ODB=$(ODB) OUT_DIR=$(RUN_DIR) SLOW_LIBS="$(SLOW_LIB_FILES)" QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit scripts/placement_images.tcl
+
+clean-flow:
+	rm -rf $(WORK_HOME)/results/sky130hd/grackle_ier/$(FLOW_VARIANT) \
+		$(WORK_HOME)/logs/sky130hd/grackle_ier/$(FLOW_VARIANT) \
+		$(WORK_HOME)/reports/sky130hd/grackle_ier/$(FLOW_VARIANT) \
+		$(WORK_HOME)/objects/sky130hd/grackle_ier/$(FLOW_VARIANT)

@@ -1,0 +1,88 @@
+# DESIGN
+export DESIGN_NAME     = grackle_ier
+export DESIGN_NICKNAME = grackle_ier
+export PLATFORM        = sky130hd
+
+ifndef PROJECT_DIR
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
+VIEWS_DIR   ?= $(PROJECT_DIR)/build/flow/views
+FLOW_DIR     = $(PROJECT_DIR)/flow
+SRAM_KIT     = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_KIT     = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAMS        = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/grackle_pkg.sv \
+                        $(filter-out %/grackle_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE       = $(PROJECT_DIR)/constraints/func.sdc
+export GRACKLE_SDC    = $(SDC_FILE)
+
+# SRAM VIEWS
+# The LEF and Liberty copies are made at run time by scripts/make_views.py.
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(VIEWS_DIR)/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAMS),$(SRAM_KIT)/gds/$(m).gds)
+
+# CORNERS
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(CELL_KIT)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(CELL_KIT)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND      = slang
+# Arrays written per channel on separate gated clocks would otherwise become memories that
+# memory_map leaves unmapped; only ROMs from case statements stay memories.
+export SYNTH_SLANG_ARGS        = --no-implicit-memories
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 200
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 1
+export ADDER_MAP_FILE          =
+
+# FLOORPLAN
+# Core of 5772 sites by 751 rows (2655.12 x 2042.72 um), 1.3:1.
+export DIE_AREA   = 0 0 2675.36 2064.48
+export CORE_AREA  = 10.12 10.88 2665.24 2053.60
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export MACRO_PLACE_HALO    = 40 40
+export REMOVE_ABC_BUFFERS  = 1
+
+# REPORTS
+# The stock reports time the whole design once a stage, several minutes at this size; the
+# flow's own checks and pictures give the figures instead.
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER     = met4
+export IO_PLACER_H           = met3
+export IO_PLACER_V           = met2
+# The flow places pins a second time after the floorplan; the constraints persist in the
+# database, and the spacing must match flow/pins.tcl.
+export PLACE_PINS_ARGS       = -min_distance 0.68
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.50
+# At about 257,000 cells a timing-driven pass rebuffers the whole design several times,
+# which takes longer than CI allows. Setup is repaired after detailed placement instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN      = 0
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/setup.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/payload.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/setup.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
+export SETUP_SLACK_MARGIN     = 0.0
+export HOLD_SLACK_MARGIN      = 0.15
+export TNS_END_PERCENT        = 100
+export PLACE_REPAIR_TNS       = 10
+export PLACE_REPAIR_PASSES    = 5
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/setup.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/setup.tcl

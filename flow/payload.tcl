@@ -1,0 +1,72 @@
+# PAYLOAD STAGES
+# After global placement the two payload stages are moved onto the centre line of the
+# pass-through channel, stage 1 at x of about 900 um and stage 2 at about 1,755 um, bit 0
+# highest like the pins. The placer pulls them to the pins at the core edges otherwise, out
+# of the clock reach. Detailed placement legalizes them.
+
+proc bit_of {name} {
+  regexp {\[([0-9]+)\]} $name -> bit
+  return $bit
+}
+
+proc through_buffers {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {$direction eq "load" && ![$iterm isInputSignal]} {
+      continue
+    }
+    if {$direction eq "driver" && ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      lappend found $inst
+    } elseif {[string match *buf* [$master getName]]} {
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next eq "NULL" || [$next getSigType] ne "SIGNAL" || $next eq $net} {
+          continue
+        }
+        lappend found {*}[through_buffers $next $direction]
+      }
+    }
+  }
+  return $found
+}
+
+proc place_stage {port_pattern direction centre_x} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set flops {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $port_pattern [$bterm getName]]} {
+      foreach inst [through_buffers [$bterm getNet] $direction] {
+        lappend flops [list [bit_of [$bterm getName]] $inst]
+      }
+    }
+  }
+  # Flops abut in eight rows from the bottom of the channel, which keeps the farthest one
+  # inside the clock reach.
+  set rows 8
+  set per_row [expr {([llength $flops] + $rows - 1) / $rows}]
+  set width [[[lindex $flops 0 1] getMaster] getWidth]
+  set pitch_x [expr {$width + round(0.46 * $dbu)}]
+  set pitch_y [expr {round(2.72 * $dbu)}]
+  set x0 [expr {[$core xMin] + round($centre_x * $dbu) - $per_row * $pitch_x / 2}]
+  set y0 [expr {[$core yMax] - round(160.0 * $dbu)}]
+  set index 0
+  foreach entry [lsort -integer -decreasing -index 0 $flops] {
+    set inst [lindex $entry 1]
+    $inst setLocation [expr {$x0 + ($index % $per_row) * $pitch_x}] [expr {$y0 + ($index / $per_row) * $pitch_y}]
+    incr index
+  }
+  utl::info FLW 920 "$port_pattern stage: $index flops moved to x of about $centre_x um"
+}
+
+place_stage {pt_in*} load 900.0
+place_stage {pt_out*} driver 1755.0
+
+# New buffers from the placer join the supplies.
+global_connect

@@ -1,0 +1,16 @@
+# SETUP REPAIR AT BOTH CORNERS
+# The repair here is bounded to a few passes over the worst endpoints, because the tree
+# and its own repair still follow.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -repair_tns $::env(PLACE_REPAIR_TNS) -max_passes $::env(PLACE_REPAIR_PASSES)
+
+# LEGALIZE AGAIN
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

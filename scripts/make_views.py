@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+import os
+import re
+import sys
+
+MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
+ANTENNA = "    ANTENNAGATEAREA 0.06 ;\n"
+
+
+# The kit's LEFs give no antenna area, so the router would leave long nets into the macros
+# unprotected. Each input pin gets a gate area in the copy.
+def lef_copy(text):
+    out = []
+    direction = None
+    for line in text.splitlines(keepends=True):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            direction = None
+        if words[:1] == ["DIRECTION"]:
+            direction = words[1]
+            out.append(line)
+            if direction == "INPUT":
+                out.append(ANTENNA)
+            continue
+        out.append(line)
+    return "".join(out)
+
+
+# The 0.04 ns limit on address and mask pins is met by no cell and stops repair at the slow
+# corner. The copy drops it, and the SDC holds those pins to its own limit instead.
+def lib_copy(text):
+    kept, count = re.subn(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", "", text, flags=re.M)
+    if count == 0:
+        raise SystemExit("no 0.04 ns transition limit found; the kit's Liberty has changed")
+    return kept
+
+
+def main():
+    if len(sys.argv) != 2:
+        raise SystemExit("usage: make_views.py OUTPUT_DIR")
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky130_sram_macros")
+    out_dir = sys.argv[1]
+    os.makedirs(out_dir, exist_ok=True)
+    for name in MACROS:
+        with open(os.path.join(kit, "lef", name + ".lef")) as f:
+            lef = lef_copy(f.read())
+        if lef.count("ANTENNAGATEAREA") < 20:
+            raise SystemExit(f"{name}: too few input pins found in the LEF")
+        with open(os.path.join(out_dir, name + ".lef"), "w") as f:
+            f.write(lef)
+        with open(os.path.join(kit, "lib", name + "_TT_1p8V_25C.lib")) as f:
+            lib = lib_copy(f.read())
+        with open(os.path.join(out_dir, name + "_TT_1p8V_25C.lib"), "w") as f:
+            f.write(lib)
+        print(f"{name}: views written to {out_dir}")
+
+
+if __name__ == "__main__":
+    main()
