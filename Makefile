@@ -89,3 +89,28 @@ clean-flow:
 		$(WORK_HOME)/logs/sky130hd/grackle_ier/$(FLOW_VARIANT) \
 		$(WORK_HOME)/reports/sky130hd/grackle_ier/$(FLOW_VARIANT) \
 		$(WORK_HOME)/objects/sky130hd/grackle_ier/$(FLOW_VARIANT)
+
+# TESTS
+.PHONY: ci test-model test-units signoff-bench signoff-early
+
+test-model:
+	python3 -m pytest -q tests/unit/model
+
+test-units:
+	$(MAKE) --no-print-directory -C tests/unit/fft test
+	$(MAKE) --no-print-directory -C tests/unit/engine
+	tests/unit/notch/run.sh
+	tests/unit/dfe/run_all.sh
+	tests/unit/framer/run.sh
+	tests/unit/regs/run.sh
+	tests/unit/clocks/run.sh
+
+SIGNOFF_BENCH_CHECKS ?= lock,design,bench
+
+signoff-bench: views
+	signoff run signoff/grackle_ier.toml --only $(SIGNOFF_BENCH_CHECKS) --out build/signoff_ci_bench
+
+signoff-early: views
+	signoff run signoff/grackle_ier.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff_ci_early
+
+ci: test-model test-units signoff-bench ci-flow signoff-early

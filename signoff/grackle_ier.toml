@@ -13,11 +13,19 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # MACROS
+# The LEF copies carry ANTENNAGATEAREA on every input pin, which the kit's LEF lacks, so that
+# nets into the macros are repaired for antennas. scripts/make_views.py writes them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the kit's 0.04 ns transition limit on the SRAM address and mask pins is met by no cell; they are held to the SDC's 0.5 ns"
 
 # RESETS
 [[crossing]]
@@ -31,6 +39,12 @@ scheme = "other"
 from = ["rst_core_n", "rst_half_n", "rst_qtr_n"]
 modes = ["shift"]
 reason = "in shift mode the synchronizer outputs are held inactive by scan_mode and the tester keeps the reset pins high"
+
+# FILES
+[files]
+synth = "build/flow/results/sky130hd/grackle_ier/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/grackle_ier/base/6_final.odb"
+gds = "build/flow/results/sky130hd/grackle_ier/base/6_final.gds"
 
 # SCAN
 [[inserted]]
