@@ -72,6 +72,7 @@ export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 0
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/setup.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/resize.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/payload.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/setup.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
