@@ -40,6 +40,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 200
 # here; the RTL is pipelined for its clock, so the slower mapping's paths are not needed.
 export SYNTH_ARGS              =
 export ABC_AREA                = 0
+export ADDER_MAP_FILE          =
 
 # FLOORPLAN
 # Core of 5772 sites by 751 rows (2655.12 x 2042.72 um), 1.3:1.

@@ -73,6 +73,10 @@ module fft_engine
     logic [15:0] first;
   } pass_t;
 
+  // Pass descriptors are reset whole. A descriptor reset in part keeps its other fields
+  // by an enable that takes rst_n as data, which put the reset tree on a setup path.
+  localparam pass_t NO_PASS = '{kind: PASS_Z, ch: 1'b0, m: 8'd0, close: 1'b0, first: 16'd0};
+
   function automatic logic [7:0] bitrev8(input logic [7:0] v);
     for (int i = 0; i < 8; i++) begin
       bitrev8[i] = v[7 - i];
@@ -297,7 +301,7 @@ module fft_engine
   // SCHEDULER AND FETCH
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fe.kind <= PASS_Z;
+      fe <= NO_PASS;
       fe_active <= 1'b0;
       fe_ahead <= 1'b0;
       fe_cnt <= '0;
@@ -421,10 +425,10 @@ module fft_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ip_valid <= 1'b0;
-      ip.kind <= PASS_Z;
+      ip <= NO_PASS;
       ip_pos <= '0;
       for (int i = 0; i < 4; i++) begin
-        oq[i].kind <= PASS_Z;
+        oq[i] <= NO_PASS;
       end
       oq_rp <= '0;
       oq_wp <= INIT_PASSES[1:0];

@@ -62,13 +62,15 @@ module map_port
   end
 
   // STORAGE
+  // A push is only accepted while slot 1 is empty, so slot 1 takes every pushed word. Its
+  // enable then leaves out out_ready, which carries the core reset from the FIFO.
   always_ff @(posedge qclk) begin
     if (pop) begin
       slot0 <= full1 ? slot1 : map_data;
     end else if (!full0) begin
       slot0 <= map_data;
     end
-    if (push && (full1 || (full0 && !pop))) begin
+    if (push) begin
       slot1 <= map_data;
     end
   end

@@ -293,7 +293,8 @@ module weight_ola
   logic        seg_room;
   logic        ola_take;
   logic        ola_read;
-  logic [10:0] stall_margin;
+  logic [10:0] stall_margin;       // time_left - ola_cnt
+  logic        i_leave;
 
   assign blk = blocks[ola_cnt[8]];
   assign n = ola_cnt[7:0];
@@ -318,7 +319,9 @@ module weight_ola
 
   // An I word would overwrite the word that overlap-add reads 256 words
   // earlier in the same order, so the engine waits until that read is issued.
-  assign stall_margin = time_left - ola_cnt;
+  // The margin is counted in its own register instead of subtracted, because
+  // eng_adv and the decisions behind it wait on this stall.
+  assign i_leave = eng_adv && eng_out_valid && eng_out_type == PASS_I;
   assign ola_stall = eng_out_valid && eng_out_type == PASS_I && stall_margin[10:8] != 3'd0;
 
   always_ff @(posedge clk) begin
@@ -356,6 +359,7 @@ module weight_ola
     if (!rst_n) begin
       time_left <= '0;
       ola_cnt <= '0;
+      stall_margin <= '0;
       tail_valid <= '0;
       fifo_used <= '0;
       o1_v <= 1'b0;
@@ -364,12 +368,13 @@ module weight_ola
       fifo_slot <= '0;
       fifo_written <= '0;
     end else begin
-      if (eng_adv && eng_out_valid && eng_out_type == PASS_I) begin
+      if (i_leave) begin
         time_left <= time_left + 11'd1;
       end
       if (ola_take) begin
         ola_cnt <= ola_cnt + 11'd1;
       end
+      stall_margin <= stall_margin + {10'd0, i_leave} - {10'd0, ola_take};
       if (ola_take && n == 8'd255) begin
         tail_valid[blk.ch] <= !blk.close;
       end
