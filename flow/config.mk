@@ -35,8 +35,8 @@ export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_SLANG_ARGS        = --no-implicit-memories
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 200
-# ABC maps with its speed script. Without ABC (-noabc, with the area script and no adder
-# map) the design came to 257,000 cells and 1.39 mm2, against 96,700 cells and 0.90 mm2
+# ABC maps with its speed script. Without ABC (-noabc, with the area script), the
+# design came to 257,000 cells and 1.39 mm2, against 96,700 cells and 0.90 mm2
 # here; the RTL is pipelined for its clock, so the slower mapping's paths are not needed.
 export SYNTH_ARGS              =
 export ABC_AREA                = 0
