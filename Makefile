@@ -68,7 +68,8 @@ check-flow:
 check-floorplan:
 	mkdir -p $(RUN_DIR)
 	openroad -python -no_init -exit scripts/check_floorplan.py \
-		--odb $(ODB) --config flow/config.mk --scan 2>&1 | tee $(RUN_DIR)/check_floorplan.log; \
+		--odb $(ODB) --config flow/config.mk --scan $(if $(filter 0,$(LEGAL)),--global-placement) \
+		2>&1 | tee $(RUN_DIR)/check_floorplan.log; \
 		exit $${PIPESTATUS[0]}
 
 # The bad floorplan must be refused; the target fails if the check passes it.

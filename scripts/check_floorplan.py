@@ -94,6 +94,15 @@ def gap(a, b):
     return None
 
 
+def judge(legal, ok, what):
+    # Global placement leaves cells overlapping and short of their final rows, so where a
+    # cell sits is only judged once the placement is legal; before that it is reported.
+    if legal:
+        check(ok, what)
+    else:
+        print(f"NOTE not judged before legalization: {what}")
+
+
 def check_outline(block, settings):
     core = [float(v) for v in settings["CORE_AREA"].split()]
     width = core[2] - core[0]
@@ -257,7 +266,7 @@ def payload_registers(block):
     return found
 
 
-def check_cells(block, core, scan):
+def check_cells(block, core, scan, legal=True):
     std = [i for i in block.getInsts() if not i.getMaster().isBlock()]
     cell_area = sum(microns(block, i.getMaster().getWidth()) * microns(block, i.getMaster().getHeight())
                     for i in std if not i.getMaster().isFiller())
@@ -281,7 +290,7 @@ def check_cells(block, core, scan):
                 x, y = [microns(block, v) for v in inst.getLocation()]
                 if abs(x - ex) + abs(y - ey) > CLOCK_REACH:
                     far.append(inst.getName())
-        check(not far, f"every register within {CLOCK_REACH:.0f} um of the clock entry ({len(far)} beyond)"
+        judge(legal, not far, f"every register within {CLOCK_REACH:.0f} um of the clock entry ({len(far)} beyond)"
               + (": " + ", ".join(far[:5]) if far else ""))
 
         blocked = []
@@ -295,7 +304,7 @@ def check_cells(block, core, scan):
                 x1, y1, x2, y2 = box_um(block, inst.getBBox())
                 if x1 < bx2 and x2 > bx1 and y1 < by2 and y2 > by1:
                     blocked.append(inst.getName())
-        check(not blocked, f"no cell in a hard keep-out ({len(blocked)} found)"
+        judge(legal, not blocked, f"no cell in a hard keep-out ({len(blocked)} found)"
               + (": " + ", ".join(blocked[:5]) if blocked else ""))
 
         top = core[3] - PASS_THROUGH_HEIGHT
@@ -303,7 +312,7 @@ def check_cells(block, core, scan):
         strangers = [i.getName() for i in placed
                      if i.getMaster().isSequential() and i.getName() not in payload
                      and microns(block, i.getLocation()[1]) > top]
-        check(not strangers, f"pass-through channel holds only the {len(payload)} payload registers"
+        judge(legal, not strangers, f"pass-through channel holds only the {len(payload)} payload registers"
               f" ({len(strangers)} others)" + (": " + ", ".join(strangers[:5]) if strangers else ""))
 
     if scan:
@@ -321,6 +330,8 @@ def main():
     source.add_argument("--def", dest="def_file")
     parser.add_argument("--config", required=True)
     parser.add_argument("--scan", action="store_true", help="require scan flops and connected supplies")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the database is globally placed: report cell positions, judge the rest")
     args = parser.parse_args()
 
     settings = read_config(args.config)
@@ -331,7 +342,7 @@ def main():
     check_layers(block, settings)
     if args.odb:
         check_grid(block, core)
-        check_cells(block, core, args.scan)
+        check_cells(block, core, args.scan, legal=not args.global_placement)
 
     print(f"{len(failures)} failure(s)")
     sys.exit(1 if failures else 0)
