@@ -1,46 +1,37 @@
-// Feedback taps, decision history and the newest-decision loop of the equalizer for both channels.
+// Feedback taps, decision history and the newest-decision terms of the equalizer for both channels.
 module dfe_feedback (
   input  logic               hclk,
-  input  logic [1:0][3:0]    coef_clk,        // gated, per channel and tap
-  input  logic               product_clk,     // gated
-  input  logic               rest_clk,        // gated
-  input  logic               multiple_re_clk, // gated
-  input  logic               multiple_im_clk, // gated
+  input  logic [1:0]         coef_clk,        // gated, per channel
+  input  logic               update_clk,      // gated
+  input  logic               filter_clk,      // gated
 
   input  logic [1:0]         clear,           // first symbol of the channel accepted
 
-  // Level products, one a cycle: b[j]*l[j] of a filter slot or e*conj(l[j]) of an update slot
-  input  logic               product_ch,
-  input  logic [1:0]         product_tap,
-  input  logic [2:0]         product_level,   // history position of the level
-  input  logic               use_error,
+  input  logic               slot_ch,
+  input  logic               slicer_ch,       // slot channel in cycle B
+  input  logic               update,          // update cycle of a training slot, else filter cycle
+  input  logic               bypass,          // the slot channel's coefficients are being stepped
   input  logic signed [15:0] err_re,
   input  logic signed [15:0] err_im,
-  input  logic               rest_start,
 
   input  logic               step_ch,
-  input  logic [1:0]         step_tap,
-  input  logic [4:0]         mu,
+  input  logic [4:0]         mu,              // MU_FB of the slot channel
 
-  // Slicer cycle
-  input  logic               multiple_ch,     // channel of the symbol two and one cycles before its slicer cycle
-  input  logic               multiple_im_now, // the imaginary part's multiples are formed
-  input  logic               slicer_ch,
-  input  logic signed [23:0] value_re,        // rsh(acc, 14) minus the feedback of l[1] to l[3]
-  input  logic signed [23:0] value_im,
-  output logic signed [15:0] soft_re,
-  output logic signed [15:0] soft_im,
-  output logic signed [4:0]  newest_re,       // l[0] of the slicer channel
-  output logic signed [4:0]  newest_im,
-
-  input  logic               shift,           // the slicer symbol's level enters the history
+  // History shift at the slicer
+  input  logic               shift,
   input  logic signed [4:0]  level_re,
   input  logic signed [4:0]  level_im,
 
-  output logic signed [21:0] rest_re,         // sum of the first two level products of a filter slot
-  output logic signed [21:0] rest_im,
-  output logic signed [21:0] last_re,         // the third one, one cycle later
-  output logic signed [21:0] last_im
+  output logic signed [23:0] rest_re,         // sum of b[j]*l[j] for j = 1 to 3
+  output logic signed [23:0] rest_im,
+  output logic signed [4:0]  newest_re,       // l[0] of the slot channel
+  output logic signed [4:0]  newest_im,
+  output logic [20:0]        term_re_a,       // b[0]*l[0] terms as selected multiples,
+  output logic [20:0]        term_re_b,       // inverted where the term is subtracted
+  output logic [20:0]        term_im_a,
+  output logic [20:0]        term_im_b,
+  output logic [1:0]         term_re_carry,   // inverted terms of each component
+  output logic [1:0]         term_im_carry
 );
 
   localparam int TAPS = 4;
@@ -49,6 +40,16 @@ module dfe_feedback (
   logic [1:0][TAPS:0][4:0]    history_im;
   logic [1:0][TAPS-1:0][15:0] coef_re;
   logic [1:0][TAPS-1:0][15:0] coef_im;
+
+  function automatic logic signed [15:0] sat16(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
+      return 16'sh7fff;
+    end else if (value < -19'sd32768) begin
+      return 16'sh8000;
+    end else begin
+      return 16'(value);
+    end
+  endfunction
 
   // DECISION HISTORY
   // The update of a symbol still needs its own levels, so one extra level is kept behind l[3].
@@ -64,174 +65,189 @@ module dfe_feedback (
     end
   end
 
-  // LEVEL PRODUCTS
-  logic signed [15:0] operand_re;
-  logic signed [15:0] operand_im;
-  logic signed [4:0]  level_a_re;
-  logic signed [4:0]  level_a_im;
-  logic signed [21:0] product_re;
-  logic signed [21:0] product_im;
-  logic [TAPS-1:0][15:0] product_coef_re;
-  logic [TAPS-1:0][15:0] product_coef_im;
-  logic [TAPS:0][4:0]    product_history_re;
-  logic [TAPS:0][4:0]    product_history_im;
-
-  assign product_coef_re = coef_re[product_ch];
-  assign product_coef_im = coef_im[product_ch];
-  assign product_history_re = history_re[product_ch];
-  assign product_history_im = history_im[product_ch];
-  assign operand_re = use_error ? err_re : $signed(product_coef_re[product_tap]);
-  assign operand_im = use_error ? err_im : $signed(product_coef_im[product_tap]);
-  assign level_a_re = $signed(product_history_re[product_level]);
-  assign level_a_im = use_error ? -$signed(product_history_im[product_level]) : $signed(product_history_im[product_level]);
-
-  dfe_level_product u_product (
-    .value_re   (operand_re),
-    .value_im   (operand_im),
-    .level_re   (level_a_re),
-    .level_im   (level_a_im),
-    .product_re (product_re),
-    .product_im (product_im)
-  );
-
-  always_ff @(posedge product_clk) begin
-    last_re <= product_re;
-    last_im <= product_im;
-  end
-
-  always_ff @(posedge rest_clk) begin
-    rest_re <= rest_start ? last_re : rest_re + last_re;
-    rest_im <= rest_start ? last_im : rest_im + last_im;
-  end
-
-  // COEFFICIENT UPDATE
-  logic signed [15:0] next_re;
-  logic signed [15:0] next_im;
+  logic [TAPS:0][4:0]    slot_history_re;
+  logic [TAPS:0][4:0]    slot_history_im;
+  logic [TAPS-1:0][15:0] slot_coef_re;
+  logic [TAPS-1:0][15:0] slot_coef_im;
   logic [TAPS-1:0][15:0] step_coef_re;
   logic [TAPS-1:0][15:0] step_coef_im;
 
+  assign slot_history_re = history_re[slot_ch];
+  assign slot_history_im = history_im[slot_ch];
+  assign slot_coef_re = coef_re[slot_ch];
+  assign slot_coef_im = coef_im[slot_ch];
   assign step_coef_re = coef_re[step_ch];
   assign step_coef_im = coef_im[step_ch];
-
-  dfe_step #(.W(22), .SUBTRACT(1'b1)) u_step_re (
-    .value  (last_re),
-    .shift  (mu),
-    .base   ($signed(step_coef_re[step_tap])),
-    .result (next_re)
-  );
-
-  dfe_step #(.W(22), .SUBTRACT(1'b1)) u_step_im (
-    .value  (last_im),
-    .shift  (mu),
-    .base   ($signed(step_coef_im[step_tap])),
-    .result (next_im)
-  );
-
-  for (genvar ch = 0; ch < 2; ch++) begin : g_channel
-    for (genvar j = 0; j < TAPS; j++) begin : g_tap
-      always_ff @(posedge coef_clk[ch][j]) begin
-        coef_re[ch][j] <= clear[ch] ? 16'd0 : next_re;
-        coef_im[ch][j] <= clear[ch] ? 16'd0 : next_im;
-      end
-    end
-  end
-
-  // MULTIPLES OF b[0]
-  // Held for the symbol in flight only. The real part's are formed two cycles ahead of its slicer
-  // cycle and the imaginary part's one cycle ahead, by the same adders.
-  logic [7:0][20:0] next_multiple;
-  logic [7:0][20:0] multiple_re;             // (2k+1)*b[0] of the slicer symbol
-  logic [7:0][20:0] multiple_im;
-  logic [TAPS-1:0][15:0] multiple_coef_re;
-  logic [TAPS-1:0][15:0] multiple_coef_im;
-
-  assign multiple_coef_re = coef_re[multiple_ch];
-  assign multiple_coef_im = coef_im[multiple_ch];
-
-  dfe_multiples u_multiples (
-    .value     (multiple_im_now ? 17'($signed(multiple_coef_im[0])) : 17'($signed(multiple_coef_re[0]))),
-    .multiples (next_multiple)
-  );
-
-  always_ff @(posedge multiple_re_clk) begin
-    multiple_re <= next_multiple;
-  end
-
-  always_ff @(posedge multiple_im_clk) begin
-    multiple_im <= next_multiple;
-  end
-
-  // NEWEST-DECISION LOOP
-  // b[0]*l[0] is a selection, so l[0] closes its loop through the slicer in one cycle. Each term
-  // is added as a selected multiple, inverted where the product is subtracted, and the +1 of each
-  // inversion goes in as a carry.
-  function automatic logic [27:0] pick(input logic [7:0][20:0] multiples,
-                                       input logic signed [4:0] level,
-                                       input logic invert);
-    logic [4:0]  magnitude;
-    logic [27:0] chosen;
-    magnitude = level[4] ? 5'(-level) : level;
-    chosen = (level == 5'sd0) ? 28'd0 : 28'($signed(multiples[magnitude[3:1]]));
-    return invert ? ~chosen : chosen;
-  endfunction
-
-  function automatic logic signed [15:0] sat16(input logic signed [27:0] value);
-    if (value > 28'sd32767) begin
-      return 16'sh7fff;
-    end else if (value < -28'sd32768) begin
-      return 16'sh8000;
-    end else begin
-      return 16'(value);
-    end
-  endfunction
 
   logic [TAPS:0][4:0] slicer_history_re;
   logic [TAPS:0][4:0] slicer_history_im;
 
   assign slicer_history_re = history_re[slicer_ch];
   assign slicer_history_im = history_im[slicer_ch];
+
+  // LEVEL PRODUCTS
+  // In the update cycle unit j forms e*conj(l[j]) from the levels held at the slicer, before
+  // they moved one place down. In the filter cycle units 1 to 3 form b[j]*l[j] with the
+  // coefficients just stepped.
+  logic [TAPS-1:0][4:0]  update_level_re;
+  logic [TAPS-1:0][4:0]  update_level_im;
+  logic [TAPS-1:0][17:0] held_re;              // step from e*conj(l[j]) of the last training symbol
+  logic [TAPS-1:0][17:0] held_im;
+  logic signed [15:0]    next_re [TAPS];
+  logic signed [15:0]    next_im [TAPS];
+  logic signed [15:0]    weight_re [TAPS];
+  logic signed [15:0]    weight_im [TAPS];
+  logic signed [21:0]    product_re [TAPS];
+  logic signed [21:0]    product_im [TAPS];
+
+  for (genvar j = 0; j < TAPS; j++) begin : g_tap
+    logic signed [15:0] value_re;
+    logic signed [15:0] value_im;
+    logic signed [4:0]  factor_re;
+    logic signed [4:0]  factor_im;
+    logic signed [18:0] total_re;
+    logic signed [18:0] total_im;
+    logic signed [17:0] step_re;
+    logic signed [17:0] step_im;
+
+    assign total_re = 19'($signed(step_coef_re[j])) - 19'($signed(held_re[j]));
+    assign total_im = 19'($signed(step_coef_im[j])) - 19'($signed(held_im[j]));
+    assign next_re[j] = sat16(total_re);
+    assign next_im[j] = sat16(total_im);
+
+    assign weight_re[j] = bypass ? next_re[j] : $signed(slot_coef_re[j]);
+    assign weight_im[j] = bypass ? next_im[j] : $signed(slot_coef_im[j]);
+
+    always_ff @(posedge hclk) begin
+      if (shift) begin
+        update_level_re[j] <= slicer_history_re[j];
+        update_level_im[j] <= slicer_history_im[j];
+      end
+    end
+
+    if (j == 0) begin : g_update_only
+      assign value_re = err_re;
+      assign value_im = err_im;
+      assign factor_re = $signed(update_level_re[0]);
+      assign factor_im = -$signed(update_level_im[0]);
+    end else begin : g_shared
+      assign value_re = update ? err_re : weight_re[j];
+      assign value_im = update ? err_im : weight_im[j];
+      assign factor_re = update ? $signed(update_level_re[j]) : $signed(slot_history_re[j]);
+      assign factor_im = update ? -$signed(update_level_im[j]) : $signed(slot_history_im[j]);
+    end
+
+    dfe_level_product u_product (
+      .value_re   (value_re),
+      .value_im   (value_im),
+      .level_re   (factor_re),
+      .level_im   (factor_im),
+      .product_re (product_re[j]),
+      .product_im (product_im[j])
+    );
+
+    dfe_step #(.W(22)) u_step_re (
+      .value (product_re[j]),
+      .shift (mu),
+      .step  (step_re)
+    );
+
+    dfe_step #(.W(22)) u_step_im (
+      .value (product_im[j]),
+      .shift (mu),
+      .step  (step_im)
+    );
+
+    always_ff @(posedge update_clk) begin
+      held_re[j] <= step_re;
+      held_im[j] <= step_im;
+    end
+
+    for (genvar ch = 0; ch < 2; ch++) begin : g_coef
+      always_ff @(posedge coef_clk[ch]) begin
+        coef_re[ch][j] <= clear[ch] ? 16'd0 : next_re[j];
+        coef_im[ch][j] <= clear[ch] ? 16'd0 : next_im[j];
+      end
+    end
+  end
+
+  logic [23:0] rest_sum_re;
+  logic [23:0] rest_carry_re;
+  logic [23:0] rest_sum_im;
+  logic [23:0] rest_carry_im;
+
+  dfe_csa_tree #(.ROWS(3), .W(24)) u_rest_re (
+    .rows  ({24'(product_re[3]), 24'(product_re[2]), 24'(product_re[1])}),
+    .sum   (rest_sum_re),
+    .carry (rest_carry_re)
+  );
+
+  dfe_csa_tree #(.ROWS(3), .W(24)) u_rest_im (
+    .rows  ({24'(product_im[3]), 24'(product_im[2]), 24'(product_im[1])}),
+    .sum   (rest_sum_im),
+    .carry (rest_carry_im)
+  );
+
+  always_ff @(posedge filter_clk) begin
+    rest_re <= rest_sum_re + rest_carry_re;
+    rest_im <= rest_sum_im + rest_carry_im;
+  end
+
+  // MULTIPLES OF b[0]
+  // Held for the symbol in flight only.
+  logic [7:0][20:0] next_multiple_re;
+  logic [7:0][20:0] next_multiple_im;
+  logic [7:0][20:0] multiple_re;             // (2k+1)*b[0] of the slot symbol
+  logic [7:0][20:0] multiple_im;
+
+  dfe_multiples u_multiples_re (
+    .value     (17'(weight_re[0])),
+    .multiples (next_multiple_re)
+  );
+
+  dfe_multiples u_multiples_im (
+    .value     (17'(weight_im[0])),
+    .multiples (next_multiple_im)
+  );
+
+  always_ff @(posedge filter_clk) begin
+    multiple_re <= next_multiple_re;
+    multiple_im <= next_multiple_im;
+  end
+
+  // NEWEST-DECISION TERMS
+  // b[0]*l[0] is a selection, so l[0] closes its loop through the slicer in one cycle. A term
+  // that is subtracted is inverted here, and its +1 (at the weight of the term's bit 0) is counted
+  // in the carry output.
+  function automatic logic [20:0] pick(input logic [7:0][20:0] multiples,
+                                       input logic signed [4:0] level,
+                                       input logic invert);
+    logic [4:0]  magnitude;
+    logic [20:0] chosen;
+    magnitude = level[4] ? 5'(-level) : level;
+    chosen = (level == 5'sd0) ? 21'd0 : multiples[magnitude[3:1]];
+    return invert ? ~chosen : chosen;
+  endfunction
+
   assign newest_re = $signed(slicer_history_re[0]);
   assign newest_im = $signed(slicer_history_im[0]);
 
   // y_r = v_r - b_r*l_r + b_i*l_i and y_i = v_i - b_r*l_i - b_i*l_r, each with the sign of the level.
-  logic        invert_rr;
-  logic        invert_ii;
-  logic        invert_ri;
-  logic        invert_ir;
-  logic [27:0] term_rr;
-  logic [27:0] term_ii;
-  logic [27:0] term_ri;
-  logic [27:0] term_ir;
-  logic [27:0] base_re;
-  logic [27:0] base_im;
-  logic [27:0] save_re;
-  logic [27:0] save_im;
-  logic [27:0] carry_re;
-  logic [27:0] carry_im;
-  logic signed [27:0] total_re;
-  logic signed [27:0] total_im;
+  logic invert_rr;
+  logic invert_ii;
+  logic invert_ri;
+  logic invert_ir;
 
   assign invert_rr = !newest_re[4] && (newest_re != 5'sd0);
   assign invert_ii = newest_im[4];
   assign invert_ri = !newest_im[4] && (newest_im != 5'sd0);
   assign invert_ir = !newest_re[4] && (newest_re != 5'sd0);
 
-  assign term_rr = pick(multiple_re, newest_re, invert_rr);
-  assign term_ii = pick(multiple_im, newest_im, invert_ii);
-  assign term_ri = pick(multiple_re, newest_im, invert_ri);
-  assign term_ir = pick(multiple_im, newest_re, invert_ir);
-  assign base_re = 28'(value_re);
-  assign base_im = 28'(value_im);
-
-  assign save_re = base_re ^ term_rr ^ term_ii;
-  assign carry_re = {27'((base_re & term_rr) | (base_re & term_ii) | (term_rr & term_ii)), invert_rr};
-  assign total_re = $signed(save_re + carry_re + 28'(invert_ii));
-
-  assign save_im = base_im ^ term_ri ^ term_ir;
-  assign carry_im = {27'((base_im & term_ri) | (base_im & term_ir) | (term_ri & term_ir)), invert_ri};
-  assign total_im = $signed(save_im + carry_im + 28'(invert_ir));
-
-  assign soft_re = sat16(total_re);
-  assign soft_im = sat16(total_im);
+  assign term_re_a = pick(multiple_re, newest_re, invert_rr);
+  assign term_re_b = pick(multiple_im, newest_im, invert_ii);
+  assign term_im_a = pick(multiple_re, newest_im, invert_ri);
+  assign term_im_b = pick(multiple_im, newest_re, invert_ir);
+  assign term_re_carry = 2'(invert_rr) + 2'(invert_ii);
+  assign term_im_carry = 2'(invert_ri) + 2'(invert_ir);
 
 endmodule

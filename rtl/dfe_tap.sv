@@ -1,34 +1,33 @@
-// One feedforward tap of the equalizer, holding both channels' sample and coefficient.
+// One feedforward tap of the equalizer with its own complex multiplier, holding both channels' sample and coefficient.
 module dfe_tap #(
   parameter logic signed [15:0] INIT_RE = 16'sd0
 ) (
   input  logic [1:0]         sample_clk,      // gated, per channel
-  input  logic [1:0]         coef_re_clk,     // gated, per channel
-  input  logic [1:0]         coef_im_clk,     // gated, per channel
-  input  logic               operand_clk,     // gated
+  input  logic [1:0]         coef_clk,        // gated, per channel
   input  logic               product_clk,     // gated
-  input  logic               hold_clk,        // gated
+  input  logic               operand_clk,     // gated, a symbol accepted
 
-  input  logic               accept_first,
-  input  logic signed [15:0] feed_re,         // this tap's sample of the accepted channel after the shift
+  input  logic               shift_ch,        // channel whose line shifts
+  input  logic signed [15:0] feed_re,         // this tap's sample after the shift
   input  logic signed [15:0] feed_im,
-  output logic signed [15:0] pass_re,         // this tap's sample of the operand channel before the shift
+  output logic signed [15:0] pass_re,         // this tap's sample of the shifting channel before the shift
   output logic signed [15:0] pass_im,
 
-  input  logic               operand_ch,
-  input  logic               start,           // first operand cycle of a slot
-  input  logic               updating,        // the slot is a coefficient update
-  input  logic               last,            // third operand cycle of a slot
+  input  logic               accept_first,
+  input  logic               accept_stepped,  // the accepted channel's coefficient is being stepped
+  input  logic               update,          // the multiplier forms e*conj(x), else c*x
+  input  logic               bypass,          // the slot channel's coefficient is being stepped
   input  logic signed [15:0] err_re,
   input  logic signed [15:0] err_im,
   input  logic signed [16:0] err_sum,
 
   input  logic [1:0]         clear,           // first symbol of the channel accepted
   input  logic               step_ch,
-  input  logic               step_re,         // real part now, imaginary part the cycle before
-  input  logic [4:0]         mu,
+  input  logic [4:0]         mu,              // MU_FF of the slot channel
 
-  output logic signed [32:0] product
+  output logic signed [32:0] product_a,       // filter: x_r*(c_r+c_i)-1, update: step of c_r
+  output logic signed [32:0] product_b,       // filter: c_r*(x_i-x_r)-1, update: step of c_i
+  output logic signed [31:0] product_c        // filter: c_i*(x_r+x_i)-1
 );
 
   logic [1:0][15:0]   sample_re;
@@ -36,34 +35,20 @@ module dfe_tap #(
   logic [1:0][15:0]   coef_re;
   logic [1:0][15:0]   coef_im;
 
-  logic signed [15:0] own_re;
-  logic signed [15:0] own_im;
-  logic signed [15:0] weight_re;
-  logic signed [15:0] weight_im;
-  logic signed [15:0] left;
-  logic signed [15:0] right;
-  logic               subtract;
-  logic signed [16:0] addend;
-  logic signed [16:0] pre_sum;
-  logic signed [16:0] recoded;
-  logic signed [16:0] multiplicand;
-  logic [16:0]        recoded_q;
-  logic [16:0]        multiplicand_q;
-  logic [31:0]        raw;
-  logic [31:0]        raw_q;
-  logic signed [32:0] held;
-  logic signed [33:0] update_value;
-  logic signed [15:0] step_base;
-  logic signed [15:0] step_result;
-
-  assign own_re = $signed(sample_re[operand_ch]);
-  assign own_im = $signed(sample_im[operand_ch]);
-  assign weight_re = $signed(coef_re[operand_ch]);
-  assign weight_im = $signed(coef_im[operand_ch]);
-  assign pass_re = own_re;
-  assign pass_im = own_im;
+  function automatic logic signed [15:0] sat16(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
+      return 16'sh7fff;
+    end else if (value < -19'sd32768) begin
+      return 16'sh8000;
+    end else begin
+      return 16'(value);
+    end
+  endfunction
 
   // PER-CHANNEL SAMPLES
+  assign pass_re = $signed(sample_re[shift_ch]);
+  assign pass_im = $signed(sample_im[shift_ch]);
+
   for (genvar ch = 0; ch < 2; ch++) begin : g_sample
     always_ff @(posedge sample_clk[ch]) begin
       sample_re[ch] <= feed_re;
@@ -71,75 +56,122 @@ module dfe_tap #(
     end
   end
 
-  // OPERANDS
-  // Filter c*x: x_r*(c_r+c_i), c_r*(x_i-x_r), c_i*(x_r+x_i). Update e*conj(x): x_r*(e_r+e_i),
-  // e_r*(x_r+x_i), e_i*(x_i-x_r). The filter starts with the accepted channel's new sample.
-  assign left = start ? weight_re : own_im;
-  assign right = start ? weight_im : own_re;
-  assign subtract = !start && (updating ? last : !last);
-  assign addend = subtract ? -17'(right) : 17'(right);
-  assign pre_sum = 17'(left) + addend;
+  // COEFFICIENT STEP
+  // The step of the last update slot is held in the product registers and added in the cycle
+  // after that slot. A symbol of the same channel accepted in that slot adds it to its own
+  // operand in front of the multipliers.
+  logic signed [18:0] total_re;
+  logic signed [18:0] total_im;
+  logic signed [15:0] next_re;
+  logic signed [15:0] next_im;
 
-  always_comb begin
-    if (start && updating) begin
-      recoded = err_sum;
-      multiplicand = 17'(own_re);
-    end else if (start) begin
-      recoded = accept_first ? 17'(INIT_RE) : pre_sum;
-      multiplicand = 17'(feed_re);
-    end else if (updating) begin
-      recoded = pre_sum;
-      multiplicand = last ? 17'(err_im) : 17'(err_re);
-    end else begin
-      recoded = pre_sum;
-      multiplicand = last ? 17'(weight_im) : 17'(weight_re);
+  assign total_re = 19'($signed(coef_re[step_ch])) + 19'($signed(product_a[17:0]));
+  assign total_im = 19'($signed(coef_im[step_ch])) + 19'($signed(product_b[17:0]));
+  assign next_re = sat16(total_re);
+  assign next_im = sat16(total_im);
+
+  for (genvar ch = 0; ch < 2; ch++) begin : g_coef
+    always_ff @(posedge coef_clk[ch]) begin
+      coef_re[ch] <= clear[ch] ? INIT_RE : next_re;
+      coef_im[ch] <= clear[ch] ? 16'sd0 : next_im;
     end
   end
 
+  // OPERANDS
+  // Filter c*x: x_r*(c_r+c_i), c_r*(x_i-x_r), c_i*(x_r+x_i). Update e*conj(x): x_r*(e_r+e_i),
+  // e_i*(x_i-x_r), e_r*(x_r+x_i). The sample side is the recoded operand in both. Operands are
+  // taken when the symbol is accepted, so no channel selection lies in front of the multipliers.
+  logic signed [15:0] held_re;
+  logic signed [15:0] held_im;
+  logic signed [15:0] own_re;
+  logic signed [16:0] sample_diff;
+  logic signed [16:0] sample_sum;
+  logic signed [18:0] bypass_re;
+  logic signed [18:0] bypass_im;
+  logic signed [15:0] weight_re;
+  logic signed [15:0] weight_im;
+  logic signed [16:0] weight_sum;
+  logic signed [16:0] multiplicand_a;
+  logic signed [16:0] multiplicand_b;
+  logic signed [16:0] multiplicand_c;
+
   always_ff @(posedge operand_clk) begin
-    recoded_q <= recoded;
-    multiplicand_q <= multiplicand;
+    own_re <= feed_re;
+    sample_diff <= 17'(feed_im) - 17'(feed_re);
+    sample_sum <= 17'(feed_re) + 17'(feed_im);
+    if (accept_first) begin
+      held_re <= INIT_RE;
+      held_im <= 16'sd0;
+    end else if (accept_stepped) begin
+      held_re <= next_re;
+      held_im <= next_im;
+    end else begin
+      held_re <= $signed(coef_re[shift_ch]);
+      held_im <= $signed(coef_im[shift_ch]);
+    end
   end
 
-  // MULTIPLIER
-  fft_multiplier #(.RECODED_WIDTH(17), .OFFSET(0)) u_multiplier (
-    .recoded      (recoded_q),
-    .multiplicand (multiplicand_q),
-    .product      (raw)
+  assign bypass_re = 19'(held_re) + 19'($signed(product_a[17:0]));
+  assign bypass_im = 19'(held_im) + 19'($signed(product_b[17:0]));
+  assign weight_re = bypass ? sat16(bypass_re) : held_re;
+  assign weight_im = bypass ? sat16(bypass_im) : held_im;
+  assign weight_sum = 17'(weight_re) + 17'(weight_im);
+
+  assign multiplicand_a = update ? err_sum : weight_sum;
+  assign multiplicand_b = update ? 17'(err_im) : 17'(weight_re);
+  assign multiplicand_c = update ? 17'(err_re) : 17'(weight_im);
+
+  // MULTIPLIERS
+  // Each product is formed less one, so that its range (-2^31, 2^31] fits 32 signed bits.
+  logic [31:0] raw_a;
+  logic [31:0] raw_b;
+  logic [31:0] raw_c;
+
+  fft_multiplier #(.RECODED_WIDTH(16), .OFFSET(-1)) u_multiplier_a (
+    .recoded      (own_re),
+    .multiplicand (multiplicand_a),
+    .product      (raw_a)
+  );
+
+  fft_multiplier #(.RECODED_WIDTH(17), .OFFSET(-1)) u_multiplier_b (
+    .recoded      (sample_diff),
+    .multiplicand (multiplicand_b),
+    .product      (raw_b)
+  );
+
+  fft_multiplier #(.RECODED_WIDTH(17), .OFFSET(-1)) u_multiplier_c (
+    .recoded      (sample_sum),
+    .multiplicand (multiplicand_c),
+    .product      (raw_c)
+  );
+
+  // PRODUCT REGISTERS
+  // An update product is combined into its real and imaginary part, shifted and clamped before
+  // it is held.
+  logic signed [32:0] update_re;
+  logic signed [32:0] update_im;
+  logic signed [17:0] next_step_re;
+  logic signed [17:0] next_step_im;
+
+  assign update_re = 33'($signed(raw_a)) + 33'($signed(raw_b)) + 33'sd2;
+  assign update_im = 33'($signed(raw_a)) - 33'($signed(raw_c));
+
+  dfe_step #(.W(33)) u_step_re (
+    .value (update_re),
+    .shift (mu),
+    .step  (next_step_re)
+  );
+
+  dfe_step #(.W(33)) u_step_im (
+    .value (update_im),
+    .shift (mu),
+    .step  (next_step_im)
   );
 
   always_ff @(posedge product_clk) begin
-    raw_q <= raw;
-  end
-
-  // The operands never reach -2^31 together, so 0x80000000 can only be +2^31.
-  assign product = $signed({raw_q[31] && (raw_q[30:0] != 31'd0), raw_q});
-
-  // COEFFICIENT UPDATE
-  // The first update product is held, the imaginary part is stepped with the second and the
-  // real part with the third.
-  always_ff @(posedge hold_clk) begin
-    held <= product;
-  end
-
-  assign update_value = step_re ? 34'(held) + 34'(product) : 34'(held) - 34'(product);
-  assign step_base = step_re ? $signed(coef_re[step_ch]) : $signed(coef_im[step_ch]);
-
-  dfe_step #(.W(34), .SUBTRACT(1'b0)) u_step (
-    .value  (update_value),
-    .shift  (mu),
-    .base   (step_base),
-    .result (step_result)
-  );
-
-  for (genvar ch = 0; ch < 2; ch++) begin : g_coef
-    always_ff @(posedge coef_re_clk[ch]) begin
-      coef_re[ch] <= clear[ch] ? INIT_RE : step_result;
-    end
-
-    always_ff @(posedge coef_im_clk[ch]) begin
-      coef_im[ch] <= clear[ch] ? 16'sd0 : step_result;
-    end
+    product_a <= update ? 33'(next_step_re) : 33'($signed(raw_a));
+    product_b <= update ? 33'(next_step_im) : 33'($signed(raw_b));
+    product_c <= $signed(raw_c);
   end
 
 endmodule

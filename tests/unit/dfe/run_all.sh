@@ -13,4 +13,5 @@ run --seed 4 --taps 10
 run --seed 5 --ready 100 --no-idle
 run --seed 6 --ready 30 --no-idle
 run --seed 7 --simulator icarus
+run --seed 8 --train --no-idle --ready 100
 exit $status

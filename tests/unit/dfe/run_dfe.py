@@ -37,7 +37,7 @@ def sym_word(symbol, channel):
             | (channel << 32) | ((q & 0xFFFF) << 16) | (i & 0xFFFF))
 
 
-def make_bursts(rng, channel, case, codes, burst_count):
+def make_bursts(rng, channel, case, codes, burst_count, train_only):
     """Samples with flags, the model's symbol words and the sent levels of one channel."""
     constellation, spacing, mu_ff, mu_fb, preamble_field = case
     levels = 2 << constellation
@@ -48,7 +48,7 @@ def make_bursts(rng, channel, case, codes, burst_count):
     expected = []
     sent = []
     for _ in range(burst_count):
-        length = int(rng.integers(24, 110))
+        length = int(rng.integers(20, 33)) if train_only else int(rng.integers(24, 110))
         values = []
         for n in range(length):
             if n < settings.preamble_length:
@@ -137,17 +137,22 @@ def main():
     parser.add_argument("--bursts", type=int, default=6)
     parser.add_argument("--ready", type=int, default=60, help="percent of clk_qtr cycles with sym_ready high")
     parser.add_argument("--no-idle", action="store_true", help="offer a sample in every clk_half cycle")
+    parser.add_argument("--train", action="store_true",
+                        help="every symbol a training symbol; requires PERF_SCYC = 3 * PERF_SYMS")
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
     parser.add_argument("--work", default=None)
     args = parser.parse_args()
     TAPS = args.taps
     name = f"{args.simulator}_taps{TAPS}_seed{args.seed}_ready{args.ready}" + ("_noidle" if args.no_idle else "")
+    name += "_train" if args.train else ""
     work = os.path.abspath(args.work or os.path.join(ROOT, "build", "dfe", name))
     os.makedirs(work, exist_ok=True)
 
     rng = np.random.default_rng(args.seed)
     case = CASES[args.seed % len(CASES)]
+    if args.train:
+        case = [c[:4] + (32,) for c in case]
     codes = []
     streams = []
     expected = []
@@ -156,7 +161,8 @@ def main():
         levels = 2 << case[channel][0]
         channel_codes = [int(rng.integers(levels)) | (int(rng.integers(levels)) << 4) for _ in range(32)]
         codes.append(channel_codes)
-        samples, words, values = make_bursts(rng, channel, case[channel], channel_codes, args.bursts)
+        samples, words, values = make_bursts(rng, channel, case[channel], channel_codes, args.bursts,
+                                                args.train)
         streams.append(samples)
         expected.append(words)
         sent.append(values)
@@ -183,9 +189,16 @@ def main():
     failures = []
     if run.returncode != 0:
         failures.append(f"simulator exit {run.returncode}")
+    perf = None
+    back_to_back = None
     for line in log.splitlines():
         if line.startswith("RESULT"):
             print(line)
+        if line.startswith("RESULT perf_syms"):
+            fields = line.split()
+            perf = (int(fields[2]), int(fields[4]))
+        if line.startswith("RESULT back_to_back"):
+            back_to_back = [int(v) for v in line.split()[2:]]
         if "ERROR" in line or "Assertion failed" in line or "%Error" in line or "FATAL" in line:
             failures.append(line.strip())
 
@@ -226,12 +239,32 @@ def main():
                 late += range(max(start, train_end - 4), train_end)
                 data += range(train_end, n)
                 start = n
-        powers = [error_power([values[k] for k in group], [sent[channel][k] for k in group], spacing)
-                  for group in (early, late, data)]
+        with np.errstate(all="ignore"):
+            powers = [error_power([values[k] for k in group], [sent[channel][k] for k in group], spacing)
+                      if group else float("nan") for group in (early, late, data)]
         print(f"channel {channel}: error power / D^2  first four {powers[0]:.4f}  "
               f"end of preamble {powers[1]:.4f}  data {powers[2]:.4f}")
-        if not powers[2] < 0.25 * powers[0]:
+        if args.train:
+            if not all(t for _, t in flags):
+                failures.append(f"channel {channel}: a symbol left without the preamble flag")
+            if not powers[1] < 0.25 * powers[0]:
+                failures.append(f"channel {channel}: training did not reduce the error")
+        elif not powers[2] < 0.25 * powers[0]:
             failures.append(f"channel {channel}: training did not reduce the error")
+
+    # RATE
+    # With every symbol training and the input never idle, symbols wait from the first pair on, so
+    # the counted cycles are three a symbol plus the first symbol's issue cycle.
+    if args.train:
+        if perf is None:
+            failures.append("no PERF result")
+        elif perf[0] != symbols or perf[1] != 3 * perf[0] + 1:
+            failures.append(f"PERF_SYMS {perf[0]} of {symbols} symbols, PERF_SCYC {perf[1]}, "
+                            f"expected {3 * symbols + 1}")
+        elif back_to_back is None or min(back_to_back) == 0:
+            failures.append(f"no training symbol followed one of its own channel at once: {back_to_back}")
+        else:
+            print(f"rate: {perf[1]} cycles for {perf[0]} training symbols, {perf[1] / perf[0]:.3f} a symbol")
 
     if failures:
         for line in failures[:20]:

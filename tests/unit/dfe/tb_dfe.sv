@@ -186,6 +186,17 @@ module tb_dfe
     end
   end
 
+  // BACK-TO-BACK SLOTS
+  // Slots that start right after a training slot of their own channel, per channel, which use
+  // the coefficients stepped in the same cycle.
+  int back_to_back [2] = '{0, 0};
+
+  always @(posedge hclk) begin
+    if (hrst_n && u_dfe.stage_a && u_dfe.step_valid && u_dfe.step_ch == u_dfe.slot_ch) begin
+      back_to_back[u_dfe.slot_ch] <= back_to_back[u_dfe.slot_ch] + 1;
+    end
+  end
+
   // RUN
   initial begin
     out_file = $fopen({directory, "/received.hex"}, "w");
@@ -204,6 +215,7 @@ module tb_dfe
     repeat (40) @(posedge qclk);
 
     $display("RESULT words %0d symbols %0d received %0d", word_count, symbol_count, received);
+    $display("RESULT back_to_back %0d %0d", back_to_back[0], back_to_back[1]);
     $display("RESULT perf_syms %0d perf_scyc %0d input_cycles %0d", perf_syms, perf_scyc, last_take - first_take + 1);
     if (received != symbol_count) begin
       errors = errors + 1;
