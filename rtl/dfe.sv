@@ -2,7 +2,7 @@
 module dfe
   import grackle_pkg::*;
 #(
-  parameter int FF_TAPS = 8
+  parameter int FF_TAPS = 6
 ) (
   input  logic                hclk,
   input  logic                hrst_n,

@@ -14,7 +14,7 @@ from dataclasses import dataclass
 
 from .arith import cmul, cmul_conj, rsh, sat16
 
-FF_TAPS = 8
+FF_TAPS = 6
 FB_TAPS = 4
 PREAMBLE_MAX = 32
 LEVELS_PER_SIDE = (2, 4, 8, 16)
