@@ -141,7 +141,7 @@ address  name         type  reset       fields
 0x014    PERF_BLOCKS  RO    0           filter blocks through the engine
 0x018    PERF_FCYC    RO    0           engine cycles of F and I passes
 0x01C    PERF_SYMS    RO    0           symbols from the equalizer
-0x020    PERF_SCYC    RO    0           clk_half cycles in symbol slots
+0x020    PERF_SCYC    RO    0           clk_half cycles with a symbol waiting or in the equalizer
 0x024    MAP_LATE     RO    0           burst map entries dropped as late (saturating)
 =======  ===========  ====  ==========  ==================================================
 

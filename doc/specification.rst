@@ -350,9 +350,15 @@ of the burst and for preamble symbols.
 The newest level ``l[0]`` feeds back within one clk_half cycle: ``b[0]*l[0]``
 is chosen from precomputed multiples of ``b[0]`` and subtracted in the
 same cycle as the slicer. Every other multiplier output is registered
-before it is summed. Each feedforward tap has one complex multiplier,
-which forms the filter product and the update product of a symbol in its
-three-cycle slot.
+before it is summed. Each feedforward tap has one complex multiplier
+(three real Booth multipliers), which forms the filter product and then
+the update product of a symbol in its three-cycle slot; the coefficient
+step is added in front of the multiplier as the channel's next symbol
+starts. The sum is a registered carry-save tree, so a symbol's decision
+comes five cycles after it is taken, and a symbol of either channel can
+start every three cycles, training included. The first symbol of a burst
+waits until the channel's previous symbol has left the stages that read
+its state, which it clears.
 
 Clocks and resets
 -----------------

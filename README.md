@@ -11,11 +11,58 @@ block, `grackle_ier`, in sky130hd at 75 MHz, with eight SRAM macros.
 
 ![placed layout](runs/images/placed_small.png)
 
-FIGURES_TABLE
+## Targets and results
+
+Figures come from commit `FIGCOMMIT` unless the run names another. Runs are
+listed in `runs/runs.csv`, with records in `runs/`.
+
+| target | required | measured | run |
+|---|---|---|---|
+| clock | 75 MHz at ss, 1.60 V, 100 C | not yet measured on a repaired placement; a no-wire estimate gives -0.84 ns in clk_core | `runs/logic_sta.rst` |
+| FFT engine | a filter block every 512 core cycles | 512 | bench `workload` |
+| equalizer | a symbol every 3 clk_half cycles | 3.02 | bench `workload` |
+| notch update | at most 2,500 core cycles | 2,240 (uncontended 1,547) | bench `workload` |
+| buffers with both gaps ending together | no sample lost | channel 1 peaks at 349 of 512 samples | bench `r4_gaps` |
+| size | about 42,000 cells | 96,720 cells, 0.90 mm2 at 8 taps; 6 taps set | `synth_speed`, `runs/first_synthesis.rst` |
+| outline | 1.3:1 at 46% | 2,655 x 2,043 um core, 53.8% at the plan's outline | CI global placement |
+| layers | signals met1 to met4, supply met4 and met5 at 180 um | held by the floorplan check | CI global placement |
+| port budgets, uncertainty, derates, drivers, loads | the specification's | `sdc`, `constrained`, `exceptions` pass | `signoff --early` |
+| insertion delay, skew | 3.5, 4.0, 0.6 ns | no clock tree yet | |
+| static IR drop | 3% per rail | not run; the met5 straps alone drop about 0.7% by hand | |
 
 ## Status
 
-STATUS_TEXT
+The design is not signed off. What stands:
+
+* Specification, interface, unit interfaces and the review table (`doc/`).
+* The reference model, bit-exact at the ports, and its tests (52 pass; 4
+  expected failures stay in as listed misses).
+* The whole RTL at full size, with unit tests for every unit.
+* The top-level testbench, written from the specification: 12 runs, all
+  passing, about 35 s together.
+* Constraints for both modes; `signoff --early` passes on the placed
+  database.
+* The flow through global placement on the designed floorplan, with the
+  CI checks.
+
+Open (each with its figure in `signoff/pending`):
+
+* Timing after placement. `repair_design` on the placed netlist did not
+  finish within an hour, so there are no repaired placed timing figures;
+  the slow-corner estimate without wires is -0.84 ns.
+* Size: 96,720 cells against about 42,000; no tap count reaches it.
+* Utilization at the plan's outline is 53.8%, above 46%; the floorplan
+  check holds it to 55% until the outline is set at RTL freeze.
+* Cell positions on the global placement (clock reach, keep-outs,
+  pass-through channel) are reported but not judged until the placement
+  is legal.
+* The equalizer's measured rate is 3.02 clk_half cycles a symbol.
+* Not started: scan stitching, clock tree, routing, GDS, the full
+  sign-off run, the crossing report, coverage, the four-state simulation
+  and the insertion and skew script. The design is one level, so flat
+  timing across a hierarchy does not apply.
+* The locked size limit (`cells = 84000`) is twice the requirements'
+  estimate of 42,000 and is listed as a misstatement.
 
 ## Layout of the repository
 
