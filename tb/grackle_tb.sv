@@ -767,6 +767,9 @@ module grackle_tb;
                  blocks, engine_cycles, symbols, symbol_cycles);
         if (blocks == 0 || symbols == 0) begin
           fail("PERF counters show no filter block or no symbol");
+        end else if (engine_cycles != 512 * blocks) begin
+          // Every filter block is one forward and one inverse pass of 256 words.
+          fail($sformatf("PERF_FCYC %0d is not 512 cycles for each of %0d blocks", engine_cycles, blocks));
         end else begin
           $display("FIGURE fft_block_cycles %0.2f", real'(engine_cycles) / real'(blocks));
           $display("FIGURE eq_symbol_cycles %0.3f", real'(symbol_cycles) / real'(symbols));

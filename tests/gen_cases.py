@@ -423,6 +423,8 @@ def workload():
     # leaves; the counters are read 2,000 cycles after the last sample, once they have
     # drained, so both count whole blocks.
     case.wait(max(end_time(lanes) for lanes in case.segments) + 2000)
+    # A write of another global register must leave the counters alone.
+    case.write(IRQ_ENABLE, 0x0F)
     case.op(OP_PERF)
     case.op(OP_UPDATE_FIGURE)
     case.final_checks()
