@@ -30,6 +30,7 @@ PERF_FCYC = 0x018
 PERF_SYMS = 0x01C
 PERF_SCYC = 0x020
 MAP_LATE = 0x024
+PERF_CTRL = 0x010
 THRESH = 0x00
 MIN_COUNT = 0x04
 EQ_CFG = 0x08
@@ -409,6 +410,8 @@ def workload():
         build(lanes[chan], plan[chan])
     case.configure()
     case.write(IRQ_ENABLE, 0x0F)
+    # The counters start here; any later write to PERF_CTRL's neighbours must not clear them.
+    case.write(PERF_CTRL, 0x1)
     case.op(OP_DEADLINE, 0, 1150)
     case.run_model()
     updates = []
@@ -494,7 +497,8 @@ def r2_ports():
 
 
 def r3_tail():
-    case = Case("r3_tail", 3)
+    # Entries are offered far ahead, so that the map queues fill and the port holds off.
+    case = Case("r3_tail", 3, lead=15000)
     case.set_channel(0, constellation=1, min_count=2)
     case.set_channel(1, constellation=0, min_count=3, thresh=0x50, guard=3)
     case.op(OP_WATCHDOG, 0, 60000)
