@@ -106,7 +106,7 @@ test-units:
 	tests/unit/regs/run.sh
 	tests/unit/clocks/run.sh
 
-SIGNOFF_BENCH_CHECKS ?= lock,design,bench
+SIGNOFF_BENCH_CHECKS ?= lock,design,bench,mutants
 
 signoff-bench: views
 	signoff run signoff/grackle_ier.toml --only $(SIGNOFF_BENCH_CHECKS) --out build/signoff_ci_bench

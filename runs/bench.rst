@@ -38,3 +38,23 @@ notch_update_cycles    2,240
 What the runs do not check is listed in the bench's own comments: symbols
 cut by a reset in mid-traffic are not compared, and a W1C meeting an event
 in the same cycle cannot be forced from the ports.
+
+Mutants
+-------
+
+``signoff run --only mutants`` first caught 24 of 30 mutants over all
+modules (the bar is 26). Two survivors showed weak checks: a PERF counter
+that did not count, and a PERF clear decoded on every register write. The
+workload now requires 512 engine cycles for every filter block, clears the
+counters before its traffic and writes another global register after it;
+``r3_tail`` offers its map entries far ahead so that the map queues fill.
+With that, 26 of 30 are caught over all modules and the control-logic set
+passes; the check passes and joins CI.
+
+Survivors that still want a better test: the feedback product's level
+decode for one magnitude (``dfe_level_product``), the map FIFO's read
+enable stuck at 1 (the queues never hold off long enough), the lock
+synchronizer's second stage without reset, bit 2 of the late-entry count
+(no run sends five late entries), the AXI write-data handshake, the
+designer's ``since_gap`` reset, the equalizer's channel record on accept,
+and the AXI read-done flag.
