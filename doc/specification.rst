@@ -53,8 +53,7 @@ Data flow
    output includes the remaining tail, and the tail is then cleared, so
    the stream restarts empty at the gap end.
 4. Inside a long gap, every whole group of 256 gap samples, counted from
-   the gap start, is an estimation block. The last whole block of the gap
-   is marked as last.
+   the gap start, is an estimation block.
 5. The FFT engine runs passes of 256 samples through one radix-2²
    single-path delay-feedback pipeline. The filter forward pass (F) reads
    a filter block from the input buffer, its spectrum is weighted by the
@@ -65,8 +64,8 @@ Data flow
 6. An estimation pass (E) reads an estimation block, and the spectral
    estimator accumulates ``|X[k]|**2`` into ``mem_avg`` and counts the
    blocks.
-7. After the last estimation block of a long gap, or at the gap end if
-   that block was skipped, the notch designer checks the block count. If
+7. At the end of a long gap, once no estimation block of the channel waits
+   or runs, the notch designer checks the block count. If
    it reaches the programmed minimum, the designer computes the noise
    floor, builds the mask, runs the notch inverse pass (NI), windows the
    65 taps, runs the notch forward pass (NF) and writes ``H[k]`` into
@@ -289,10 +288,9 @@ An update of channel ``c`` runs:
 6. The count is set to 0, the response-valid flag is set and the update is
    counted.
 
-An update starts when the accumulation of the estimation block marked
-last has finished, or at the gap end when no estimation block of ``c`` is
-still waiting or running. If the count is below the minimum then, the
-update is skipped and counted. The floor passes use no engine time. The NF feed reads tap ``n`` as soon
+An update is decided at the gap end, once no estimation block of ``c``
+waits or runs. If the count is below the minimum then, the update is
+skipped and counted. The floor passes use no engine time. The NF feed reads tap ``n`` as soon
 as NI output position ``bitrev8(n)`` has been written, so the NF pass
 follows the NI pass after one pass. Without contention an update takes
 about 256 + 530 + 530 cycles, 1,547 as measured, and its last response
