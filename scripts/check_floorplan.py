@@ -18,7 +18,10 @@ ROLES = {
 }
 READ_CHANNEL = 60.0
 OTHER_CHANNEL = 40.0
-MAX_UTILIZATION = 0.55
+# Until RTL freeze the outline is the plan's, so utilization is held only to what still
+# places and routes: a final 68% routed clean on met1 to met4, and the tree and repair add
+# about 6 points. The 46% target is judged once the outline is set from the measured area.
+MAX_UTILIZATION = 0.62
 CLOCK_REACH = 2500.0
 PASS_THROUGH_HEIGHT = 162.0
 GRID = 0.005
