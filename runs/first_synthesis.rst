@@ -46,5 +46,14 @@ the bottom of the accepted range, 6, which comes nearest. The plan's size
 is corrected to the measured figure; no function was removed to reach a
 size.
 
-What was not run: a synthesis at each tap count in the flow; the unit
-counts at 6, 8 and 10 taps are in the equalizer's record.
+The equalizer was then given back one complex multiplier (three Booth
+real multipliers) a tap, because with one real multiplier a training
+symbol held its channel for 12 clk_half cycles and the input buffers
+overran in the ``short_gaps_powerup`` run. With ``FF_TAPS = 6`` the final
+synthesis (commit cbb909f) has 128,568 cells and 1.12 mm2, of which the
+equalizer is 72,131 cells and 0.58 mm2. The equalizer's own counts with
+the flow's mapping are 68,157, 84,382 and 100,168 cells at 6, 8 and 10
+taps.
+
+What was not run: a flow synthesis at 8 and 10 taps of the final
+equalizer.

@@ -13,19 +13,20 @@ block, `grackle_ier`, in sky130hd at 75 MHz, with eight SRAM macros.
 
 ## Targets and results
 
-Figures come from commit `FIGCOMMIT` unless the run names another. Runs are
+Figures come from commit `cbb909f` unless the run names another; later commits change
+only documents, tests and checks, not the RTL or the flow settings. Runs are
 listed in `runs/runs.csv`, with records in `runs/`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 75 MHz at ss, 1.60 V, 100 C | not yet measured on a repaired placement; a no-wire estimate gives -0.84 ns in clk_core | `runs/logic_sta.rst` |
+| clock | 75 MHz at ss, 1.60 V, 100 C | not yet measured on a repaired placement; no-wire estimates: -0.84 ns in clk_core (before the equalizer's last rework), +1.44 ns in the equalizer at 6 taps | `runs/logic_sta.rst` |
 | FFT engine | a filter block every 512 core cycles | 512 | bench `workload` |
 | equalizer | a symbol every 3 clk_half cycles | 3.02 | bench `workload` |
 | notch update | at most 2,500 core cycles | 2,240 (uncontended 1,547) | bench `workload` |
 | buffers with both gaps ending together | no sample lost | channel 1 peaks at 349 of 512 samples | bench `r4_gaps` |
-| size | about 42,000 cells | 96,720 cells, 0.90 mm2 at 8 taps; 6 taps set | `synth_speed`, `runs/first_synthesis.rst` |
-| outline | 1.3:1 at 46% | 2,655 x 2,043 um core, 53.8% at the plan's outline | CI global placement |
-| layers | signals met1 to met4, supply met4 and met5 at 180 um | held by the floorplan check | CI global placement |
+| size | about 42,000 cells | 128,568 cells, 1.12 mm2 at 6 taps | `synth_final`, `runs/first_synthesis.rst` |
+| outline | 1.3:1 at 46% | 2,655 x 2,043 um core, 59.3% at the plan's outline | `gp_final` |
+| layers | signals met1 to met4, supply met4 and met5 at 180 um | held by the floorplan check | `gp_final` |
 | port budgets, uncertainty, derates, drivers, loads | the specification's | `sdc`, `constrained`, `exceptions` pass | `signoff --early` |
 | insertion delay, skew | 3.5, 4.0, 0.6 ns | no clock tree yet | |
 | static IR drop | 3% per rail | not run; the met5 straps alone drop about 0.7% by hand | |
@@ -50,9 +51,15 @@ Open (each with its figure in `signoff/pending`):
 * Timing after placement. `repair_design` on the placed netlist did not
   finish within an hour, so there are no repaired placed timing figures;
   the slow-corner estimate without wires is -0.84 ns.
-* Size: 96,720 cells against about 42,000; no tap count reaches it.
-* Utilization at the plan's outline is 53.8%, above 46%; the floorplan
-  check holds it to 55% until the outline is set at RTL freeze.
+* Size: 128,568 cells and 1.12 mm2 against about 42,000 and 0.50 mm2, at
+  the smallest tap count. The equalizer alone is 72,000 cells: its three
+  Booth multipliers a tap keep one symbol every three cycles, training
+  included, where one multiplier a tap (about 29,800 cells at 8 taps)
+  needed 12 cycles after each training symbol and let the input buffers
+  overrun.
+* Utilization at the plan's outline is 59.3%, above 46%; until the outline
+  is set at RTL freeze the floorplan check holds it only to a placeable
+  62%.
 * Cell positions on the global placement (clock reach, keep-outs,
   pass-through channel) are reported but not judged until the placement
   is legal.
