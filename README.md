@@ -40,7 +40,9 @@ The design is not signed off. What stands:
   expected failures stay in as listed misses).
 * The whole RTL at full size, with unit tests for every unit.
 * The top-level testbench, written from the specification: 12 runs, all
-  passing, about 35 s together.
+  passing, about 35 s together; 26 of 30 mutants over all modules are
+  caught and the control-logic set passes (eight survivors are listed in
+  `runs/bench.rst`).
 * Constraints for both modes; `signoff --early` passes on the placed
   database.
 * The flow through global placement on the designed floorplan, with the
@@ -99,6 +101,8 @@ tools are present.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and unit tests, `signoff run --only lock,design,bench`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check with its failing case |
+| `make ci` | the test command: model and unit tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check with its failing case |
 | `make place` | synthesis, floorplan, power grid and placement (`build/flow/`) |
 | `make test-floorplan` | shows that the floorplan check fails on a bad floorplan |
+| `make test-model`, `make test-units` | the model's tests and every unit's testbench |
+| `python3 tests/gen_cases.py` | writes the bench's vectors from the model |
