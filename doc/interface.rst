@@ -181,7 +181,8 @@ Preamble store
 Channel ``c`` has 32 preamble symbols at ``0x200 + 0x80*c + 4*n``, each
 RW with reset 0: bits 3:0 hold the I level code and bits 7:4 the Q level
 code. Code ``v`` stands for level ``2*v - (S-1)``, where ``S`` is the
-constellation's number of levels a side.
+constellation's number of levels a side; only the low log2(S) bits of a
+code are used.
 
 Average window
 ~~~~~~~~~~~~~~

@@ -44,10 +44,11 @@ class EqualizerSettings:
         )
 
     def reference(self, n):
-        """Reference levels (I, Q) of preamble symbol n."""
+        """Reference levels (I, Q) of preamble symbol n; each code keeps its low log2(S) bits."""
         code = self.preamble[n]
-        return (2 * (code & 0xF) - (self.levels - 1),
-                2 * ((code >> 4) & 0xF) - (self.levels - 1))
+        mask = self.levels - 1
+        return (2 * (code & mask) - (self.levels - 1),
+                2 * ((code >> 4) & mask) - (self.levels - 1))
 
 
 def slice_level(value, spacing, levels):
