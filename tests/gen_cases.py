@@ -193,6 +193,7 @@ class Case:
         self.script = []
         self.results = []
         self.symbol_tags = None
+        self.late = []              # (offer time, map word): sent after their start, dropped
 
     # CONFIGURATION
     def set_channel(self, chan, constellation=1, mu_ff=14, mu_fb=12, preamble=24,
@@ -320,7 +321,7 @@ class Case:
         status = 0x1 | status_extra
         status |= (last[0].resp_valid << 2) | (last[1].resp_valid << 3)
         self.read(STATUS, status)
-        self.read(MAP_LATE, 0)
+        self.read(MAP_LATE, len(self.late))
         if irq:
             bits = 0
             for chan in range(2):
@@ -363,6 +364,8 @@ class Case:
                         continue
                     offers.append((self.offer_time(lane, start), deadline,
                                    encode_map(lane.chan, kind, start, length)))
+        for offer, word in self.late:
+            offers.append((offer, END, word))
         offers.sort()
         lines = [f"{offer:08x}{deadline:08x}{word:016x}" for offer, deadline, word in offers]
         lines.append(f"{END:08x}{END:08x}{0:016x}")
@@ -836,6 +839,9 @@ def axi_meet():
     build(lanes[0], [("idle", 40), ("burst", 200), ("gap", 800), ("burst", 300), ("idle", 240)])
     build(lanes[1], [("idle", 20), ("burst", 400), ("idle", 200), ("burst", 500), ("gap", 300),
                      ("burst", 240), ("gap", 280), ("burst", 200), ("idle", 240)])
+    # Six entries offered long after their start must be dropped and counted, and change nothing.
+    for number in range(6):
+        case.late.append((lanes[0].time(1100 + 10 * number), encode_map(0, 0, 50 + 40 * number, 32)))
     case.configure()
     case.op(OP_DEADLINE, 0, 1150)
     case.run_model()
