@@ -49,12 +49,13 @@ workload now requires 512 engine cycles for every filter block, clears the
 counters before its traffic and writes another global register after it;
 ``r3_tail`` offers its map entries far ahead so that the map queues fill.
 With that, 26 of 30 are caught over all modules and the control-logic set
-passes; the check passes and joins CI.
+passes; the check passes and joins CI. ``axi_meet`` then also sent six map
+entries after their start and checks that MAP_LATE counts them, which
+caught the late-count mutant (27 of 30).
 
 Survivors that still want a better test: the feedback product's level
 decode for one magnitude (``dfe_level_product``), the map FIFO's read
 enable stuck at 1 (the queues never hold off long enough), the lock
-synchronizer's second stage without reset, bit 2 of the late-entry count
-(no run sends five late entries), the AXI write-data handshake, the
+synchronizer's second stage without reset, the AXI write-data handshake, the
 designer's ``since_gap`` reset, the equalizer's channel record on accept,
 and the AXI read-done flag.

@@ -40,8 +40,8 @@ The design is not signed off. What stands:
   expected failures stay in as listed misses).
 * The whole RTL at full size, with unit tests for every unit.
 * The top-level testbench, written from the specification: 12 runs, all
-  passing, about 35 s together; 26 of 30 mutants over all modules are
-  caught and the control-logic set passes (eight survivors are listed in
+  passing, about 35 s together; 27 of 30 mutants over all modules are
+  caught and 16 of 20 in control logic (seven survivors are listed in
   `runs/bench.rst`).
 * Constraints for both modes; `signoff --early` passes on the placed
   database.
