@@ -33,9 +33,11 @@ foreach inst [$block getInsts] {
 # stacked from the south band upwards with 60 um channels between them, because every row
 # has read-data pins on an edge that faces a channel. Each row's top edge is moved up onto
 # 0.8 um above a 6.9 um grid line of the die, where the SRAMs' top pins route without
-# overflow.
+# overflow. The south band is 500 um, not the plan's 300 um: the equalizer alone is
+# 0.54 mm2 of cells, and with a 300 um band its nets spread through the macro rows (runs
+# grt_c and grt_d).
 set tall 416.54                 ;# the 512-word macro, the taller one
-set south_band 300.0
+set south_band 500.0
 set channel 60.0
 
 proc snap_top {core_top} {
@@ -59,14 +61,18 @@ set framer_top [expr {$core_height - 162.72}]   ;# bottom of the pass-through ch
 # mirrored so that their write port faces the framer and their read port the FFT engine.
 # The delay lines flank the engine with their port-0 edge towards it. Macros at the core's
 # sides stand 60 um in, so that the channel beside them takes a row of capture flops.
+# The estimate and engine rows leave one corridor about 1,000 um wide from x = 750 to 1,750
+# um, and the input row a 200 um gap on the centre line, so that the nets between the south
+# band and the framer cross the rows there. With the memories spread evenly along each row
+# (the first layout), 267 such nets were routed over the central macros (run grt_d).
 set placement {
-  mem_in0     input    centre  -713.10 MX
-  mem_in1     input    centre    30.00 MX
+  mem_in0     input    centre  -783.10 MX
+  mem_in1     input    centre   100.00 MX
   mem_dly0    fft      centre -1267.30 MY
-  mem_dly1    fft      centre  -147.20 R0
-  mem_reorder fft      centre   432.68 R0
+  mem_dly1    fft      east   -1322.84 R0
+  mem_reorder fft      east    -743.06 R0
   mem_resp    estimate west      60.26 R0
-  mem_tail    estimate centre  -237.34 R0
+  mem_tail    estimate east   -1282.84 R0
   mem_avg     estimate east    -743.06 R0
 }
 set anchor_x(west) 0.0
