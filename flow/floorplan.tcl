@@ -28,17 +28,21 @@ foreach inst [$block getInsts] {
   dict set macros $role $inst
 }
 
-# ROWS
-# The macros form three rows that follow the data flow from north to south. The rows are
-# stacked from the south band upwards with 60 um channels between them, because every row
-# has read-data pins on an edge that faces a channel. Each row's top edge is moved up onto
-# 0.8 um above a 6.9 um grid line of the die, where the SRAMs' top pins route without
-# overflow. The south band is 500 um, not the plan's 300 um: the equalizer alone is
-# 0.54 mm2 of cells, and with a 300 um band its nets spread through the macro rows (runs
-# grt_c and grt_d).
-set tall 416.54                 ;# the 512-word macro, the taller one
-set south_band 500.0
+# COLUMNS AND THE INPUT ROW
+# Six memories stand in two columns along the west and east edges of the core, three high,
+# and the input buffers in one row under the framer. The logic then lies in one region
+# between the columns, from the south edge to the input row, and no net between two units
+# has to cross a macro. The plan's three full-width rows were tried first: their macros
+# formed walls across the core, and global routing sent nets over them and did not converge
+# (runs grt_c, grt_d and grt_e, with the south band at 300 and 500 um and a 1,000 um
+# corridor through two rows).
+#
+# Each macro's top edge is moved up onto 0.8 um above a 6.9 um grid line of the die, where
+# the SRAMs' top pins route without overflow. Stacked macros stand 60 um apart, because
+# their facing edges carry read data, and so does the first macro from the south edge.
 set channel 60.0
+set south_gap 60.0
+set side_gap 60.0
 
 proc snap_top {core_top} {
   global core_y
@@ -47,40 +51,10 @@ proc snap_top {core_top} {
   return [expr {$die_top - $core_y}]
 }
 
-set row_bottom(estimate) [expr {$south_band + $channel}]
-set row_top(estimate) [snap_top [expr {$row_bottom(estimate) + $tall}]]
-set row_bottom(fft) [expr {$row_top(estimate) + $channel}]
-set row_top(fft) [snap_top [expr {$row_bottom(fft) + $tall}]]
-set row_bottom(input) [expr {$row_top(fft) + $channel}]
-set row_top(input) [snap_top [expr {$row_bottom(input) + $tall}]]
 set framer_top [expr {$core_height - 162.72}]   ;# bottom of the pass-through channel
 
-# MACRO TABLE
-# role, row, anchor (west edge, centre line or east edge of the core), offset of the left
-# edge from the anchor in um (snapped to the 0.46 um site), orientation. Input buffers are
-# mirrored so that their write port faces the framer and their read port the FFT engine.
-# The delay lines flank the engine with their port-0 edge towards it. Macros at the core's
-# sides stand 60 um in, so that the channel beside them takes a row of capture flops.
-# The estimate and engine rows leave one corridor about 1,000 um wide from x = 750 to 1,750
-# um, and the input row a 200 um gap on the centre line, so that the nets between the south
-# band and the framer cross the rows there. With the memories spread evenly along each row
-# (the first layout), 267 such nets were routed over the central macros (run grt_d).
-set placement {
-  mem_in0     input    centre  -783.10 MX
-  mem_in1     input    centre   100.00 MX
-  mem_dly0    fft      centre -1267.30 MY
-  mem_dly1    fft      east   -1322.84 R0
-  mem_reorder fft      east    -743.06 R0
-  mem_resp    estimate west      60.26 R0
-  mem_tail    estimate east   -1282.84 R0
-  mem_avg     estimate east    -743.06 R0
-}
-set anchor_x(west) 0.0
-set anchor_x(centre) $centre_x
-set anchor_x(east) $core_width
-
-foreach {role row anchor offset orient} $placement {
-  set left [expr {$anchor_x($anchor) + $offset}]
+proc place_role {role left top orient} {
+  global macros core_x core_y dbu box
   if {![dict exists $macros $role]} {
     utl::error FLW 903 "no macro found for the role $role"
   }
@@ -88,15 +62,57 @@ foreach {role row anchor offset orient} $placement {
   set master [$inst getMaster]
   set height [expr {[$master getHeight] / double($dbu)}]
   set width [expr {[$master getWidth] / double($dbu)}]
-  set bottom [expr {$row_top($row) - $height}]
-  set left [expr {round($left / 0.46) * 0.46}]
+  set bottom [expr {$top - $height}]
   set x [expr {$core_x + $left}]
   set y [expr {$core_y + $bottom}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
-  set box($role) [list $left $bottom [expr {$left + $width}] $row_top($row)]
+  set box($role) [list $left $bottom [expr {$left + $width}] $top]
   utl::info FLW 910 [format "%-12s %-4s at (%.2f, %.2f) core" $role $orient $left $bottom]
   dict unset macros $role
+}
+
+proc macro_size {role} {
+  global macros dbu
+  set master [[dict get $macros $role] getMaster]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# Columns, from south to north. Every macro writes through port 0 (the south edge unmirrored)
+# and reads through port 1 (the north edge). The bottom macro of each column reads upwards and
+# the two above it downwards, so that read data leaves into the two channels inside the
+# column and never towards the empty north corners. The west column is mirrored about the y
+# axis as well, so that the side with the write port's address, clock and enable pins faces
+# the logic; the east column has that side towards the logic unmirrored. The delay lines
+# stand together above the response memory, and the averages and the reorder memory above
+# the tail memory.
+set columns {
+  west {mem_resp MY mem_dly0 R180 mem_dly1 R180}
+  east {mem_tail R0 mem_avg MX mem_reorder MX}
+}
+foreach {side stack} $columns {
+  set bottom $south_gap
+  foreach {role orient} $stack {
+    lassign [macro_size $role] width height
+    set top [snap_top [expr {$bottom + $height}]]
+    if {$side eq "west"} {
+      set left [expr {ceil($side_gap / 0.46) * 0.46}]
+    } else {
+      set left [expr {floor(($core_width - $side_gap - $width) / 0.46) * 0.46}]
+    }
+    place_role $role $left $top $orient
+    set bottom [expr {$top + $channel}]
+  }
+  set column_top($side) [expr {$bottom - $channel}]
+}
+
+# Input row: the two input buffers either side of the centre line, 100 um apart, mirrored so
+# that their write port faces the framer and their read port the FFT engine, with 264 um for
+# the framer above them.
+set input_top [snap_top [expr {$framer_top - 264.0}]]
+foreach {role offset} {mem_in0 -733.10 mem_in1 50.00} {
+  set left [expr {round(($centre_x + $offset) / 0.46) * 0.46}]
+  place_role $role $left $input_top MX
 }
 if {[dict size $macros] > 0} {
   utl::error FLW 904 "macros without a place: [dict keys $macros]"
@@ -119,7 +135,7 @@ proc soft_blockage {x1 y1 x2 y2} {
 # the south edge centre, so the corners are kept empty in 40 um steps from the height at
 # which the core's sides leave that reach, with 30 um kept back for clock pins inside cells.
 set reach 2470.0
-set corner_bottom [expr {max($south_band, min($row_top(fft), $reach - $centre_x))}]
+set corner_bottom [expr {max(0.0, $reach - $centre_x)}]
 for {set y $corner_bottom} {$y < $framer_top} {set y [expr {$y + 40.0}]} {
   set y_top [expr {min($y + 40.0, $framer_top)}]
   set half_width [expr {$reach - $y_top}]
@@ -181,18 +197,11 @@ utl::info FLW 911 "$shortened rows cut back under the north corners"
 # payload.tcl), when the stages are moved in.
 hard_blockage 0 $framer_top $core_width $core_height
 
-# Channels without capture flops: the core edges beside the macro rows, the gap between the
-# input buffers, the gap between the delay line and the reorder memory, and the strip under
-# the bottom row, whose port-0 edges carry only writes.
-lassign $box(mem_dly0) x1 y1 x2 y2
-soft_blockage 0 $row_bottom(fft) $x1 $row_top(fft)
+# Channels without capture flops: the strips between the columns and the core's west and east
+# edges, whose macro edges carry only the read port's address and enable, and the gap
+# between the input buffers.
 lassign $box(mem_resp) x1 y1 x2 y2
-soft_blockage 0 $row_bottom(estimate) $x1 $row_top(estimate)
-lassign $box(mem_avg) x1 y1 x2 y2
-soft_blockage $x2 $row_bottom(estimate) $core_width $row_top(estimate)
-soft_blockage [lindex $box(mem_in0) 2] $row_bottom(input) [lindex $box(mem_in1) 0] $row_top(input)
-soft_blockage [lindex $box(mem_dly1) 2] $row_bottom(fft) [lindex $box(mem_reorder) 0] $row_top(fft)
-foreach role {mem_resp mem_tail mem_avg} {
-  lassign $box($role) x1 y1 x2 y2
-  soft_blockage $x1 [expr {$y1 - $channel}] $x2 $y1
-}
+soft_blockage 0 $y1 $x1 $column_top(west)
+lassign $box(mem_tail) x1 y1 x2 y2
+soft_blockage $x2 $y1 $core_width $column_top(east)
+soft_blockage [lindex $box(mem_in0) 2] [lindex $box(mem_in0) 1] [lindex $box(mem_in1) 0] $input_top

@@ -330,9 +330,11 @@ THROUGH = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|dlxtn)")
 
 
 def next_element(net, seen):
-    # The scan input or output port, or lockup latch, that a net reaches through buffers; timing
-    # repair may hang the next flop's scan input behind a buffer of its own.
-    if any(b.getIoType() == "OUTPUT" for b in net.getBTerms()):
+    # The scan output port, or the next scan flop or lockup latch, that a net reaches through
+    # buffers; timing repair may hang the next flop's scan input behind a buffer of its own.
+    # Only a scan_out port ends a chain: a flop that drives a functional output port through
+    # its port buffer may stand anywhere in a chain.
+    if any(b.getIoType() == "OUTPUT" and b.getName().startswith("scan_out") for b in net.getBTerms()):
         return "port"
     for iterm in net.getITerms():
         if iterm.isInputSignal() and iterm.getMTerm().getName() == "SCD":
