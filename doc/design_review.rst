@@ -78,10 +78,12 @@ First review
      - The drawn bands are too low for 416.5 um macros with channels, and a
        40 um channel under soft blockage leaves no room for read capture
        flops.
-     - Bands derived from the LEF sizes, with 60 um channels on read-data
-       edges.
-     - Placement at the frozen outline (run ``place_c``): every channel
-       holds its capture flops, and the floorplan check in CI passes
+     - Sizes derived from the LEF, with 60 um channels on read-data
+       edges. The rows were later replaced by two columns of macros along
+       the core's sides, because routes crossed the rows (run ``grt_e``);
+       every read edge still faces a 60 um channel.
+     - Placement of the column floorplan (run ``place_i``): the floorplan
+       check in CI passes, with every read edge 60 um from its neighbour
    * - R8
      - minor
      - At about 2,800 cells a tap the design is near 45,000 cells even at

@@ -438,34 +438,42 @@ and hold repair bring it to about 1.36 mm2. With the macros' 1.995 mm2,
 The plan's outline of 2,655 x 2,043 um was used until then and came to
 62% after placement.
 
-The macros stand in three rows that follow the data from north to south.
-Each row is 416.5 um high. Channels between rows are 60 um, because every
-row has read-data pins on an edge that faces a channel and the capture
-flops must sit within about 100 um of them. Each row's top edge is moved
-onto 0.8 um above a 6.9 um grid line of the die, where the SRAM pins
-route cleanly. The inner macros are placed from the core's centre line,
-so that the engine and the input buffers stay within the clock reach
-whatever the width; ``mem_resp`` and ``mem_avg`` stand 60 um in from the
-core's sides.
+Six macros stand in two columns along the west and east edges of the
+core, three high, and the two input buffers in one row under the framer.
+The logic lies in one region between the columns, from the south edge to
+the input row, so that no net between two units has to cross a macro.
+The plan's three full-width rows were built first; their macros formed
+walls across the core, and global routing sent nets over them and did not
+converge (run records "Global routing" in ``runs/``). Every macro writes
+through port 0 (its south edge unmirrored) and reads through port 1 (its
+north edge). Channels are 60 um wherever a read edge faces another macro
+or the core edge, and each macro's top edge is moved onto 0.8 um above a
+6.9 um grid line of the die, where the SRAM pins route cleanly.
 
-============  ===================  ===============================================
-band (um)     row                  contents
-============  ===================  ===============================================
-2,206-2,369   pass-through         payload stages, nothing else
-1,749-2,206   framer               sample pins above, framer logic
-1,333-1,749   input                ``mem_in0`` and ``mem_in1`` (MX), north corners empty
-1,266-1,333   channel              read capture of the input buffers
-850-1,266     engine               ``mem_dly0`` (MY), FFT engine, ``mem_dly1``, ``mem_reorder``
-783-850       channel              engine outputs, weighting
-367-783       estimate             ``mem_resp``, weighting and overlap-add, ``mem_tail``,
-                                   estimator and designer, ``mem_avg``
-0-367         south                equalizer, register port, MAC ports, clock entry
-============  ===================  ===============================================
+==========================  ==============  ====================================  ===============================
+macro                       orientation     x (um, core)                          y (um, core)
+==========================  ==============  ====================================  ===============================
+``mem_resp``                MY              60.26-743.36                          63.28-479.82
+``mem_dly0``                R180            60.26-540.04                          544.62-942.12
+``mem_dly1``                R180            60.26-540.04                          1,006.92-1,404.42
+``mem_tail``                R0              2,539.20-3,018.98                     61.62-459.12
+``mem_avg``                 MX              2,335.88-3,018.98                     525.58-942.12
+``mem_reorder``             MX              2,335.88-3,018.98                     1,008.58-1,425.12
+``mem_in0``                 MX              806.38-1,489.48                       1,526.08-1,942.62
+``mem_in1``                 MX              1,589.76-2,272.86                     1,526.08-1,942.62
+==========================  ==============  ====================================  ===============================
 
+* The bottom macro of each column reads upwards and the two above it
+  downwards, so that read data leaves into the two channels inside the
+  column and never towards the empty north corners.
+* The west column is mirrored about the y axis as well, so that the side
+  with the write port's address, clock and enable pins faces the logic;
+  the east column has that side towards the logic unmirrored. The outer
+  strips, which carry only the read port's address and enable, have soft
+  blockages, and so has the 100 um gap between the input buffers.
 * The input buffers are mirrored so that their write port faces the
-  framer and their read port faces the engine.
-* The delay-line macros flank the engine's stage logic with their port
-  edges towards it.
+  framer and their read port faces the engine. The framer has the 264 um
+  between them and the pass-through channel (1,943 to 2,206 um).
 * No register may lie more than 2.5 mm (Manhattan) from the clock entry at
   the south edge centre. Above 930 um, where the core's sides leave that
   reach, the corners are blocked in 40 um steps and their rows cut back,
@@ -475,7 +483,6 @@ band (um)     row                  contents
   either side of the centre line, 16 rows of nine flops each. The detailed
   placer treats a partial blockage as a full one, and the global placer
   ignores soft ones.
-* Channels that carry no capture flops have soft blockages.
 * The 144-bit bus enters on the west edge and leaves on the east edge on
   met3, in the top 150 um of the core; the samples enter at the north
   edge centre; clock, resets and test pins sit at the south edge centre,

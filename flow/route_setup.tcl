@@ -24,9 +24,10 @@ global_connect
 
 # ROUTING RESOURCES
 # Lower metals lose capacity to pin access and the met1 rails, so the global router sees
-# less of them than their tracks; the detailed router then converges in fewer passes.
+# less of them than their tracks; the detailed router then converges in fewer passes. met2
+# keeps more (0.25), because the overflow left at the macros' pin edges is vertical (grt_i).
 set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
@@ -37,3 +38,44 @@ if {[[ord::get_db_block] findNonDefaultRule clock_double] eq "NULL"} {
   create_ndr -name clock_double -width *2 -spacing *2
 }
 assign_ndr -ndr clock_double -all_clocks
+
+# The global router cannot fit a double-width, double-spaced wire into a gcell that a macro
+# mostly covers, and counts 200 tracks of overflow for each such gcell, which no iteration
+# removes (run grt_i1: 59 to 112 gcells along the macro edges, all on clock nets). Clock nets
+# with a pin on a macro, or on a cell within two gcells (14 um) of one, keep the default
+# rule; all other clock nets keep the double rule.
+set macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set near [expr {round(14.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set kept 0
+set single 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set beside 0
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    foreach macro $macro_boxes {
+      if {[$box xMax] > [$macro xMin] - $near && [$box xMin] < [$macro xMax] + $near &&
+          [$box yMax] > [$macro yMin] - $near && [$box yMin] < [$macro yMax] + $near} {
+        set beside 1
+        break
+      }
+    }
+    if {$beside} {
+      break
+    }
+  }
+  if {$beside} {
+    $net setNonDefaultRule NULL
+    incr single
+  } else {
+    incr kept
+  }
+}
+utl::info FLW 972 "clock nets at double width and spacing: $kept; beside a macro, default rule: $single"

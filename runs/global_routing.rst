@@ -104,6 +104,43 @@ Of its 4,565 congested gcells, 4,124 have no capacity, and all but a few
 lie between 600 and 1,400 um, over the two macro rows. Worst setup slack
 after placement was -12.98 ns there, against -13.93 ns in ``c``.
 
+Variant e: a corridor through the rows
+--------------------------------------
+
+Variant ``e`` (commit ``55d2821``, frozen RTL) kept the 500 um south band
+of ``d`` and moved the tail memory and the second delay line east, beside
+the averages and the reorder memory, so that the estimate and engine rows
+left one corridor of about 1,000 um (x = 750 to 1,750 um), and the input
+buffers a 200 um gap on the centre line. A global route of the placed
+design with ten congestion iterations overflowed 1,396 tracks, against
+4,055 for ``d`` at the same settings, and worst setup slack after
+placement was -9.06 ns. The tree's mean arrivals at ss (estimated
+parasitics) fell to 5.05 ns in clk_core, 6.04 ns in clk_half and 4.98 ns
+in clk_qtr. Hold repair inserted 2,847 buffers, again with RSZ-0064 left.
+
+The flow's global route (clock rule, hold buffers) did not converge: the
+overflow fell from 42,619 after 5 iterations to 6,286 after 25, and the
+second round of 30 stayed between 7,000 and 8,400, so it was stopped. Of
+the overflow after 20 iterations of that round, 2,654 tracks lie over
+``mem_tail``, 1,475 over ``mem_dly1``, 595 over ``mem_resp`` and 204 over
+``mem_avg``: the macros on either side of the corridor. Their nets are
+two-pin nets whose ends lie on opposite sides of one macro, for example::
+
+    u_weight_ola/net4305    sdfxtp_1 at (2109, 511)  to buf_6 at (2110, 990)   across mem_tail
+    u_weight_ola/mem_tail/net7954  mem_tail's west-edge pin to buf_8 at (2288, 734), east of it
+
+The router keeps such nets straight over the macro rather than take the
+detour of 250 um or more through a channel. Two placement trials on the
+same floorplan made it worse at ten iterations: routability-driven global
+placement (it stopped at overflow 0.19 and reverted; 3,488 tracks) and one
+site of padding on each side of every cell (8,279 tracks).
+
+The cause is the arrangement itself: three rows across the whole width
+put every unit's logic on both sides of some macro. The floorplan was
+therefore changed to two columns of three macros along the west and east
+edges and the input row under the framer, so that the logic lies in one
+region and only nets to macro pins approach a macro.
+
 Next
 ----
 

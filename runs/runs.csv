@@ -14,3 +14,4 @@ place_c,72cf16e,placement,-13.93,,0.11,,,1288239,124017,"frozen outline, density
 cts_c,861ac08,clock tree,,,,,,1312465,125063,"mean insertion at ss: core 6.30 ns, half 6.97 ns, qtr 5.81 ns; utilization 46.2%"
 grt_c,996f697,global routing,-14.56,,-3.19,60271,,,128110,"hold repair added 3,052 buffers; no convergence after 180 extra iterations; overflow in 20,000 reported gcells, 17,494 of them over macros; slack from the crossing report after the tree"
 grt_d,996f697 + south band 500 um,global routing,-12.98,,0.05,5445,,1334768,,"trial, not committed: macro rows 200 um north; no tree, hold buffers or clock rule; 4,124 of 4,565 congested gcells over macros; slack after placement"
+grt_e,55d2821,global routing,-9.06,,,6286,,,,"500 um south band and a 1,000 um corridor; hold repair 2,847 buffers (RSZ-0064); overflow 6,286 after 25 iterations, 7,000 to 8,400 in the second round, stopped; mostly over mem_tail and mem_dly1; slack after placement"
