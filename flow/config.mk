@@ -105,10 +105,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_setup.tcl
 # The global route of the column floorplan (run grt_i) ended after 30 iterations with 127
 # tracks of overflow, all in the gcells at the pin edges of four macros (mem_tail, mem_resp,
-# mem_dly0, mem_avg), one to three tracks each. The router gets 50 iterations, and detailed
+# mem_dly0, mem_avg), one to three tracks each; 50 iterations left 141 (grt_i2), where 20
+# had left 85. The router gets 25 iterations, and detailed
 # routing, which reaches the pins themselves, follows even if such overflow is left; any
 # overflow that remains is listed in the run's record.
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 25 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export DETAILED_ROUTE_END_ITERATION = 64

@@ -79,3 +79,17 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 972 "clock nets at double width and spacing: $kept; beside a macro, default rule: $single"
+
+# The flow ends the global-route stage with incremental routes (after power recovery) that
+# do not take GLOBAL_ROUTE_ARGS, and these stop on the overflow that the main route was
+# allowed to leave (GRT-0116 at the end of the stage in run grt_i2). Incremental routes
+# get -allow_congestion as well.
+if {[info commands ::grackle_global_route] eq ""} {
+  rename ::global_route ::grackle_global_route
+  proc ::global_route {args} {
+    if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::grackle_global_route {*}$args]
+  }
+}

@@ -141,6 +141,49 @@ therefore changed to two columns of three macros along the west and east
 edges and the input row under the framer, so that the logic lies in one
 region and only nets to macro pins approach a macro.
 
+Variant i: two columns of macros
+--------------------------------
+
+Variant ``i`` (commit ``2b7370e``) places six macros in two columns of
+three along the west and east edges of the core and the input buffers in
+one row under the framer, so that the logic lies in one region. The same
+quick global route of the placed design (ten iterations, no tree) overflowed
+98 tracks, against 1,396 for ``e``; a trial with only the tail memory moved
+west (``h``) gave 636. Worst setup slack after placement was -9.91 ns. The
+tree's mean arrivals at ss were 5.50 ns in clk_core, 5.57 ns in clk_half
+and 5.21 ns in clk_qtr, and the clock report measured a skew of 0.94 ns
+within clk_core and 0.88 ns within clk_half, against 2.0 and 0.98 ns in
+``c``. Hold repair inserted 2,208 buffers, with RSZ-0064 left.
+
+The first global route (``grt_i1``) climbed from 19,999 tracks after 5
+iterations to 23,021 after 15. Nearly all of it sat in 59 to 112 gcells
+with 200 tracks each, all on clock nets, along macro edges::
+
+    violation type: Horizontal congestion
+    	srcs: net:u_sample_framer/mem_in0/delaynet_17_clk_core
+    	comment: capacity:0 usage:200 overflow:200
+    	bbox = (1421.4000, 1573.2000) - (1428.3000, 1580.1000) on Layer -
+
+The router cannot fit a double-width, double-spaced clock wire into a
+gcell that a macro mostly covers. Without those gcells the overflow fell
+from 2,230 to 741 tracks. The clock nets with a pin on a macro, or on a
+cell within 14 um of one, now keep the default rule (107 of 624 nets;
+FLW-0972). The second global route (``grt_i``) fell from 1,434 tracks
+after 5 iterations to 157 after 10, and ended after 30 with 127 tracks
+(usage 24.9%), every one of them in a gcell at the pin edge of a macro,
+one to three tracks each::
+
+    Total          3429925        855252           24.94%             2 /  5 / 127
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+By place: the top edges of ``mem_tail`` (read data, 27 gcells at
+y = 469.2 um), ``mem_resp`` (read data, 18 gcells at y = 489.9 um),
+``mem_dly0`` and ``mem_avg`` (write data, 32 gcells at y = 945 to 952 um).
+The flow now gives met2 more capacity (adjustment 0.25 for 0.35), since
+this overflow is vertical, and 50 iterations; detailed routing follows
+whatever is left there, because the detailed router reaches the pin shapes
+themselves, and what is left is listed here.
+
 Next
 ----
 

@@ -15,3 +15,7 @@ cts_c,861ac08,clock tree,,,,,,1312465,125063,"mean insertion at ss: core 6.30 ns
 grt_c,996f697,global routing,-14.56,,-3.19,60271,,,128110,"hold repair added 3,052 buffers; no convergence after 180 extra iterations; overflow in 20,000 reported gcells, 17,494 of them over macros; slack from the crossing report after the tree"
 grt_d,996f697 + south band 500 um,global routing,-12.98,,0.05,5445,,1334768,,"trial, not committed: macro rows 200 um north; no tree, hold buffers or clock rule; 4,124 of 4,565 congested gcells over macros; slack after placement"
 grt_e,55d2821,global routing,-9.06,,,6286,,,,"500 um south band and a 1,000 um corridor; hold repair 2,847 buffers (RSZ-0064); overflow 6,286 after 25 iterations, 7,000 to 8,400 in the second round, stopped; mostly over mem_tail and mem_dly1; slack after placement"
+place_i,2b7370e,placement,-9.91,,0.04,98,,,,"macros in two columns along the core's sides, input row under the framer; overflow of a 10-iteration global route without the tree"
+cts_i,2b7370e,clock tree,-10.18,,,,,,,"mean insertion at ss: core 5.50 ns, half 5.57 ns, qtr 5.21 ns; skew 0.94 ns in clk_core, 0.88 ns in clk_half (clock report); slack from the crossing report"
+grt_i1,2b7370e,global routing,,,,23021,,,,"double rule on every clock net: 200 tracks of overflow in each gcell along a macro edge that a clock net crosses; stopped after 15 iterations"
+grt_i,2b7370e,global routing,,,,127,,,,"107 clock nets beside macros on the default rule; 127 tracks after 30 iterations, all at the pin edges of four macros; hold repair 2,208 buffers (RSZ-0064)"
