@@ -110,8 +110,12 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_setup.tcl
 # routing, which reaches the pins themselves, follows even if such overflow is left; any
 # overflow that remains is listed in the run's record.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 25 -congestion_report_iter_step 5 -verbose -allow_congestion
-export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/antenna.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Antenna repair inserts diodes and routes their nets again; with the overflow left at the
+# macros' pin edges that incremental route stops the stage (GRT-0232 in run grt_i3), and no
+# argument reaches it. Antennas are therefore not repaired in this pass, neither after
+# global nor after detailed routing; the antenna check stays open.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # FINISHING

@@ -19,3 +19,5 @@ place_i,2b7370e,placement,-9.91,,0.04,98,,,,"macros in two columns along the cor
 cts_i,2b7370e,clock tree,-10.18,,,,,,,"mean insertion at ss: core 5.50 ns, half 5.57 ns, qtr 5.21 ns; skew 0.94 ns in clk_core, 0.88 ns in clk_half (clock report); slack from the crossing report"
 grt_i1,2b7370e,global routing,,,,23021,,,,"double rule on every clock net: 200 tracks of overflow in each gcell along a macro edge that a clock net crosses; stopped after 15 iterations"
 grt_i,2b7370e,global routing,,,,127,,,,"107 clock nets beside macros on the default rule; 127 tracks after 30 iterations, all at the pin edges of four macros; hold repair 2,208 buffers (RSZ-0064)"
+grt_i2,352b56f,global routing,,,,141,,,,"50 iterations with -allow_congestion and met2 at 0.25: 85 tracks after 20, 141 after 50; the flow's incremental route after power recovery then stopped the stage (GRT-0116)"
+grt_i3,34eefb0,global routing,,,,119,,,,"25 iterations; incremental routes may leave overflow; 119 tracks left at the pin edges of mem_tail, mem_resp, mem_dly0 and mem_avg, usage 23.6%; the antenna repair's own incremental route then stopped the stage (GRT-0232) after 2,051 diodes"
