@@ -98,9 +98,9 @@ First review
      - No clock sink more than 2.5 mm from the clock entry; north corners
        empty.
      - Floorplan check: no register beyond 2.5 mm on the frozen layout
-       (run ``place_c``). The clock report on the built tree shows the
-       insertion target missed for another cause, the depth of the gated
-       branches (run ``cts_c``)
+       (runs ``place_c`` and ``place_i``). The clock report on the built
+       tree shows the insertion target missed for another cause, the depth
+       of the gated branches (runs ``cts_c`` and ``cts_i``)
    * - R10
      - minor
      - The one-cycle decision feedback conflicts with the rule that every
@@ -120,7 +120,7 @@ First review
        shift.
      - The dividers hang on the root after the multiplexer and are scanned.
      - The divider flops are clocked from the core multiplexer's output
-       after the tree (run ``cts_c``); the scan shift simulation passes
+       after the tree (runs ``cts_c`` and ``cts_i``); the scan shift simulation passes
        through them on a stitched test netlist, and shift-mode timing waits
        for the full sign-off run
    * - R13

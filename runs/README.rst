@@ -10,7 +10,8 @@ Pictures are under ``images/``.
 
 RTL freeze is at commit ``9817781``. The first full pass at the frozen
 outline (variant ``c``) was built from the RTL of ``83abc0f`` and reached
-global routing. Report excerpts from the own checks are under
+global routing. Variant ``i`` is the frozen RTL on the column floorplan,
+and reached detailed routing. Report excerpts from the own checks are under
 ``reports/``.
 
 ======================================  ==============================================
@@ -28,5 +29,6 @@ record                                  subject
 ``clock_tree.rst``                      clock tree settings and figures
 ``ola_pipeline.rst``                    weighting and overlap-add pipelining
 ``dfe_pipeline.rst``                    equalizer pipelining trial, not taken
-``global_routing.rst``                  global routing of the frozen layout
+``global_routing.rst``                  global routing: row floorplans, then columns
+``detailed_routing.rst``                detailed routing of the column floorplan
 ======================================  ==============================================

@@ -21,3 +21,4 @@ grt_i1,2b7370e,global routing,,,,23021,,,,"double rule on every clock net: 200 t
 grt_i,2b7370e,global routing,,,,127,,,,"107 clock nets beside macros on the default rule; 127 tracks after 30 iterations, all at the pin edges of four macros; hold repair 2,208 buffers (RSZ-0064)"
 grt_i2,352b56f,global routing,,,,141,,,,"50 iterations with -allow_congestion and met2 at 0.25: 85 tracks after 20, 141 after 50; the flow's incremental route after power recovery then stopped the stage (GRT-0116)"
 grt_i3,34eefb0,global routing,,,,119,,,,"25 iterations; incremental routes may leave overflow; 119 tracks left at the pin edges of mem_tail, mem_resp, mem_dly0 and mem_avg, usage 23.6%; the antenna repair's own incremental route then stopped the stage (GRT-0232) after 2,051 diodes"
+route_i,f1a6d61,detailed routing,,,,119,1718,,,"stopped after 9 of at most 64 iterations (110 minutes, 14 threads): 110,073 violations after iteration 0, 1,718 after iteration 8, mostly met1 spacing and shorts; no routed database"

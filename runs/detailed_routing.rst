@@ -1,0 +1,65 @@
+Detailed routing of the column floorplan
+========================================
+
+Run ``route_i``: the flow's detailed router on the global routes of run
+``grt_i3`` (variant ``i``, flow of commit ``f1a6d61``), 14 threads, at most
+64 iterations. Global routing had left 119 tracks of overflow at the pin
+edges of four macros, and antennas were not repaired (run record "Global
+routing").
+
+Progress
+--------
+
+The router's own counts after each iteration, from the stage's log::
+
+    iteration  violations  elapsed
+    0          110,073     17 min
+    1           56,328     16 min
+    2           53,672     15 min
+    3           16,573     21 min
+    4            6,585     10 min
+    5            3,960      9 min
+    6            2,657      7 min
+    7            2,075      5 min
+    8            1,718     10 min
+
+After iteration 2, most markers were shorts and spacing on met1::
+
+    Viol/Layer        mcon   met1    via   met2   via2   met3   met4
+    Cut Spacing        222      0      1      0      3      0      0
+    Metal Spacing        0  14096      0   4107      0    808     15
+    Min Hole             0      6      0      2      0      0      0
+    Short                0  30241      4   3485      0    601     81
+
+and after iteration 3::
+
+    Viol/Layer        mcon   met1    via   met2   met3   met4
+    Cut Spacing         42      0      4      0      0      0
+    Metal Spacing        0   6194      0   1830    116      1
+    Min Hole             0      2      0      3      0      0
+    Recheck              0      4      0      0      0      0
+    Short                0   7395      2    888     87      5
+
+Of 5.89 million um of wire after iteration 2, 2.15 million lay on met1,
+2.0 on met2, 1.3 on met3 and 0.45 on met4: the router used met1 for long
+horizontal runs, where it meets the cells' pins and the rails, while met3
+and met4 were little used (global-route usage 21% and 12%).
+
+After iteration 8 the count was 1,718 (met1 spacing 812 and shorts 619,
+met2 spacing 175 and shorts 100, a few on mcon and met3), falling by a
+fifth or less an iteration. The run was stopped there, 110 minutes in, so
+no routed database, GDS or detailed-route report exists; the counts above
+are the router's own log lines.
+
+Next
+----
+
+* Raise the global router's met1 adjustment (0.6 for 0.45) so that less
+  horizontal wiring is planned on met1, and judge at the first detailed
+  iterations.
+* Remove the overflow at the macros' pin edges: the channels between
+  stacked macros carry two pin rows each, so widen them or place the read
+  edges one to a channel, and align both pin edges of each macro with the
+  6.9 um gcell grid. Antenna repair can then run again.
+* Cut the short row between the north-west corner blockage and
+  ``mem_in0``, which leaves three cells more than 15 um from a tap.
