@@ -109,7 +109,7 @@ module fft_engine
   logic [2:0]  last_kind;          // kind of the pass chosen last
   logic        f_turn;             // channel preferred for the next F pass
   logic        e_turn;             // channel preferred for the next E pass
-  pass_t       spec_q [2];         // spectra written or being written, waiting for their I pass
+  pass_t [1:0] spec_q;              // spectra written or being written, waiting for their I pass
   logic        spec_rp;
   logic [1:0]  spec_cnt;
 

@@ -229,7 +229,7 @@ module frame_channel
   // Entries run from done_ptr (oldest not yet read) over take_ptr (next to show) to write_ptr.
   logic [15:0] queue_first [4];
   logic [7:0]  queue_count [4];
-  logic        queue_close [4];
+  logic [3:0]  queue_close;
   logic [1:0]  queue_gen [4];
   logic [2:0]  done_ptr;
   logic [2:0]  take_ptr;

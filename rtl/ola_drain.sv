@@ -34,7 +34,7 @@ module ola_drain
   // SEGMENTS
   // One segment per block: its channel, the filtered index of its first
   // sample and the number of samples it puts into the FIFO.
-  logic        seg_ch_q [4];
+  logic [3:0]  seg_ch_q;
   logic [15:0] seg_first_q [4];
   logic [7:0]  seg_len_q [4];
   logic [1:0]  seg_rp;

@@ -61,6 +61,11 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
 reason = "address bits 1:0 are ignored, and no writable field lies above bit 21 (EQ_CFG 21:16 is the highest), so write data bits 31:22 and the strobe of byte 3 are never used (interface, registers)"
 
+# REGISTERS THAT SYNTHESIS RECODED
+[[retimed]]
+registers = ["u_dfe.ref_re[0]", "u_dfe.ref_im[0]"]
+reason = "the preamble reference holds a level 2v-(S-1), which is odd, so bit 0 is 1 once loaded; synthesis replaces the flip-flops by a constant, and bit 0 of the newest level in the feedback history follows them"
+
 # FILES
 [files]
 synth = "build/flow/results/sky130hd/grackle_ier/$variant/1_2_yosys.v"
