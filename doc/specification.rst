@@ -337,10 +337,16 @@ level spacing. For symbol ``n`` below the preamble length, the reference
 ``e = (sat16(r_r*D - y_r), sat16(r_i*D - y_i))``, and the coefficients
 are updated::
 
-    c[i] = sat16(c[i] + rsh(e * conj(x[i]), MU_FF))
+    s[i] = rsh(e * conj(x[i]), MU_FF)
     b[j] = sat16(b[j] - rsh(e * conj(l[j]), MU_FB))
 
-and ``r`` enters the level history. After the preamble the
+and ``r`` enters the level history. The feedforward update is delayed by
+one symbol of the channel. The steps ``s[i]`` of symbol ``n`` are held
+and added, ``c[i] = sat16(c[i] + s[i])``, once symbol ``n+1`` of the same
+channel has been filtered, so they first act on symbol ``n+2``. The last
+preamble symbol's steps are added after the first symbol that follows it,
+and a cleared state drops held steps. The feedback update takes effect at
+once. After the preamble the
 coefficients hold and the decision enters the history. The soft symbol
 ``y`` leaves with the channel, and flags for the first and last symbol
 of the burst and for preamble symbols.
@@ -350,9 +356,16 @@ is chosen from precomputed multiples of ``b[0]`` and subtracted in the
 same cycle as the slicer. Every other multiplier output is registered
 before it is summed. Each feedforward tap has one complex multiplier
 (three real Booth multipliers), which forms the filter product and then
-the update product of a symbol in its three-cycle slot; the coefficient
-step is added in front of the multiplier as the channel's next symbol
-starts. The sum is a registered carry-save tree, so a symbol's decision
+the update product of a symbol in its three-cycle slot. The update
+product is registered, its step is formed in the next cycle and held for
+the channel, and it is added to the coefficient after the channel's next
+filter product. The delay keeps the step and the coefficient adder out of
+the multiplier's cycle. In the model's training runs (QPSK with a
+one-symbol echo, 16 and 32 preamble symbols) the error at the end of the
+preamble stays within 0.01 of the undelayed update's. Delaying the
+feedback update as well raised that error from about 0.1 to 0.24 at 16
+symbols, because ``MU_FB`` is large, so the feedback update stays
+undelayed. The sum is a registered carry-save tree, so a symbol's decision
 comes five cycles after it is taken, and a symbol of either channel can
 start every three cycles, training included. The first symbol of a burst
 waits until the channel's previous symbol has left the stages that read

@@ -3,7 +3,10 @@
 Samples arrive two per symbol, the on-time sample first. The state is
 cleared at the first sample of every burst. During the preamble the
 coefficients follow an LMS update towards the stored reference symbols,
-and after it they hold.
+and after it they hold. The feedforward update is delayed by one symbol:
+the step found from symbol n is added to the feedforward coefficients once
+symbol n+1 has been filtered, so it first acts on symbol n+2. The feedback
+coefficients take their step at once.
 
 The level spacing D is the unsigned 16-bit EQ_SCALE field. A preamble
 code v stands for level 2*v - (S-1) even beyond the constellation, and
@@ -86,6 +89,7 @@ class Equalizer:
         self.ff = [(0, 0)] * self.ff_taps
         self.ff[1] = (16384, 0)
         self.fb = [(0, 0)] * FB_TAPS
+        self.ff_step = None
         self.samples = [(0, 0)] * self.ff_taps
         self.history = [(0, 0)] * FB_TAPS
         self.symbol_count = 0
@@ -126,23 +130,27 @@ class Equalizer:
             fb_i += im
         y = (sat16(rsh(acc_r, 14) - fb_r), sat16(rsh(acc_i, 14) - fb_i))
 
+        # Feedforward step of the previous symbol
+        if self.ff_step is not None:
+            self.ff = [(sat16(coeff[0] + step[0]), sat16(coeff[1] + step[1]))
+                       for coeff, step in zip(self.ff, self.ff_step)]
+            self.ff_step = None
+
         train = self.symbol_count < settings.preamble_length
         if train:
             ref = settings.reference(self.symbol_count)
             error = (sat16(ref[0] * spacing - y[0]), sat16(ref[1] * spacing - y[1]))
 
-            # LMS update
-            new_ff = []
-            for coeff, sample in zip(self.ff, self.samples):
+            # LMS steps, the feedforward one held for a symbol
+            self.ff_step = []
+            for sample in self.samples:
                 re, im = cmul_conj(error, sample)
-                new_ff.append((sat16(coeff[0] + rsh(re, settings.mu_ff)),
-                               sat16(coeff[1] + rsh(im, settings.mu_ff))))
+                self.ff_step.append((rsh(re, settings.mu_ff), rsh(im, settings.mu_ff)))
             new_fb = []
             for coeff, level in zip(self.fb, self.history):
                 re, im = cmul_conj(error, level)
                 new_fb.append((sat16(coeff[0] - rsh(re, settings.mu_fb)),
                                sat16(coeff[1] - rsh(im, settings.mu_fb))))
-            self.ff = new_ff
             self.fb = new_fb
             decided = ref
         else:

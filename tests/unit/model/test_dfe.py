@@ -71,3 +71,13 @@ def test_register_fields():
     assert settings.reference(0) == (-1, 1)
     assert EqualizerSettings.from_registers(0x003F0003, 0, []).preamble_length == 32
     assert EqualizerSettings.from_registers(0x00000003, 0, []).reference(5) == (-15, -15)
+
+
+def test_feedforward_step_waits_one_symbol():
+    samples, _, preamble = isi_burst(8, 4)
+    held = equalize_burst(samples, EqualizerSettings(preamble_length=0, spacing=SPACING,
+                                                     preamble=preamble))
+    trained = equalize_burst(samples, EqualizerSettings(preamble_length=1, spacing=SPACING,
+                                                        preamble=preamble))
+    assert trained[1].value == held[1].value
+    assert trained[2].value != held[2].value
