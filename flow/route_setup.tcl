@@ -1,9 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # REPAIR AFTER THE TREE
-# Hold is repaired over every failing endpoint with 0.15 ns of margin, at the slow and the
-# fast corner. Setup was repaired after placement; the equalizer's longest paths are beyond
-# what sizing and buffering recover, and a further setup pass here gained 1 ns in 40 minutes.
+# Setup is repaired again with the tree's skew, then hold over every failing endpoint with
+# 0.15 ns of margin, at the slow and the fast corner.
 # The flow applies its list of cells not to use only after this hook, so it is applied here.
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -17,6 +16,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.15 -verbose
 detailed_placement
 check_placement -verbose

@@ -29,3 +29,7 @@ rtl_names,bf73aa6,sign-off rtl check,,,,,,,,"rtl check on synth_names with the p
 route_i3,a035789,detailed routing,,,,119,3960,,,"at most 5 (iterations 0 to 5), 14 threads, 75 min: 3,960 violations (met1 spacing 1,710, shorts 1,550; met2 665); 5.89 m of wire, 1.05 million vias; taps in two short rows, fill, GDS"
 signoff_full_i,74b1097,full sign-off,-12.345,-7246,-0.133,119,922,1301300,,"variant i routed (route_i3), DRC column from the kit deck: lock, design, bench, coverage, mutants, size, structure, crossings, equiv, placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions pass; rtl, gatesim (16 of 24), routing, antenna (886 nets), lvs (142 shorts), slack, clocks, electrical fail"
 signoff_gatesim_i,7c6992a,sign-off gatesim,,,,,,,,"bench, coverage, mutants and gatesim again on variant i with the fixed vectors: gatesim 24 of 24"
+cts_ia,2294861,clock tree,,,,,,,,"variant i's placement, CTS_ARGS with -balance_levels: the option is obsolete (CTS-0132) and the tree is the same as cts_i; mean insertion at ss 5.25 ns clk_core (4.46 to 6.04), 5.29 ns clk_half"
+cts_ib,2294861,clock tree,,,,,,,,"clusters of 30 within 100 um, 250 um between buffers, clkbuf_8 and clkbuf_16 only: mean insertion at ss 5.46 ns clk_core (4.76 to 6.18), no better"
+cts_ic,2294861,clock tree,,,,,,,,"-no_insertion_delay: the gated trees are no longer balanced against the register tree, insertion at ss 3.97 to 7.81 ns in clk_core; the default balancing (56 delay buffers, 1.6 ns ahead of the register tree) stays"
+repair_cts_i,2294861,clock tree,-0.58,-8.7,,,,,,"setup repair of cts_i over every violating endpoint (repair_tns 100) with equalizer endpoints left out, 270 s at 4 threads: clk_core from -5.18 to -0.58 ns, 988 endpoints to 25; the flow's repair had stopped at the worst tenth after five passes"
