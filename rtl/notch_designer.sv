@@ -5,12 +5,11 @@ module notch_designer
   input  logic             clk,
   input  logic             rst_n,
 
-  input  logic             eng_adv,
-  input  logic             eng_out_valid,
-  input  logic [2:0]       eng_out_type,
-  input  logic             eng_out_ch,
-  input  logic [7:0]       eng_out_pos,
-  input  logic [31:0]      eng_out_data,
+  input  logic             bus_take,     // engine output word, registered by the estimator
+  input  logic [2:0]       bus_type,
+  input  logic             bus_ch,
+  input  logic [7:0]       bus_pos,
+  input  logic [31:0]      bus_data,
 
   output logic             nd_pass_req,
   output logic [2:0]       nd_pass_type,
@@ -43,13 +42,15 @@ module notch_designer
   output logic             rd_req,
   output logic [8:0]       rd_addr,
   input  logic             rd_grant,
-  input  logic [31:0]      rd_data,      // mem_avg word of the read two cycles back
+  input  logic [31:0]      rd_data,      // mem_avg word of the read granted three cycles back
 
   output logic [1:0][15:0] upd_done_cnt,
   output logic [1:0][15:0] upd_skip_cnt,
   output logic [1:0][31:0] upd_cycles,
   output logic [1:0][8:0]  notched
 );
+
+  localparam int SOURCE_DEPTH = 5;   // source buffer words
 
   // An update holds the floor unit through its floor passes and the F*T product, and then
   // the pass unit through its NI and NF feeds. The floor unit takes the other channel's
@@ -78,36 +79,44 @@ module notch_designer
   assign hand_off = floor_state == FLOOR_HELD && pass_state == PASS_IDLE;
 
   // BUS EVENTS
-  logic bus_take;
   logic ni_word;
   logic nf_word;
   logic nf_last_word;
 
-  assign bus_take = eng_adv && eng_out_valid;
-  assign ni_word = bus_take && eng_out_type == PASS_NI;
-  assign nf_word = bus_take && eng_out_type == PASS_NF;
-  assign nf_last_word = nf_word && eng_out_pos == 8'd255;
+  assign ni_word = bus_take && bus_type == PASS_NI;
+  assign nf_word = bus_take && bus_type == PASS_NF;
+  assign nf_last_word = nf_word && bus_pos == 8'd255;
 
   // TAP TRACKING
   // The NF feed reads tap n as soon as NI output position bitrev8(n) is in mem_avg, so the
   // NF pass can start one pass after the NI pass has been fed instead of two. A tap is
-  // written seven cycles after it leaves the pipeline, and a read waits until eight more
-  // positions have left. No tap needs a word that leaves after its own NF input slot, so
-  // a short stall of the NF pass cannot lock the pipeline.
-  logic [8:0] ni_seen;         // NI output words of the pass unit's update on the bus
-  logic       ni_last;
-  logic [7:0] tap_position;
-  logic       tap_written;
+  // written seven cycles after the bus register holds it, and a read, which reaches the
+  // macro a cycle after it is granted, waits until seven more positions have arrived. No tap
+  // needs a word that leaves after its own NF input slot, so a short stall of the NF pass
+  // cannot lock the pipeline.
+  logic signed [9:0] tap_reach;   // last NI position seen less 7, -1 before the first
+  logic              ni_last;
+  logic [7:0]        tap_position;
+  logic [7:0]        next_tap;
+  logic [7:0]        next_position;
+  logic              tap_now;       // tap of read_index written, as of the last cycle
+  logic              tap_next;      // the same for the tap after it
+  logic              forward_seen;
+  logic              tap_written;
 
   // DECISIONS
   // The block minimum arrives from clk_half and is copied first, to keep the crossing out of
-  // the decision logic. A new value takes effect one cycle later.
+  // the decision logic, and the count compare is registered too, so a new minimum takes
+  // effect two cycles later. The compare lags the count by a cycle, which no decision
+  // sees: a block's last word keeps the pipeline busy for several cycles, and a served
+  // update sets the compare together with clearing the count.
   logic [1:0][7:0] minimum;
   logic [1:0][1:0] gap_count;     // gap ends not yet resolved, one resolution each
   logic [1:0] gap_seen;
   logic [1:0] ready;
   logic [1:0] below;
   logic [1:0] skip;
+  logic [1:0] skip_seen;
   logic [1:0] want;
   logic       start;
   logic       start_ch;
@@ -117,7 +126,6 @@ module notch_designer
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       ready[c] = gap_seen[c] && !e_pending[c] && !pipe_busy[c] && !upd_active[c];
-      below[c] = est_count[c] == 8'd0 || est_count[c] < minimum[c];
       skip[c] = ready[c] && below[c];
       want[c] = ready[c] && !below[c];
     end
@@ -129,6 +137,22 @@ module notch_designer
 
   always_ff @(posedge clk) begin
     minimum <= min_count;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      below <= 2'b11;
+      skip_seen <= 2'b00;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (count_clear[c]) begin
+          below[c] <= 1'b1;
+        end else begin
+          below[c] <= est_count[c] == 8'd0 || est_count[c] < minimum[c];
+        end
+      end
+      skip_seen <= skip;
+    end
   end
 
   always_comb begin
@@ -168,9 +192,9 @@ module notch_designer
       credit <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        if (fclose_done[c] && !(skip[c] || count_clear[c]) && credit[c] != 2'b01) begin
+        if (fclose_done[c] && !(skip_seen[c] || count_clear[c]) && credit[c] != 2'b01) begin
           credit[c] <= credit[c] + 2'b01;
-        end else if (!fclose_done[c] && (skip[c] || count_clear[c]) && credit[c] != 2'b10) begin
+        end else if (!fclose_done[c] && (skip_seen[c] || count_clear[c]) && credit[c] != 2'b10) begin
           credit[c] <= credit[c] - 2'b01;
         end
       end
@@ -186,6 +210,7 @@ module notch_designer
   logic       floor_launch;
   logic       floor_d1;
   logic       floor_d2;
+  logic       floor_d3;
 
   assign floor_reading = floor_state == FLOOR_MEAN || floor_state == FLOOR_CLIP;
   assign floor_req = floor_reading && !floor_index[8];
@@ -209,6 +234,9 @@ module notch_designer
   logic       d2_valid;
   logic       d2_emit;
   logic [2:0] d2_bin;
+  logic       d3_valid;
+  logic       d3_emit;
+  logic [2:0] d3_bin;
   logic [3:0] in_flight;
   logic       fetch;
   logic       feed_req;
@@ -222,16 +250,36 @@ module notch_designer
   assign read_bin = read_index[7:0] - {4'd0, lead};
   assign emit = read_index >= {4'd0, lead, 1'b0};
 
-  assign in_flight = {1'b0, fifo_count} + {3'd0, d1_valid} + {3'd0, d2_valid};
-  assign fetch = feeding && in_flight < 4'd4 && read_index != read_end && (!forward || tap_written);
+  assign in_flight = {1'b0, fifo_count} + {3'd0, d1_valid} + {3'd0, d2_valid} + {3'd0, d3_valid};
+  assign fetch = feeding && in_flight < 4'(SOURCE_DEPTH) && read_index != read_end
+              && (!forward || tap_written);
+
+  // The NF feed has no lead, so its read index is the tap number. The tap compare is
+  // registered for this tap and the next, and a feed read granted in the last cycle selects
+  // the next. Its tap_reach is then a cycle old, which can only hold a read back.
+  assign next_tap = read_index[7:0] + 8'd1;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      tap_position[i] = read_bin[7 - i];
+      tap_position[i] = read_index[7 - i];
+      next_position[i] = next_tap[7 - i];
     end
   end
 
-  assign tap_written = ni_seen >= {1'b0, tap_position} + 9'd9 || (ni_last && !pipe_busy[pass_ch]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_seen <= 1'b0;
+    end else begin
+      forward_seen <= forward;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tap_now <= $signed({2'b00, tap_position}) <= tap_reach;
+    tap_next <= $signed({2'b00, next_position}) <= tap_reach;
+  end
+
+  assign tap_written = (forward_seen && (d1_valid ? tap_next : tap_now)) || (ni_last && !pipe_busy[pass_ch]);
 
   // READ PORT
   // Feed reads go ahead of floor reads, because the engine waits on the feed.
@@ -245,13 +293,17 @@ module notch_designer
     if (!rst_n) begin
       d1_valid <= 1'b0;
       d2_valid <= 1'b0;
+      d3_valid <= 1'b0;
       floor_d1 <= 1'b0;
       floor_d2 <= 1'b0;
+      floor_d3 <= 1'b0;
     end else begin
       d1_valid <= launch;
       d2_valid <= d1_valid;
+      d3_valid <= d2_valid;
       floor_d1 <= floor_launch;
       floor_d2 <= floor_d1;
+      floor_d3 <= floor_d2;
     end
   end
 
@@ -260,13 +312,18 @@ module notch_designer
     d1_bin <= read_index[2:0] - {lead[1:0], 1'b0};
     d2_emit <= d1_emit;
     d2_bin <= d1_bin;
+    d3_emit <= d2_emit;
+    d3_bin <= d2_bin;
   end
 
   // FLOOR SUMS
   // One 40-bit accumulator serves both floor passes and then forms F*T by shift and add. Its
   // addend is always the registered clip value, which carries T's bits times F during the
   // product, so the product takes one cycle more than T has bits. When the last block was
-  // written whole, the estimator has already summed it and the first pass is left out.
+  // written whole, the estimator has already summed it and the first pass is left out. The
+  // accumulator and mu are loaded in the cycle after the start, from the registered channel,
+  // to keep the late start decision off their 72 loads. The first floor read returns later.
+  logic        floor_load;
   logic        clip_valid;
   logic [31:0] clip_value;
   logic [39:0] acc;
@@ -275,13 +332,15 @@ module notch_designer
   logic [7:0]  threshold;      // T, shifted out from its top bit during the product
   logic [3:0]  floor_guard;
 
-  assign floor_end = floor_reading && floor_index[8] && !floor_d1 && !floor_d2 && !clip_valid;
+  assign floor_end = floor_reading && floor_index[8] && !floor_d1 && !floor_d2 && !floor_d3 && !clip_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      floor_load <= 1'b0;
       clip_valid <= 1'b0;
     end else begin
-      clip_valid <= floor_d2;
+      floor_load <= start;
+      clip_valid <= floor_d3;
     end
   end
 
@@ -298,7 +357,7 @@ module notch_designer
   end
 
   always_ff @(posedge clk) begin
-    if (start || floor_end) begin
+    if (floor_load || floor_end) begin
       acc <= 40'd0;
     end else if (floor_state == PRODUCT) begin
       acc <= {acc[38:0], 1'b0} + {8'd0, clip_value};
@@ -308,8 +367,8 @@ module notch_designer
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      level <= block_mean[start_ch];
+    if (floor_load) begin
+      level <= block_mean[floor_ch];
     end else if (floor_end) begin
       level <= acc[39:8];
     end
@@ -340,8 +399,8 @@ module notch_designer
           if (start) begin
             floor_ch <= start_ch;
             turn <= !start_ch;
-            floor_index <= 9'd0;
           end
+          floor_index <= 9'd0;
         end
 
         FLOOR_MEAN,
@@ -391,7 +450,7 @@ module notch_designer
   assign stand_out = {4'd0, rd_data, 4'd0} > limit;
 
   always_ff @(posedge clk) begin
-    if (pass_state == NI_FEED && d2_valid) begin
+    if (pass_state == NI_FEED && d3_valid) begin
       history <= {history[28:0], stand_out};
     end
   end
@@ -411,7 +470,7 @@ module notch_designer
   logic [8:0]  notch_held;     // kept for the response count while the next NI pass counts
 
   always_comb begin
-    case (d2_bin)
+    case (d3_bin)
       3'd0: default_word = 32'h0000_7fff;
       3'd1: default_word = 32'ha57e_5a82;
       3'd2: default_word = 32'h8001_0000;
@@ -432,30 +491,54 @@ module notch_designer
   end
 
   // SOURCE BUFFER
-  // Four words keep one word a cycle flowing past the two-cycle read latency. The NF pass
+  // Five words keep one word a cycle flowing past the three-cycle read latency. The NF pass
   // takes its 191 zeros after tap 64 from a counter instead, which frees the buffer for the
   // next update's NI words while the NF pass still runs, so that NI pass can follow it
-  // directly.
-  logic [31:0] fifo_data [4];
-  logic [1:0]  fifo_wr_ptr;
-  logic [1:0]  fifo_rd_ptr;
+  // directly. The valid and zero flags are registered, because the engine's advance waits
+  // on them.
+  logic [31:0] fifo_data [SOURCE_DEPTH];
+  logic [2:0]  fifo_wr_ptr;
+  logic [2:0]  fifo_rd_ptr;
+  logic [2:0]  fifo_next;
   logic        push;
   logic        pop;
   logic        pass_started;
   logic        last_tap_taken;
   logic [7:0]  zeros_left;
+  logic [7:0]  zeros_next;
+  logic        zeros_active;   // zeros_left is not 0
+  logic        zeros_stay;
+  logic        fifo_stay;
 
-  assign push = d2_valid && d2_emit && feeding;
-  assign pop = nd_src_take && zeros_left == 8'd0 && fifo_count != 3'd0;
-  assign last_tap_taken = pop && forward && read_index == read_end && !d1_valid && !d2_valid && fifo_count == 3'd1;
+  assign push = d3_valid && d3_emit && feeding;
+  assign pop = nd_src_take && !zeros_active && fifo_count != 3'd0;
+  assign last_tap_taken = pop && forward && read_index == read_end && !d1_valid && !d2_valid && !d3_valid
+                       && fifo_count == 3'd1;
+  assign fifo_next = fifo_count + {2'd0, push} - {2'd0, pop};
+
+  // Next-state flags, with the engine's take entering last
+  assign zeros_stay = last_tap_taken || (zeros_active && !(nd_src_take && zeros_left == 8'd1));
+  assign fifo_stay = pop ? fifo_count > 3'd1 || (fifo_count == 3'd1 && push) : fifo_count != 3'd0 || push;
+
+  always_comb begin
+    if (last_tap_taken) begin
+      zeros_next = 8'd191;
+    end else if (nd_src_take && zeros_active) begin
+      zeros_next = zeros_left - 8'd1;
+    end else begin
+      zeros_next = zeros_left;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       zeros_left <= 8'd0;
-    end else if (last_tap_taken) begin
-      zeros_left <= 8'd191;
-    end else if (nd_src_take && zeros_left != 8'd0) begin
-      zeros_left <= zeros_left - 8'd1;
+      zeros_active <= 1'b0;
+      nd_src_valid <= 1'b0;
+    end else begin
+      zeros_left <= zeros_next;
+      zeros_active <= zeros_stay;
+      nd_src_valid <= fifo_stay || zeros_stay;
     end
   end
 
@@ -469,17 +552,17 @@ module notch_designer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_wr_ptr <= 2'd0;
-      fifo_rd_ptr <= 2'd0;
+      fifo_wr_ptr <= 3'd0;
+      fifo_rd_ptr <= 3'd0;
       fifo_count <= 3'd0;
     end else begin
       if (push) begin
-        fifo_wr_ptr <= fifo_wr_ptr + 2'd1;
+        fifo_wr_ptr <= fifo_wr_ptr == 3'(SOURCE_DEPTH - 1) ? 3'd0 : fifo_wr_ptr + 3'd1;
       end
       if (pop) begin
-        fifo_rd_ptr <= fifo_rd_ptr + 2'd1;
+        fifo_rd_ptr <= fifo_rd_ptr == 3'(SOURCE_DEPTH - 1) ? 3'd0 : fifo_rd_ptr + 3'd1;
       end
-      fifo_count <= fifo_count + {2'd0, push} - {2'd0, pop};
+      fifo_count <= fifo_next;
     end
   end
 
@@ -489,9 +572,8 @@ module notch_designer
     end
   end
 
-  assign nd_src_valid = fifo_count != 3'd0 || zeros_left != 8'd0;
-  assign nd_src_data = zeros_left != 8'd0 ? 32'd0 : fifo_data[fifo_rd_ptr];
-  assign nd_pass_req = feeding && !pass_started && fifo_count == 3'd4;
+  assign nd_src_data = zeros_active ? 32'd0 : fifo_data[fifo_rd_ptr];
+  assign nd_pass_req = feeding && !pass_started && fifo_count == 3'(SOURCE_DEPTH);
   assign nd_pass_type = forward ? PASS_NF : PASS_NI;
   assign nd_pass_ch = pass_ch;
 
@@ -500,7 +582,8 @@ module notch_designer
   // from the bus.
   logic feed_done;
 
-  assign feed_done = pass_started && read_index == read_end && !d1_valid && !d2_valid && fifo_count == 3'd0;
+  assign feed_done = pass_started && read_index == read_end && !d1_valid && !d2_valid && !d3_valid
+                  && fifo_count == 3'd0;
 
   always_ff @(posedge clk) begin
     if (pass_state == NF_FEED && feed_done) begin
@@ -514,16 +597,16 @@ module notch_designer
       pass_ch <= 1'b0;
       read_index <= 9'd0;
       pass_started <= 1'b0;
-      ni_seen <= 9'd0;
+      tap_reach <= -10'sd1;
       ni_last <= 1'b0;
     end else begin
       if (feeding && nd_pass_start) begin
         pass_started <= 1'b1;
       end
       if (ni_word) begin
-        ni_seen <= {1'b0, eng_out_pos} + 9'd1;
+        tap_reach <= $signed({2'b00, bus_pos}) - 10'sd7;
       end
-      if (ni_word && eng_out_pos == 8'd255) begin
+      if (ni_word && bus_pos == 8'd255) begin
         ni_last <= 1'b1;
       end
 
@@ -534,7 +617,7 @@ module notch_designer
             pass_ch <= floor_ch;
             read_index <= 9'd0;
             pass_started <= 1'b0;
-            ni_seen <= 9'd0;
+            tap_reach <= -10'sd1;
             ni_last <= 1'b0;
           end
         end
@@ -569,17 +652,19 @@ module notch_designer
     end else begin
       resp_wr_en <= nf_word;
       for (int c = 0; c < 2; c++) begin
-        response_done[c] <= nf_last_word && eng_out_ch == c[0];
+        response_done[c] <= nf_last_word && bus_ch == c[0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    resp_wr_addr <= {eng_out_ch, eng_out_pos};
-    resp_wr_data <= eng_out_data;
+    resp_wr_addr <= {bus_ch, bus_pos};
+    resp_wr_data <= bus_data;
   end
 
   // CYCLE COUNTS
+  // A block is counted from the cycle its last word left the engine, one before the bus
+  // register shows it.
   logic [1:0][15:0] since_block;
   logic [1:0][15:0] since_gap;
 
@@ -590,7 +675,7 @@ module notch_designer
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (block_done[c]) begin
-          since_block[c] <= 16'd1;
+          since_block[c] <= 16'd2;
         end else if (since_block[c] != 16'hffff) begin
           since_block[c] <= since_block[c] + 16'd1;
         end
@@ -614,8 +699,8 @@ module notch_designer
       notched <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        upd_resolved[c] <= skip[c] || count_clear[c];
-        if (skip[c]) begin
+        upd_resolved[c] <= skip_seen[c] || count_clear[c];
+        if (skip_seen[c]) begin
           upd_skip_cnt[c] <= upd_skip_cnt[c] + 16'd1;
         end
         if (count_clear[c]) begin

@@ -45,8 +45,31 @@ module spectral_estimator
   output logic [1:0][8:0]  notched
 );
 
-  // BUS DECODE
+  // BUS REGISTER
+  // The engine's output word is registered before any decision is taken on it, because the
+  // engine drives it late in the cycle. The designer works from the same register.
   logic        bus_take;
+  logic [2:0]  bus_type;
+  logic        bus_ch;
+  logic [7:0]  bus_pos;
+  logic [31:0] bus_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_take <= 1'b0;
+    end else begin
+      bus_take <= eng_adv && eng_out_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_type <= eng_out_type;
+    bus_ch <= eng_out_ch;
+    bus_pos <= eng_out_pos;
+    bus_data <= eng_out_data;
+  end
+
+  // BUS DECODE
   logic [7:0]  bus_bin;
   logic [8:0]  bus_addr;
   logic        bus_tap_bin;
@@ -55,21 +78,19 @@ module spectral_estimator
   logic        tap_word;
   logic [15:0] window_weight;
 
-  assign bus_take = eng_adv && eng_out_valid;
-
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      bus_bin[i] = eng_out_pos[7 - i];
+      bus_bin[i] = bus_pos[7 - i];
     end
   end
 
-  assign bus_addr = {eng_out_ch, bus_bin};
+  assign bus_addr = {bus_ch, bus_bin};
   assign bus_tap_bin = !bus_bin[7] && (!bus_bin[6] || bus_bin[5:0] == 6'd0);
 
   // Blocks of a channel whose update is running belong to the next gap. They are dropped,
   // because words 0 to 64 of the channel hold taps and the count is cleared at the end.
-  assign est_word = bus_take && eng_out_type == PASS_E && !upd_active[eng_out_ch];
-  assign tap_word = bus_take && eng_out_type == PASS_NI && upd_active[eng_out_ch] && bus_tap_bin;
+  assign est_word = bus_take && bus_type == PASS_E && !upd_active[bus_ch];
+  assign tap_word = bus_take && bus_type == PASS_NI && upd_active[bus_ch] && bus_tap_bin;
 
   window_rom u_window_rom (
     .index  (bus_bin[6:0]),
@@ -81,7 +102,7 @@ module spectral_estimator
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      block_done[c] = est_word && eng_out_ch == c[0] && eng_out_pos == 8'd255;
+      block_done[c] = est_word && bus_ch == c[0] && bus_pos == 8'd255;
     end
   end
 
@@ -101,7 +122,7 @@ module spectral_estimator
     end
   end
 
-  // BUS REGISTER
+  // WORD REGISTER
   // Two squarers serve both kinds of word. A power word needs |Xr| and |Xi|. A tap needs two
   // products h*w, each formed in its own cycle as ((h+w)**2 - (h-w)**2) / 4. This works because
   // tap positions (multiples of 4, and 2) are at least two words apart.
@@ -133,51 +154,72 @@ module spectral_estimator
     end else begin
       s0_kind <= TAP_RE;
     end
-    s0_first <= est_count[eng_out_ch] == 8'd0;
+    s0_first <= est_count[bus_ch] == 8'd0;
     s0_addr <= bus_addr;
-    s0_data <= eng_out_data;
-    s0_left_b <= est_word ? eng_out_data[31:16] : eng_out_data[15:0];
+    s0_data <= bus_data;
+    s0_left_b <= est_word ? bus_data[31:16] : bus_data[15:0];
     s0_weight <= est_word ? 16'd0 : window_weight;
   end
 
   // SQUARER OPERANDS
+  // The select of the operand multiplexers is registered, in one copy for each squarer and
+  // one for the hold enables, because together they are some 90 loads. Each copy feeds back
+  // its own value, so that synthesis does not merge the copies. A magnitude is formed as the ones' complement of a negative
+  // sum, and the squarer adds the missing one, so that stage 1 holds a single carry chain.
   logic               s1_valid;
   kind_t              s1_kind;
   logic               s1_first;
   logic [8:0]         s1_addr;
   logic [15:0]        s1_root_a;
   logic [15:0]        s1_root_b;
+  logic               s1_negative_a;
+  logic               s1_negative_b;
   logic signed [15:0] s1_held_im;
   logic signed [15:0] s1_held_weight;
-  logic               second_half;
+  logic               second_half;     // stage 1 holds the second half of a tap
+  logic               select_a;        // copies of second_half
+  logic               select_b;
   logic signed [16:0] left_a;
   logic signed [16:0] left_b;
-  logic signed [16:0] right;
+  logic signed [16:0] right_a;
+  logic signed [16:0] right_b;
   logic signed [16:0] sum_a;
   logic signed [16:0] difference_b;
+  logic               tap_first;
 
-  assign second_half = s1_valid && s1_kind == TAP_RE;
+  assign tap_first = s0_valid && s0_kind == TAP_RE;
 
   always_comb begin
-    if (second_half) begin
+    if (select_a) begin
       left_a = 17'(s1_held_im);
-      left_b = 17'(s1_held_im);
-      right = 17'(s1_held_weight);
+      right_a = 17'(s1_held_weight);
     end else begin
       left_a = 17'($signed(s0_data[15:0]));
+      right_a = 17'(s0_weight);
+    end
+    if (select_b) begin
+      left_b = 17'(s1_held_im);
+      right_b = 17'(s1_held_weight);
+    end else begin
       left_b = 17'($signed(s0_left_b));
-      right = 17'(s0_weight);
+      right_b = 17'(s0_weight);
     end
   end
 
-  assign sum_a = left_a + right;
-  assign difference_b = left_b - right;
+  assign sum_a = left_a + right_a;
+  assign difference_b = left_b - right_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
+      second_half <= 1'b0;
+      select_a <= 1'b0;
+      select_b <= 1'b0;
     end else begin
       s1_valid <= s0_valid || second_half;
+      second_half <= tap_first && !second_half;
+      select_a <= tap_first && !select_a;
+      select_b <= tap_first && !select_b;
     end
   end
 
@@ -193,8 +235,10 @@ module spectral_estimator
       s1_held_im <= s0_data[31:16];
       s1_held_weight <= s0_weight;
     end
-    s1_root_a <= sum_a[16] ? 16'(-sum_a) : sum_a[15:0];
-    s1_root_b <= difference_b[16] ? 16'(-difference_b) : difference_b[15:0];
+    s1_root_a <= sum_a[15:0] ^ {16{sum_a[16]}};
+    s1_root_b <= difference_b[15:0] ^ {16{difference_b[16]}};
+    s1_negative_a <= sum_a[16];
+    s1_negative_b <= difference_b[16];
   end
 
   // SQUARES
@@ -212,15 +256,17 @@ module spectral_estimator
   logic [31:0] s3_square_b;
 
   squarer u_squarer_a (
-    .clk    (clk),
-    .value  (s1_root_a),
-    .square (square_a)
+    .clk       (clk),
+    .value     (s1_root_a),
+    .increment (s1_negative_a),
+    .square    (square_a)
   );
 
   squarer u_squarer_b (
-    .clk    (clk),
-    .value  (s1_root_b),
-    .square (square_b)
+    .clk       (clk),
+    .value     (s1_root_b),
+    .increment (s1_negative_b),
+    .square    (square_b)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -369,7 +415,7 @@ module spectral_estimator
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      pipe_busy[c] = ((est_word || tap_word) && eng_out_ch == c[0])
+      pipe_busy[c] = ((est_word || tap_word) && bus_ch == c[0])
                   || (s0_valid && s0_addr[8] == c[0])
                   || (s1_valid && s1_addr[8] == c[0])
                   || (s2_valid && s2_addr[8] == c[0])
@@ -380,9 +426,11 @@ module spectral_estimator
   end
 
   // READ PORT ARBITRATION
-  // Power reads come first, then the designer (its feed reads ahead of its floor reads), then
-  // the average window.
-  logic       power_read;
+  // Port 1 is driven straight from registers, because the macro samples its select and
+  // address early in the cycle. Each read is therefore chosen a cycle ahead. A power read is
+  // chosen while its word is in stage 1 and reaches the macro in stage 2. The designer comes
+  // next (its feed reads ahead of its floor reads), then the average window.
+  logic       power_next;
   logic       design_req;
   logic [8:0] design_addr;
   logic       design_grant;
@@ -391,33 +439,40 @@ module spectral_estimator
   logic       window_read;
   logic       window_wait1;
   logic       window_wait2;
+  logic       window_wait3;
   logic       rd_en;
   logic [8:0] rd_addr;
 
-  assign power_read = s2_valid && s2_kind == POWER;
-  assign design_grant = design_req && !power_read;
+  assign power_next = s1_valid && s1_kind == POWER;
+  assign design_grant = design_req && !power_next;
 
-  // A window read must not meet a write to its word still in flight: the macro gives no
-  // defined result for a read and a write of one address in the same cycle.
+  // A window read must not reach the macro together with a write of its word, for which the
+  // macro gives no defined result, nor ahead of one still in flight. A word in the write
+  // stage is in the macro before the read.
   assign window_hit = ((est_word || tap_word) && bus_addr == avg_rd_addr)
                    || (s0_valid && s0_addr == avg_rd_addr)
                    || (s1_valid && s1_addr == avg_rd_addr)
                    || (s2_valid && s2_addr == avg_rd_addr)
                    || (s3_valid && s3_addr == avg_rd_addr)
-                   || (s4_valid && s4_addr == avg_rd_addr)
-                   || (wr_en && wr_addr == avg_rd_addr);
-  assign window_want = avg_rd_req && !avg_rd_ack && !window_wait1 && !window_wait2;
-  assign window_read = window_want && !power_read && !design_req && !window_hit;
+                   || (s4_valid && s4_addr == avg_rd_addr);
+  assign window_want = avg_rd_req && !avg_rd_ack && !window_wait1 && !window_wait2 && !window_wait3;
+  assign window_read = window_want && !power_next && !design_req && !window_hit;
 
-  assign rd_en = power_read || design_req || window_read;
-
-  always_comb begin
-    if (power_read) begin
-      rd_addr = s2_addr;
-    end else if (design_req) begin
-      rd_addr = design_addr;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_en <= 1'b0;
     end else begin
-      rd_addr = avg_rd_addr;
+      rd_en <= power_next || design_req || window_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (power_next) begin
+      rd_addr <= s1_addr;
+    end else if (design_req) begin
+      rd_addr <= design_addr;
+    end else begin
+      rd_addr <= avg_rd_addr;
     end
   end
 
@@ -447,11 +502,13 @@ module spectral_estimator
     if (!rst_n) begin
       window_wait1 <= 1'b0;
       window_wait2 <= 1'b0;
+      window_wait3 <= 1'b0;
       avg_rd_ack <= 1'b0;
     end else begin
       window_wait1 <= window_read;
       window_wait2 <= window_wait1;
-      if (window_wait2) begin
+      window_wait3 <= window_wait2;
+      if (window_wait3) begin
         avg_rd_ack <= 1'b1;
       end else if (!avg_rd_req) begin
         avg_rd_ack <= 1'b0;
@@ -460,7 +517,7 @@ module spectral_estimator
   end
 
   always_ff @(posedge clk) begin
-    if (window_wait2) begin
+    if (window_wait3) begin
       avg_rd_data <= avg_data;
     end
   end
@@ -469,12 +526,11 @@ module spectral_estimator
   notch_designer u_notch_designer (
     .clk           (clk),
     .rst_n         (rst_n),
-    .eng_adv       (eng_adv),
-    .eng_out_valid (eng_out_valid),
-    .eng_out_type  (eng_out_type),
-    .eng_out_ch    (eng_out_ch),
-    .eng_out_pos   (eng_out_pos),
-    .eng_out_data  (eng_out_data),
+    .bus_take      (bus_take),
+    .bus_type      (bus_type),
+    .bus_ch        (bus_ch),
+    .bus_pos       (bus_pos),
+    .bus_data      (bus_data),
     .nd_pass_req   (nd_pass_req),
     .nd_pass_type  (nd_pass_type),
     .nd_pass_ch    (nd_pass_ch),

@@ -13,7 +13,7 @@ module tb_notch;
   localparam int NF_OUT_AT = 5 + 1024 + 65;
   localparam int MU_AT = 5 + 1280 + 65;
   localparam int MAX_CYCLES = 400000;
-  localparam int WINDOW_HOLD_MAX = 8;
+  localparam int WINDOW_HOLD_MAX = 7;
 
   localparam int KIND_Z = 0;
   localparam int KIND_E = 1;
@@ -251,16 +251,27 @@ module tb_notch;
   endtask
 
   // The device samples on the rising edge, so the stand-in records there what it saw and
-  // moves its own state on the falling edge.
+  // moves its own state on the falling edge. The estimator decides on an E word a cycle
+  // after it left the engine, from its bus register, so the check waits that cycle.
   bit adv_seen = 1'b0;
+  bit e_seen = 1'b0;
+  int e_seen_ch;
+  int e_seen_pos;
+  bit e_seen_dropped;
 
   always @(posedge clk) begin
     adv_seen <= eng_adv;
     if (rst_n) begin
+      if (e_seen) begin
+        check(dut.est_word == !e_seen_dropped && dut.upd_active[e_seen_ch] == e_seen_dropped,
+              $sformatf("E word %0d of channel %0d %s its channel's update", e_seen_pos, e_seen_ch,
+                        dut.upd_active[e_seen_ch] ? "met" : "missed"));
+      end
+      e_seen <= eng_adv && eng_out_valid && out_kind == KIND_E;
+      e_seen_ch <= out_ch;
+      e_seen_pos <= out_pos;
+      e_seen_dropped <= out_pos < slot_dropped[out_slot % 4];
       if (eng_adv && eng_out_valid && out_kind == KIND_E) begin
-        check(dut.upd_active[out_ch] == (out_pos < slot_dropped[out_slot % 4]),
-              $sformatf("E word %0d of channel %0d %s its channel's update", out_pos, out_ch,
-                        dut.upd_active[out_ch] ? "met" : "missed"));
         if (out_pos == 255 && slot_dropped[out_slot % 4] < 256) begin
           last_e_cycle[out_ch] = cycle;
         end
@@ -434,9 +445,11 @@ module tb_notch;
   end
 
   // FLOOR MEAN
-  // mu is in place when the second floor pass begins. It comes from the estimator's block sum
-  // unless the last block lost words, and then from the first floor pass.
+  // mu is in place in the second cycle of the second floor pass. It comes from the
+  // estimator's block sum unless the last block lost words, and then from the first floor
+  // pass.
   int floor_was = 0;
+  int floor_before = 0;
   int folded_means = 0;
   int read_means = 0;
 
@@ -447,45 +460,48 @@ module tb_notch;
       fc = int'(dut.u_notch_designer.floor_ch);
       base = record_index[fc] * RECORD_WORDS;
       if (dut.u_notch_designer.floor_state == dut.u_notch_designer.FLOOR_CLIP
-          && floor_was != int'(dut.u_notch_designer.FLOOR_CLIP)) begin
+          && floor_was == int'(dut.u_notch_designer.FLOOR_CLIP)
+          && floor_before != int'(dut.u_notch_designer.FLOOR_CLIP)) begin
         check(dut.u_notch_designer.level == expected(fc, base + MU_AT),
               $sformatf("mu of channel %0d is %0d, expected %0d", fc, dut.u_notch_designer.level,
                         expected(fc, base + MU_AT)));
-        check((floor_was == int'(dut.u_notch_designer.FLOOR_MEAN)) == expected(fc, base)[1],
+        check((floor_before == int'(dut.u_notch_designer.FLOOR_MEAN)) == expected(fc, base)[1],
               $sformatf("floor mean of channel %0d %s", fc,
                         expected(fc, base)[1] ? "taken from a partial block" : "read back"));
-        if (floor_was == int'(dut.u_notch_designer.FLOOR_MEAN)) begin
+        if (floor_before == int'(dut.u_notch_designer.FLOOR_MEAN)) begin
           read_means++;
         end else begin
           folded_means++;
         end
       end
+      floor_before = floor_was;
       floor_was = int'(dut.u_notch_designer.floor_state);
     end
   end
 
   // TAP READS
-  // Each tap the NF feed reads from mem_avg must already be the final tap.
-  logic [1:0] tap_read_valid = 2'b00;
-  logic [1:0][8:0] tap_read_addr;
+  // Each tap the NF feed reads from mem_avg must already be the final tap. Its word comes
+  // back three cycles after the read is granted.
+  logic [2:0] tap_read_valid = 3'b000;
+  logic [2:0][8:0] tap_read_addr;
   int tap_reads = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      if (tap_read_valid[1]) begin
+      if (tap_read_valid[2]) begin
         int c;
         int n;
-        c = int'(tap_read_addr[1][8]);
-        n = int'(tap_read_addr[1][7:0]);
-        check(dut.u_notch_designer.d2_valid && dut.u_notch_designer.forward
+        c = int'(tap_read_addr[2][8]);
+        n = int'(tap_read_addr[2][7:0]);
+        check(dut.u_notch_designer.d3_valid && dut.u_notch_designer.forward
               && dut.u_notch_designer.rd_data == expected(c, record_index[c] * RECORD_WORDS + TAPS_AT + n),
               $sformatf("tap %0d of channel %0d read as %08x, expected %08x", n, c,
                         dut.u_notch_designer.rd_data, expected(c, record_index[c] * RECORD_WORDS + TAPS_AT + n)));
         tap_reads++;
       end
-      tap_read_valid <= {tap_read_valid[0], dut.u_notch_designer.forward && dut.u_notch_designer.feed_req
-                                            && dut.u_notch_designer.rd_grant};
-      tap_read_addr <= {tap_read_addr[0], dut.u_notch_designer.rd_addr};
+      tap_read_valid <= {tap_read_valid[1:0], dut.u_notch_designer.forward && dut.u_notch_designer.feed_req
+                                              && dut.u_notch_designer.rd_grant};
+      tap_read_addr <= {tap_read_addr[1:0], dut.u_notch_designer.rd_addr};
     end
   end
 
