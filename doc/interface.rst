@@ -189,7 +189,7 @@ Average window
 
 ``0x800 + 4*(256*c + k)`` reads ``mem_avg`` word ``256*c + k`` (RO). A
 read that meets a pending estimator or tap write of the same word waits
-until that write is done (at most five core cycles) and returns the new
+until that write is done (at most seven core cycles) and returns the new
 value. While an update runs, words 0 to 64 of
 its channel hold the windowed taps.
 

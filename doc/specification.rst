@@ -293,7 +293,7 @@ waits or runs. If the count is below the minimum then, the update is
 skipped and counted. The floor passes use no engine time. The NF feed reads tap ``n`` as soon
 as NI output position ``bitrev8(n)`` has been written, so the NF pass
 follows the NI pass after one pass. Without contention an update takes
-about 256 + 530 + 530 cycles, 1,547 as measured, and its last response
+about 256 + 530 + 530 cycles, 1,549 in the workload run, and its last response
 word is written about 2,100 cycles after the gap end at most (the last
 estimation pass takes about 530 of them). The requirement allows 2,500.
 
@@ -304,7 +304,10 @@ the first is in its NI and NF passes; the NI and NF passes go one update
 after the other, and the second NI pass may follow the first NF pass
 directly. Port 1 of ``mem_avg`` serves the estimator first, then the
 designer's mask and tap reads, then its floor reads, then the average
-window. Each close block gives
+window. Each read is chosen a cycle before it reaches the macro, so that
+the port's select and address come straight from flip-flops, and its word
+returns three cycles after the choice. The engine's output word is
+registered before the estimator or the designer acts on it. Each close block gives
 its channel one credit and each resolved update takes one, and an NF pass
 starts only with a credit in hand.
 
