@@ -45,8 +45,10 @@ module ola_drain
 
   assign seg_room = seg_cnt != 3'd4;
 
+  // The free slot at seg_wp is written in every cycle and only seg_wp
+  // follows seg_push, which keeps the late push off the slot enables.
   always_ff @(posedge clk) begin
-    if (seg_push) begin
+    if (seg_room) begin
       seg_ch_q[seg_wp] <= seg_ch;
       seg_first_q[seg_wp] <= seg_first;
       seg_len_q[seg_wp] <= seg_len;
@@ -59,15 +61,21 @@ module ola_drain
   logic [15:0] idx;                // filtered index of the head sample, less GROUP_DELAY
   logic [16:0] head_at_rp;         // channel and first index of a segment
   logic [16:0] head_at_next;
+  logic        window_ch;          // channel that the window registers were loaded for
+  logic        window_valid;
+  logic [15:0] window_start;
+  logic [15:0] window_len;
   logic [15:0] offset;
-  logic        win;
   logic        ahead;
   logic        past;
   logic        burst;
   logic        last;
-  logic        pop_wait;           // the framer shows the next window after a pop
+  logic        pop;
+  logic [1:0]  pop_q;
+  logic        pop_wait;
   logic        credit;
   logic        take;
+  logic        seg_last;
   logic        seg_end;
   logic [7:0]  fifo_used;          // FIFO words reserved and not yet taken
   logic        t1_v;
@@ -76,13 +84,25 @@ module ola_drain
   logic [2:0]  t2_tag;
   logic [1:0]  out_cnt;
 
-  assign have = seg_cnt != 3'd0 && fifo_written != fifo_read && !pop_wait;
-  assign offset = idx - win_start[ch];
-  assign win = win_valid[ch];
+  // The head channel's window is registered, so that ch and the framer's
+  // queue outputs stay out of the compare. It is one cycle behind ch, and
+  // the compare waits while window_ch differs from ch.
+  always_ff @(posedge clk) begin
+    window_ch <= ch;
+    window_valid <= win_valid[ch];
+    window_start <= win_start[ch];
+    window_len <= win_len[ch];
+  end
+
+  // A pop reaches the framer a cycle after the decision and its next window
+  // is registered here a cycle after that, so two cycles are skipped.
+  assign have = seg_cnt != 3'd0 && fifo_written != fifo_read && pop_q == 2'b00 && !pop_wait
+                && window_ch == ch;
+  assign offset = idx - window_start;
   assign ahead = offset[15];
-  assign past = win && !ahead && offset >= win_len[ch];
-  assign burst = win && !ahead && offset < win_len[ch];
-  assign last = offset == win_len[ch] - 16'd1;
+  assign past = window_valid && !ahead && offset >= window_len;
+  assign burst = window_valid && !ahead && offset < window_len;
+  assign last = offset == window_len - 16'd1;
 
   // Reads in flight and the output stage never hold more than two samples.
   assign credit = ({1'b0, out_cnt} + {2'b00, t1_v} + {2'b00, t2_v}) < 3'd2;
@@ -90,15 +110,11 @@ module ola_drain
   assign rd_req = have && burst && credit;
   assign rd_addr = fifo_read[6:0];
   assign take = have && (!burst && !past || rd_req && rd_grant);
-  assign seg_end = take && pos == seg_len_q[seg_rp] - 8'd1;
+  assign seg_last = pos == seg_len_q[seg_rp] - 8'd1;
+  assign seg_end = take && seg_last;
   assign fifo_room = fifo_used != FIFO_WORDS;
-
-  always_comb begin
-    win_pop = 2'b00;
-    if (have && (past || (rd_req && rd_grant && last))) begin
-      win_pop[ch] = 1'b1;
-    end
-  end
+  assign pop = have && (past || (rd_req && rd_grant && last));
+  assign win_pop = pop_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,6 +124,7 @@ module ola_drain
       pos <= '0;
       fifo_read <= '0;
       fifo_used <= '0;
+      pop_q <= '0;
       pop_wait <= 1'b0;
       t1_v <= 1'b0;
       t2_v <= 1'b0;
@@ -124,7 +141,9 @@ module ola_drain
         fifo_read <= fifo_read + 8'd1;
         pos <= seg_end ? 8'd0 : pos + 8'd1;
       end
-      pop_wait <= win_pop != 2'b00;
+      pop_q[0] <= pop && !ch;
+      pop_q[1] <= pop && ch;
+      pop_wait <= pop_q != 2'b00;
       t1_v <= rd_req && rd_grant;
       t2_v <= t1_v;
     end
@@ -132,12 +151,12 @@ module ola_drain
 
   // HEAD SAMPLE
   // ch and idx follow the head segment and pos in registers, which keeps the
-  // queue read and two adders out of the window compare. A segment pushed
-  // into an empty queue is taken straight from the push.
-  assign head_at_rp = (seg_push && seg_wp == seg_rp) ? {seg_ch, seg_first}
-                                                      : {seg_ch_q[seg_rp], seg_first_q[seg_rp]};
-  assign head_at_next = (seg_push && seg_wp == seg_rp + 2'd1) ? {seg_ch, seg_first}
-                                                               : {seg_ch_q[seg_rp + 2'd1], seg_first_q[seg_rp + 2'd1]};
+  // queue read and two adders out of the window compare. A segment pushed in
+  // the cycle that the previous one ends is loaded a cycle later, while pos
+  // is 0. Its first FIFO word is written three cycles after the push, so no
+  // sample is taken with the stale values.
+  assign head_at_rp = {seg_ch_q[seg_rp], seg_first_q[seg_rp]};
+  assign head_at_next = {seg_ch_q[seg_rp + 2'd1], seg_first_q[seg_rp + 2'd1]};
 
   always_ff @(posedge clk) begin
     if (take && seg_end) begin
