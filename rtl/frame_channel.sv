@@ -45,7 +45,6 @@ module frame_channel
 
   assign index_next = index + {15'd0, smp_valid};
   assign overwritten = index - 16'd512;
-  assign wr_addr = index[8:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -53,6 +52,14 @@ module frame_channel
     end else begin
       index <= index_next;
     end
+  end
+
+  // The input buffer address has its own copy of index[8:0], so that the
+  // long wire to the macro stays off index and the compares behind it. It
+  // has no reset, which keeps synthesis from merging it with index. It is 0
+  // from the first clock edge of a reset on.
+  always_ff @(posedge clk) begin
+    wr_addr <= index_next[8:0];
   end
 
   // MAP ENTRIES
@@ -94,7 +101,7 @@ module frame_channel
   logic        gap_valid;
   logic [31:0] gap_head;
   logic [15:0] gap_start;
-  logic [15:0] gap_len;
+  logic [15:0] gap_end_offset;       // gap length less one, as queued
   logic [15:0] gap_offset;
   logic        in_gap;
   logic        gap_first;
@@ -107,7 +114,7 @@ module frame_channel
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (gap_push),
-    .push_data  ({map_len, map_start}),
+    .push_data  ({map_len - 16'd1, map_start}),
     .full       (gap_full),
     .pop        (gap_pop),
     .head_valid (gap_valid),
@@ -115,11 +122,14 @@ module frame_channel
   );
 
   assign gap_start = gap_head[15:0];
-  assign gap_len = gap_head[31:16];
+  assign gap_end_offset = gap_head[31:16];
   assign gap_first = !gap_active && gap_valid && (index == gap_start);
   assign in_gap = gap_active || gap_first;
   assign gap_offset = gap_active ? gap_position : 16'd0;
-  assign gap_last = in_gap && (gap_offset == gap_len - 16'd1);
+
+  // A queued gap holds at least 256 samples, so its first sample is never
+  // its last, and the pop does not wait for the index compare.
+  assign gap_last = gap_active && (gap_position == gap_end_offset);
   assign gap_pop = smp_valid && gap_last;
 
   // Position within the head gap, so that gaps of any length compare exactly
@@ -289,7 +299,7 @@ module frame_channel
   logic [2:0] waiting;
 
   assign waiting = write_ptr - take_ptr;
-  assign hit_fetch = (take_ptr != done_ptr) && queue_count[done_ptr[1:0]] != 8'd0 && (wr_addr == fetch_addr);
+  assign hit_fetch = (take_ptr != done_ptr) && queue_count[done_ptr[1:0]] != 8'd0 && (index[8:0] == fetch_addr);
 
   always_comb begin
     hit_block = 1'b0;
@@ -315,6 +325,7 @@ module frame_channel
   logic        eblk_new;
   logic        eblk_hit;
   logic        eblk_skip;
+  logic        skip_seen;           // eblk_skip a cycle later, off the engine's take
 
   assign eblk_new = cls_valid && cls_eblk;
   assign eblk_hit = smp_valid && eblk_valid && !eblk_take && (eblk_first == overwritten);
@@ -324,6 +335,7 @@ module frame_channel
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eblk_valid <= 1'b0;
+      skip_seen <= 1'b0;
       est_skip <= '0;
     end else begin
       if (eblk_new) begin
@@ -331,7 +343,8 @@ module frame_channel
       end else if (eblk_take || eblk_hit) begin
         eblk_valid <= 1'b0;
       end
-      if (eblk_skip && est_skip != 8'hff) begin
+      skip_seen <= eblk_skip;
+      if (skip_seen && est_skip != 8'hff) begin
         est_skip <= est_skip + 8'd1;
       end
     end
