@@ -223,6 +223,33 @@ module ola_drain
   endproperty
   assert property (segment_bounds);
 
+  // A sample is only taken with the head registers and the window registers
+  // up to date.
+  property head_current;
+    @(posedge clk) disable iff (!rst_n)
+      take |-> ch == seg_ch_q[seg_rp] && idx == seg_first_q[seg_rp] - GROUP_DELAY[15:0] + {8'd0, pos};
+  endproperty
+  assert property (head_current);
+
+  // The window registers may still miss a window that the framer has just
+  // queued, but never one that decides the head sample.
+  function automatic logic [3:0] window_flags(input logic valid, input logic [15:0] start,
+                                              input logic [15:0] length);
+    logic [15:0] position;
+    logic        in_window;
+    position = idx - start;
+    in_window = valid && !position[15] && position < length;
+    return {valid && !position[15] && position >= length, in_window,
+            in_window && position == length - 16'd1, in_window && position == 16'd0};
+  endfunction
+
+  property window_current;
+    @(posedge clk) disable iff (!rst_n)
+      have |-> window_flags(window_valid, window_start, window_len)
+               == window_flags(win_valid[ch], win_start[ch], win_len[ch]);
+  endproperty
+  assert property (window_current);
+
   property output_bounds;
     @(posedge clk) disable iff (!rst_n)
       out_cnt <= 2'd2 && !(t2_v && out_cnt == 2'd2 && !out_pop);
