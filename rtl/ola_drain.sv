@@ -223,8 +223,7 @@ module ola_drain
   endproperty
   assert property (segment_bounds);
 
-  // A sample is only taken with the head registers and the window registers
-  // up to date.
+  // A sample is only taken with the head registers up to date.
   property head_current;
     @(posedge clk) disable iff (!rst_n)
       take |-> ch == seg_ch_q[seg_rp] && idx == seg_first_q[seg_rp] - GROUP_DELAY[15:0] + {8'd0, pos};

@@ -34,12 +34,12 @@ module shift_queue #(
     end
   end
 
-  // Every slot that is empty after the pop loads push_data whether or not
-  // there is a push, and only count follows push. The slot enables then
-  // depend on count and pop alone, and push drives no slot.
+  // The first free slot after the pop loads push_data whether or not there
+  // is a push, and only count follows push. The slot enables then depend on
+  // count and pop alone, and push drives no slot.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (i[CW-1:0] >= fill) begin
+      if (i[CW-1:0] == fill) begin
         slot[i] <= push_data;
       end else if (pop && i < DEPTH - 1) begin
         slot[i] <= slot[i + 1];
