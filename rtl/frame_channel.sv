@@ -72,7 +72,8 @@ module frame_channel
   logic        win_push;
   logic [15:0] lead;
 
-  assign lead = map_start - index_next;
+  // map_start - index_next, with smp_valid on the carry of a single adder
+  assign lead = map_start + ~index + {15'd0, !smp_valid};
   assign late = lead[15];
   assign long_gap = map_kind && (map_len[15:8] != 8'd0);
 
