@@ -64,8 +64,10 @@ module ola_drain
   logic        window_ch;          // channel that the window registers were loaded for
   logic        window_valid;
   logic [15:0] window_start;
-  logic [15:0] window_len;
+  logic [15:0] window_end;         // window_start + window length
+  logic        window_long;        // window of 32,768 samples or more
   logic [15:0] offset;
+  logic [15:0] beyond;             // idx - window_end
   logic        ahead;
   logic        past;
   logic        burst;
@@ -91,18 +93,23 @@ module ola_drain
     window_ch <= ch;
     window_valid <= win_valid[ch];
     window_start <= win_start[ch];
-    window_len <= win_len[ch];
+    window_end <= win_start[ch] + win_len[ch];
+    window_long <= win_len[ch][15];
   end
 
   // A pop reaches the framer a cycle after the decision and its next window
   // is registered here a cycle after that, so two cycles are skipped.
   assign have = seg_cnt != 3'd0 && fifo_written != fifo_read && pop_q == 2'b00 && !pop_wait
                 && window_ch == ch;
+  // Both differences come straight from registers. A sample that is not
+  // ahead has an offset below 32,768, so the sign of beyond decides against
+  // any shorter window.
   assign offset = idx - window_start;
+  assign beyond = idx - window_end;
   assign ahead = offset[15];
-  assign past = window_valid && !ahead && offset >= window_len;
-  assign burst = window_valid && !ahead && offset < window_len;
-  assign last = offset == window_len - 16'd1;
+  assign past = window_valid && !ahead && !window_long && !beyond[15];
+  assign burst = window_valid && !ahead && (window_long || beyond[15]);
+  assign last = beyond == 16'hffff;
 
   // Reads in flight and the output stage never hold more than two samples.
   assign credit = ({1'b0, out_cnt} + {2'b00, t1_v} + {2'b00, t2_v}) < 3'd2;
@@ -231,7 +238,8 @@ module ola_drain
   assert property (head_current);
 
   // The window registers may still miss a window that the framer has just
-  // queued, but never one that decides the head sample.
+  // queued, but the decision on the head sample is always the one that the
+  // framer's current window gives.
   function automatic logic [3:0] window_flags(input logic valid, input logic [15:0] start,
                                               input logic [15:0] length);
     logic [15:0] position;
@@ -244,7 +252,7 @@ module ola_drain
 
   property window_current;
     @(posedge clk) disable iff (!rst_n)
-      have |-> window_flags(window_valid, window_start, window_len)
+      have |-> {past, burst, burst && last, burst && offset == 16'd0}
                == window_flags(win_valid[ch], win_start[ch], win_len[ch]);
   endproperty
   assert property (window_current);
