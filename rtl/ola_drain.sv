@@ -94,7 +94,7 @@ module ola_drain
     window_valid <= win_valid[ch];
     window_start <= win_start[ch];
     window_end <= win_start[ch] + win_len[ch];
-    window_long <= win_len[ch][15];
+    window_long <= win_len[ch] > 16'h7fff;
   end
 
   // A pop reaches the framer a cycle after the decision and its next window
