@@ -7,7 +7,7 @@ PDK := /opt/pdk/sky130A/libs.ref
 KIT := $(PDK)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
        $(PDK)/sky130_fd_sc_hd/verilog/primitives.v \
        $(PDK)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
-RTL_FILES := grackle_pkg.sv fft_pipeline.sv fft_stage_mem.sv fft_stage_reg.sv fft_butterfly.sv fft_multiplier.sv \
+RTL_FILES := grackle_pkg.sv fft_pipeline.sv fft_stage_mem.sv fft_stage_reg.sv fft_butterfly.sv \
              fft_twiddle.sv fft_twiddle_rom.sv sram_256x32.sv clock_gate.sv
 VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
           -DFUNCTIONAL -DUNIT_DELAY=\#0 --top-module tb_fft_pipeline
