@@ -548,3 +548,10 @@ Timing budgets
 * Every multiplier output is registered before it is summed, except the
   equalizer's newest-decision product, which is a selection among
   precomputed multiples of ``b[0]``.
+* The FFT twiddle multipliers take their Booth digits from registers and
+  register Re and Im as carry-save pairs, into which the tree of the
+  common product is already merged. The carry-propagate add and the
+  saturation follow in the next cycle, within the same pipeline latency.
+* The engine's output bus (``eng_out_*``) comes from flip-flops, the head
+  of its output queue among them. ``ola_stall`` takes two gates after
+  them, and ``eng_adv`` two more after ``ola_stall`` and ``nd_src_valid``.

@@ -114,7 +114,7 @@ module fft_engine
   logic [1:0]  spec_cnt;
 
   // PASS CHOICE
-  logic        nd_pass;
+  logic        nd_pass;            // ip_valid with an NI or NF pass
   logic        ip_free;
   logic        can_choose;
   logic        real_inside;
@@ -129,7 +129,6 @@ module fft_engine
   logic        e_ok;
   logic        e_ch;
 
-  assign nd_pass = ip_valid && (ip.kind == PASS_NI || ip.kind == PASS_NF);
   assign can_choose = !fe_active && !fe_ahead && !nd_pass;
   assign real_inside = (ip_valid && ip.kind != PASS_Z) || oq_real != '0;
 
@@ -190,6 +189,8 @@ module fft_engine
   logic        in_rq2_v;
   logic [1:0]  in_rq2_src;
   logic [2:0]  buf_cnt;
+  logic [2:0]  buf_cnt_next;
+  logic        buf_filled;         // buf_cnt != 0
   logic [1:0]  buf_wp;
   logic [1:0]  buf_rp;
   logic [31:0] buf_data [4];
@@ -247,7 +248,7 @@ module fft_engine
   logic [31:0] buf_word;
 
   assign buf_word = buf_data[buf_rp];
-  assign word_ready = nd_pass ? nd_src_valid : buf_cnt != 3'd0;
+  assign word_ready = nd_pass ? nd_src_valid : buf_filled;
   assign eng_adv = ip_valid && word_ready && !ola_stall;
   assign pass_end = eng_adv && ip_pos == 8'd255;
   assign ip_free = !ip_valid || pass_end;
@@ -262,15 +263,24 @@ module fft_engine
   pass_t       oq [4];             // passes with words inside the pipeline
   logic [1:0]  oq_rp;
   logic [1:0]  oq_wp;
-  pass_t       head;
+  logic        oq_push;
+  pass_t       head;               // copy of oq[oq_rp]
+  logic        head_real;          // head.kind != PASS_Z
+  pass_t       head_next;
   logic [7:0]  out_pos;
   logic        out_end;
   logic [1:0]  pipe_sched;
   logic [7:0]  pipe_pos;
 
-  assign head = oq[oq_rp];
   assign out_pos = ip_pos - FFT_LATENCY[7:0];
   assign out_end = eng_adv && out_pos == 8'd255;
+  assign oq_push = eng_adv && ip_pos == 8'd0;
+
+  // The queue head is held in its own register, so that the outputs to
+  // weighting and the estimator, and the stall that comes back, start at
+  // flip-flops and not at a read pointer decode. The entry that becomes the
+  // head was pushed FFT_LATENCY advancing cycles earlier.
+  assign head_next = out_end ? oq[oq_rp + 2'd1] : head;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -290,7 +300,7 @@ module fft_engine
     .out_data  (eng_out_data)
   );
 
-  assign eng_out_valid = head.kind != PASS_Z;
+  assign eng_out_valid = head_real;
   assign eng_out_type = head.kind;
   assign eng_out_ch = head.ch;
   assign eng_out_pos = pipe_pos;
@@ -375,11 +385,14 @@ module fft_engine
   end
 
   // READ PIPELINE AND INPUT BUFFER
+  assign buf_cnt_next = buf_cnt + {2'b00, in_rq2_v} - {2'b00, eng_adv && !nd_pass};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_rq1_v <= 1'b0;
       in_rq2_v <= 1'b0;
       buf_cnt <= '0;
+      buf_filled <= 1'b0;
       buf_wp <= '0;
       buf_rp <= '0;
       spec_read <= '0;
@@ -394,7 +407,8 @@ module fft_engine
       if (eng_adv && !nd_pass) begin
         buf_rp <= buf_rp + 2'd1;
       end
-      buf_cnt <= buf_cnt + {2'b00, in_rq2_v} - {2'b00, eng_adv && !nd_pass};
+      buf_cnt <= buf_cnt_next;
+      buf_filled <= buf_cnt_next != 3'd0;
       if (spec_rd_en) begin
         spec_read <= spec_read + 11'd1;
       end
@@ -426,12 +440,15 @@ module fft_engine
     if (!rst_n) begin
       ip_valid <= 1'b0;
       ip <= NO_PASS;
+      nd_pass <= 1'b0;
       ip_pos <= '0;
       for (int i = 0; i < 4; i++) begin
         oq[i] <= NO_PASS;
       end
       oq_rp <= '0;
       oq_wp <= INIT_PASSES[1:0];
+      head <= NO_PASS;
+      head_real <= 1'b0;
       oq_e0 <= '0;
       oq_e1 <= '0;
       fclose_done <= '0;
@@ -444,14 +461,17 @@ module fft_engine
       if (choose && ip_free) begin
         ip <= pick;
         ip_valid <= 1'b1;
+        nd_pass <= pick.kind == PASS_NI || pick.kind == PASS_NF;
       end else if (fe_ahead && ip_free) begin
         ip <= fe;
         ip_valid <= 1'b1;
+        nd_pass <= fe.kind == PASS_NI || fe.kind == PASS_NF;
       end else if (pass_end) begin
         ip_valid <= 1'b0;
+        nd_pass <= 1'b0;
       end
 
-      if (eng_adv && ip_pos == 8'd0) begin
+      if (oq_push) begin
         oq[oq_wp] <= ip;
         oq_wp <= oq_wp + 2'd1;
       end
@@ -462,10 +482,12 @@ module fft_engine
           fclose_done[head.ch] <= 1'b1;
         end
       end
+      head <= head_next;
+      head_real <= head_next.kind != PASS_Z;
 
-      oq_e0 <= oq_e0 + {1'b0, eng_adv && ip_pos == 8'd0 && ip.kind == PASS_E && !ip.ch}
+      oq_e0 <= oq_e0 + {1'b0, oq_push && ip.kind == PASS_E && !ip.ch}
                      - {1'b0, out_end && head.kind == PASS_E && !head.ch};
-      oq_e1 <= oq_e1 + {1'b0, eng_adv && ip_pos == 8'd0 && ip.kind == PASS_E && ip.ch}
+      oq_e1 <= oq_e1 + {1'b0, oq_push && ip.kind == PASS_E && ip.ch}
                      - {1'b0, out_end && head.kind == PASS_E && head.ch};
     end
   end
@@ -535,9 +557,22 @@ module fft_engine
 
   property queue_bounds;
     @(posedge clk) disable iff (!rst_n)
-      eng_adv && ip_pos == 8'd0 |-> oq[oq_wp].kind == PASS_Z || out_end;
+      oq_push |-> oq[oq_wp].kind == PASS_Z || out_end;
   endproperty
   assert property (queue_bounds);
+
+  property registered_decodes;
+    @(posedge clk) disable iff (!rst_n)
+      nd_pass == (ip_valid && (ip.kind == PASS_NI || ip.kind == PASS_NF))
+      && buf_filled == (buf_cnt != 3'd0);
+  endproperty
+  assert property (registered_decodes);
+
+  property head_matches_queue;
+    @(posedge clk) disable iff (!rst_n)
+      head == oq[oq_rp] && head_real == (oq[oq_rp].kind != PASS_Z);
+  endproperty
+  assert property (head_matches_queue);
 `endif
 `endif
 

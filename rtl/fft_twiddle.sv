@@ -74,12 +74,46 @@ module fft_twiddle #(
 
   assign cosine_plus_sine = unity ? 17'd32768 : 17'(cosine) + 17'(sine);
   assign cosine_minus_sine = unity ? 17'd32768 : 17'(cosine) - 17'(sine);
-  assign real_magnitude = unity ? 16'd32768 : quadrant[0] ? 16'(sine) : 16'(cosine);
-  assign real_negative = quadrant[0] ^ quadrant[1];
-  assign re_multiplicand = quadrant[0] ? cosine_plus_sine : cosine_minus_sine;
-  assign re_negative = quadrant[0] ^ quadrant[1];
-  assign im_multiplicand = quadrant[0] ? cosine_minus_sine : cosine_plus_sine;
-  assign im_negative = !quadrant[1];
+
+  always_comb begin
+    case (quadrant)
+      2'd0: begin
+        real_magnitude = 16'(cosine);
+        real_negative = 1'b0;
+        re_multiplicand = cosine_minus_sine;
+        re_negative = 1'b0;
+        im_multiplicand = cosine_plus_sine;
+        im_negative = 1'b1;
+      end
+      2'd1: begin
+        real_magnitude = 16'(sine);
+        real_negative = 1'b1;
+        re_multiplicand = cosine_plus_sine;
+        re_negative = 1'b1;
+        im_multiplicand = cosine_minus_sine;
+        im_negative = 1'b1;
+      end
+      2'd2: begin
+        real_magnitude = 16'(cosine);
+        real_negative = 1'b1;
+        re_multiplicand = cosine_minus_sine;
+        re_negative = 1'b1;
+        im_multiplicand = cosine_plus_sine;
+        im_negative = 1'b0;
+      end
+      2'd3: begin
+        real_magnitude = 16'(sine);
+        real_negative = 1'b0;
+        re_multiplicand = cosine_plus_sine;
+        re_negative = 1'b0;
+        im_multiplicand = cosine_minus_sine;
+        im_negative = 1'b0;
+      end
+    endcase
+    if (unity) begin
+      real_magnitude = 16'd32768;
+    end
+  end
 
   // BOOTH DIGITS AND OPERANDS
   // Three-multiplier form: Re = W_re*(x_re + x_im) - x_im*(W_re + W_im) and

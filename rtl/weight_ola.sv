@@ -417,6 +417,8 @@ module weight_ola
   logic        ola_take;
   logic        ola_read;
   logic [10:0] stall_margin;       // time_left - ola_cnt
+  logic [10:0] margin_up;
+  logic [10:0] margin_down;
   logic        i_leave;
 
   assign blk = blocks[ola_cnt[8]];
@@ -461,9 +463,12 @@ module weight_ola
   // An I word would overwrite the word that overlap-add reads 256 words
   // earlier in the same order, so the engine waits until that read is issued.
   // The margin is counted in its own register instead of subtracted, because
-  // eng_adv and the decisions behind it wait on this stall.
+  // eng_adv and the decisions behind it wait on this stall. Both of its next
+  // values are formed ahead, so eng_adv and ola_take only select one.
   assign i_leave = eng_adv && eng_out_valid && eng_out_type == PASS_I;
   assign ola_stall = eng_out_valid && eng_out_type == PASS_I && stall_margin[10:8] != 3'd0;
+  assign margin_up = stall_margin + 11'd1;
+  assign margin_down = stall_margin - 11'd1;
 
   always_ff @(posedge clk) begin
     if (eng_adv && eng_out_valid && eng_out_type == PASS_I && eng_out_pos == 8'd0) begin
@@ -512,7 +517,11 @@ module weight_ola
       if (ola_take) begin
         ola_cnt <= ola_cnt + 11'd1;
       end
-      stall_margin <= stall_margin + {10'd0, i_leave} - {10'd0, ola_take};
+      if (i_leave && !ola_take) begin
+        stall_margin <= margin_up;
+      end else if (ola_take && !i_leave) begin
+        stall_margin <= margin_down;
+      end
       if (ola_take && n == 8'd255) begin
         tail_valid[blk.ch] <= !blk.close;
       end
