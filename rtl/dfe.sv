@@ -119,19 +119,24 @@ module dfe
 
   // SLOT CONTROL
   // A symbol takes three cycles: filter products (A), sum, slicer and error (B), update products
-  // (C). The next symbol is accepted in C, so its A follows at once, while the update of the C
-  // symbol is stepped into the coefficients in front of the multipliers in that same cycle.
+  // (C). The next symbol is accepted in C, so its A follows at once. The feedforward step of a
+  // training slot is formed from its update products in the cycle after C and held for the
+  // channel, and it is added to the coefficients in cycle B of the channel's next symbol.
   logic              stage_a;
   logic              stage_b;
   logic              stage_c;
   logic              slot_ch;
   logic              slicer_ch;              // slot channel again, for cycle B only
+  logic [1:0]        history_shift;          // cycle B, one bit a channel
   logic              slot_train;
   logic              slot_first;
   logic              slot_last;
-  logic              update_train;           // cycle C of a training slot
-  logic              step_valid;             // the last slot's update is applied in this cycle
-  logic              step_ch;
+  logic [1:0]        constellation;
+  logic [4:0]        mu_fb;
+  logic              form_valid;             // a training slot's step is formed in this cycle
+  logic              form_ch;
+  logic [4:0]        form_mu;
+  logic [1:0]        pending;                // a held step waits for the channel's next symbol
 
   logic [1:0]        reserved;               // symbols accepted and not yet in the symbol FIFO
   logic              last_ch;
@@ -143,17 +148,22 @@ module dfe
   logic [5:0]        accept_index;
   logic [5:0]        preamble_length;
   logic [31:0]       accept_cfg;
+  logic [31:0]       slot_cfg;
   logic [1:0]        clear;
   logic              written;
-  logic              bypass;                 // the slot uses the coefficients stepped in this cycle
-  logic              accept_stepped;
+  logic              load_error;             // cycle B of a training slot
+  logic              update_train;           // cycle C of a training slot
+  logic              accept_stepped;         // accepted in the update cycle of its own channel
+  logic [1:0]        add_load;
 
   assign free = !stage_a && !stage_b;
 
   // A first symbol clears its channel's state at the same edge at which the C slot of the
-  // channel's previous symbol ends, after that slot has read it.
+  // channel's previous symbol ends, after that slot has read it. A step formed from that slot
+  // is dropped.
   for (genvar ch = 0; ch < 2; ch++) begin : g_clear
     assign clear[ch] = accept && accept_first && accept_ch == 1'(ch);
+    assign add_load[ch] = history_shift[ch] && pending[ch];
   end
 
   assign accept = free && (reserved != 2'd2) && (pair_valid != 2'b00);
@@ -163,16 +173,18 @@ module dfe
   assign accept_cfg = eq_cfg[accept_ch];
   assign preamble_length = (accept_cfg[21:16] > 6'(PREAMBLE_MAX)) ? 6'(PREAMBLE_MAX) : accept_cfg[21:16];
   assign accept_train = accept_index < preamble_length;
-  assign accept_stepped = step_valid && step_ch == accept_ch;
+  assign slot_cfg = eq_cfg[slot_ch];
+  assign load_error = stage_b && slot_train;
+  assign update_train = stage_c && slot_train;
+  assign accept_stepped = update_train && slot_ch == accept_ch;
 
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
       stage_a <= 1'b0;
       stage_b <= 1'b0;
       stage_c <= 1'b0;
-      update_train <= 1'b0;
-      step_valid <= 1'b0;
-      bypass <= 1'b0;
+      form_valid <= 1'b0;
+      pending <= 2'b00;
       reserved <= 2'd0;
       last_ch <= 1'b0;
       symbol_count <= '0;
@@ -180,10 +192,18 @@ module dfe
       stage_a <= accept;
       stage_b <= stage_a;
       stage_c <= stage_b;
-      update_train <= stage_b && slot_train;
-      step_valid <= stage_c && slot_train && !clear[slot_ch];
-      bypass <= accept && stage_c && slot_train && slot_ch == accept_ch && !accept_first;
+      form_valid <= update_train && !clear[slot_ch];
       reserved <= reserved + 2'(accept) - 2'(written);
+
+      for (int ch = 0; ch < 2; ch++) begin
+        if (clear[ch]) begin
+          pending[ch] <= 1'b0;
+        end else if (form_valid && form_ch == 1'(ch)) begin
+          pending[ch] <= 1'b1;
+        end else if (add_load[ch]) begin
+          pending[ch] <= 1'b0;
+        end
+      end
 
       if (accept) begin
         last_ch <= accept_ch;
@@ -198,31 +218,40 @@ module dfe
       slot_train <= accept_train;
       slot_first <= accept_first;
       slot_last <= pair_last[accept_ch];
+      constellation <= accept_cfg[1:0];
+      mu_fb <= accept_cfg[14:10];
       pre_ch <= accept_ch;
       pre_idx <= accept_index[4:0];
     end
     if (stage_a) begin
       slicer_ch <= slot_ch;
     end
+    history_shift <= stage_a ? {slot_ch, !slot_ch} : 2'b00;
     if (stage_c) begin
-      step_ch <= slot_ch;
+      form_ch <= slot_ch;
+      form_mu <= slot_cfg[8:4];
     end
   end
 
   // CLOCK GATES
   logic [1:0]        sample_load;
   logic [1:0]        coef_load;
+  logic [1:0]        feedback_load;
+  logic [1:0]        step_load;
   logic [1:0]        sample_clk;
   logic [1:0]        coef_clk;
+  logic [1:0]        feedback_clk;
+  logic [1:0]        step_clk;
   logic              product_clk;
   logic              operand_clk;
-  logic              update_clk;
+  logic              weight_clk;
   logic              filter_clk;
-  logic              error_clk;
 
   for (genvar ch = 0; ch < 2; ch++) begin : g_gate
     assign sample_load[ch] = accept && accept_ch == 1'(ch);
-    assign coef_load[ch] = clear[ch] || (step_valid && step_ch == 1'(ch));
+    assign coef_load[ch] = clear[ch] || add_load[ch];
+    assign feedback_load[ch] = clear[ch] || (update_train && slot_ch == 1'(ch));
+    assign step_load[ch] = form_valid && form_ch == 1'(ch);
 
     clock_gate u_sample_gate (
       .clk     (hclk),
@@ -237,6 +266,20 @@ module dfe
       .test_en (scan_en),
       .gclk    (coef_clk[ch])
     );
+
+    clock_gate u_feedback_gate (
+      .clk     (hclk),
+      .en      (feedback_load[ch]),
+      .test_en (scan_en),
+      .gclk    (feedback_clk[ch])
+    );
+
+    clock_gate u_step_gate (
+      .clk     (hclk),
+      .en      (step_load[ch]),
+      .test_en (scan_en),
+      .gclk    (step_clk[ch])
+    );
   end
 
   clock_gate u_operand_gate (
@@ -246,18 +289,18 @@ module dfe
     .gclk    (operand_clk)
   );
 
-  clock_gate u_product_gate (
+  clock_gate u_weight_gate (
     .clk     (hclk),
-    .en      (stage_a || (stage_c && slot_train)),
+    .en      (accept || load_error),
     .test_en (scan_en),
-    .gclk    (product_clk)
+    .gclk    (weight_clk)
   );
 
-  clock_gate u_update_gate (
+  clock_gate u_product_gate (
     .clk     (hclk),
-    .en      (update_train),
+    .en      (stage_a || update_train),
     .test_en (scan_en),
-    .gclk    (update_clk)
+    .gclk    (product_clk)
   );
 
   clock_gate u_filter_gate (
@@ -267,31 +310,14 @@ module dfe
     .gclk    (filter_clk)
   );
 
-  clock_gate u_error_gate (
-    .clk     (hclk),
-    .en      (stage_b && slot_train),
-    .test_en (scan_en),
-    .gclk    (error_clk)
-  );
-
   // ERROR
-  logic signed [15:0] error_re;
-  logic signed [15:0] error_im;
+  // The error goes straight into the operand registers of the taps and the feedback units.
   logic signed [15:0] new_error_re;
   logic signed [15:0] new_error_im;
-  logic signed [16:0] error_sum;
-
-  always_ff @(posedge error_clk) begin
-    error_re <= new_error_re;
-    error_im <= new_error_im;
-  end
-
-  assign error_sum = 17'(error_re) + 17'(error_im);
 
   // FEEDFORWARD TAPS
   logic [31:0]        accept_late;
   logic [31:0]        accept_early;
-  logic [31:0]        slot_cfg;
   logic signed [15:0] feed_re [FF_TAPS];
   logic signed [16:0] feed_diff [FF_TAPS];
   logic signed [16:0] feed_sum [FF_TAPS];
@@ -301,8 +327,6 @@ module dfe
   logic signed [31:0] product_a [FF_TAPS];
   logic signed [31:0] product_b [FF_TAPS];
   logic signed [31:0] product_c [FF_TAPS];
-
-  assign slot_cfg = eq_cfg[slot_ch];
 
   // x[0] is the late sample and x[1] the on-time one. A first symbol starts from an empty line.
   assign accept_late = pair_late[accept_ch];
@@ -324,30 +348,29 @@ module dfe
     dfe_tap #(
       .INIT_RE ((i == 1) ? 16'sd16384 : 16'sd0)
     ) u_tap (
-      .sample_clk  (sample_clk),
-      .coef_clk    (coef_clk),
-      .product_clk (product_clk),
-      .operand_clk (operand_clk),
-      .shift_ch    (accept_ch),
-      .feed_re     (feed_re[i]),
-      .feed_diff   (feed_diff[i]),
-      .feed_sum    (feed_sum[i]),
-      .pass_re     (pass_re[i]),
-      .pass_diff   (pass_diff[i]),
-      .pass_sum    (pass_sum[i]),
-      .accept_first   (accept_first),
-      .accept_stepped (accept_stepped),
-      .update      (stage_c),
-      .bypass      (bypass),
-      .err_re      (error_re),
-      .err_im      (error_im),
-      .err_sum     (error_sum),
-      .clear       (clear),
-      .step_ch     (step_ch),
-      .mu          (slot_cfg[8:4]),
-      .product_a   (product_a[i]),
-      .product_b   (product_b[i]),
-      .product_c   (product_c[i])
+      .sample_clk   (sample_clk),
+      .coef_clk     (coef_clk),
+      .step_clk     (step_clk),
+      .product_clk  (product_clk),
+      .operand_clk  (operand_clk),
+      .weight_clk   (weight_clk),
+      .shift_ch     (accept_ch),
+      .feed_re      (feed_re[i]),
+      .feed_diff    (feed_diff[i]),
+      .feed_sum     (feed_sum[i]),
+      .pass_re      (pass_re[i]),
+      .pass_diff    (pass_diff[i]),
+      .pass_sum     (pass_sum[i]),
+      .accept_first (accept_first),
+      .load_error   (stage_b),
+      .err_re       (new_error_re),
+      .err_im       (new_error_im),
+      .clear        (clear),
+      .add_ch       (slicer_ch),
+      .mu           (form_mu),
+      .product_a    (product_a[i]),
+      .product_b    (product_b[i]),
+      .product_c    (product_c[i])
     );
   end
 
@@ -366,44 +389,44 @@ module dfe
   logic [1:0]         term_im_carry;
 
   dfe_feedback u_feedback (
-    .hclk          (hclk),
-    .coef_clk      (coef_clk),
-    .update_clk    (update_clk),
-    .filter_clk    (filter_clk),
-    .clear         (clear),
-    .slot_ch       (slot_ch),
-    .slicer_ch     (slicer_ch),
-    .update        (update_train),
-    .bypass        (bypass),
-    .err_re        (error_re),
-    .err_im        (error_im),
-    .step_ch       (step_ch),
-    .mu            (slot_cfg[14:10]),
-    .shift         (stage_b),
-    .level_re      (level_re),
-    .level_im      (level_im),
-    .rest_re       (rest_re),
-    .rest_im       (rest_im),
-    .newest_re     (newest_re),
-    .newest_im     (newest_im),
-    .term_re_a     (term_re_a),
-    .term_re_b     (term_re_b),
-    .term_im_a     (term_im_a),
-    .term_im_b     (term_im_b),
-    .term_re_carry (term_re_carry),
-    .term_im_carry (term_im_carry)
+    .hclk           (hclk),
+    .coef_clk       (feedback_clk),
+    .value_clk      (weight_clk),
+    .filter_clk     (filter_clk),
+    .clear          (clear),
+    .accept_ch      (accept_ch),
+    .accept_first   (accept_first),
+    .accept_stepped (accept_stepped),
+    .slot_ch        (slot_ch),
+    .load_error     (stage_b),
+    .err_re         (new_error_re),
+    .err_im         (new_error_im),
+    .mu             (mu_fb),
+    .shift          (history_shift),
+    .level_re       (level_re),
+    .level_im       (level_im),
+    .rest_re        (rest_re),
+    .rest_im        (rest_im),
+    .newest_re      (newest_re),
+    .newest_im      (newest_im),
+    .term_re_a      (term_re_a),
+    .term_re_b      (term_re_b),
+    .term_im_a      (term_im_a),
+    .term_im_b      (term_im_b),
+    .term_re_carry  (term_re_carry),
+    .term_im_carry  (term_im_carry)
   );
 
   // SUM TREE
   // The held products, the rounding constant and every feedback term are summed at the weight
   // 2^14, so y = sat16(total >>> 14). The rows of x_r*(c_r+c_i) are common to both components and
-  // are reduced once, alongside the first levels of each component's own rows, so no row passes
-  // more full-adder levels than in one tree a component. Product a is formed less one and b plus
-  // one, so the imaginary rows need no correction, and the real part gets +1 a tap for a and the
-  // inverted c together. Each inverted feedback row gets its +2^14 through the constant row. The
-  // sum stays below 2^37 in magnitude.
+  // are reduced once, alongside the first levels of each component's own rows. Product a is formed
+  // less one and b plus one, so the imaginary rows need no correction, and the real part gets +1
+  // a tap for a and the inverted c together. The inverted rest row gets its +2^14 through the
+  // constant row. The sum stays below 2^37 in magnitude.
   localparam int TREE_W = 38;
-  localparam int OWN_ROWS = FF_TAPS + 4;
+  localparam int OWN_ROWS = FF_TAPS + 2;
+  localparam int LATE_ROWS = 3;
   localparam logic [13:0] ROUND_RE = 14'((1 << 13) + FF_TAPS);
   localparam logic [13:0] ROUND_IM = 14'(1 << 13);
 
@@ -433,14 +456,16 @@ module dfe
 
   localparam int OWN_LEFT = rows_after(OWN_ROWS, levels_to_two(FF_TAPS));
 
-  logic [FF_TAPS-1:0][TREE_W-1:0]  rows_shared;
-  logic [OWN_ROWS-1:0][TREE_W-1:0] rows_re;
-  logic [OWN_ROWS-1:0][TREE_W-1:0] rows_im;
-  logic [1:0][TREE_W-1:0]          shared;
-  logic [OWN_LEFT-1:0][TREE_W-1:0] part_re;
-  logic [OWN_LEFT-1:0][TREE_W-1:0] part_im;
-  logic [1:0][TREE_W-1:0]          reduced_re;
-  logic [1:0][TREE_W-1:0]          reduced_im;
+  logic [FF_TAPS-1:0][TREE_W-1:0]   rows_shared;
+  logic [OWN_ROWS-1:0][TREE_W-1:0]  rows_re;
+  logic [OWN_ROWS-1:0][TREE_W-1:0]  rows_im;
+  logic [LATE_ROWS-1:0][TREE_W-1:0] late_re;
+  logic [LATE_ROWS-1:0][TREE_W-1:0] late_im;
+  logic [1:0][TREE_W-1:0]           shared;
+  logic [OWN_LEFT-1:0][TREE_W-1:0]  part_re;
+  logic [OWN_LEFT-1:0][TREE_W-1:0]  part_im;
+  logic [1:0][TREE_W-1:0]           reduced_re;
+  logic [1:0][TREE_W-1:0]           reduced_im;
   logic [TREE_W-1:0]  total_re;
   logic [TREE_W-1:0]  total_im;
 
@@ -452,13 +477,18 @@ module dfe
   end
 
   assign rows_re[FF_TAPS] = {~rest_re, 14'd0};
-  assign rows_re[FF_TAPS+1] = {3'd0, ~term_re_a[20], term_re_a[19:0], 14'd0};
-  assign rows_re[FF_TAPS+2] = {3'd0, ~term_re_b[20], term_re_b[19:0], 14'd0};
-  assign rows_re[FF_TAPS+3] = SIGN_WEIGHTS | {22'd0, 2'd1 + term_re_carry, ROUND_RE};
+  assign rows_re[FF_TAPS+1] = SIGN_WEIGHTS | {22'd0, 2'd1, ROUND_RE};
   assign rows_im[FF_TAPS] = {~rest_im, 14'd0};
-  assign rows_im[FF_TAPS+1] = {3'd0, ~term_im_a[20], term_im_a[19:0], 14'd0};
-  assign rows_im[FF_TAPS+2] = {3'd0, ~term_im_b[20], term_im_b[19:0], 14'd0};
-  assign rows_im[FF_TAPS+3] = SIGN_WEIGHTS | {22'd0, 2'd1 + term_im_carry, ROUND_IM};
+  assign rows_im[FF_TAPS+1] = SIGN_WEIGHTS | {22'd0, 2'd1, ROUND_IM};
+
+  // The terms of b[0]*l[0] come last in the loop through the slicer, so they join the last
+  // reduction instead of passing the whole tree.
+  assign late_re[0] = {3'd0, ~term_re_a[20], term_re_a[19:0], 14'd0};
+  assign late_re[1] = {3'd0, ~term_re_b[20], term_re_b[19:0], 14'd0};
+  assign late_re[2] = {22'd0, term_re_carry, 14'd0};
+  assign late_im[0] = {3'd0, ~term_im_a[20], term_im_a[19:0], 14'd0};
+  assign late_im[1] = {3'd0, ~term_im_b[20], term_im_b[19:0], 14'd0};
+  assign late_im[2] = {22'd0, term_im_carry, 14'd0};
 
   dfe_csa_tree #(.ROWS(FF_TAPS), .W(TREE_W)) u_tree_shared (
     .rows    (rows_shared),
@@ -475,13 +505,13 @@ module dfe
     .reduced (part_im)
   );
 
-  dfe_csa_tree #(.ROWS(OWN_LEFT + 2), .W(TREE_W)) u_tree_re (
-    .rows    ({shared, part_re}),
+  dfe_csa_tree #(.ROWS(LATE_ROWS + OWN_LEFT + 2), .W(TREE_W)) u_tree_re (
+    .rows    ({late_re, shared, part_re}),
     .reduced (reduced_re)
   );
 
-  dfe_csa_tree #(.ROWS(OWN_LEFT + 2), .W(TREE_W)) u_tree_im (
-    .rows    ({shared, part_im}),
+  dfe_csa_tree #(.ROWS(LATE_ROWS + OWN_LEFT + 2), .W(TREE_W)) u_tree_im (
+    .rows    ({late_im, shared, part_im}),
     .reduced (reduced_im)
   );
 
@@ -555,15 +585,10 @@ module dfe
   end
 
   // SLICER AND ERROR
-  logic [31:0]        slicer_cfg;
-  logic [1:0]         constellation;
   logic signed [4:0]  decision_re;
   logic signed [4:0]  decision_im;
   logic signed [22:0] diff_re;
   logic signed [22:0] diff_im;
-
-  assign slicer_cfg = eq_cfg[slicer_ch];
-  assign constellation = slicer_cfg[1:0];
 
   dfe_slicer u_slicer_re (
     .value         (soft_re),

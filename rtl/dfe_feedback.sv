@@ -2,29 +2,28 @@
 module dfe_feedback (
   input  logic               hclk,
   input  logic [1:0]         coef_clk,        // gated, per channel
-  input  logic               update_clk,      // gated
+  input  logic               value_clk,       // gated, a symbol accepted or a training error formed
   input  logic               filter_clk,      // gated
 
   input  logic [1:0]         clear,           // first symbol of the channel accepted
-
+  input  logic               accept_ch,
+  input  logic               accept_first,
+  input  logic               accept_stepped,  // accepted in the update cycle of its own channel
   input  logic               slot_ch,
-  input  logic               slicer_ch,       // slot channel in cycle B
-  input  logic               update,          // update cycle of a training slot, else filter cycle
-  input  logic               bypass,          // the slot channel's coefficients are being stepped
+
+  input  logic               load_error,      // the operands take the error and conj(l)
   input  logic signed [15:0] err_re,
   input  logic signed [15:0] err_im,
-
-  input  logic               step_ch,
   input  logic [4:0]         mu,              // MU_FB of the slot channel
 
   // History shift at the slicer
-  input  logic               shift,
+  input  logic [1:0]         shift,           // per channel
   input  logic signed [4:0]  level_re,
   input  logic signed [4:0]  level_im,
 
   output logic signed [23:0] rest_re,         // sum of b[j]*l[j] for j = 1 to 3
   output logic signed [23:0] rest_im,
-  output logic signed [4:0]  newest_re,       // l[0] of the slot channel
+  output logic signed [4:0]  newest_re,       // l[0] of the slot symbol
   output logic signed [4:0]  newest_im,
   output logic [20:0]        term_re_a,       // b[0]*l[0] terms as selected multiples,
   output logic [20:0]        term_re_b,       // inverted where the term is subtracted
@@ -36,8 +35,8 @@ module dfe_feedback (
 
   localparam int TAPS = 4;
 
-  logic [1:0][TAPS:0][4:0]    history_re;      // l[0..3] and the level that just left
-  logic [1:0][TAPS:0][4:0]    history_im;
+  logic [1:0][TAPS-1:0][4:0]  history_re;      // l[0..3]
+  logic [1:0][TAPS-1:0][4:0]  history_im;
   logic [1:0][TAPS-1:0][15:0] coef_re;
   logic [1:0][TAPS-1:0][15:0] coef_im;
 
@@ -52,126 +51,130 @@ module dfe_feedback (
   endfunction
 
   // DECISION HISTORY
-  // The update of a symbol still needs its own levels, so one extra level is kept behind l[3].
   for (genvar ch = 0; ch < 2; ch++) begin : g_history
     always_ff @(posedge hclk) begin
       if (clear[ch]) begin
         history_re[ch] <= '0;
         history_im[ch] <= '0;
-      end else if (shift && slicer_ch == 1'(ch)) begin
-        history_re[ch] <= {history_re[ch][TAPS-1:0], level_re};
-        history_im[ch] <= {history_im[ch][TAPS-1:0], level_im};
+      end else if (shift[ch]) begin
+        history_re[ch] <= {history_re[ch][TAPS-2:0], level_re};
+        history_im[ch] <= {history_im[ch][TAPS-2:0], level_im};
       end
     end
   end
 
-  logic [TAPS:0][4:0]    slot_history_re;
-  logic [TAPS:0][4:0]    slot_history_im;
-  logic [TAPS-1:0][15:0] slot_coef_re;
-  logic [TAPS-1:0][15:0] slot_coef_im;
-  logic [TAPS-1:0][15:0] step_coef_re;
-  logic [TAPS-1:0][15:0] step_coef_im;
+  // SLOT OPERANDS
+  // The slot's levels and coefficients are taken when the symbol is accepted, so the level
+  // products start from registers. When its error is formed, the same registers take e and
+  // conj(l) for the update.
+  logic [TAPS-1:0][4:0]  slot_level_re;
+  logic [TAPS-1:0][4:0]  slot_level_im;
+  logic [TAPS-1:0][15:0] value_re;
+  logic [TAPS-1:0][15:0] value_im;
+  logic signed [15:0]    stepped_re [TAPS];
+  logic signed [15:0]    stepped_im [TAPS];
+  logic [TAPS-1:0][15:0] accept_coef_re;
+  logic [TAPS-1:0][15:0] accept_coef_im;
 
-  assign slot_history_re = history_re[slot_ch];
-  assign slot_history_im = history_im[slot_ch];
-  assign slot_coef_re = coef_re[slot_ch];
-  assign slot_coef_im = coef_im[slot_ch];
-  assign step_coef_re = coef_re[step_ch];
-  assign step_coef_im = coef_im[step_ch];
+  assign accept_coef_re = coef_re[accept_ch];
+  assign accept_coef_im = coef_im[accept_ch];
 
-  logic [TAPS:0][4:0] slicer_history_re;
-  logic [TAPS:0][4:0] slicer_history_im;
-
-  assign slicer_history_re = history_re[slicer_ch];
-  assign slicer_history_im = history_im[slicer_ch];
+  always_ff @(posedge value_clk) begin
+    if (load_error) begin
+      for (int j = 0; j < TAPS; j++) begin
+        slot_level_im[j] <= 5'(-$signed(slot_level_im[j]));
+        value_re[j] <= err_re;
+        value_im[j] <= err_im;
+      end
+    end else begin
+      slot_level_re <= accept_first ? '0 : history_re[accept_ch];
+      slot_level_im <= accept_first ? '0 : history_im[accept_ch];
+      for (int j = 0; j < TAPS; j++) begin
+        if (accept_first) begin
+          value_re[j] <= 16'd0;
+          value_im[j] <= 16'd0;
+        end else if (accept_stepped) begin
+          value_re[j] <= stepped_re[j];
+          value_im[j] <= stepped_im[j];
+        end else begin
+          value_re[j] <= accept_coef_re[j];
+          value_im[j] <= accept_coef_im[j];
+        end
+      end
+    end
+  end
 
   // LEVEL PRODUCTS
-  // In the update cycle unit j forms e*conj(l[j]) from the levels of the slot symbol, which have
-  // moved one place down at the slicer. In the filter cycle units 1 to 3 form b[j]*l[j] with the
-  // coefficients just stepped.
-  logic [TAPS-1:0][17:0] held_re;              // step from e*conj(l[j]) of the last training symbol
-  logic [TAPS-1:0][17:0] held_im;
-  logic signed [15:0]    next_re [TAPS];
-  logic signed [15:0]    next_im [TAPS];
-  logic signed [15:0]    weight_re [TAPS];
-  logic signed [15:0]    weight_im [TAPS];
-  logic signed [20:0]    product_re [TAPS];
-  logic signed [20:0]    product_im [TAPS];
+  // In the filter cycle units 1 to 3 form b[j]*l[j]. In the update cycle every unit forms
+  // e*conj(l[j]) and steps b[j] of the slot channel.
+  logic [TAPS-1:0][15:0]      slot_coef_re;
+  logic [TAPS-1:0][15:0]      slot_coef_im;
+  logic [TAPS-1:0][1:0][23:0] product_rows_re;
+  logic [TAPS-1:0][1:0][23:0] product_rows_im;
+
+  assign slot_coef_re = coef_re[slot_ch];
+  assign slot_coef_im = coef_im[slot_ch];
 
   for (genvar j = 0; j < TAPS; j++) begin : g_tap
-    logic signed [15:0] value_re;
-    logic signed [15:0] value_im;
-    logic signed [4:0]  factor_re;
-    logic signed [4:0]  factor_im;
-    logic signed [18:0] total_re;
-    logic signed [18:0] total_im;
-    logic signed [17:0] step_re;
-    logic signed [17:0] step_im;
-
-    assign total_re = 19'($signed(step_coef_re[j])) - 19'($signed(held_re[j]));
-    assign total_im = 19'($signed(step_coef_im[j])) - 19'($signed(held_im[j]));
-    assign next_re[j] = sat16(total_re);
-    assign next_im[j] = sat16(total_im);
-
-    assign weight_re[j] = bypass ? next_re[j] : $signed(slot_coef_re[j]);
-    assign weight_im[j] = bypass ? next_im[j] : $signed(slot_coef_im[j]);
-
-    if (j == 0) begin : g_update_only
-      assign value_re = err_re;
-      assign value_im = err_im;
-      assign factor_re = $signed(slot_history_re[1]);
-      assign factor_im = -$signed(slot_history_im[1]);
-    end else begin : g_shared
-      assign value_re = update ? err_re : weight_re[j];
-      assign value_im = update ? err_im : weight_im[j];
-      assign factor_re = update ? $signed(slot_history_re[j+1]) : $signed(slot_history_re[j]);
-      assign factor_im = update ? -$signed(slot_history_im[j+1]) : $signed(slot_history_im[j]);
-    end
+    logic signed [20:0] product_re;
+    logic signed [20:0] product_im;
+    logic signed [17:0] clamped_re;
+    logic signed [17:0] clamped_im;
+    logic               round_re;
+    logic               round_im;
 
     dfe_level_product u_product (
-      .value_re   (value_re),
-      .value_im   (value_im),
-      .level_re   (factor_re),
-      .level_im   (factor_im),
-      .product_re (product_re[j]),
-      .product_im (product_im[j])
+      .value_re   ($signed(value_re[j])),
+      .value_im   ($signed(value_im[j])),
+      .level_re   ($signed(slot_level_re[j])),
+      .level_im   ($signed(slot_level_im[j])),
+      .product_re (product_re),
+      .product_im (product_im),
+      .rows_re    (product_rows_re[j]),
+      .rows_im    (product_rows_im[j])
     );
 
     dfe_step #(.W(21)) u_step_re (
-      .value (product_re[j]),
-      .shift (mu),
-      .step  (step_re)
+      .value   (product_re),
+      .shift   (mu),
+      .step    (),
+      .clamped (clamped_re),
+      .round   (round_re)
     );
 
     dfe_step #(.W(21)) u_step_im (
-      .value (product_im[j]),
-      .shift (mu),
-      .step  (step_im)
+      .value   (product_im),
+      .shift   (mu),
+      .step    (),
+      .clamped (clamped_im),
+      .round   (round_im)
     );
 
-    always_ff @(posedge update_clk) begin
-      held_re[j] <= step_re;
-      held_im[j] <= step_im;
-    end
+    // b - (t + round) = b + ~t + !round, with t the clamped step before rounding. A clamped t
+    // saturates the sum either way.
+    assign stepped_re[j] = sat16(19'($signed(slot_coef_re[j])) + 19'(~clamped_re) + 19'(!round_re));
+    assign stepped_im[j] = sat16(19'($signed(slot_coef_im[j])) + 19'(~clamped_im) + 19'(!round_im));
 
     for (genvar ch = 0; ch < 2; ch++) begin : g_coef
       always_ff @(posedge coef_clk[ch]) begin
-        coef_re[ch][j] <= clear[ch] ? 16'd0 : next_re[j];
-        coef_im[ch][j] <= clear[ch] ? 16'd0 : next_im[j];
+        coef_re[ch][j] <= clear[ch] ? 16'd0 : stepped_re[j];
+        coef_im[ch][j] <= clear[ch] ? 16'd0 : stepped_im[j];
       end
     end
   end
 
+  // REST OF THE FEEDBACK SUM
+  // The filter products join in carry-save form.
   logic [1:0][23:0] rest_reduced_re;
   logic [1:0][23:0] rest_reduced_im;
 
-  dfe_csa_tree #(.ROWS(3), .W(24)) u_rest_re (
-    .rows    ({24'(product_re[3]), 24'(product_re[2]), 24'(product_re[1])}),
+  dfe_csa_tree #(.ROWS(6), .W(24)) u_rest_re (
+    .rows    (product_rows_re[TAPS-1:1]),
     .reduced (rest_reduced_re)
   );
 
-  dfe_csa_tree #(.ROWS(3), .W(24)) u_rest_im (
-    .rows    ({24'(product_im[3]), 24'(product_im[2]), 24'(product_im[1])}),
+  dfe_csa_tree #(.ROWS(6), .W(24)) u_rest_im (
+    .rows    (product_rows_im[TAPS-1:1]),
     .reduced (rest_reduced_im)
   );
 
@@ -188,12 +191,12 @@ module dfe_feedback (
   logic [7:0][20:0] multiple_im;
 
   dfe_multiples u_multiples_re (
-    .value     (17'(weight_re[0])),
+    .value     (17'($signed(value_re[0]))),
     .multiples (next_multiple_re)
   );
 
   dfe_multiples u_multiples_im (
-    .value     (17'(weight_im[0])),
+    .value     (17'($signed(value_im[0]))),
     .multiples (next_multiple_im)
   );
 
@@ -209,15 +212,17 @@ module dfe_feedback (
   function automatic logic [20:0] pick(input logic [7:0][20:0] multiples,
                                        input logic signed [4:0] level,
                                        input logic invert);
-    logic [4:0]  magnitude;
+    logic [2:0]  index;
     logic [20:0] chosen;
-    magnitude = level[4] ? 5'(-level) : level;
-    chosen = (level == 5'sd0) ? 21'd0 : multiples[magnitude[3:1]];
+    // A level is odd or 0, so bits 3:1 of its magnitude are those of the level, inverted if it
+    // is negative.
+    index = level[4] ? ~level[3:1] : level[3:1];
+    chosen = (level == 5'sd0) ? 21'd0 : multiples[index];
     return invert ? ~chosen : chosen;
   endfunction
 
-  assign newest_re = $signed(slicer_history_re[0]);
-  assign newest_im = $signed(slicer_history_im[0]);
+  assign newest_re = $signed(slot_level_re[0]);
+  assign newest_im = $signed(slot_level_im[0]);
 
   // y_r = v_r - b_r*l_r + b_i*l_i and y_i = v_i - b_r*l_i - b_i*l_r, each with the sign of the level.
   logic invert_rr;

@@ -5,11 +5,15 @@ module dfe_level_product (
   input  logic signed [4:0]  level_re,        // odd, or 0, magnitude at most 15
   input  logic signed [4:0]  level_im,
   output logic signed [20:0] product_re,
-  output logic signed [20:0] product_im
+  output logic signed [20:0] product_im,
+  output logic [1:0][23:0]   rows_re,         // the same products in carry-save form
+  output logic [1:0][23:0]   rows_im
 );
 
-  // Each component is at most 2 * 15 * 2^15 in magnitude, so 21 bits hold it.
-  localparam int W = 21;
+  // Each component is at most 2 * 15 * 2^15 in magnitude, so 21 bits hold it. The rows are
+  // reduced at 24 bits, so that their sum is the product sign-extended to the width of the sums
+  // they join.
+  localparam int W = 24;
 
   // ROWS OF ONE REAL PRODUCT
   // Three radix-4 digits of the level, each 0, +-1 or +-2 times the value. A row carries its sign
@@ -48,7 +52,7 @@ module dfe_level_product (
     return level[4] && !level[3];
   endfunction
 
-  // -2^16, -2^18 and -2^20 for each of the two real products, modulo 2^21
+  // -2^16, -2^18 and -2^20 for each of the two real products, modulo 2^24
   localparam logic [W-1:0] SIGN_WEIGHTS = W'(-(64'd2 << 16) - (64'd2 << 18) - (64'd2 << 20));
 
   function automatic logic [W-1:0] constant_row(input logic signed [4:0] first,
@@ -60,29 +64,27 @@ module dfe_level_product (
   endfunction
 
   logic signed [4:0]  negated_im;
-  logic [6:0][W-1:0]  rows_re;
-  logic [6:0][W-1:0]  rows_im;
-  logic [1:0][W-1:0]  reduced_re;
-  logic [1:0][W-1:0]  reduced_im;
+  logic [6:0][W-1:0]  partial_re;
+  logic [6:0][W-1:0]  partial_im;
 
   // The real part subtracts value_im*level_im, taken as value_im*(-level_im).
   assign negated_im = -level_im;
-  assign rows_re = {constant_row(level_re, negated_im), booth_rows(value_im, negated_im),
-                    booth_rows(value_re, level_re)};
-  assign rows_im = {constant_row(level_im, level_re), booth_rows(value_im, level_re),
-                    booth_rows(value_re, level_im)};
+  assign partial_re = {constant_row(level_re, negated_im), booth_rows(value_im, negated_im),
+                       booth_rows(value_re, level_re)};
+  assign partial_im = {constant_row(level_im, level_re), booth_rows(value_im, level_re),
+                       booth_rows(value_re, level_im)};
 
   dfe_csa_tree #(.ROWS(7), .W(W)) u_tree_re (
-    .rows    (rows_re),
-    .reduced (reduced_re)
+    .rows    (partial_re),
+    .reduced (rows_re)
   );
 
   dfe_csa_tree #(.ROWS(7), .W(W)) u_tree_im (
-    .rows    (rows_im),
-    .reduced (reduced_im)
+    .rows    (partial_im),
+    .reduced (rows_im)
   );
 
-  assign product_re = $signed(reduced_re[0] + reduced_re[1]);
-  assign product_im = $signed(reduced_im[0] + reduced_im[1]);
+  assign product_re = 21'(rows_re[0] + rows_re[1]);
+  assign product_im = 21'(rows_im[0] + rows_im[1]);
 
 endmodule

@@ -18,13 +18,14 @@ module dfe_slicer (
     assign above[k-1] = (21'(magnitude) >= bounds[k-1]) && (k < (1 << constellation));
   end
 
-  always_comb begin
-    index = 3'd0;
-    for (int k = 0; k < 7; k++) begin
-      index = index + 3'(above[k]);
-    end
-  end
+  // The thresholds rise with k, so the comparisons form a thermometer code and its count needs
+  // no adders.
+  assign index[2] = above[3];
+  assign index[1] = (above[1] && !above[3]) || above[5];
+  assign index[0] = (above[0] && !above[1]) || (above[2] && !above[3]) || (above[4] && !above[5])
+                    || above[6];
 
-  assign level = value[15] ? -$signed({1'b0, index, 1'b1}) : $signed({1'b0, index, 1'b1});
+  // -(2i+1) is {1, ~i, 1} in two's complement, so the sign only inverts the index bits.
+  assign level = {value[15], index ^ {3{value[15]}}, 1'b1};
 
 endmodule

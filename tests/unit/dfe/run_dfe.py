@@ -115,7 +115,7 @@ def build(rtl_dir, work, simulator):
     binary = os.path.join(work, "obj", "Vtb_dfe")
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-DFUNCTIONAL", "-DUNIT_DELAY=#0", f"-GFF_TAPS={TAPS}", "--top-module", "tb_dfe",
-               "-Mdir", os.path.join(work, "obj"), "-j", "8"] + sources
+               "-Mdir", os.path.join(work, "obj"), "-j", "3"] + sources
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0 or not os.path.exists(binary):
         print(result.stdout[-3000:], result.stderr[-3000:])

@@ -187,12 +187,12 @@ module tb_dfe
   end
 
   // BACK-TO-BACK SLOTS
-  // Slots that start right after a training slot of their own channel, per channel, which use
-  // the coefficients stepped in the same cycle.
+  // Slots that start right after a training slot of their own channel, per channel, while that
+  // slot's step is still being formed.
   int back_to_back [2] = '{0, 0};
 
   always @(posedge hclk) begin
-    if (hrst_n && u_dfe.stage_a && u_dfe.step_valid && u_dfe.step_ch == u_dfe.slot_ch) begin
+    if (hrst_n && u_dfe.stage_a && u_dfe.form_valid && u_dfe.form_ch == u_dfe.slot_ch) begin
       back_to_back[u_dfe.slot_ch] <= back_to_back[u_dfe.slot_ch] + 1;
     end
   end
