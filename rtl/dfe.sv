@@ -319,30 +319,24 @@ module dfe
   logic [31:0]        accept_late;
   logic [31:0]        accept_early;
   logic signed [15:0] feed_re [FF_TAPS];
-  logic signed [16:0] feed_diff [FF_TAPS];
-  logic signed [16:0] feed_sum [FF_TAPS];
+  logic signed [15:0] feed_im [FF_TAPS];
   logic signed [15:0] pass_re [FF_TAPS];
-  logic signed [16:0] pass_diff [FF_TAPS];
-  logic signed [16:0] pass_sum [FF_TAPS];
-  logic signed [31:0] product_a [FF_TAPS];
-  logic signed [31:0] product_b [FF_TAPS];
-  logic signed [31:0] product_c [FF_TAPS];
+  logic signed [15:0] pass_im [FF_TAPS];
+  logic signed [32:0] product_re [FF_TAPS];
+  logic signed [32:0] product_im [FF_TAPS];
 
   // x[0] is the late sample and x[1] the on-time one. A first symbol starts from an empty line.
   assign accept_late = pair_late[accept_ch];
   assign accept_early = pair_early[accept_ch];
   assign feed_re[0] = accept_late[15:0];
-  assign feed_diff[0] = 17'($signed(accept_late[31:16])) - 17'($signed(accept_late[15:0]));
-  assign feed_sum[0] = 17'($signed(accept_late[15:0])) + 17'($signed(accept_late[31:16]));
+  assign feed_im[0] = accept_late[31:16];
   assign feed_re[1] = accept_early[15:0];
-  assign feed_diff[1] = 17'($signed(accept_early[31:16])) - 17'($signed(accept_early[15:0]));
-  assign feed_sum[1] = 17'($signed(accept_early[15:0])) + 17'($signed(accept_early[31:16]));
+  assign feed_im[1] = accept_early[31:16];
 
   for (genvar i = 0; i < FF_TAPS; i++) begin : g_tap
     if (i >= 2) begin : g_feed
       assign feed_re[i] = accept_first ? 16'sd0 : pass_re[i-2];
-      assign feed_diff[i] = accept_first ? 17'sd0 : pass_diff[i-2];
-      assign feed_sum[i] = accept_first ? 17'sd0 : pass_sum[i-2];
+      assign feed_im[i] = accept_first ? 16'sd0 : pass_im[i-2];
     end
 
     dfe_tap #(
@@ -356,27 +350,23 @@ module dfe
       .weight_clk   (weight_clk),
       .shift_ch     (accept_ch),
       .feed_re      (feed_re[i]),
-      .feed_diff    (feed_diff[i]),
-      .feed_sum     (feed_sum[i]),
+      .feed_im      (feed_im[i]),
       .pass_re      (pass_re[i]),
-      .pass_diff    (pass_diff[i]),
-      .pass_sum     (pass_sum[i]),
+      .pass_im      (pass_im[i]),
       .accept_first (accept_first),
       .load_error   (stage_b),
       .err_re       (new_error_re),
       .err_im       (new_error_im),
       .clear        (clear),
-      .add_ch       (slicer_ch),
       .mu           (form_mu),
-      .product_a    (product_a[i]),
-      .product_b    (product_b[i]),
-      .product_c    (product_c[i])
+      .product_re   (product_re[i]),
+      .product_im   (product_im[i])
     );
   end
 
   // FEEDBACK TAPS
-  logic signed [23:0] rest_re;
-  logic signed [23:0] rest_im;
+  logic [1:0][24:0]   rest_re;
+  logic [1:0][24:0]   rest_im;
   logic signed [4:0]  newest_re;
   logic signed [4:0]  newest_im;
   logic signed [4:0]  level_re;
@@ -391,6 +381,7 @@ module dfe
   dfe_feedback u_feedback (
     .hclk           (hclk),
     .coef_clk       (feedback_clk),
+    .operand_clk    (operand_clk),
     .value_clk      (weight_clk),
     .filter_clk     (filter_clk),
     .clear          (clear),
@@ -419,120 +410,93 @@ module dfe
 
   // SUM TREE
   // The held products, the rounding constant and every feedback term are summed at the weight
-  // 2^14, so y = sat16(total >>> 14). The rows of x_r*(c_r+c_i) are common to both components and
-  // are reduced once, alongside the first levels of each component's own rows. Product a is formed
-  // less one and b plus one, so the imaginary rows need no correction, and the real part gets +1
-  // a tap for a and the inverted c together. The inverted rest row gets its +2^14 through the
-  // constant row. The sum stays below 2^37 in magnitude.
-  localparam int TREE_W = 38;
-  localparam int OWN_ROWS = FF_TAPS + 2;
+  // 2^14, so y = sat16(total >>> 14). The sum stays below 2^37 in magnitude, and the tree is one
+  // bit wider, so that v = total >>> 14 less or plus a threshold still fits its 25 bits.
+  localparam int TREE_W = 39;
+  localparam int EARLY_ROWS = FF_TAPS + 3;
   localparam int LATE_ROWS = 3;
-  localparam logic [13:0] ROUND_RE = 14'((1 << 13) + FF_TAPS);
-  localparam logic [13:0] ROUND_IM = 14'(1 << 13);
+  localparam int HIGH_W = TREE_W - 14;
 
   // Rows carry their sign as an inverted top bit instead of its extension, and the constant row
-  // puts back the lost weights, -2^31 for each product row and -2^34 for each term row.
-  localparam logic [TREE_W-1:0] SIGN_WEIGHTS = TREE_W'(-(64'(2 * FF_TAPS) << 31) - (64'd1 << 35));
+  // puts back the lost weights, -2^32 for each product row and -2^34 for each term row. It also
+  // holds +2^15 for the two inverted rest rows and the rounding bit 2^13.
+  localparam logic [TREE_W-1:0] CONSTANT = TREE_W'(-(64'(FF_TAPS) << 32) - (64'd1 << 35) + (64'd1 << 15)
+                                                   + (64'd1 << 13));
 
-  function automatic int rows_after(input int rows, input int levels);
-    int count;
-    count = rows;
-    for (int level = 0; level < levels; level++) begin
-      if (count > 2) begin
-        count = 2 * (count / 3) + count % 3;
-      end
-    end
-    return count;
-  endfunction
+  logic [EARLY_ROWS-1:0][TREE_W-1:0] rows_re;
+  logic [EARLY_ROWS-1:0][TREE_W-1:0] rows_im;
+  logic [LATE_ROWS-1:0][TREE_W-1:0]  late_re;
+  logic [LATE_ROWS-1:0][TREE_W-1:0]  late_im;
+  logic [2:0][TREE_W-1:0]            early_re;
+  logic [2:0][TREE_W-1:0]            early_im;
+  logic [1:0][TREE_W-1:0]            reduced_re;
+  logic [1:0][TREE_W-1:0]            reduced_im;
+  logic [TREE_W-1:0]                 total_re;
+  logic [TREE_W-1:0]                 total_im;
 
-  function automatic int levels_to_two(input int rows);
-    int levels;
-    levels = 0;
-    while (rows_after(rows, levels) > 2) begin
-      levels++;
-    end
-    return levels;
-  endfunction
-
-  localparam int OWN_LEFT = rows_after(OWN_ROWS, levels_to_two(FF_TAPS));
-
-  logic [FF_TAPS-1:0][TREE_W-1:0]   rows_shared;
-  logic [OWN_ROWS-1:0][TREE_W-1:0]  rows_re;
-  logic [OWN_ROWS-1:0][TREE_W-1:0]  rows_im;
-  logic [LATE_ROWS-1:0][TREE_W-1:0] late_re;
-  logic [LATE_ROWS-1:0][TREE_W-1:0] late_im;
-  logic [1:0][TREE_W-1:0]           shared;
-  logic [OWN_LEFT-1:0][TREE_W-1:0]  part_re;
-  logic [OWN_LEFT-1:0][TREE_W-1:0]  part_im;
-  logic [1:0][TREE_W-1:0]           reduced_re;
-  logic [1:0][TREE_W-1:0]           reduced_im;
-  logic [TREE_W-1:0]  total_re;
-  logic [TREE_W-1:0]  total_im;
-
-  // Re(c*x) = x_r*(c_r+c_i) - c_i*(x_r+x_i), Im(c*x) = x_r*(c_r+c_i) + c_r*(x_i-x_r)
   for (genvar i = 0; i < FF_TAPS; i++) begin : g_row
-    assign rows_shared[i] = {6'd0, ~product_a[i][31], product_a[i][30:0]};
-    assign rows_re[i] = {6'd0, product_c[i][31], ~product_c[i][30:0]};
-    assign rows_im[i] = {6'd0, ~product_b[i][31], product_b[i][30:0]};
+    assign rows_re[i] = {(TREE_W - 33)'(0), ~product_re[i][32], product_re[i][31:0]};
+    assign rows_im[i] = {(TREE_W - 33)'(0), ~product_im[i][32], product_im[i][31:0]};
   end
 
-  assign rows_re[FF_TAPS] = {~rest_re, 14'd0};
-  assign rows_re[FF_TAPS+1] = SIGN_WEIGHTS | {22'd0, 2'd1, ROUND_RE};
-  assign rows_im[FF_TAPS] = {~rest_im, 14'd0};
-  assign rows_im[FF_TAPS+1] = SIGN_WEIGHTS | {22'd0, 2'd1, ROUND_IM};
+  assign rows_re[FF_TAPS] = {~rest_re[0], 14'd0};
+  assign rows_re[FF_TAPS+1] = {~rest_re[1], 14'd0};
+  assign rows_re[FF_TAPS+2] = CONSTANT;
+  assign rows_im[FF_TAPS] = {~rest_im[0], 14'd0};
+  assign rows_im[FF_TAPS+1] = {~rest_im[1], 14'd0};
+  assign rows_im[FF_TAPS+2] = CONSTANT;
 
-  // The terms of b[0]*l[0] come last in the loop through the slicer, so they join the last
-  // reduction instead of passing the whole tree.
-  assign late_re[0] = {3'd0, ~term_re_a[20], term_re_a[19:0], 14'd0};
-  assign late_re[1] = {3'd0, ~term_re_b[20], term_re_b[19:0], 14'd0};
-  assign late_re[2] = {22'd0, term_re_carry, 14'd0};
-  assign late_im[0] = {3'd0, ~term_im_a[20], term_im_a[19:0], 14'd0};
-  assign late_im[1] = {3'd0, ~term_im_b[20], term_im_b[19:0], 14'd0};
-  assign late_im[2] = {22'd0, term_im_carry, 14'd0};
+  // The terms of b[0]*l[0] come last in the loop through the slicer, so they join the reduced
+  // early rows instead of passing the whole tree.
+  assign late_re[0] = {(TREE_W - 35)'(0), ~term_re_a[20], term_re_a[19:0], 14'd0};
+  assign late_re[1] = {(TREE_W - 35)'(0), ~term_re_b[20], term_re_b[19:0], 14'd0};
+  assign late_re[2] = {(TREE_W - 16)'(0), term_re_carry, 14'd0};
+  assign late_im[0] = {(TREE_W - 35)'(0), ~term_im_a[20], term_im_a[19:0], 14'd0};
+  assign late_im[1] = {(TREE_W - 35)'(0), ~term_im_b[20], term_im_b[19:0], 14'd0};
+  assign late_im[2] = {(TREE_W - 16)'(0), term_im_carry, 14'd0};
 
-  dfe_csa_tree #(.ROWS(FF_TAPS), .W(TREE_W)) u_tree_shared (
-    .rows    (rows_shared),
-    .reduced (shared)
-  );
-
-  dfe_csa_tree #(.ROWS(OWN_ROWS), .W(TREE_W), .OUT_ROWS(OWN_LEFT)) u_part_re (
+  dfe_csa_tree #(.ROWS(EARLY_ROWS), .W(TREE_W), .OUT_ROWS(3)) u_early_re (
     .rows    (rows_re),
-    .reduced (part_re)
+    .reduced (early_re)
   );
 
-  dfe_csa_tree #(.ROWS(OWN_ROWS), .W(TREE_W), .OUT_ROWS(OWN_LEFT)) u_part_im (
+  dfe_csa_tree #(.ROWS(EARLY_ROWS), .W(TREE_W), .OUT_ROWS(3)) u_early_im (
     .rows    (rows_im),
-    .reduced (part_im)
+    .reduced (early_im)
   );
 
-  dfe_csa_tree #(.ROWS(LATE_ROWS + OWN_LEFT + 2), .W(TREE_W)) u_tree_re (
-    .rows    ({late_re, shared, part_re}),
+  dfe_csa_tree #(.ROWS(LATE_ROWS + 3), .W(TREE_W)) u_tree_re (
+    .rows    ({late_re, early_re}),
     .reduced (reduced_re)
   );
 
-  dfe_csa_tree #(.ROWS(LATE_ROWS + OWN_LEFT + 2), .W(TREE_W)) u_tree_im (
-    .rows    ({late_im, shared, part_im}),
+  dfe_csa_tree #(.ROWS(LATE_ROWS + 3), .W(TREE_W)) u_tree_im (
+    .rows    ({late_im, early_im}),
     .reduced (reduced_im)
   );
 
   assign total_re = reduced_re[0] + reduced_re[1];
   assign total_im = reduced_im[0] + reduced_im[1];
 
-  function automatic logic signed [15:0] sat16(input logic signed [23:0] value);
-    if (value > 24'sd32767) begin
+  function automatic logic signed [15:0] sat16(input logic signed [HIGH_W-1:0] value);
+    if (value > HIGH_W'(32767)) begin
       return 16'sh7fff;
-    end else if (value < -24'sd32768) begin
+    end else if (value < -HIGH_W'(32768)) begin
       return 16'sh8000;
     end else begin
       return 16'(value);
     end
   endfunction
 
-  logic signed [15:0] soft_re;
-  logic signed [15:0] soft_im;
+  logic signed [HIGH_W-1:0] value_re;    // v = total >>> 14
+  logic signed [HIGH_W-1:0] value_im;
+  logic signed [15:0]       soft_re;
+  logic signed [15:0]       soft_im;
 
-  assign soft_re = sat16($signed(total_re[TREE_W-1:14]));
-  assign soft_im = sat16($signed(total_im[TREE_W-1:14]));
+  assign value_re = $signed(total_re[TREE_W-1:14]);
+  assign value_im = $signed(total_im[TREE_W-1:14]);
+  assign soft_re = sat16(value_re);
+  assign soft_im = sat16(value_im);
 
   // LEVEL SPACING
   // The reference is scaled with the multiples of D in cycle A, and the slicer thresholds are
@@ -585,32 +549,60 @@ module dfe
   end
 
   // SLICER AND ERROR
+  // Thresholds and the error are judged on the two reduced rows, so the slicer and the error
+  // need no add of their own in series with the sum.
   logic signed [4:0]  decision_re;
   logic signed [4:0]  decision_im;
-  logic signed [22:0] diff_re;
-  logic signed [22:0] diff_im;
+  logic signed [15:0] error_re;
+  logic signed [15:0] error_im;
 
-  dfe_slicer u_slicer_re (
-    .value         (soft_re),
+  dfe_slicer #(.W(HIGH_W)) u_slicer_re (
+    .rows          (reduced_re),
+    .negative      (total_re[TREE_W-1]),
     .constellation (constellation),
     .bounds        (bounds),
-    .level         (decision_re)
+    .scaled        (scaled_re),
+    .level         (decision_re),
+    .error         (error_re)
   );
 
-  dfe_slicer u_slicer_im (
-    .value         (soft_im),
+  dfe_slicer #(.W(HIGH_W)) u_slicer_im (
+    .rows          (reduced_im),
+    .negative      (total_im[TREE_W-1]),
     .constellation (constellation),
     .bounds        (bounds),
-    .level         (decision_im)
+    .scaled        (scaled_im),
+    .level         (decision_im),
+    .error         (error_im)
   );
 
   assign level_re = slot_train ? ref_re : decision_re;
   assign level_im = slot_train ? ref_im : decision_im;
 
-  assign diff_re = 23'(scaled_re) - 23'(soft_re);
-  assign diff_im = 23'(scaled_im) - 23'(soft_im);
-  assign new_error_re = (diff_re > 23'sd32767) ? 16'sh7fff : (diff_re < -23'sd32768) ? 16'sh8000 : 16'(diff_re);
-  assign new_error_im = (diff_im > 23'sd32767) ? 16'sh7fff : (diff_im < -23'sd32768) ? 16'sh8000 : 16'(diff_im);
+  // The error of an unsaturated value comes from the rows, and that of a saturated one from
+  // the clamped value.
+  function automatic logic signed [15:0] clamp_error(input logic signed [21:0] scaled,
+                                                     input logic signed [HIGH_W-1:0] value,
+                                                     input logic signed [15:0] from_rows);
+    logic signed [22:0] difference;
+    if (value > HIGH_W'(32767)) begin
+      difference = 23'(scaled) - 23'sd32767;
+    end else if (value < -HIGH_W'(32768)) begin
+      difference = 23'(scaled) + 23'sd32768;
+    end else begin
+      return from_rows;
+    end
+    if (difference > 23'sd32767) begin
+      return 16'sh7fff;
+    end else if (difference < -23'sd32768) begin
+      return 16'sh8000;
+    end else begin
+      return 16'(difference);
+    end
+  endfunction
+
+  assign new_error_re = clamp_error(scaled_re, value_re, error_re);
+  assign new_error_im = clamp_error(scaled_im, value_im, error_im);
 
   // SYMBOL OUT
   // Soft symbols wait in a two-entry queue. A symbol is accepted only while fewer than two are

@@ -2,6 +2,7 @@
 module dfe_feedback (
   input  logic               hclk,
   input  logic [1:0]         coef_clk,        // gated, per channel
+  input  logic               operand_clk,     // gated, a symbol accepted
   input  logic               value_clk,       // gated, a symbol accepted or a training error formed
   input  logic               filter_clk,      // gated
 
@@ -21,8 +22,8 @@ module dfe_feedback (
   input  logic signed [4:0]  level_re,
   input  logic signed [4:0]  level_im,
 
-  output logic signed [23:0] rest_re,         // sum of b[j]*l[j] for j = 1 to 3
-  output logic signed [23:0] rest_im,
+  output logic [1:0][24:0]   rest_re,         // sum of b[j]*l[j] for j = 1 to 3, in carry-save form
+  output logic [1:0][24:0]   rest_im,
   output logic signed [4:0]  newest_re,       // l[0] of the slot symbol
   output logic signed [4:0]  newest_im,
   output logic [20:0]        term_re_a,       // b[0]*l[0] terms as selected multiples,
@@ -40,10 +41,10 @@ module dfe_feedback (
   logic [1:0][TAPS-1:0][15:0] coef_re;
   logic [1:0][TAPS-1:0][15:0] coef_im;
 
-  function automatic logic signed [15:0] sat16(input logic signed [18:0] value);
-    if (value > 19'sd32767) begin
+  function automatic logic signed [15:0] sat22(input logic signed [21:0] value);
+    if (value > 22'sd32767) begin
       return 16'sh7fff;
-    end else if (value < -19'sd32768) begin
+    end else if (value < -22'sd32768) begin
       return 16'sh8000;
     end else begin
       return 16'(value);
@@ -75,9 +76,13 @@ module dfe_feedback (
   logic signed [15:0]    stepped_im [TAPS];
   logic [TAPS-1:0][15:0] accept_coef_re;
   logic [TAPS-1:0][15:0] accept_coef_im;
+  logic [TAPS-1:0][4:0]  accept_level_re;
+  logic [TAPS-1:0][4:0]  accept_level_im;
 
   assign accept_coef_re = coef_re[accept_ch];
   assign accept_coef_im = coef_im[accept_ch];
+  assign accept_level_re = history_re[accept_ch];
+  assign accept_level_im = history_im[accept_ch];
 
   always_ff @(posedge value_clk) begin
     if (load_error) begin
@@ -87,8 +92,8 @@ module dfe_feedback (
         value_im[j] <= err_im;
       end
     end else begin
-      slot_level_re <= accept_first ? '0 : history_re[accept_ch];
-      slot_level_im <= accept_first ? '0 : history_im[accept_ch];
+      slot_level_re <= accept_first ? '0 : accept_level_re;
+      slot_level_im <= accept_first ? '0 : accept_level_im;
       for (int j = 0; j < TAPS; j++) begin
         if (accept_first) begin
           value_re[j] <= 16'd0;
@@ -109,8 +114,8 @@ module dfe_feedback (
   // e*conj(l[j]) and steps b[j] of the slot channel.
   logic [TAPS-1:0][15:0]      slot_coef_re;
   logic [TAPS-1:0][15:0]      slot_coef_im;
-  logic [TAPS-1:0][1:0][23:0] product_rows_re;
-  logic [TAPS-1:0][1:0][23:0] product_rows_im;
+  logic [TAPS-1:0][1:0][24:0] product_rows_re;
+  logic [TAPS-1:0][1:0][24:0] product_rows_im;
 
   assign slot_coef_re = coef_re[slot_ch];
   assign slot_coef_im = coef_im[slot_ch];
@@ -118,10 +123,8 @@ module dfe_feedback (
   for (genvar j = 0; j < TAPS; j++) begin : g_tap
     logic signed [20:0] product_re;
     logic signed [20:0] product_im;
-    logic signed [17:0] clamped_re;
-    logic signed [17:0] clamped_im;
-    logic               round_re;
-    logic               round_im;
+    logic signed [21:0] halved_re;
+    logic signed [21:0] halved_im;
 
     dfe_level_product u_product (
       .value_re   ($signed(value_re[j])),
@@ -134,26 +137,12 @@ module dfe_feedback (
       .rows_im    (product_rows_im[j])
     );
 
-    dfe_step #(.W(21)) u_step_re (
-      .value   (product_re),
-      .shift   (mu),
-      .step    (),
-      .clamped (clamped_re),
-      .round   (round_re)
-    );
-
-    dfe_step #(.W(21)) u_step_im (
-      .value   (product_im),
-      .shift   (mu),
-      .step    (),
-      .clamped (clamped_im),
-      .round   (round_im)
-    );
-
-    // b - (t + round) = b + ~t + !round, with t the clamped step before rounding. A clamped t
-    // saturates the sum either way.
-    assign stepped_re[j] = sat16(19'($signed(slot_coef_re[j])) + 19'(~clamped_re) + 19'(!round_re));
-    assign stepped_im[j] = sat16(19'($signed(slot_coef_im[j])) + 19'(~clamped_im) + 19'(!round_im));
+    // b - rsh(v, s) = b + ~(v >>> s) + !round. The shifted product has at most 21 bits, so a
+    // 22-bit sum needs no clamp of the step before it is saturated.
+    assign halved_re = $signed({product_re, 1'b0}) >>> mu;
+    assign halved_im = $signed({product_im, 1'b0}) >>> mu;
+    assign stepped_re[j] = sat22(22'($signed(slot_coef_re[j])) + 22'(~$signed(halved_re[21:1])) + 22'(!halved_re[0]));
+    assign stepped_im[j] = sat22(22'($signed(slot_coef_im[j])) + 22'(~$signed(halved_im[21:1])) + 22'(!halved_im[0]));
 
     for (genvar ch = 0; ch < 2; ch++) begin : g_coef
       always_ff @(posedge coef_clk[ch]) begin
@@ -164,23 +153,23 @@ module dfe_feedback (
   end
 
   // REST OF THE FEEDBACK SUM
-  // The filter products join in carry-save form.
-  logic [1:0][23:0] rest_reduced_re;
-  logic [1:0][23:0] rest_reduced_im;
+  // The filter products are reduced and held in carry-save form.
+  logic [1:0][24:0] rest_reduced_re;
+  logic [1:0][24:0] rest_reduced_im;
 
-  dfe_csa_tree #(.ROWS(6), .W(24)) u_rest_re (
+  dfe_csa_tree #(.ROWS(6), .W(25)) u_rest_re (
     .rows    (product_rows_re[TAPS-1:1]),
     .reduced (rest_reduced_re)
   );
 
-  dfe_csa_tree #(.ROWS(6), .W(24)) u_rest_im (
+  dfe_csa_tree #(.ROWS(6), .W(25)) u_rest_im (
     .rows    (product_rows_im[TAPS-1:1]),
     .reduced (rest_reduced_im)
   );
 
   always_ff @(posedge filter_clk) begin
-    rest_re <= rest_reduced_re[0] + rest_reduced_re[1];
-    rest_im <= rest_reduced_im[0] + rest_reduced_im[1];
+    rest_re <= rest_reduced_re;
+    rest_im <= rest_reduced_im;
   end
 
   // MULTIPLES OF b[0]
@@ -206,39 +195,58 @@ module dfe_feedback (
   end
 
   // NEWEST-DECISION TERMS
-  // b[0]*l[0] is a selection, so l[0] closes its loop through the slicer in one cycle. A term
-  // that is subtracted is inverted here, and its +1 (at the weight of the term's bit 0) is counted
-  // in the carry output.
-  function automatic logic [20:0] pick(input logic [7:0][20:0] multiples,
-                                       input logic signed [4:0] level,
-                                       input logic invert);
-    logic [2:0]  index;
-    logic [20:0] chosen;
-    // A level is odd or 0, so bits 3:1 of its magnitude are those of the level, inverted if it
-    // is negative.
+  // b[0]*l[0] is a selection, so l[0] closes its loop through the slicer in one cycle. The
+  // selection is decoded from l[0] when the symbol is accepted. A term that is subtracted is
+  // inverted, and its +1 (at the weight of the term's bit 0) is counted in the carry output.
+  // y_r = v_r - b_r*l_r + b_i*l_i and y_i = v_i - b_r*l_i - b_i*l_r, each with the sign of the level.
+  logic [7:0] select_re;                     // one-hot multiple of |l_r|, none for 0
+  logic [7:0] select_im;
+  logic       invert_rr;
+  logic       invert_ii;
+  logic       invert_ri;
+  logic       invert_ir;
+
+  // A level is odd or 0, so bits 3:1 of its magnitude are those of the level, inverted if it
+  // is negative.
+  function automatic logic [7:0] decode(input logic signed [4:0] level);
+    logic [2:0] index;
     index = level[4] ? ~level[3:1] : level[3:1];
-    chosen = (level == 5'sd0) ? 21'd0 : multiples[index];
-    return invert ? ~chosen : chosen;
+    return (level == 5'sd0) ? 8'd0 : 8'd1 << index;
+  endfunction
+
+  logic signed [4:0] accept_newest_re;
+  logic signed [4:0] accept_newest_im;
+
+  assign accept_newest_re = accept_first ? 5'sd0 : $signed(accept_level_re[0]);
+  assign accept_newest_im = accept_first ? 5'sd0 : $signed(accept_level_im[0]);
+
+  always_ff @(posedge operand_clk) begin
+    select_re <= decode(accept_newest_re);
+    select_im <= decode(accept_newest_im);
+    invert_rr <= !accept_newest_re[4] && (accept_newest_re != 5'sd0);
+    invert_ii <= accept_newest_im[4];
+    invert_ri <= !accept_newest_im[4] && (accept_newest_im != 5'sd0);
+  end
+
+  assign invert_ir = invert_rr;
+
+  function automatic logic [20:0] pick(input logic [7:0][20:0] multiples, input logic [7:0] select,
+                                       input logic invert);
+    logic [20:0] chosen;
+    chosen = '0;
+    for (int k = 0; k < 8; k++) begin
+      chosen = chosen | (multiples[k] & {21{select[k]}});
+    end
+    return chosen ^ {21{invert}};
   endfunction
 
   assign newest_re = $signed(slot_level_re[0]);
   assign newest_im = $signed(slot_level_im[0]);
 
-  // y_r = v_r - b_r*l_r + b_i*l_i and y_i = v_i - b_r*l_i - b_i*l_r, each with the sign of the level.
-  logic invert_rr;
-  logic invert_ii;
-  logic invert_ri;
-  logic invert_ir;
-
-  assign invert_rr = !newest_re[4] && (newest_re != 5'sd0);
-  assign invert_ii = newest_im[4];
-  assign invert_ri = !newest_im[4] && (newest_im != 5'sd0);
-  assign invert_ir = !newest_re[4] && (newest_re != 5'sd0);
-
-  assign term_re_a = pick(multiple_re, newest_re, invert_rr);
-  assign term_re_b = pick(multiple_im, newest_im, invert_ii);
-  assign term_im_a = pick(multiple_re, newest_im, invert_ri);
-  assign term_im_b = pick(multiple_im, newest_re, invert_ir);
+  assign term_re_a = pick(multiple_re, select_re, invert_rr);
+  assign term_re_b = pick(multiple_im, select_im, invert_ii);
+  assign term_im_a = pick(multiple_re, select_im, invert_ri);
+  assign term_im_b = pick(multiple_im, select_re, invert_ir);
   assign term_re_carry = 2'(invert_rr) + 2'(invert_ii);
   assign term_im_carry = 2'(invert_ri) + 2'(invert_ir);
 

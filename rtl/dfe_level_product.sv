@@ -6,14 +6,14 @@ module dfe_level_product (
   input  logic signed [4:0]  level_im,
   output logic signed [20:0] product_re,
   output logic signed [20:0] product_im,
-  output logic [1:0][23:0]   rows_re,         // the same products in carry-save form
-  output logic [1:0][23:0]   rows_im
+  output logic [1:0][24:0]   rows_re,         // the same products in carry-save form
+  output logic [1:0][24:0]   rows_im
 );
 
   // Each component is at most 2 * 15 * 2^15 in magnitude, so 21 bits hold it. The rows are
-  // reduced at 24 bits, so that their sum is the product sign-extended to the width of the sums
+  // reduced at 25 bits, so that their sum is the product sign-extended to the width of the sums
   // they join.
-  localparam int W = 24;
+  localparam int W = 25;
 
   // ROWS OF ONE REAL PRODUCT
   // Three radix-4 digits of the level, each 0, +-1 or +-2 times the value. A row carries its sign
@@ -52,7 +52,7 @@ module dfe_level_product (
     return level[4] && !level[3];
   endfunction
 
-  // -2^16, -2^18 and -2^20 for each of the two real products, modulo 2^24
+  // -2^16, -2^18 and -2^20 for each of the two real products, modulo 2^25
   localparam logic [W-1:0] SIGN_WEIGHTS = W'(-(64'd2 << 16) - (64'd2 << 18) - (64'd2 << 20));
 
   function automatic logic [W-1:0] constant_row(input logic signed [4:0] first,

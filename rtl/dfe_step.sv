@@ -4,9 +4,7 @@ module dfe_step #(
 ) (
   input  logic signed [W-1:0] value,
   input  logic [4:0]          shift,
-  output logic signed [17:0]  step,
-  output logic signed [17:0]  clamped,         // the shifted value clamped, before rounding
-  output logic                round            // rounding bit, step = clamped + round where it fits
+  output logic signed [17:0]  step
 );
 
   localparam logic signed [17:0] STEP_MAX = 18'sd131071;
@@ -14,6 +12,7 @@ module dfe_step #(
 
   logic signed [W:0]   halved;
   logic signed [W-1:0] shifted;
+  logic               round;
   logic               fits;
   logic signed [18:0] rounded;
 
@@ -28,7 +27,6 @@ module dfe_step #(
   // whole step would. The range is judged on the shifted value before rounding, so only an
   // 18-bit increment is needed. Rounding can leave the range only upwards, from 2^17-1.
   assign fits = (&shifted[W-1:17]) || !(|shifted[W-1:17]);
-  assign clamped = fits ? $signed(shifted[17:0]) : shifted[W-1] ? STEP_MIN : STEP_MAX;
   assign rounded = 19'($signed(shifted[17:0])) + 19'(round);
 
   always_comb begin

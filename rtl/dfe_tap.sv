@@ -11,11 +11,9 @@ module dfe_tap #(
 
   input  logic               shift_ch,        // channel whose line shifts
   input  logic signed [15:0] feed_re,         // this tap's sample after the shift
-  input  logic signed [16:0] feed_diff,       // x_i-x_r of that sample
-  input  logic signed [16:0] feed_sum,        // x_r+x_i of that sample
+  input  logic signed [15:0] feed_im,
   output logic signed [15:0] pass_re,         // this tap's sample of the shifting channel before the shift
-  output logic signed [16:0] pass_diff,
-  output logic signed [16:0] pass_sum,
+  output logic signed [15:0] pass_im,
 
   input  logic               accept_first,
   input  logic               load_error,      // the weight operands take the error
@@ -23,17 +21,17 @@ module dfe_tap #(
   input  logic signed [15:0] err_im,
 
   input  logic [1:0]         clear,           // first symbol of the channel accepted
-  input  logic               add_ch,          // channel whose held step is added
   input  logic [4:0]         mu,              // MU_FF of the channel whose step is formed
 
-  output logic signed [31:0] product_a,       // filter: x_r*(c_r+c_i)-1, update: x_r*(e_r+e_i)-1
-  output logic signed [31:0] product_b,       // filter: c_r*(x_i-x_r)+1, update: e_i*(x_i-x_r)+1
-  output logic signed [31:0] product_c        // filter: c_i*(x_r+x_i)-1, update: e_r*(x_r+x_i)-1
+  output logic signed [32:0] product_re,      // filter: Re(c*x), update: Re(e*conj(x))
+  output logic signed [32:0] product_im
 );
 
+  localparam int W = 33;
+  localparam int DIGITS = 8;
+
   logic [1:0][15:0]   sample_re;
-  logic [1:0][16:0]   line_diff;
-  logic [1:0][16:0]   line_sum;
+  logic [1:0][15:0]   sample_im;
   logic [1:0][15:0]   coef_re;
   logic [1:0][15:0]   coef_im;
   logic [1:0][17:0]   held_re;               // step waiting for the channel's next symbol
@@ -50,102 +48,139 @@ module dfe_tap #(
   endfunction
 
   // PER-CHANNEL SAMPLES
-  // A sample is kept as x_r, x_i-x_r and x_r+x_i, the operands it has in every tap it passes.
   assign pass_re = $signed(sample_re[shift_ch]);
-  assign pass_diff = $signed(line_diff[shift_ch]);
-  assign pass_sum = $signed(line_sum[shift_ch]);
+  assign pass_im = $signed(sample_im[shift_ch]);
 
   for (genvar ch = 0; ch < 2; ch++) begin : g_sample
     always_ff @(posedge sample_clk[ch]) begin
       sample_re[ch] <= feed_re;
-      line_diff[ch] <= feed_diff;
-      line_sum[ch] <= feed_sum;
+      sample_im[ch] <= feed_im;
     end
   end
 
   // OPERANDS
-  // Filter c*x: x_r*(c_r+c_i), c_r*(x_i-x_r), c_i*(x_r+x_i). Update e*conj(x): x_r*(e_r+e_i),
-  // e_i*(x_i-x_r), e_r*(x_r+x_i). The weight registers take c_r and c_i when the symbol is
-  // accepted and e_i and e_r, swapped, when a training error is formed, so the same register
-  // feeds each multiplier in both uses and no selection lies in front of the multipliers.
+  // The weight registers take c when the symbol is accepted and e when its training error is
+  // formed, so no selection lies in front of the multipliers. Only the signs of the x_i products
+  // change between c*x and e*conj(x).
   logic signed [15:0] own_re;
-  logic signed [16:0] sample_diff;
-  logic signed [16:0] sample_sum;
-  logic signed [15:0] weight_b;
-  logic signed [15:0] weight_c;
-  logic signed [16:0] multiplicand_a;
+  logic signed [15:0] own_im;
+  logic signed [15:0] weight_re;
+  logic signed [15:0] weight_im;
+  logic               conjugate;
 
   always_ff @(posedge operand_clk) begin
     own_re <= feed_re;
-    sample_diff <= feed_diff;
-    sample_sum <= feed_sum;
+    own_im <= feed_im;
   end
 
   always_ff @(posedge weight_clk) begin
+    conjugate <= load_error;
     if (load_error) begin
-      weight_b <= err_im;
-      weight_c <= err_re;
+      weight_re <= err_re;
+      weight_im <= err_im;
     end else if (accept_first) begin
-      weight_b <= INIT_RE;
-      weight_c <= 16'sd0;
+      weight_re <= INIT_RE;
+      weight_im <= 16'sd0;
     end else begin
-      weight_b <= $signed(coef_re[shift_ch]);
-      weight_c <= $signed(coef_im[shift_ch]);
+      weight_re <= $signed(coef_re[shift_ch]);
+      weight_im <= $signed(coef_im[shift_ch]);
     end
   end
 
-  assign multiplicand_a = 17'(weight_b) + 17'(weight_c);
+  // COMPLEX MULTIPLIER
+  // Re = x_r*w_r -+ x_i*w_i and Im = x_r*w_i +- x_i*w_r, the lower signs for e*conj(x). Each real
+  // product contributes eight radix-4 Booth rows of the recoded sample. A row carries its sign
+  // as an inverted top bit, and the constant row puts back -2^16 at the row's weight. A negative
+  // digit inverts its row, and its +1 sits in a free low bit of the next row up, or for the top
+  // digit in the constant row. Both sums fit 33 bits.
+  function automatic logic [DIGITS-1:0][W-1:0] booth_rows(input logic signed [15:0] recoded,
+                                                         input logic signed [15:0] value,
+                                                         input logic negate);
+    logic [16:0]             bits;
+    logic [2:0]              code;
+    logic [16:0]             chosen;
+    logic [16:0]             field;
+    logic [DIGITS-1:0]       negative;
+    logic [DIGITS-1:0][W-1:0] rows;
 
-  // MULTIPLIERS
-  // The products of a and c are formed less one, so that their range [-2^31, 2^31] fits 32
-  // signed bits. The product of b stays within (-2^31, 2^31) and is formed plus one, so that the
-  // update's real part a+b needs no correction.
-  logic [31:0] raw_a;
-  logic [31:0] raw_b;
-  logic [31:0] raw_c;
+    bits = {recoded, 1'b0};
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      code = bits[2*digit +: 3];
+      case (code)
+        3'b001, 3'b010, 3'b101, 3'b110: chosen = {value[15], value};
+        3'b011, 3'b100: chosen = {value, 1'b0};
+        default: chosen = '0;
+      endcase
+      // A zero digit may be negated too, since ~0 + 1 is 0.
+      negative[digit] = code[2] ^ negate;
+      field = negative[digit] ? ~chosen : chosen;
+      rows[digit] = W'({~field[16], field[15:0]}) << (2 * digit);
+      if (digit > 0) begin
+        rows[digit] = rows[digit] | (W'(negative[digit-1]) << (2 * digit - 2));
+      end
+    end
+    return rows;
+  endfunction
 
-  fft_multiplier #(.RECODED_WIDTH(16), .OFFSET(-1)) u_multiplier_a (
-    .recoded      (own_re),
-    .multiplicand (multiplicand_a),
-    .product      (raw_a)
+  function automatic logic [W-1:0] sign_weights();
+    logic [W-1:0] total;
+    total = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      total = total - (W'(2) << (16 + 2 * digit));
+    end
+    return total;
+  endfunction
+
+  localparam logic [W-1:0] SIGN_WEIGHTS = sign_weights();
+
+  logic [DIGITS-1:0][W-1:0] rows_rr;
+  logic [DIGITS-1:0][W-1:0] rows_ii;
+  logic [DIGITS-1:0][W-1:0] rows_ri;
+  logic [DIGITS-1:0][W-1:0] rows_ir;
+  logic                     top_rr;          // the top digit is negative
+  logic                     top_ii;
+  logic                     top_ri;
+  logic                     top_ir;
+  logic [1:0][W-1:0]        reduced_re;
+  logic [1:0][W-1:0]        reduced_im;
+
+  assign rows_rr = booth_rows(own_re, weight_re, 1'b0);
+  assign rows_ii = booth_rows(own_im, weight_im, !conjugate);
+  assign rows_ri = booth_rows(own_re, weight_im, 1'b0);
+  assign rows_ir = booth_rows(own_im, weight_re, conjugate);
+  assign top_rr = own_re[15];
+  assign top_ii = own_im[15] ^ !conjugate;
+  assign top_ri = own_re[15];
+  assign top_ir = own_im[15] ^ conjugate;
+
+  dfe_csa_tree #(.ROWS(2 * DIGITS + 1), .W(W)) u_tree_re (
+    .rows    ({SIGN_WEIGHTS | W'({2'(top_rr) + 2'(top_ii), 14'd0}), rows_ii, rows_rr}),
+    .reduced (reduced_re)
   );
 
-  fft_multiplier #(.RECODED_WIDTH(17), .OFFSET(1)) u_multiplier_b (
-    .recoded      (sample_diff),
-    .multiplicand (17'(weight_b)),
-    .product      (raw_b)
-  );
-
-  fft_multiplier #(.RECODED_WIDTH(17), .OFFSET(-1)) u_multiplier_c (
-    .recoded      (sample_sum),
-    .multiplicand (17'(weight_c)),
-    .product      (raw_c)
+  dfe_csa_tree #(.ROWS(2 * DIGITS + 1), .W(W)) u_tree_im (
+    .rows    ({SIGN_WEIGHTS | W'({2'(top_ri) + 2'(top_ir), 14'd0}), rows_ir, rows_ri}),
+    .reduced (reduced_im)
   );
 
   always_ff @(posedge product_clk) begin
-    product_a <= $signed(raw_a);
-    product_b <= $signed(raw_b);
-    product_c <= $signed(raw_c);
+    product_re <= $signed(reduced_re[0] + reduced_re[1]);
+    product_im <= $signed(reduced_im[0] + reduced_im[1]);
   end
 
   // LMS STEP
   // Formed from the registered update product in the cycle after it, and held for the channel.
-  logic signed [32:0] update_re;
-  logic signed [32:0] update_im;
   logic signed [17:0] step_re;
   logic signed [17:0] step_im;
 
-  assign update_re = 33'(product_a) + 33'(product_b);
-  assign update_im = 33'(product_a) - 33'(product_c);
-
-  dfe_step #(.W(33)) u_step_re (
-    .value (update_re),
+  dfe_step #(.W(W)) u_step_re (
+    .value (product_re),
     .shift (mu),
     .step  (step_re)
   );
 
-  dfe_step #(.W(33)) u_step_im (
-    .value (update_im),
+  dfe_step #(.W(W)) u_step_im (
+    .value (product_im),
     .shift (mu),
     .step  (step_im)
   );
@@ -158,18 +193,15 @@ module dfe_tap #(
   end
 
   // COEFFICIENTS
-  // A held step is added once the channel's next symbol has taken its filter product.
-  logic signed [18:0] total_re;
-  logic signed [18:0] total_im;
-  logic signed [15:0] next_re;
-  logic signed [15:0] next_im;
-
-  assign total_re = 19'($signed(coef_re[add_ch])) + 19'($signed(held_re[add_ch]));
-  assign total_im = 19'($signed(coef_im[add_ch])) + 19'($signed(held_im[add_ch]));
-  assign next_re = sat16(total_re);
-  assign next_im = sat16(total_im);
-
+  // A held step is added once the channel's next symbol has taken its filter product. Each
+  // channel has its own adders, so no channel selection lies in front of them.
   for (genvar ch = 0; ch < 2; ch++) begin : g_coef
+    logic signed [15:0] next_re;
+    logic signed [15:0] next_im;
+
+    assign next_re = sat16(19'($signed(coef_re[ch])) + 19'($signed(held_re[ch])));
+    assign next_im = sat16(19'($signed(coef_im[ch])) + 19'($signed(held_im[ch])));
+
     always_ff @(posedge coef_clk[ch]) begin
       coef_re[ch] <= clear[ch] ? INIT_RE : next_re;
       coef_im[ch] <= clear[ch] ? 16'sd0 : next_im;
