@@ -353,23 +353,42 @@ of the burst and for preamble symbols.
 
 The newest level ``l[0]`` feeds back within one clk_half cycle: ``b[0]*l[0]``
 is chosen from precomputed multiples of ``b[0]`` and subtracted in the
-same cycle as the slicer. Every other multiplier output is registered
-before it is summed. Each feedforward tap has one complex multiplier
-(three real Booth multipliers), which forms the filter product and then
-the update product of a symbol in its three-cycle slot. The update
-product is registered, its step is formed in the next cycle and held for
-the channel, and it is added to the coefficient after the channel's next
-filter product. The delay keeps the step and the coefficient adder out of
-the multiplier's cycle. In the model's training runs (QPSK with a
-one-symbol echo, 16 and 32 preamble symbols) the error at the end of the
-preamble stays within 0.01 of the undelayed update's. Delaying the
-feedback update as well raised that error from about 0.1 to 0.24 at 16
-symbols, because ``MU_FB`` is large, so the feedback update stays
-undelayed. The sum is a registered carry-save tree, so a symbol's decision
-comes five cycles after it is taken, and a symbol of either channel can
-start every three cycles, training included. The first symbol of a burst
-waits until the channel's previous symbol has left the stages that read
-its state, which it clears.
+same cycle as the slicer. The choice is decoded from the channel's history
+when the symbol is accepted, and the chosen terms join the sum tree after
+its early levels. Every other multiplier output is registered before it
+is summed.
+
+A symbol's slot has three cycles: filter products, then sum, slicer and
+error, then update products. Each feedforward tap has one complex
+multiplier, whose four real Booth products are reduced straight into the
+real and imaginary part. It forms the filter product and then the update
+product of a symbol in its slot. Its operand registers take the
+coefficient when the symbol is accepted and the error when it is formed,
+so only the Booth row selection lies in front of the multiplier. The
+update product is registered, its step is formed in the next cycle and
+held for the channel, and it is added to the coefficient in the second
+cycle of the channel's next slot, after that slot's filter product. The
+delay keeps the step and the coefficient adder out of the multiplier's
+cycle. In the model's training runs (QPSK with a one-symbol echo, 16 and
+32 preamble symbols) the error at the end of the preamble stays within
+0.01 of the undelayed update's. Delaying the feedback update as well
+raised that error from about 0.1 to 0.24 at 16 symbols, because ``MU_FB``
+is large, so the feedback update stays undelayed.
+
+The feedback units take the slot's levels and coefficients when the
+symbol is accepted. They step ``b[j]`` in the update cycle, and a symbol
+of the same channel accepted in that cycle takes the stepped coefficients
+into its operand registers. The slicer compares the sum with its
+thresholds, and forms the error, from the two rows that leave the sum
+tree, so neither waits for the final add. The sum is a registered
+carry-save tree, so a symbol's decision comes five cycles after it is
+taken, and a symbol of either channel can start every three cycles,
+training included. The first symbol of a burst waits until the channel's
+previous symbol has left the stages that read its state, which it clears.
+
+``PERF_SCYC`` counts the cycles in which a whole symbol waits or a slot is
+busy. A symbol is accepted in the cycle after its second sample arrives,
+so each busy period counts one cycle more than three a symbol.
 
 Clocks and resets
 -----------------

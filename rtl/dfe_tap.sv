@@ -62,15 +62,28 @@ module dfe_tap #(
   // The weight registers take c when the symbol is accepted and e when its training error is
   // formed, so no selection lies in front of the multipliers. Only the signs of the x_i products
   // change between c*x and e*conj(x).
-  logic signed [15:0] own_re;
-  logic signed [15:0] own_im;
-  logic signed [15:0] weight_re;
-  logic signed [15:0] weight_im;
-  logic               conjugate;
+  logic [DIGITS-1:0][2:0] code_re;           // Booth digits of x_r as {negative, two, one}
+  logic [DIGITS-1:0][2:0] code_im;
+  logic signed [15:0]     weight_re;
+  logic signed [15:0]     weight_im;
+  logic                   conjugate;
+
+  // The sample side is recoded before its register, so the rows are a plain selection.
+  function automatic logic [DIGITS-1:0][2:0] booth_code(input logic signed [15:0] recoded);
+    logic [16:0]              bits;
+    logic [2:0]               code;
+    logic [DIGITS-1:0][2:0]   digits;
+    bits = {recoded, 1'b0};
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      code = bits[2*digit +: 3];
+      digits[digit] = {code[2], code == 3'b011 || code == 3'b100, code[1] ^ code[0]};
+    end
+    return digits;
+  endfunction
 
   always_ff @(posedge operand_clk) begin
-    own_re <= feed_re;
-    own_im <= feed_im;
+    code_re <= booth_code(feed_re);
+    code_im <= booth_code(feed_im);
   end
 
   always_ff @(posedge weight_clk) begin
@@ -93,24 +106,18 @@ module dfe_tap #(
   // as an inverted top bit, and the constant row puts back -2^16 at the row's weight. A negative
   // digit inverts its row, and its +1 sits in a free low bit of the next row up, or for the top
   // digit in the constant row. Both sums fit 33 bits.
-  function automatic logic [DIGITS-1:0][W-1:0] booth_rows(input logic signed [15:0] recoded,
+  function automatic logic [DIGITS-1:0][W-1:0] booth_rows(input logic [DIGITS-1:0][2:0] digits,
                                                          input logic signed [15:0] value,
                                                          input logic negate);
-    logic [16:0]             bits;
-    logic [2:0]              code;
-    logic [16:0]             chosen;
-    logic [16:0]             field;
-    logic [DIGITS-1:0]       negative;
+    logic [2:0]               code;
+    logic [16:0]              chosen;
+    logic [16:0]              field;
+    logic [DIGITS-1:0]        negative;
     logic [DIGITS-1:0][W-1:0] rows;
 
-    bits = {recoded, 1'b0};
     for (int digit = 0; digit < DIGITS; digit++) begin
-      code = bits[2*digit +: 3];
-      case (code)
-        3'b001, 3'b010, 3'b101, 3'b110: chosen = {value[15], value};
-        3'b011, 3'b100: chosen = {value, 1'b0};
-        default: chosen = '0;
-      endcase
+      code = digits[digit];
+      chosen = ({17{code[0]}} & {value[15], value}) | ({17{code[1]}} & {value, 1'b0});
       // A zero digit may be negated too, since ~0 + 1 is 0.
       negative[digit] = code[2] ^ negate;
       field = negative[digit] ? ~chosen : chosen;
@@ -144,14 +151,14 @@ module dfe_tap #(
   logic [1:0][W-1:0]        reduced_re;
   logic [1:0][W-1:0]        reduced_im;
 
-  assign rows_rr = booth_rows(own_re, weight_re, 1'b0);
-  assign rows_ii = booth_rows(own_im, weight_im, !conjugate);
-  assign rows_ri = booth_rows(own_re, weight_im, 1'b0);
-  assign rows_ir = booth_rows(own_im, weight_re, conjugate);
-  assign top_rr = own_re[15];
-  assign top_ii = own_im[15] ^ !conjugate;
-  assign top_ri = own_re[15];
-  assign top_ir = own_im[15] ^ conjugate;
+  assign rows_rr = booth_rows(code_re, weight_re, 1'b0);
+  assign rows_ii = booth_rows(code_im, weight_im, !conjugate);
+  assign rows_ri = booth_rows(code_re, weight_im, 1'b0);
+  assign rows_ir = booth_rows(code_im, weight_re, conjugate);
+  assign top_rr = code_re[DIGITS-1][2];
+  assign top_ii = code_im[DIGITS-1][2] ^ !conjugate;
+  assign top_ri = code_re[DIGITS-1][2];
+  assign top_ir = code_im[DIGITS-1][2] ^ conjugate;
 
   dfe_csa_tree #(.ROWS(2 * DIGITS + 1), .W(W)) u_tree_re (
     .rows    ({SIGN_WEIGHTS | W'({2'(top_rr) + 2'(top_ii), 14'd0}), rows_ii, rows_rr}),

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from grackle_model.dfe import Equalizer, EqualizerSettings  # noqa: E402
 
 PDK_VERILOG = "/opt/pdk/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
-RTL_FILES = ["grackle_pkg.sv", "clock_gate.sv", "xfer_fifo.sv", "fft_multiplier.sv", "dfe_csa_tree.sv",
+RTL_FILES = ["grackle_pkg.sv", "clock_gate.sv", "xfer_fifo.sv", "dfe_csa_tree.sv",
              "dfe_multiples.sv", "dfe_level_product.sv", "dfe_step.sv", "dfe_tap.sv", "dfe_feedback.sv",
              "dfe_slicer.sv", "sym_port.sv", "dfe.sv"]
 
