@@ -65,36 +65,51 @@ module dfe_feedback (
   end
 
   // SLOT OPERANDS
-  // The slot's levels and coefficients are taken when the symbol is accepted, so the level
-  // products start from registers. When its error is formed, the same registers take e and
-  // conj(l) for the update.
-  logic [TAPS-1:0][4:0]  slot_level_re;
-  logic [TAPS-1:0][4:0]  slot_level_im;
-  logic [TAPS-1:0][15:0] value_re;
-  logic [TAPS-1:0][15:0] value_im;
-  logic signed [15:0]    stepped_re [TAPS];
-  logic signed [15:0]    stepped_im [TAPS];
-  logic [TAPS-1:0][15:0] accept_coef_re;
-  logic [TAPS-1:0][15:0] accept_coef_im;
-  logic [TAPS-1:0][4:0]  accept_level_re;
-  logic [TAPS-1:0][4:0]  accept_level_im;
+  // The slot's levels, as radix-4 digits, and its coefficients are taken when the symbol is
+  // accepted, so the level products start from registers. When its error is formed, the same
+  // registers take e, and the digits of l_i and -l_i trade places for conj(l).
+  logic [TAPS-1:0][2:0][2:0] digits_re;
+  logic [TAPS-1:0][2:0][2:0] digits_im;
+  logic [TAPS-1:0][2:0][2:0] digits_negated;
+  logic [TAPS-1:0][15:0]     value_re;
+  logic [TAPS-1:0][15:0]     value_im;
+  logic signed [15:0]        stepped_re [TAPS];
+  logic signed [15:0]        stepped_im [TAPS];
+  logic [TAPS-1:0][15:0]     accept_coef_re;
+  logic [TAPS-1:0][15:0]     accept_coef_im;
+  logic [TAPS-1:0][4:0]      accept_level_re;
+  logic [TAPS-1:0][4:0]      accept_level_im;
 
   assign accept_coef_re = coef_re[accept_ch];
   assign accept_coef_im = coef_im[accept_ch];
   assign accept_level_re = history_re[accept_ch];
   assign accept_level_im = history_im[accept_ch];
 
+  function automatic logic [2:0][2:0] level_digits(input logic signed [4:0] level);
+    logic [6:0]      bits;
+    logic [2:0]      code;
+    logic [2:0][2:0] digits;
+    bits = {level[4], level, 1'b0};
+    for (int digit = 0; digit < 3; digit++) begin
+      code = bits[2*digit +: 3];
+      digits[digit] = {code[2] && (code != 3'b111), (code == 3'b011) || (code == 3'b100), code[1] ^ code[0]};
+    end
+    return digits;
+  endfunction
+
   always_ff @(posedge value_clk) begin
     if (load_error) begin
+      digits_im <= digits_negated;
+      digits_negated <= digits_im;
       for (int j = 0; j < TAPS; j++) begin
-        slot_level_im[j] <= 5'(-$signed(slot_level_im[j]));
         value_re[j] <= err_re;
         value_im[j] <= err_im;
       end
     end else begin
-      slot_level_re <= accept_first ? '0 : accept_level_re;
-      slot_level_im <= accept_first ? '0 : accept_level_im;
       for (int j = 0; j < TAPS; j++) begin
+        digits_re[j] <= level_digits(accept_first ? 5'sd0 : $signed(accept_level_re[j]));
+        digits_im[j] <= level_digits(accept_first ? 5'sd0 : $signed(accept_level_im[j]));
+        digits_negated[j] <= level_digits(accept_first ? 5'sd0 : 5'(-$signed(accept_level_im[j])));
         if (accept_first) begin
           value_re[j] <= 16'd0;
           value_im[j] <= 16'd0;
@@ -127,14 +142,15 @@ module dfe_feedback (
     logic signed [21:0] halved_im;
 
     dfe_level_product u_product (
-      .value_re   ($signed(value_re[j])),
-      .value_im   ($signed(value_im[j])),
-      .level_re   ($signed(slot_level_re[j])),
-      .level_im   ($signed(slot_level_im[j])),
-      .product_re (product_re),
-      .product_im (product_im),
-      .rows_re    (product_rows_re[j]),
-      .rows_im    (product_rows_im[j])
+      .value_re       ($signed(value_re[j])),
+      .value_im       ($signed(value_im[j])),
+      .digits_re      (digits_re[j]),
+      .digits_im      (digits_im[j]),
+      .digits_negated (digits_negated[j]),
+      .product_re     (product_re),
+      .product_im     (product_im),
+      .rows_re        (product_rows_re[j]),
+      .rows_im        (product_rows_im[j])
     );
 
     // b - rsh(v, s) = b + ~(v >>> s) + !round. The shifted product has at most 21 bits, so a
@@ -221,6 +237,8 @@ module dfe_feedback (
   assign accept_newest_im = accept_first ? 5'sd0 : $signed(accept_level_im[0]);
 
   always_ff @(posedge operand_clk) begin
+    newest_re <= accept_newest_re;
+    newest_im <= accept_newest_im;
     select_re <= decode(accept_newest_re);
     select_im <= decode(accept_newest_im);
     invert_rr <= !accept_newest_re[4] && (accept_newest_re != 5'sd0);
@@ -239,9 +257,6 @@ module dfe_feedback (
     end
     return chosen ^ {21{invert}};
   endfunction
-
-  assign newest_re = $signed(slot_level_re[0]);
-  assign newest_im = $signed(slot_level_im[0]);
 
   assign term_re_a = pick(multiple_re, select_re, invert_rr);
   assign term_re_b = pick(multiple_im, select_im, invert_ii);
