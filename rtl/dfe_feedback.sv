@@ -2,29 +2,29 @@
 module dfe_feedback (
   input  logic               hclk,
   input  logic [1:0]         coef_clk,        // gated, per channel
-  input  logic               update_clk,      // gated
+  input  logic               operand_clk,     // gated, a symbol accepted
+  input  logic               value_clk,       // gated, a symbol accepted or a training error formed
   input  logic               filter_clk,      // gated
 
   input  logic [1:0]         clear,           // first symbol of the channel accepted
-
+  input  logic               accept_ch,
+  input  logic               accept_first,
+  input  logic               accept_stepped,  // accepted in the update cycle of its own channel
   input  logic               slot_ch,
-  input  logic               slicer_ch,       // slot channel in cycle B
-  input  logic               update,          // update cycle of a training slot, else filter cycle
-  input  logic               bypass,          // the slot channel's coefficients are being stepped
+
+  input  logic               load_error,      // the operands take the error and conj(l)
   input  logic signed [15:0] err_re,
   input  logic signed [15:0] err_im,
-
-  input  logic               step_ch,
   input  logic [4:0]         mu,              // MU_FB of the slot channel
 
   // History shift at the slicer
-  input  logic               shift,
+  input  logic [1:0]         shift,           // per channel
   input  logic signed [4:0]  level_re,
   input  logic signed [4:0]  level_im,
 
-  output logic signed [23:0] rest_re,         // sum of b[j]*l[j] for j = 1 to 3
-  output logic signed [23:0] rest_im,
-  output logic signed [4:0]  newest_re,       // l[0] of the slot channel
+  output logic [1:0][24:0]   rest_re,         // sum of b[j]*l[j] for j = 1 to 3, in carry-save form
+  output logic [1:0][24:0]   rest_im,
+  output logic signed [4:0]  newest_re,       // l[0] of the slot symbol
   output logic signed [4:0]  newest_im,
   output logic [20:0]        term_re_a,       // b[0]*l[0] terms as selected multiples,
   output logic [20:0]        term_re_b,       // inverted where the term is subtracted
@@ -36,15 +36,15 @@ module dfe_feedback (
 
   localparam int TAPS = 4;
 
-  logic [1:0][TAPS:0][4:0]    history_re;      // l[0..3] and the level that just left
-  logic [1:0][TAPS:0][4:0]    history_im;
+  logic [1:0][TAPS-1:0][4:0]  history_re;      // l[0..3]
+  logic [1:0][TAPS-1:0][4:0]  history_im;
   logic [1:0][TAPS-1:0][15:0] coef_re;
   logic [1:0][TAPS-1:0][15:0] coef_im;
 
-  function automatic logic signed [15:0] sat16(input logic signed [18:0] value);
-    if (value > 19'sd32767) begin
+  function automatic logic signed [15:0] sat22(input logic signed [21:0] value);
+    if (value > 22'sd32767) begin
       return 16'sh7fff;
-    end else if (value < -19'sd32768) begin
+    end else if (value < -22'sd32768) begin
       return 16'sh8000;
     end else begin
       return 16'(value);
@@ -52,132 +52,140 @@ module dfe_feedback (
   endfunction
 
   // DECISION HISTORY
-  // The update of a symbol still needs its own levels, so one extra level is kept behind l[3].
   for (genvar ch = 0; ch < 2; ch++) begin : g_history
     always_ff @(posedge hclk) begin
       if (clear[ch]) begin
         history_re[ch] <= '0;
         history_im[ch] <= '0;
-      end else if (shift && slicer_ch == 1'(ch)) begin
-        history_re[ch] <= {history_re[ch][TAPS-1:0], level_re};
-        history_im[ch] <= {history_im[ch][TAPS-1:0], level_im};
+      end else if (shift[ch]) begin
+        history_re[ch] <= {history_re[ch][TAPS-2:0], level_re};
+        history_im[ch] <= {history_im[ch][TAPS-2:0], level_im};
       end
     end
   end
 
-  logic [TAPS:0][4:0]    slot_history_re;
-  logic [TAPS:0][4:0]    slot_history_im;
-  logic [TAPS-1:0][15:0] slot_coef_re;
-  logic [TAPS-1:0][15:0] slot_coef_im;
-  logic [TAPS-1:0][15:0] step_coef_re;
-  logic [TAPS-1:0][15:0] step_coef_im;
+  // SLOT OPERANDS
+  // The slot's levels, as radix-4 digits, and its coefficients are taken when the symbol is
+  // accepted, so the level products start from registers. When its error is formed, the same
+  // registers take e, and the digits of l_i and -l_i trade places for conj(l).
+  logic [TAPS-1:0][2:0][2:0] digits_re;
+  logic [TAPS-1:0][2:0][2:0] digits_im;
+  logic [TAPS-1:0][2:0][2:0] digits_negated;
+  logic [TAPS-1:0][15:0]     value_re;
+  logic [TAPS-1:0][15:0]     value_im;
+  logic signed [15:0]        stepped_re [TAPS];
+  logic signed [15:0]        stepped_im [TAPS];
+  logic [TAPS-1:0][15:0]     accept_coef_re;
+  logic [TAPS-1:0][15:0]     accept_coef_im;
+  logic [TAPS-1:0][4:0]      accept_level_re;
+  logic [TAPS-1:0][4:0]      accept_level_im;
 
-  assign slot_history_re = history_re[slot_ch];
-  assign slot_history_im = history_im[slot_ch];
-  assign slot_coef_re = coef_re[slot_ch];
-  assign slot_coef_im = coef_im[slot_ch];
-  assign step_coef_re = coef_re[step_ch];
-  assign step_coef_im = coef_im[step_ch];
+  assign accept_coef_re = coef_re[accept_ch];
+  assign accept_coef_im = coef_im[accept_ch];
+  assign accept_level_re = history_re[accept_ch];
+  assign accept_level_im = history_im[accept_ch];
 
-  logic [TAPS:0][4:0] slicer_history_re;
-  logic [TAPS:0][4:0] slicer_history_im;
+  function automatic logic [2:0][2:0] level_digits(input logic signed [4:0] level);
+    logic [6:0]      bits;
+    logic [2:0]      code;
+    logic [2:0][2:0] digits;
+    bits = {level[4], level, 1'b0};
+    for (int digit = 0; digit < 3; digit++) begin
+      code = bits[2*digit +: 3];
+      digits[digit] = {code[2] && (code != 3'b111), (code == 3'b011) || (code == 3'b100), code[1] ^ code[0]};
+    end
+    return digits;
+  endfunction
 
-  assign slicer_history_re = history_re[slicer_ch];
-  assign slicer_history_im = history_im[slicer_ch];
+  always_ff @(posedge value_clk) begin
+    if (load_error) begin
+      digits_im <= digits_negated;
+      digits_negated <= digits_im;
+      for (int j = 0; j < TAPS; j++) begin
+        value_re[j] <= err_re;
+        value_im[j] <= err_im;
+      end
+    end else begin
+      for (int j = 0; j < TAPS; j++) begin
+        digits_re[j] <= level_digits(accept_first ? 5'sd0 : $signed(accept_level_re[j]));
+        digits_im[j] <= level_digits(accept_first ? 5'sd0 : $signed(accept_level_im[j]));
+        digits_negated[j] <= level_digits(accept_first ? 5'sd0 : 5'(-$signed(accept_level_im[j])));
+        if (accept_first) begin
+          value_re[j] <= 16'd0;
+          value_im[j] <= 16'd0;
+        end else if (accept_stepped) begin
+          value_re[j] <= stepped_re[j];
+          value_im[j] <= stepped_im[j];
+        end else begin
+          value_re[j] <= accept_coef_re[j];
+          value_im[j] <= accept_coef_im[j];
+        end
+      end
+    end
+  end
 
   // LEVEL PRODUCTS
-  // In the update cycle unit j forms e*conj(l[j]) from the levels of the slot symbol, which have
-  // moved one place down at the slicer. In the filter cycle units 1 to 3 form b[j]*l[j] with the
-  // coefficients just stepped.
-  logic [TAPS-1:0][17:0] held_re;              // step from e*conj(l[j]) of the last training symbol
-  logic [TAPS-1:0][17:0] held_im;
-  logic signed [15:0]    next_re [TAPS];
-  logic signed [15:0]    next_im [TAPS];
-  logic signed [15:0]    weight_re [TAPS];
-  logic signed [15:0]    weight_im [TAPS];
-  logic signed [20:0]    product_re [TAPS];
-  logic signed [20:0]    product_im [TAPS];
+  // In the filter cycle units 1 to 3 form b[j]*l[j]. In the update cycle every unit forms
+  // e*conj(l[j]) and steps b[j] of the slot channel.
+  logic [TAPS-1:0][15:0]      slot_coef_re;
+  logic [TAPS-1:0][15:0]      slot_coef_im;
+  logic [TAPS-1:0][1:0][24:0] product_rows_re;
+  logic [TAPS-1:0][1:0][24:0] product_rows_im;
+
+  assign slot_coef_re = coef_re[slot_ch];
+  assign slot_coef_im = coef_im[slot_ch];
 
   for (genvar j = 0; j < TAPS; j++) begin : g_tap
-    logic signed [15:0] value_re;
-    logic signed [15:0] value_im;
-    logic signed [4:0]  factor_re;
-    logic signed [4:0]  factor_im;
-    logic signed [18:0] total_re;
-    logic signed [18:0] total_im;
-    logic signed [17:0] step_re;
-    logic signed [17:0] step_im;
-
-    assign total_re = 19'($signed(step_coef_re[j])) - 19'($signed(held_re[j]));
-    assign total_im = 19'($signed(step_coef_im[j])) - 19'($signed(held_im[j]));
-    assign next_re[j] = sat16(total_re);
-    assign next_im[j] = sat16(total_im);
-
-    assign weight_re[j] = bypass ? next_re[j] : $signed(slot_coef_re[j]);
-    assign weight_im[j] = bypass ? next_im[j] : $signed(slot_coef_im[j]);
-
-    if (j == 0) begin : g_update_only
-      assign value_re = err_re;
-      assign value_im = err_im;
-      assign factor_re = $signed(slot_history_re[1]);
-      assign factor_im = -$signed(slot_history_im[1]);
-    end else begin : g_shared
-      assign value_re = update ? err_re : weight_re[j];
-      assign value_im = update ? err_im : weight_im[j];
-      assign factor_re = update ? $signed(slot_history_re[j+1]) : $signed(slot_history_re[j]);
-      assign factor_im = update ? -$signed(slot_history_im[j+1]) : $signed(slot_history_im[j]);
-    end
+    logic signed [20:0] product_re;
+    logic signed [20:0] product_im;
+    logic signed [21:0] halved_re;
+    logic signed [21:0] halved_im;
 
     dfe_level_product u_product (
-      .value_re   (value_re),
-      .value_im   (value_im),
-      .level_re   (factor_re),
-      .level_im   (factor_im),
-      .product_re (product_re[j]),
-      .product_im (product_im[j])
+      .value_re       ($signed(value_re[j])),
+      .value_im       ($signed(value_im[j])),
+      .digits_re      (digits_re[j]),
+      .digits_im      (digits_im[j]),
+      .digits_negated (digits_negated[j]),
+      .product_re     (product_re),
+      .product_im     (product_im),
+      .rows_re        (product_rows_re[j]),
+      .rows_im        (product_rows_im[j])
     );
 
-    dfe_step #(.W(21)) u_step_re (
-      .value (product_re[j]),
-      .shift (mu),
-      .step  (step_re)
-    );
-
-    dfe_step #(.W(21)) u_step_im (
-      .value (product_im[j]),
-      .shift (mu),
-      .step  (step_im)
-    );
-
-    always_ff @(posedge update_clk) begin
-      held_re[j] <= step_re;
-      held_im[j] <= step_im;
-    end
+    // b - rsh(v, s) = b + ~(v >>> s) + !round. The shifted product has at most 21 bits, so a
+    // 22-bit sum needs no clamp of the step before it is saturated.
+    assign halved_re = $signed({product_re, 1'b0}) >>> mu;
+    assign halved_im = $signed({product_im, 1'b0}) >>> mu;
+    assign stepped_re[j] = sat22(22'($signed(slot_coef_re[j])) + 22'(~$signed(halved_re[21:1])) + 22'(!halved_re[0]));
+    assign stepped_im[j] = sat22(22'($signed(slot_coef_im[j])) + 22'(~$signed(halved_im[21:1])) + 22'(!halved_im[0]));
 
     for (genvar ch = 0; ch < 2; ch++) begin : g_coef
       always_ff @(posedge coef_clk[ch]) begin
-        coef_re[ch][j] <= clear[ch] ? 16'd0 : next_re[j];
-        coef_im[ch][j] <= clear[ch] ? 16'd0 : next_im[j];
+        coef_re[ch][j] <= clear[ch] ? 16'd0 : stepped_re[j];
+        coef_im[ch][j] <= clear[ch] ? 16'd0 : stepped_im[j];
       end
     end
   end
 
-  logic [1:0][23:0] rest_reduced_re;
-  logic [1:0][23:0] rest_reduced_im;
+  // REST OF THE FEEDBACK SUM
+  // The filter products are reduced and held in carry-save form.
+  logic [1:0][24:0] rest_reduced_re;
+  logic [1:0][24:0] rest_reduced_im;
 
-  dfe_csa_tree #(.ROWS(3), .W(24)) u_rest_re (
-    .rows    ({24'(product_re[3]), 24'(product_re[2]), 24'(product_re[1])}),
+  dfe_csa_tree #(.ROWS(6), .W(25)) u_rest_re (
+    .rows    (product_rows_re[TAPS-1:1]),
     .reduced (rest_reduced_re)
   );
 
-  dfe_csa_tree #(.ROWS(3), .W(24)) u_rest_im (
-    .rows    ({24'(product_im[3]), 24'(product_im[2]), 24'(product_im[1])}),
+  dfe_csa_tree #(.ROWS(6), .W(25)) u_rest_im (
+    .rows    (product_rows_im[TAPS-1:1]),
     .reduced (rest_reduced_im)
   );
 
   always_ff @(posedge filter_clk) begin
-    rest_re <= rest_reduced_re[0] + rest_reduced_re[1];
-    rest_im <= rest_reduced_im[0] + rest_reduced_im[1];
+    rest_re <= rest_reduced_re;
+    rest_im <= rest_reduced_im;
   end
 
   // MULTIPLES OF b[0]
@@ -188,12 +196,12 @@ module dfe_feedback (
   logic [7:0][20:0] multiple_im;
 
   dfe_multiples u_multiples_re (
-    .value     (17'(weight_re[0])),
+    .value     (17'($signed(value_re[0]))),
     .multiples (next_multiple_re)
   );
 
   dfe_multiples u_multiples_im (
-    .value     (17'(weight_im[0])),
+    .value     (17'($signed(value_im[0]))),
     .multiples (next_multiple_im)
   );
 
@@ -203,37 +211,57 @@ module dfe_feedback (
   end
 
   // NEWEST-DECISION TERMS
-  // b[0]*l[0] is a selection, so l[0] closes its loop through the slicer in one cycle. A term
-  // that is subtracted is inverted here, and its +1 (at the weight of the term's bit 0) is counted
-  // in the carry output.
-  function automatic logic [20:0] pick(input logic [7:0][20:0] multiples,
-                                       input logic signed [4:0] level,
-                                       input logic invert);
-    logic [4:0]  magnitude;
-    logic [20:0] chosen;
-    magnitude = level[4] ? 5'(-level) : level;
-    chosen = (level == 5'sd0) ? 21'd0 : multiples[magnitude[3:1]];
-    return invert ? ~chosen : chosen;
+  // b[0]*l[0] is a selection, so l[0] closes its loop through the slicer in one cycle. The
+  // selection is decoded from l[0] when the symbol is accepted. A term that is subtracted is
+  // inverted, and its +1 (at the weight of the term's bit 0) is counted in the carry output.
+  // y_r = v_r - b_r*l_r + b_i*l_i and y_i = v_i - b_r*l_i - b_i*l_r, each with the sign of the level.
+  logic [7:0] select_re;                     // one-hot multiple of |l_r|, none for 0
+  logic [7:0] select_im;
+  logic       invert_rr;
+  logic       invert_ii;
+  logic       invert_ri;
+  logic       invert_ir;
+
+  // A level is odd or 0, so bits 3:1 of its magnitude are those of the level, inverted if it
+  // is negative.
+  function automatic logic [7:0] decode(input logic signed [4:0] level);
+    logic [2:0] index;
+    index = level[4] ? ~level[3:1] : level[3:1];
+    return (level == 5'sd0) ? 8'd0 : 8'd1 << index;
   endfunction
 
-  assign newest_re = $signed(slicer_history_re[0]);
-  assign newest_im = $signed(slicer_history_im[0]);
+  logic signed [4:0] accept_newest_re;
+  logic signed [4:0] accept_newest_im;
 
-  // y_r = v_r - b_r*l_r + b_i*l_i and y_i = v_i - b_r*l_i - b_i*l_r, each with the sign of the level.
-  logic invert_rr;
-  logic invert_ii;
-  logic invert_ri;
-  logic invert_ir;
+  assign accept_newest_re = accept_first ? 5'sd0 : $signed(accept_level_re[0]);
+  assign accept_newest_im = accept_first ? 5'sd0 : $signed(accept_level_im[0]);
 
-  assign invert_rr = !newest_re[4] && (newest_re != 5'sd0);
-  assign invert_ii = newest_im[4];
-  assign invert_ri = !newest_im[4] && (newest_im != 5'sd0);
-  assign invert_ir = !newest_re[4] && (newest_re != 5'sd0);
+  always_ff @(posedge operand_clk) begin
+    newest_re <= accept_newest_re;
+    newest_im <= accept_newest_im;
+    select_re <= decode(accept_newest_re);
+    select_im <= decode(accept_newest_im);
+    invert_rr <= !accept_newest_re[4] && (accept_newest_re != 5'sd0);
+    invert_ii <= accept_newest_im[4];
+    invert_ri <= !accept_newest_im[4] && (accept_newest_im != 5'sd0);
+  end
 
-  assign term_re_a = pick(multiple_re, newest_re, invert_rr);
-  assign term_re_b = pick(multiple_im, newest_im, invert_ii);
-  assign term_im_a = pick(multiple_re, newest_im, invert_ri);
-  assign term_im_b = pick(multiple_im, newest_re, invert_ir);
+  assign invert_ir = invert_rr;
+
+  function automatic logic [20:0] pick(input logic [7:0][20:0] multiples, input logic [7:0] select,
+                                       input logic invert);
+    logic [20:0] chosen;
+    chosen = '0;
+    for (int k = 0; k < 8; k++) begin
+      chosen = chosen | (multiples[k] & {21{select[k]}});
+    end
+    return chosen ^ {21{invert}};
+  endfunction
+
+  assign term_re_a = pick(multiple_re, select_re, invert_rr);
+  assign term_re_b = pick(multiple_im, select_im, invert_ii);
+  assign term_im_a = pick(multiple_re, select_im, invert_ri);
+  assign term_im_b = pick(multiple_im, select_re, invert_ir);
   assign term_re_carry = 2'(invert_rr) + 2'(invert_ii);
   assign term_im_carry = 2'(invert_ri) + 2'(invert_ir);
 

@@ -4,39 +4,38 @@ module dfe_tap #(
 ) (
   input  logic [1:0]         sample_clk,      // gated, per channel
   input  logic [1:0]         coef_clk,        // gated, per channel
+  input  logic [1:0]         step_clk,        // gated, per channel
   input  logic               product_clk,     // gated
   input  logic               operand_clk,     // gated, a symbol accepted
+  input  logic               weight_clk,      // gated, a symbol accepted or a training error formed
 
   input  logic               shift_ch,        // channel whose line shifts
   input  logic signed [15:0] feed_re,         // this tap's sample after the shift
-  input  logic signed [16:0] feed_diff,       // x_i-x_r of that sample
-  input  logic signed [16:0] feed_sum,        // x_r+x_i of that sample
+  input  logic signed [15:0] feed_im,
   output logic signed [15:0] pass_re,         // this tap's sample of the shifting channel before the shift
-  output logic signed [16:0] pass_diff,
-  output logic signed [16:0] pass_sum,
+  output logic signed [15:0] pass_im,
 
   input  logic               accept_first,
-  input  logic               accept_stepped,  // the accepted channel's coefficient is being stepped
-  input  logic               update,          // the multiplier forms e*conj(x), else c*x
-  input  logic               bypass,          // the slot channel's coefficient is being stepped
+  input  logic               load_error,      // the weight operands take the error
   input  logic signed [15:0] err_re,
   input  logic signed [15:0] err_im,
-  input  logic signed [16:0] err_sum,
 
   input  logic [1:0]         clear,           // first symbol of the channel accepted
-  input  logic               step_ch,
-  input  logic [4:0]         mu,              // MU_FF of the slot channel
+  input  logic [4:0]         mu,              // MU_FF of the channel whose step is formed
 
-  output logic signed [31:0] product_a,       // filter: x_r*(c_r+c_i)-1, update: step of c_r
-  output logic signed [31:0] product_b,       // filter: c_r*(x_i-x_r)+1, update: step of c_i
-  output logic signed [31:0] product_c        // filter: c_i*(x_r+x_i)-1
+  output logic signed [32:0] product_re,      // filter: Re(c*x), update: Re(e*conj(x))
+  output logic signed [32:0] product_im
 );
 
+  localparam int W = 33;
+  localparam int DIGITS = 8;
+
   logic [1:0][15:0]   sample_re;
-  logic [1:0][16:0]   line_diff;
-  logic [1:0][16:0]   line_sum;
+  logic [1:0][15:0]   sample_im;
   logic [1:0][15:0]   coef_re;
   logic [1:0][15:0]   coef_im;
+  logic [1:0][17:0]   held_re;               // step waiting for the channel's next symbol
+  logic [1:0][17:0]   held_im;
 
   function automatic logic signed [15:0] sat16(input logic signed [18:0] value);
     if (value > 19'sd32767) begin
@@ -49,135 +48,171 @@ module dfe_tap #(
   endfunction
 
   // PER-CHANNEL SAMPLES
-  // A sample is kept as x_r, x_i-x_r and x_r+x_i, the operands it has in every tap it passes.
   assign pass_re = $signed(sample_re[shift_ch]);
-  assign pass_diff = $signed(line_diff[shift_ch]);
-  assign pass_sum = $signed(line_sum[shift_ch]);
+  assign pass_im = $signed(sample_im[shift_ch]);
 
   for (genvar ch = 0; ch < 2; ch++) begin : g_sample
     always_ff @(posedge sample_clk[ch]) begin
       sample_re[ch] <= feed_re;
-      line_diff[ch] <= feed_diff;
-      line_sum[ch] <= feed_sum;
-    end
-  end
-
-  // COEFFICIENT STEP
-  // The step of the last update slot is held in the product registers and added in the cycle
-  // after that slot. A symbol of the same channel accepted in that slot adds it to its own
-  // operand in front of the multipliers.
-  logic signed [18:0] total_re;
-  logic signed [18:0] total_im;
-  logic signed [15:0] next_re;
-  logic signed [15:0] next_im;
-
-  assign total_re = 19'($signed(coef_re[step_ch])) + 19'($signed(product_a[17:0]));
-  assign total_im = 19'($signed(coef_im[step_ch])) + 19'($signed(product_b[17:0]));
-  assign next_re = sat16(total_re);
-  assign next_im = sat16(total_im);
-
-  for (genvar ch = 0; ch < 2; ch++) begin : g_coef
-    always_ff @(posedge coef_clk[ch]) begin
-      coef_re[ch] <= clear[ch] ? INIT_RE : next_re;
-      coef_im[ch] <= clear[ch] ? 16'sd0 : next_im;
+      sample_im[ch] <= feed_im;
     end
   end
 
   // OPERANDS
-  // Filter c*x: x_r*(c_r+c_i), c_r*(x_i-x_r), c_i*(x_r+x_i). Update e*conj(x): x_r*(e_r+e_i),
-  // e_i*(x_i-x_r), e_r*(x_r+x_i). The sample side is the recoded operand in both. Operands are
-  // taken when the symbol is accepted, so no channel selection lies in front of the multipliers.
-  logic signed [15:0] held_re;
-  logic signed [15:0] held_im;
-  logic signed [15:0] own_re;
-  logic signed [16:0] sample_diff;
-  logic signed [16:0] sample_sum;
-  logic signed [15:0] weight_re;
-  logic signed [15:0] weight_im;
-  logic signed [16:0] weight_sum;
-  logic signed [16:0] multiplicand_a;
-  logic signed [16:0] multiplicand_b;
-  logic signed [16:0] multiplicand_c;
+  // The weight registers take c when the symbol is accepted and e when its training error is
+  // formed, so no selection lies in front of the multipliers. Only the signs of the x_i products
+  // change between c*x and e*conj(x).
+  logic [DIGITS-1:0][2:0] code_re;           // Booth digits of x_r as {negative, two, one}
+  logic [DIGITS-1:0][2:0] code_im;
+  logic signed [15:0]     weight_re;
+  logic signed [15:0]     weight_im;
+  logic                   conjugate;
+
+  // The sample side is recoded before its register, so the rows are a plain selection.
+  function automatic logic [DIGITS-1:0][2:0] booth_code(input logic signed [15:0] recoded);
+    logic [16:0]              bits;
+    logic [2:0]               code;
+    logic [DIGITS-1:0][2:0]   digits;
+    bits = {recoded, 1'b0};
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      code = bits[2*digit +: 3];
+      digits[digit] = {code[2], code == 3'b011 || code == 3'b100, code[1] ^ code[0]};
+    end
+    return digits;
+  endfunction
 
   always_ff @(posedge operand_clk) begin
-    own_re <= feed_re;
-    sample_diff <= feed_diff;
-    sample_sum <= feed_sum;
-    if (accept_first) begin
-      held_re <= INIT_RE;
-      held_im <= 16'sd0;
-    end else if (accept_stepped) begin
-      held_re <= next_re;
-      held_im <= next_im;
+    code_re <= booth_code(feed_re);
+    code_im <= booth_code(feed_im);
+  end
+
+  always_ff @(posedge weight_clk) begin
+    conjugate <= load_error;
+    if (load_error) begin
+      weight_re <= err_re;
+      weight_im <= err_im;
+    end else if (accept_first) begin
+      weight_re <= INIT_RE;
+      weight_im <= 16'sd0;
     end else begin
-      held_re <= $signed(coef_re[shift_ch]);
-      held_im <= $signed(coef_im[shift_ch]);
+      weight_re <= $signed(coef_re[shift_ch]);
+      weight_im <= $signed(coef_im[shift_ch]);
     end
   end
 
-  // A bypass slot follows its channel's update slot at once, so the coefficient being stepped is
-  // the held one and the stepped value can be taken from the coefficient adders.
-  assign weight_re = bypass ? next_re : held_re;
-  assign weight_im = bypass ? next_im : held_im;
-  assign weight_sum = 17'(weight_re) + 17'(weight_im);
+  // COMPLEX MULTIPLIER
+  // Re = x_r*w_r -+ x_i*w_i and Im = x_r*w_i +- x_i*w_r, the lower signs for e*conj(x). Each real
+  // product contributes eight radix-4 Booth rows of the recoded sample. A row carries its sign
+  // as an inverted top bit, and the constant row puts back -2^16 at the row's weight. A negative
+  // digit inverts its row, and its +1 sits in a free low bit of the next row up, or for the top
+  // digit in the constant row. Both sums fit 33 bits.
+  function automatic logic [DIGITS-1:0][W-1:0] booth_rows(input logic [DIGITS-1:0][2:0] digits,
+                                                         input logic signed [15:0] value,
+                                                         input logic negate);
+    logic [2:0]               code;
+    logic [16:0]              chosen;
+    logic [16:0]              field;
+    logic [DIGITS-1:0]        negative;
+    logic [DIGITS-1:0][W-1:0] rows;
 
-  assign multiplicand_a = update ? err_sum : weight_sum;
-  assign multiplicand_b = update ? 17'(err_im) : 17'(weight_re);
-  assign multiplicand_c = update ? 17'(err_re) : 17'(weight_im);
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      code = digits[digit];
+      chosen = ({17{code[0]}} & {value[15], value}) | ({17{code[1]}} & {value, 1'b0});
+      // A zero digit may be negated too, since ~0 + 1 is 0.
+      negative[digit] = code[2] ^ negate;
+      field = negative[digit] ? ~chosen : chosen;
+      rows[digit] = W'({~field[16], field[15:0]}) << (2 * digit);
+      if (digit > 0) begin
+        rows[digit] = rows[digit] | (W'(negative[digit-1]) << (2 * digit - 2));
+      end
+    end
+    return rows;
+  endfunction
 
-  // MULTIPLIERS
-  // The products of a and c are formed less one, so that their range [-2^31, 2^31] fits 32
-  // signed bits. The product of b stays within (-2^31, 2^31) and is formed plus one, so that the
-  // update's real part a+b needs no correction.
-  logic [31:0] raw_a;
-  logic [31:0] raw_b;
-  logic [31:0] raw_c;
+  function automatic logic [W-1:0] sign_weights();
+    logic [W-1:0] total;
+    total = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      total = total - (W'(2) << (16 + 2 * digit));
+    end
+    return total;
+  endfunction
 
-  fft_multiplier #(.RECODED_WIDTH(16), .OFFSET(-1)) u_multiplier_a (
-    .recoded      (own_re),
-    .multiplicand (multiplicand_a),
-    .product      (raw_a)
+  localparam logic [W-1:0] SIGN_WEIGHTS = sign_weights();
+
+  logic [DIGITS-1:0][W-1:0] rows_rr;
+  logic [DIGITS-1:0][W-1:0] rows_ii;
+  logic [DIGITS-1:0][W-1:0] rows_ri;
+  logic [DIGITS-1:0][W-1:0] rows_ir;
+  logic                     top_rr;          // the top digit is negative
+  logic                     top_ii;
+  logic                     top_ri;
+  logic                     top_ir;
+  logic [1:0][W-1:0]        reduced_re;
+  logic [1:0][W-1:0]        reduced_im;
+
+  assign rows_rr = booth_rows(code_re, weight_re, 1'b0);
+  assign rows_ii = booth_rows(code_im, weight_im, !conjugate);
+  assign rows_ri = booth_rows(code_re, weight_im, 1'b0);
+  assign rows_ir = booth_rows(code_im, weight_re, conjugate);
+  assign top_rr = code_re[DIGITS-1][2];
+  assign top_ii = code_im[DIGITS-1][2] ^ !conjugate;
+  assign top_ri = code_re[DIGITS-1][2];
+  assign top_ir = code_im[DIGITS-1][2] ^ conjugate;
+
+  dfe_csa_tree #(.ROWS(2 * DIGITS + 1), .W(W)) u_tree_re (
+    .rows    ({SIGN_WEIGHTS | W'({2'(top_rr) + 2'(top_ii), 14'd0}), rows_ii, rows_rr}),
+    .reduced (reduced_re)
   );
 
-  fft_multiplier #(.RECODED_WIDTH(17), .OFFSET(1)) u_multiplier_b (
-    .recoded      (sample_diff),
-    .multiplicand (multiplicand_b),
-    .product      (raw_b)
-  );
-
-  fft_multiplier #(.RECODED_WIDTH(17), .OFFSET(-1)) u_multiplier_c (
-    .recoded      (sample_sum),
-    .multiplicand (multiplicand_c),
-    .product      (raw_c)
-  );
-
-  // PRODUCT REGISTERS
-  // An update product is combined into its real and imaginary part, shifted and clamped before
-  // it is held.
-  logic signed [32:0] update_re;
-  logic signed [32:0] update_im;
-  logic signed [17:0] next_step_re;
-  logic signed [17:0] next_step_im;
-
-  assign update_re = 33'($signed(raw_a)) + 33'($signed(raw_b));
-  assign update_im = 33'($signed(raw_a)) - 33'($signed(raw_c));
-
-  dfe_step #(.W(33)) u_step_re (
-    .value (update_re),
-    .shift (mu),
-    .step  (next_step_re)
-  );
-
-  dfe_step #(.W(33)) u_step_im (
-    .value (update_im),
-    .shift (mu),
-    .step  (next_step_im)
+  dfe_csa_tree #(.ROWS(2 * DIGITS + 1), .W(W)) u_tree_im (
+    .rows    ({SIGN_WEIGHTS | W'({2'(top_ri) + 2'(top_ir), 14'd0}), rows_ir, rows_ri}),
+    .reduced (reduced_im)
   );
 
   always_ff @(posedge product_clk) begin
-    product_a <= update ? 32'(next_step_re) : $signed(raw_a);
-    product_b <= update ? 32'(next_step_im) : $signed(raw_b);
-    product_c <= $signed(raw_c);
+    product_re <= $signed(reduced_re[0] + reduced_re[1]);
+    product_im <= $signed(reduced_im[0] + reduced_im[1]);
+  end
+
+  // LMS STEP
+  // Formed from the registered update product in the cycle after it, and held for the channel.
+  logic signed [17:0] step_re;
+  logic signed [17:0] step_im;
+
+  dfe_step #(.W(W)) u_step_re (
+    .value (product_re),
+    .shift (mu),
+    .step  (step_re)
+  );
+
+  dfe_step #(.W(W)) u_step_im (
+    .value (product_im),
+    .shift (mu),
+    .step  (step_im)
+  );
+
+  for (genvar ch = 0; ch < 2; ch++) begin : g_held
+    always_ff @(posedge step_clk[ch]) begin
+      held_re[ch] <= step_re;
+      held_im[ch] <= step_im;
+    end
+  end
+
+  // COEFFICIENTS
+  // A held step is added once the channel's next symbol has taken its filter product. Each
+  // channel has its own adders, so no channel selection lies in front of them.
+  for (genvar ch = 0; ch < 2; ch++) begin : g_coef
+    logic signed [15:0] next_re;
+    logic signed [15:0] next_im;
+
+    assign next_re = sat16(19'($signed(coef_re[ch])) + 19'($signed(held_re[ch])));
+    assign next_im = sat16(19'($signed(coef_im[ch])) + 19'($signed(held_im[ch])));
+
+    always_ff @(posedge coef_clk[ch]) begin
+      coef_re[ch] <= clear[ch] ? INIT_RE : next_re;
+      coef_im[ch] <= clear[ch] ? 16'sd0 : next_im;
+    end
   end
 
 endmodule

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from grackle_model.dfe import Equalizer, EqualizerSettings  # noqa: E402
 
 PDK_VERILOG = "/opt/pdk/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
-RTL_FILES = ["grackle_pkg.sv", "clock_gate.sv", "xfer_fifo.sv", "fft_multiplier.sv", "dfe_csa_tree.sv",
+RTL_FILES = ["grackle_pkg.sv", "clock_gate.sv", "xfer_fifo.sv", "dfe_csa_tree.sv",
              "dfe_multiples.sv", "dfe_level_product.sv", "dfe_step.sv", "dfe_tap.sv", "dfe_feedback.sv",
              "dfe_slicer.sv", "sym_port.sv", "dfe.sv"]
 
@@ -115,7 +115,7 @@ def build(rtl_dir, work, simulator):
     binary = os.path.join(work, "obj", "Vtb_dfe")
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-DFUNCTIONAL", "-DUNIT_DELAY=#0", f"-GFF_TAPS={TAPS}", "--top-module", "tb_dfe",
-               "-Mdir", os.path.join(work, "obj"), "-j", "8"] + sources
+               "-Mdir", os.path.join(work, "obj"), "-j", "3"] + sources
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0 or not os.path.exists(binary):
         print(result.stdout[-3000:], result.stderr[-3000:])
