@@ -16,7 +16,6 @@
     "rtl/dfe_tap.sv",
     "rtl/fft_butterfly.sv",
     "rtl/fft_engine.sv",
-    "rtl/fft_multiplier.sv",
     "rtl/fft_pipeline.sv",
     "rtl/fft_stage_mem.sv",
     "rtl/fft_stage_reg.sv",
