@@ -372,11 +372,10 @@ update product is registered, its step is formed in the next cycle and
 held for the channel, and it is added to the coefficient in the second
 cycle of the channel's next slot, after that slot's filter product. The
 delay keeps the step and the coefficient adder out of the multiplier's
-cycle. In the model's training runs (QPSK with a one-symbol echo, 16 and
-32 preamble symbols) the error at the end of the preamble stays within
-0.01 of the undelayed update's. Delaying the feedback update as well
-raised that error from about 0.1 to 0.24 at 16 symbols, because ``MU_FB``
-is large, so the feedback update stays undelayed.
+cycle. The model's training test (QPSK through a one-symbol echo,
+preambles of 16 and 32 symbols, three seeds) passes with the delayed
+update. With the feedback update delayed as well it failed at 16 symbols,
+because ``MU_FB`` is large, so the feedback update stays undelayed.
 
 The feedback units take the slot's levels and coefficients when the
 symbol is accepted. They step ``b[j]`` in the update cycle, and a symbol
