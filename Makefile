@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 VIEWS = $(foreach m,$(SRAMS),$(VIEWS_DIR)/$(m).lef $(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib) \
         $(VIEWS_DIR)/sky130hd.lyt
 
-.PHONY: all views synth cts route finish unit-cells floorplan gplace place ci-flow check-flow check-floorplan \
+.PHONY: all views synth cts grt route finish unit-cells floorplan gplace place ci-flow check-flow check-floorplan \
 	test-floorplan images clean-flow
 
 all: place
@@ -51,6 +51,9 @@ place: views
 
 cts: views
 	$(ORFS) cts
+
+grt: views
+	$(ORFS) $(RESULTS)/5_1_grt.odb
 
 route: views
 	$(ORFS) route
