@@ -13,20 +13,29 @@ block, `grackle_ier`, in sky130hd at 75 MHz, with eight SRAM macros.
 
 ## Targets and results
 
-RTL freeze is declared at commit `9817781`. The layout and sign-off figures come from variant
-`i` of the flow, built from the frozen RTL with the column floorplan of commit `2b7370e` and
-the flow of commit `a035789` (detailed route bounded at five iterations), and judged by the
-full sign-off run `signoff_full_i` on the repository at commit `74b1097` (run record "Full
-sign-off run"). Bench, coverage and mutant figures are from that run. Runs are listed in
-`runs/runs.csv`, with records in `runs/`.
+RTL freeze is declared at commit `9817781`. Two layouts stand behind the figures.
+
+* Variant `j` is the current RTL, with the timing changes made after the freeze from the
+  placed timing report, on the column floorplan of commit `2b7370e` and the flow of commit
+  `COMMIT_J`. It has been taken through the clock tree and global routing (runs `cts_j`
+  and `grt_j`, run record "Placed timing at the slow corner"). Placed timing, size and the
+  clock tree's figures before routing come from it, and bench, coverage and mutant figures
+  from `signoff_int` on the same RTL.
+* Variant `i` is the frozen RTL, built with the flow of commit `a035789` (detailed route
+  bounded at five iterations) and judged by the full sign-off run `signoff_full_i` on the
+  repository at commit `74b1097` (run record "Full sign-off run"). Routed, DRC, LVS, IR
+  drop, power and every other sign-off figure come from it, until variant `j` is routed.
+
+Runs are listed in `runs/runs.csv`, with records in `runs/`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 75 MHz at ss, 1.60 V, 100 C | worst setup slack -12.35 ns at ss in the equalizer's taps (clk_half), 1,818 of 27,492 endpoints; hold -0.165 ns at ss and -0.133 ns at ff at `mem_reorder`'s write data | `signoff_full_i`, slack |
+| clock, placed | 75 MHz at ss, 1.60 V, 100 C, within about 5% of each period before routing | after the tree at ss: worst setup slack -0.38 ns in clk_core (one endpoint), +2.55 ns in clk_half, +4.58 ns in clk_qtr; shift mode +2.47 ns | `cts_j` |
+| clock, routed | 75 MHz at ss, 1.60 V, 100 C | frozen RTL: worst setup slack -12.35 ns at ss in the equalizer's taps (clk_half), 1,818 of 27,492 endpoints; hold -0.165 ns at ss and -0.133 ns at ff at `mem_reorder`'s write data | `signoff_full_i`, slack |
 | FFT engine | a filter block every 512 core cycles | 512 | bench `workload` |
-| equalizer | a symbol every 3 clk_half cycles | 3.02 | bench `workload` |
-| notch update | at most 2,500 core cycles | 2,240 (uncontended 1,547) | bench `workload` |
-| size | about 42,000 cells | 122,389 cells, 1.08 mm2 at 6 taps | `synth_frozen` |
+| equalizer | a symbol every 3 clk_half cycles | 3.02: three cycles a symbol and one start cycle for each busy period | bench `workload`, `signoff_int` |
+| notch update | at most 2,500 core cycles | 2,244 (uncontended 1,549) | bench `workload`, `signoff_int` |
+| size | about 42,000 cells | 118,778 cells at 6 taps (frozen RTL 122,389) | `synth_j`, `signoff_size_j` |
 | outline | 1.3:1 at 46% | 3,079.24 x 2,369.12 um core | `cts_i`, clock report |
 | insertion delay | clk_core 3.5 ns, divided 4.0 ns | at ss 5.01, 5.24 and 5.18 ns mean (clk_core, clk_half, clk_qtr); at ff 1.85 ns | `signoff_full_i` parasitics, clock report |
 | skew | 0.6 ns within a domain and at crossings | at ss 1.26 ns within clk_core and 0.76 ns within clk_half, 0.05 ns within clk_qtr; within 0.6 ns at ff and at every crossing | `signoff_full_i` parasitics, clock report |
