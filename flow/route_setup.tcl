@@ -2,7 +2,10 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # REPAIR AFTER THE TREE
 # Setup is repaired again with the tree's skew, then hold over every failing endpoint with
-# 0.15 ns of margin, at the slow and the fast corner.
+# 0.15 ns of margin, at the slow and the fast corner. The setup repair runs with scan_en held
+# low as in functional mode. With it free, the repair sped up the scan enable tree for the
+# clk_core period, which no mode asks for, and the hold misses at the scan enable pins rose
+# from 2,699 to 6,986 endpoints (run grt_j1).
 # The flow applies its list of cells not to use only after this hook, so it is applied here.
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -16,7 +19,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.15 -verbose
 detailed_placement
 check_placement -verbose
