@@ -13,7 +13,9 @@ outline (variant ``c``) was built from the RTL of ``83abc0f`` and reached
 global routing. Variant ``i`` is the frozen RTL on the column floorplan; it
 reached a GDS with a detailed route bounded at five iterations, and the
 full sign-off run ``signoff_full_i`` judged it. ``signoff.csv`` holds that
-run's main figures, written by the sign-off command's ``--record``. Report excerpts from the own checks are under
+run's main figures, written by the sign-off command's ``--record``.
+Variant ``j`` carries the RTL changes that the placed timing report asked
+for and reached global routing. Report excerpts from the own checks are under
 ``reports/``.
 
 ======================================  ==============================================
@@ -35,4 +37,5 @@ record                                  subject
 ``detailed_routing.rst``                detailed routing of the column floorplan
 ``gate_level.rst``                      gate-level bench and netlist checks before routing
 ``signoff_full.rst``                    the full sign-off run on the routed layout
+``placed_timing.rst``                   placed timing at ss: RTL changes and full repair
 ======================================  ==============================================

@@ -89,13 +89,38 @@ found 6,770 setup misses, nearly all at scan enable pins against the
 clk_core period, and sped up the scan enable tree. Hold misses within the
 0.15 ns margin then rose from 2,699 (``grt_i``) to 6,986, and hold repair
 ended at -0.74 ns. The setup repair now runs with scan_en held low, and
-the rerun is ``grt_j``.
+the rerun is ``grt_j``: one setup endpoint repaired, 2,418 hold buffers,
+and 133 tracks of overflow at the pin edges of the column memories, as in
+``grt_i``.
+
+Timed with the functional SDC and placement parasitics on ``grt_j``'s
+database, hold passes at ff (+0.09 ns) and ss (+0.37 ns), and shift mode
+passes setup (+2.43 ns). One setup miss appeared, -1.42 ns from the
+notch designer's done count (clk_core) into the register port's ``irq``
+(clk_half). The hold repair put seven delay cells of about 1.2 ns each on
+it::
+
+    u_spectral_estimator/u_notch_designer/upd_done_cnt[10]$_DFFE_PN0P_/Q  19.06
+    u_reg_port/hold15865/X (sky130_fd_sc_hd__dlygate4sd3_1)               20.30
+    ...
+    u_reg_port/hold16175/X (sky130_fd_sc_hd__dlygate4sd3_1)               29.45
+    u_reg_port/irq$_DFF_PN0_/D                                            31.57
+    data required time                                                    30.15
+
+The crossing from clk_core into clk_half had real hold misses before
+repair (-0.45 ns at ss into ``done_copy``), but not of that size. The
+flow repairs hold with both corners loaded, where a divided clock takes
+the slow corner's latency up to its divider at the fast corner too, so it
+sees larger misses than sign-off does one corner at a time.
 
 Not done
 --------
 
 * Detailed routing, extraction and the sign-off run on variant ``j``.
-  The routed figures in the README still come from variant ``i``.
+  The routed figures in the README still come from variant ``i``. The
+  overflow at the memories' pin edges is still there, so the route was
+  not started.
+* The over-padded crossing into ``irq`` is not repaired yet.
 * Hold before repair shows the divider flops on the clock root against
   tree flops: -3.77 ns at ss from ``qtr_q`` into ``div_sync_q``'s scan
   input, and -3.55 ns into ``div_error``.

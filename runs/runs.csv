@@ -33,3 +33,9 @@ cts_ia,2294861,clock tree,,,,,,,,"variant i's placement, CTS_ARGS with -balance_
 cts_ib,2294861,clock tree,,,,,,,,"clusters of 30 within 100 um, 250 um between buffers, clkbuf_8 and clkbuf_16 only: mean insertion at ss 5.46 ns clk_core (4.76 to 6.18), no better"
 cts_ic,2294861,clock tree,,,,,,,,"-no_insertion_delay: the gated trees are no longer balanced against the register tree, insertion at ss 3.97 to 7.81 ns in clk_core; the default balancing (56 delay buffers, 1.6 ns ahead of the register tree) stays"
 repair_cts_i,2294861,clock tree,-0.58,-8.7,,,,,,"setup repair of cts_i over every violating endpoint (repair_tns 100) with equalizer endpoints left out, 270 s at 4 threads: clk_core from -5.18 to -0.58 ns, 988 endpoints to 25; the flow's repair had stopped at the worst tenth after five passes"
+synth_j,762aed6,synthesis,,,,,,1119939,118778,"the placed-timing RTL changes merged: delayed feedforward update in the equalizer, engine and estimator bus registers, twiddle products in carry-save pairs, drain windows registered; size check passes (run signoff_size_j)"
+signoff_int,762aed6,sign-off bench checks,,,,,,,,"lock, design, bench, coverage and mutants pass on the merged RTL: eq_symbol_cycles 3.02, notch_update_cycles 2,244, fft_block_cycles 512; lines 99.37%, branches 98.87%; mutants 29 of 30, control 17 of 20 (new survivor in ola_drain's long-window term)"
+place_j,762aed6,placement,0.08,,0.03,,,1329993,127117,"setup repair over every violating endpoint (one left before repair, 47 s); ideal clocks"
+cts_j,762aed6,clock tree,-0.38,-0.38,,,,1354311,128206,"functional SDC at ss with propagated clocks: one endpoint misses (estimator block_mean), clk_half +2.55 ns, clk_qtr +4.58 ns; shift mode +2.47 ns; mean insertion at ss 4.96 ns clk_core, 5.37 clk_half, 4.93 clk_qtr; skew 1.77 ns in clk_core (clock report)"
+grt_j1,762aed6,global routing,,,,129,,,,"setup repair after the tree with scan_en free: 6,770 misses at scan enable pins against clk_core, and hold repair then faced 6,986 endpoints and ended at -0.74 ns with 5 buffers (RSZ-0064); superseded by grt_j"
+grt_j,8cba4d0,global routing,-1.42,-1.42,0.09,133,,1378496,130624,"setup repair with scan_en held low (1 endpoint), hold repair 2,418 buffers (RSZ-0064 at -0.14 ns in the flow's view); functional SDC with placement parasitics: hold +0.09 ns at ff and +0.37 at ss; one setup miss from clk_core into clk_half's irq register, behind seven hold delay cells; overflow at the pin edges of the column memories"

@@ -16,9 +16,9 @@ block, `grackle_ier`, in sky130hd at 75 MHz, with eight SRAM macros.
 RTL freeze is declared at commit `9817781`. Two layouts stand behind the figures.
 
 * Variant `j` is the current RTL, with the timing changes made after the freeze from the
-  placed timing report, on the column floorplan of commit `2b7370e` and the flow of commit
-  `COMMIT_J`. It has been taken through the clock tree and global routing (runs `cts_j`
-  and `grt_j`, run record "Placed timing at the slow corner"). Placed timing, size and the
+  placed timing report (RTL of commit `762aed6`), on the column floorplan of commit `2b7370e`
+  and the flow of commit `8cba4d0`. It has been taken through the clock tree and global
+  routing (runs `cts_j` and `grt_j`, run record "Placed timing at the slow corner"). Placed timing, size and the
   clock tree's figures before routing come from it, and bench, coverage and mutant figures
   from `signoff_int` on the same RTL.
 * Variant `i` is the frozen RTL, built with the flow of commit `a035789` (detailed route
@@ -49,10 +49,12 @@ Runs are listed in `runs/runs.csv`, with records in `runs/`.
 
 ## Status
 
-The design is not signed off. A full sign-off run in both modes at ss, tt and ff has run on
-the routed layout of variant `i`, and every miss stands in `signoff/pending` with its figure.
-The layout is a first pass: its detailed route was stopped at five iterations, so routing,
-DRC (922 violations of the kit's deck) and LVS (142 shorts) fail on what it left.
+The design is not signed off. Placed timing at ss now comes within 0.38 ns of the clk_core
+period and meets clk_half and clk_qtr (run `cts_j`). A full sign-off run in both modes at
+ss, tt and ff has run on the routed layout of variant `i`, built from the frozen RTL before
+the timing changes, and every miss stands in `signoff/pending` with its figure. That layout
+is a first pass: its detailed route was stopped at five iterations, so routing, DRC (922
+violations of the kit's deck) and LVS (142 shorts) fail on what it left.
 
 Closed:
 
@@ -75,6 +77,12 @@ Closed:
   passes on the final netlist.
 * The layout to GDS, with fill on the kit's fill layers, tap cells in the short rows beside
   `mem_in0`, and a full sign-off run (`make signoff` runs all of it from a clean checkout).
+* Placed timing within about 5% of each period at ss with scan flops, clock gates, derates
+  and uncertainty: -0.38 ns in clk_core at one endpoint, +2.55 ns in clk_half, +4.58 ns
+  in clk_qtr, +2.47 ns in shift mode (run `cts_j`). The equalizer's feedforward update is
+  delayed by one symbol, so that no slot uses both sides of a tap multiplier, and the
+  engine, estimator, twiddle and drain paths start from registers (run record "Placed
+  timing at the slow corner"). The flow repairs setup over every violating endpoint.
 * Own checks, each seen to fail on a bad input: four-state simulation after reset
   (`make test-fourstate`, in CI), crossing report and clock report
   (`make timing-reports`), scan shift simulation (`make scan-shift`, `make test-scan`,
@@ -82,13 +90,11 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-* Timing. The equalizer's tap paths miss setup by 12.35 ns at ss on the routed layout. The
-  tap multipliers serve both the filter and the update slot, so a path through both exists
-  that no slot uses. Pipelining inside the slot got the unit to -1.4 ns without wires but
-  cost 19,000 cells, beyond the size bar, and was not taken (run record "Equalizer paths
-  against clk_half"). The next step is a proof that the slots keep those paths apart, or
-  separate update multipliers with the size that follows. A few hold misses remain at
-  `mem_reorder`'s write data.
+* Routed timing. Variant `j` is not routed yet, so the sign-off slack row still holds the
+  frozen RTL's -12.35 ns at ss in the equalizer's taps (variant `i`). After global
+  routing, variant `j` has one setup miss of -1.42 ns from clk_core into clk_half's `irq`
+  register, where the flow's hold repair, with both corners loaded, put seven delay cells
+  (run `grt_j`).
 * Routing. The detailed route was bounded at five iterations and leaves 3,960 violations,
   nearly all in the equalizer's region, where cells stand at 70 to 76% of the row area
   (run record "Detailed routing of the column floorplan"); twelve iterations had reached 884,
@@ -100,9 +106,13 @@ Open (each with its figure in `signoff/pending`):
   and the skew target within clk_core and clk_half; the port registers' clock arrivals
   spread by up to 4.65 ns (`clocks`).
 * The rtl check pairs the wrong elements of one-bit arrays, whose bits synthesis numbers the
-  other way. Packed declarations pass it on a fresh synthesis (branch `rtl-names`), which
-  the next layout will take in.
-* The equalizer's measured rate is 3.02 clk_half cycles a symbol against 3.
+  other way. Packed declarations passed it on a fresh synthesis (run `rtl_names`) and are
+  now in the RTL; the check has not yet run on a final netlist of variant `j`.
+* The equalizer's measured rate is 3.02 clk_half cycles a symbol against 3. A symbol is
+  accepted in the cycle after its second sample arrives, so each busy period counts one
+  cycle more than three a symbol. Taking the sample straight from the input FIFO removes it,
+  but lengthens the path from the FIFO's clk_core registers from 7.4 to 12.3 ns in the unit
+  netlist, too much for one core cycle, so it was not taken.
 * The locked size limit (`cells = 84000`) is twice the requirements' estimate of 42,000
   and is listed as a misstatement.
 * The design is one level, so flat timing across a hierarchy does not apply.
