@@ -194,3 +194,67 @@ The three that survive cannot be seen as a violation at the ports:
   ready. In ``short_gaps_powerup`` it swaps two such pairs and leaves every
   channel's symbols and their times as they were. The interface leaves this
   order free, so no check of ours can require it.
+
+On the current RTL, whose drain flags windows of 32,768 samples or more
+(``window_long``), the mutant check leaves a new control survivor:
+
+.. code-block:: text
+
+   survivor 108 (control): rtl/ola_drain.sv:110: u_weight_ola.u_drain.window_long
+   stuck at 0 in '!window_long', in the logic of u_weight_ola.u_drain.past
+
+The window end is kept in 16 bits, so for a long window it wraps and
+``beyond`` alone takes the first samples as past. With a length of 40,000
+the mutant pops the window at its first sample and drops the burst. No run
+had a window longer than 1,600 samples. ``axi_meet`` now ends channel 0
+with a burst entry of 40,000 samples (20,000 symbols), 60 samples after its
+idle tail, and drives only the first 1,000 of them. The model places the
+whole window and gives the 398 symbols whose filtered samples leave full
+blocks, and the generator takes exactly those for a burst that the run
+cuts. Channel 0 still ends before channel 1, so the traffic takes no
+longer. Because the burst draws its levels from the run's random stream,
+the average bins read at the end of ``axi_meet`` changed as well.
+
+A copy of the RTL with ``!window_long`` replaced by ``!1'b0`` in
+``build/mutant108`` fails ``axi_meet`` on the new vectors and passes on the
+old ones. With assertions on, the drain's ``window_current`` assertion
+stops it at 248.6 us; built with ``--no-assert``, the bench itself reports
+the loss:
+
+.. code-block:: text
+
+   ERROR at traffic cycle 34454: symbols missing: channel 0 at 500 of 898, channel 1 at 1340 of 1340
+   BENCH FAIL: 2 errors in axi_meet
+
+``signoff run signoff/grackle_ier.toml -j 4 --only mutants --out
+build/signoff_mut`` (347 s) gives the same failure for mutant 108 and
+reports:
+
+==========  ============  ====================  ============
+set         caught        proved equivalent     survived
+==========  ============  ====================  ============
+all         29 of 30      1                     26
+control     18 of 20      2                     98, 100
+==========  ============  ====================  ============
+
+The three survivors are the ones described above. ``signoff run
+signoff/grackle_ier.toml -j 4 --only bench,coverage`` passes all 12 runs
+before and after the change:
+
+=====================  ==========  ==========
+figure                 before      after
+=====================  ==========  ==========
+fft_block_cycles       512         512
+eq_symbol_cycles       3.02        3.02
+notch_update_cycles    2,244       2,244
+bench_cycles           44,714      44,714
+rtl_simulation_s       37.7        36.4
+axi_meet cycles        30,154      30,362
+lines                  99.37%      99.37%
+branches               98.87%      98.87%
+=====================  ==========  ==========
+
+``bench_cycles`` is the workload's length, which did not change.
+``axi_meet`` takes 208 cycles more at its end, where the average words are
+read. The simulation total varies with the machine's load by more than
+this run's share.

@@ -154,13 +154,15 @@ class Lane:
                 self.gaps.append((start, count))
         return start
 
-    def burst(self, symbols, tones=None):
+    def burst(self, symbols, tones=None, driven=None):
+        """A burst of the given symbols. With driven, only its first samples are made."""
         config = self.case.config[self.chan]
         levels = LEVELS_PER_SIDE[config.eq_cfg & 3]
         spacing = config.eq_scale
         preamble = min((config.eq_cfg >> 16) & 0x3F, 32)
+        made = symbols if driven is None else min(symbols, driven // 2 + 1)
         values = []
-        for n in range(symbols):
+        for n in range(made):
             if n < preamble:
                 code = config.preamble[n]
                 level = (2 * (code & 0xF) - (levels - 1), 2 * ((code >> 4) & 0xF) - (levels - 1))
@@ -173,11 +175,11 @@ class Lane:
         half = []
         for n, value in enumerate(values):
             half.append(value)
-            following = values[n + 1] if n + 1 < symbols else 0j
+            following = values[n + 1] if n + 1 < made else 0j
             half.append(0.5 * (value + following))
         isi = (1.0, complex(0.16, -0.07), complex(-0.05, 0.04))
         start = self.index
-        for n in range(len(half)):
+        for n in range(len(half) if driven is None else min(driven, len(half))):
             value = sum(isi[m] * half[n - m] for m in range(len(isi)) if n - m >= 0)
             self.words.append(to_word(self.signal.next(value, tones=tones)))
         self.entries.append((0, start, 2 * symbols))
@@ -303,7 +305,10 @@ class Case:
             words = self.results[number][chan].symbols
             position = 0
             for burst in lane.bursts:
-                for n in range(burst[1] // 2):
+                count = burst[1] // 2
+                if sum(burst) > lane.index:
+                    count = len(words) - position
+                for n in range(count):
                     word = words[position]
                     position += 1
                     tag = TAG_REQUIRED if rule is None else rule(lane, burst, n, number)
@@ -401,7 +406,16 @@ def check_counts(case):
     for number, lanes in enumerate(case.segments):
         for chan in range(2):
             result = case.results[number][chan]
-            assert len(result.symbols) == sum(length // 2 for _, length in lanes[chan].bursts)
+            lane = lanes[chan]
+            whole = sum(length // 2 for start, length in lane.bursts if start + length <= lane.index)
+            cut = [start for start, length in lane.bursts if start + length > lane.index]
+            if not cut:
+                assert len(result.symbols) == whole
+                continue
+
+            # A burst cut by the end of the lane gives the symbols of its filtered samples.
+            assert cut == [lane.bursts[-1][0]], (case.name, chan)
+            assert whole < len(result.symbols) <= whole + (lane.index - cut[0]) // 2
 
 
 # CASES
@@ -891,6 +905,12 @@ def axi_meet():
     build(lanes[0], [("idle", 40), ("burst", 200), ("gap", 800), ("burst", 300), ("idle", 240)])
     build(lanes[1], [("idle", 20), ("burst", 400), ("idle", 200), ("burst", 500), ("gap", 300),
                      ("burst", 240), ("gap", 280), ("burst", 200), ("idle", 240)])
+
+    # A burst of 40,000 samples whose first 1,000 arrive before channel 1 ends. Its window end
+    # wraps in 16 bits, so only the length tells its first 7,232 samples from samples past it.
+    lanes[0].idle(60)
+    long_start = lanes[0].burst(20000, driven=1000)
+
     # Six entries offered long after their start must be dropped and counted, and change nothing.
     for number in range(6):
         case.late.append((lanes[0].time(1100 + 10 * number), encode_map(0, 0, 50 + 40 * number, 32)))
@@ -946,6 +966,12 @@ def axi_meet():
     case.op(OP_END)
     # The window reads and register meetings finish before channel 1's first update.
     assert lanes[0].time(sum(lanes[0].gaps[0])) + 4000 < lanes[1].time(lanes[1].gaps[0][0])
+
+    # The long burst leaves the run no longer and gives a few hundred symbols.
+    assert lanes[0].time(lanes[0].index) < lanes[1].time(lanes[1].index)
+    assert lanes[0].index - long_start == 1000
+    earlier = sum(length // 2 for start, length in lanes[0].bursts[:-1])
+    assert len(case.results[0][0].symbols) - earlier >= 300
     return case, None
 
 
