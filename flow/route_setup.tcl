@@ -23,6 +23,14 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.15 -verbose
+
+# With both corners loaded, a divided clock takes the slow corner's latency up to its
+# divider at the fast corner too, so hold repair pads crossings from clk_core into the
+# divided clocks more than they need. The setup pass after it takes back the delay cells that
+# a setup path cannot afford (run grt_j: seven on the path into irq, -1.42 ns at ss).
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 global_connect
