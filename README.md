@@ -44,8 +44,8 @@ Runs are listed in `runs/runs.csv`, with records in `runs/`.
 | static IR drop | 3% per rail | 0.21% on VDD, 0.20% on VSS, with ideal supplies on every met5 pin shape | `signoff_full_i` |
 | power | (reported) | 167.3 mW on the workload at tt, 77.6 mW of it in the SRAMs | `signoff_full_i` |
 | scan | eight balanced chains | eight chains of 1,532 or 1,533 flops; a pattern shifts through every chain of the final netlist | `make scan-shift` on `route_i3` |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.98% of branches | `signoff_full_i` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 18 of 20 in control logic | `signoff_full_i` |
+| coverage | 90% of lines and branches | 99.37% of lines, 98.87% of branches | `signoff_int`, `signoff_mut` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 18 of 20 in control logic | `signoff_mut` |
 
 ## Status
 
