@@ -20,7 +20,7 @@ RTL freeze is declared at commit `9817781`. Two layouts stand behind the figures
   and the flow of commit `8cba4d0`. It has been taken through the clock tree and global
   routing (runs `cts_j` and `grt_j`, run record "Placed timing at the slow corner"). Placed timing, size and the
   clock tree's figures before routing come from it, and bench, coverage and mutant figures
-  from `signoff_int` on the same RTL.
+  from `signoff_int` and `signoff_mut` on the same RTL.
 * Variant `i` is the frozen RTL, built with the flow of commit `a035789` (detailed route
   bounded at five iterations) and judged by the full sign-off run `signoff_full_i` on the
   repository at commit `74b1097` (run record "Full sign-off run"). Routed, DRC, LVS, IR
@@ -59,7 +59,7 @@ violations of the kit's deck) and LVS (142 shorts) fail on what it left.
 Closed:
 
 * Specification, interface, unit interfaces and the review table (`doc/`).
-* The reference model, bit-exact at the ports (52 tests pass; 4 expected failures stay
+* The reference model, bit-exact at the ports (53 tests pass; 4 expected failures stay
   in as listed misses).
 * The whole RTL at full size, with unit tests for every unit.
 * RTL freeze at `9817781`: after it an RTL change needs a reason from a report, a review or
