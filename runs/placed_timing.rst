@@ -89,11 +89,11 @@ found 6,770 setup misses, nearly all at scan enable pins against the
 clk_core period, and sped up the scan enable tree. Hold misses within the
 0.15 ns margin then rose from 2,699 (``grt_i``) to 6,986, and hold repair
 ended at -0.74 ns. The setup repair now runs with scan_en held low, and
-the rerun is ``grt_j``: one setup endpoint repaired, 2,418 hold buffers,
+the rerun is ``grt_j2``: one setup endpoint repaired, 2,418 hold buffers,
 and 133 tracks of overflow at the pin edges of the column memories, as in
 ``grt_i``.
 
-Timed with the functional SDC and placement parasitics on ``grt_j``'s
+Timed with the functional SDC and placement parasitics on ``grt_j2``'s
 database, hold passes at ff (+0.09 ns) and ss (+0.37 ns), and shift mode
 passes setup (+2.43 ns). One setup miss appeared, -1.42 ns from the
 notch designer's done count (clk_core) into the register port's ``irq``
@@ -111,7 +111,26 @@ The crossing from clk_core into clk_half had real hold misses before
 repair (-0.45 ns at ss into ``done_copy``), but not of that size. The
 flow repairs hold with both corners loaded, where a divided clock takes
 the slow corner's latency up to its divider at the fast corner too, so it
-sees larger misses than sign-off does one corner at a time.
+sees larger misses than sign-off does one corner at a time. That run is
+``grt_j2``. The stage now runs a second setup repair after hold repair,
+which removed nine buffers and resized 17 cells (run ``grt_j``).
+
+=====================================  ============  ============
+figure at the global-routing stage     ``grt_j2``    ``grt_j``
+=====================================  ============  ============
+func setup at ss (ns)                  -1.42         +0.03
+func hold at ff (ns)                   +0.09         +0.09
+func hold at ss (ns)                   +0.37         +0.37
+shift setup at ss (ns)                 +2.43         +2.43
+shift hold at ff (ns)                  -0.20         -0.20
+overflow (tracks)                      133           126
+=====================================  ============  ============
+
+Each figure is from one openroad session with one corner's Liberty, the
+sign-off SDC of the mode and placement parasitics. Shift mode misses hold
+at ff by up to 0.20 ns at 458 endpoints: the symbol and map port outputs,
+``scan_out[7]``, and the window queue's data inputs, whose launch and
+capture registers sit on different trees that scan_clk drives alike.
 
 Not done
 --------
@@ -120,7 +139,8 @@ Not done
   The routed figures in the README still come from variant ``i``. The
   overflow at the memories' pin edges is still there, so the route was
   not started.
-* The over-padded crossing into ``irq`` is not repaired yet.
+* The shift-mode hold misses at ff are not repaired; the flow repairs hold
+  against the functional clocks only.
 * Hold before repair shows the divider flops on the clock root against
   tree flops: -3.77 ns at ss from ``qtr_q`` into ``div_sync_q``'s scan
   input, and -3.55 ns into ``div_error``.

@@ -38,5 +38,6 @@ signoff_int,762aed6,sign-off bench checks,,,,,,,,"lock, design, bench, coverage 
 place_j,762aed6,placement,0.08,,0.03,,,1329993,127117,"setup repair over every violating endpoint (one left before repair, 47 s); ideal clocks"
 cts_j,762aed6,clock tree,-0.38,-0.38,,,,1354311,128206,"functional SDC at ss with propagated clocks: one endpoint misses (estimator block_mean), clk_half +2.55 ns, clk_qtr +4.58 ns; shift mode +2.47 ns; mean insertion at ss 4.96 ns clk_core, 5.37 clk_half, 4.93 clk_qtr; skew 1.77 ns in clk_core (clock report)"
 grt_j1,762aed6,global routing,,,,129,,,,"setup repair after the tree with scan_en free: 6,770 misses at scan enable pins against clk_core, and hold repair then faced 6,986 endpoints and ended at -0.74 ns with 5 buffers (RSZ-0064); superseded by grt_j"
-grt_j,8cba4d0,global routing,-1.42,-1.42,0.09,133,,1378496,130624,"setup repair with scan_en held low (1 endpoint), hold repair 2,418 buffers (RSZ-0064 at -0.14 ns in the flow's view); functional SDC with placement parasitics: hold +0.09 ns at ff and +0.37 at ss; one setup miss from clk_core into clk_half's irq register, behind seven hold delay cells; overflow at the pin edges of the column memories"
+grt_j2,8cba4d0,global routing,-1.42,-1.42,0.09,133,,1378496,130624,"setup repair with scan_en held low (1 endpoint), hold repair 2,418 buffers (RSZ-0064 at -0.14 ns in the flow's view); functional SDC with placement parasitics: hold +0.09 ns at ff and +0.37 at ss; one setup miss from clk_core into clk_half's irq register, behind seven hold delay cells; overflow at the pin edges of the column memories; superseded by grt_j"
 signoff_mut,a578d15,sign-off bench checks,,,,,,,,"axi_meet ends channel 0 with a 40,000-sample burst cut by the end of the run: the drain's long-window mutant is caught; mutants 29 of 30, control 18 of 20; bench and coverage pass with unchanged figures"
+grt_j,8d4ba4a,global routing,0.03,0.00,0.09,126,,1378481,130618,"grt_j2 with a second setup repair after hold repair (61 endpoints in the flow's two-corner view, 9 buffers removed): functional SDC with placement parasitics, setup +0.03 ns at ss (irq +0.38 ns), hold +0.09 ns at ff and +0.37 ns at ss; shift mode setup +2.43 ns, hold -0.20 ns at ff (output ports and the window queue, 458 endpoints)"

@@ -17,7 +17,7 @@ RTL freeze is declared at commit `9817781`. Two layouts stand behind the figures
 
 * Variant `j` is the current RTL, with the timing changes made after the freeze from the
   placed timing report (RTL of commit `762aed6`), on the column floorplan of commit `2b7370e`
-  and the flow of commit `8cba4d0`. It has been taken through the clock tree and global
+  and the flow of commit `8d4ba4a`. It has been taken through the clock tree and global
   routing (runs `cts_j` and `grt_j`, run record "Placed timing at the slow corner"). Placed timing, size and the
   clock tree's figures before routing come from it, and bench, coverage and mutant figures
   from `signoff_int` and `signoff_mut` on the same RTL.
@@ -30,7 +30,7 @@ Runs are listed in `runs/runs.csv`, with records in `runs/`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, placed | 75 MHz at ss, 1.60 V, 100 C, within about 5% of each period before routing | after the tree at ss: worst setup slack -0.38 ns in clk_core (one endpoint), +2.55 ns in clk_half, +4.58 ns in clk_qtr; shift mode +2.47 ns | `cts_j` |
+| clock, placed | 75 MHz at ss, 1.60 V, 100 C, within about 5% of each period before routing | after the tree at ss: worst setup slack -0.38 ns in clk_core (one endpoint), +2.55 ns in clk_half, +4.58 ns in clk_qtr; shift mode +2.47 ns. After global routing and repair: setup +0.03 ns at ss, hold +0.09 ns at ff; shift-mode hold -0.20 ns at ff | `cts_j`, `grt_j` |
 | clock, routed | 75 MHz at ss, 1.60 V, 100 C | frozen RTL: worst setup slack -12.35 ns at ss in the equalizer's taps (clk_half), 1,818 of 27,492 endpoints; hold -0.165 ns at ss and -0.133 ns at ff at `mem_reorder`'s write data | `signoff_full_i`, slack |
 | FFT engine | a filter block every 512 core cycles | 512 | bench `workload` |
 | equalizer | a symbol every 3 clk_half cycles | 3.02: three cycles a symbol and one start cycle for each busy period | bench `workload`, `signoff_int` |
@@ -92,9 +92,11 @@ Open (each with its figure in `signoff/pending`):
 
 * Routed timing. Variant `j` is not routed yet, so the sign-off slack row still holds the
   frozen RTL's -12.35 ns at ss in the equalizer's taps (variant `i`). After global
-  routing, variant `j` has one setup miss of -1.42 ns from clk_core into clk_half's `irq`
-  register, where the flow's hold repair, with both corners loaded, put seven delay cells
-  (run `grt_j`).
+  routing, variant `j` meets setup at ss and functional hold at ff and ss, with placement
+  parasitics, but misses shift-mode hold at ff by up to 0.20 ns at 458 endpoints, which the
+  flow's repair against the functional clocks does not see (run `grt_j`). Global routing
+  leaves 126 tracks of overflow at the column memories' pin edges, so the detailed route
+  was not started.
 * Routing. The detailed route was bounded at five iterations and leaves 3,960 violations,
   nearly all in the equalizer's region, where cells stand at 70 to 76% of the row area
   (run record "Detailed routing of the column floorplan"); twelve iterations had reached 884,
