@@ -47,7 +47,8 @@ Changes
   pop, the window queue's slot enables depend on count and pop only, and
   the gap queue and the skip count lose their compares.
 * Flow. Setup is repaired over every violating endpoint after placement,
-  and again after the tree with scan_en held low (see below).
+  and twice after the tree, before and after hold repair, with scan_en
+  held low (see below).
 
 Results
 -------
