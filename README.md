@@ -37,9 +37,9 @@ Runs are listed in `runs/runs.csv`, with records in `runs/`.
 | notch update | at most 2,500 core cycles | 2,244 (uncontended 1,549) | bench `workload`, `signoff_int` |
 | size | about 42,000 cells | 118,778 cells at 6 taps (frozen RTL 122,389) | `synth_j`, `signoff_size_j` |
 | outline | 1.3:1 at 46% | 3,079.24 x 2,369.12 um core | `cts_i`, clock report |
-| insertion delay | clk_core 3.5 ns, divided 4.0 ns | at ss 5.01, 5.24 and 5.18 ns mean (clk_core, clk_half, clk_qtr); at ff 1.85 ns | `signoff_full_i` parasitics, clock report |
-| skew | 0.6 ns within a domain and at crossings | at ss 1.26 ns within clk_core and 0.76 ns within clk_half, 0.05 ns within clk_qtr; within 0.6 ns at ff and at every crossing | `signoff_full_i` parasitics, clock report |
-| routing | met1 to met4, supply met4 and met5 at 180 um | global routing leaves 119 tracks of overflow at four macros' pin edges; the detailed route, bounded at five iterations, leaves 3,960 violations in the dense equalizer; LVS finds 142 shorts and no opens | `grt_i3`, `route_i3`, `signoff_full_i` |
+| insertion delay | clk_core 3.5 ns, divided 4.0 ns | at ss 5.01, 5.24 and 5.18 ns mean (clk_core, clk_half, clk_qtr); at ff 1.85 ns. Variant `j` after the tree, placement parasitics: 4.96, 5.37 and 4.93 ns at ss | `signoff_full_i` parasitics, clock report; `cts_j` |
+| skew | 0.6 ns within a domain and at crossings | at ss 1.26 ns within clk_core and 0.76 ns within clk_half, 0.05 ns within clk_qtr; within 0.6 ns at ff and at every crossing. Variant `j` after the tree: 1.77 ns within clk_core at ss, between `mem_in0`'s read clock and an engine register | `signoff_full_i` parasitics, clock report; `cts_j` |
+| routing | met1 to met4, supply met4 and met5 at 180 um | global routing leaves 119 tracks of overflow at four macros' pin edges (126 in variant `j`, run `grt_j`); the detailed route, bounded at five iterations, leaves 3,960 violations in the dense equalizer; LVS finds 142 shorts and no opens | `grt_i3`, `route_i3`, `signoff_full_i` |
 | port budgets, uncertainty, derates, drivers, loads | the specification's | `sdc`, `constrained`, `exceptions` pass; `electrical` fails (9,770 pins over the slew limit at ss) | `signoff_full_i` |
 | static IR drop | 3% per rail | 0.21% on VDD, 0.20% on VSS, with ideal supplies on every met5 pin shape | `signoff_full_i` |
 | power | (reported) | 167.3 mW on the workload at tt, 77.6 mW of it in the SRAMs | `signoff_full_i` |
