@@ -148,7 +148,7 @@ tools are present. `make signoff` takes several hours on 8 cores.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model and unit tests, the four-state simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check with its failing case |
-| `make place`, `make cts`, `make route`, `make finish` | the flow by stage (`build/flow/`), one database saved per stage |
+| `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow by stage (`build/flow/`), one database saved per stage; `make grt` stops after global routing |
 | `make signoff` | the flow to GDS, `signoff run` in full, the scan shift simulation, the four-state simulation, the crossing and clock reports, and the hand-off views |
 | `make handoff` | GDS, LEF, netlist, SPEF and a timing model for each mode and corner, with the constraints (`build/handoff/`) |
 | `make test-floorplan` | shows that the floorplan check fails on a bad floorplan |
