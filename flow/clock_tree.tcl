@@ -110,9 +110,37 @@ foreach domain {core half qtr} {
     lappend counts [llength $nodes]
     incr level
   }
-  foreach node $nodes {
-    [lindex $node 0] connect $root_net
+  # ROOT BUFFERS OF THE HALF TREE
+  # One root buffer takes each tree's top level. In clk_half it lies behind the divider flop
+  # and its multiplexer, and reached the registers 0.56 ns after clk_core at ss (run cts_k),
+  # which the crossings between the two pay in skew. Each top branch of clk_half gets a root
+  # buffer of its own beside the first, on the same input net, so that none drives more than
+  # one wire across the core. The same split of clk_core's root into a west and an east half
+  # took 0.57 ns off clk_core but only 0.25 ns off clk_half, and the 0.88 ns between them left
+  # 7,290 hold misses that the repair could not mend (run grt_ma1).
+  set roots [list $root]
+  if {$domain eq "half" && [llength $nodes] > 1} {
+    set root_box [$root getBBox]
+    set step [expr {[$root_box getDX] + round(0.46 * $dbu)}]
+    for {set index 1} {$index < [llength $nodes]} {incr index} {
+      set extra [odb::dbInst_create $block $buffer_master clock_root_${domain}_$index]
+      $extra setLocation [expr {[$root_box xMin] + (($index + 1) / 2) * ($index % 2 ? $step : -$step)}] \
+        [$root_box yMin]
+      $extra setPlacementStatus PLACED
+      [$extra findITerm A] connect [[$root findITerm A] getNet]
+      set extra_net [odb::dbNet_create $block clock_root_${domain}_${index}_out]
+      $extra_net setSigType CLOCK
+      [$extra findITerm X] connect $extra_net
+      lappend roots $extra
+    }
   }
+  set index 0
+  foreach node $nodes {
+    set driver [lindex $roots [expr {min($index, [llength $roots] - 1)}]]
+    [lindex $node 0] connect [[$driver findITerm X] getNet]
+    incr index
+  }
+  lappend counts "[llength $roots] root buffers"
   utl::info FLW 957 "$domain tree: sinks, leaves, gate copies, then buffers per branch level: $counts"
 }
 

@@ -72,9 +72,12 @@ export PLACE_PINS_ARGS       = -min_distance 0.68
 
 # PLACEMENT
 # The first routed pass left its violations where the equalizer filled 70 to 76% of the rows
-# after repair and the tree, on a target of 0.60; a target of 0.50 leaves room for the 7 to
-# 10 points that repair and the tree add (peak and percentiles in the global-route log).
-export PLACE_DENSITY          = 0.50
+# after repair and the tree, on a target of 0.60. At 0.50 the logic sat at its target, and the
+# tree, the clock gate copies, hold buffers and repair still took 71 bins of 50 um over 65%
+# before routing, which is where the bounded detailed route left its violations (runs grt_k,
+# route_kb). A target of 0.44 took that to 24 bins (run grt_k7); the overflow that it left in
+# a memory channel is blocked in flow/floorplan.tcl.
+export PLACE_DENSITY          = 0.44
 # At about 257,000 cells a timing-driven pass rebuffers the whole design several times,
 # which takes longer than CI allows. Setup is repaired after detailed placement instead.
 export GPL_ROUTABILITY_DRIVEN = 0

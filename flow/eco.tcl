@@ -65,7 +65,12 @@ if {$step eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   unset_case_analysis [get_ports scan_en]
+  # As before global routing (flow/route_setup.tcl), test enable pins, whose hold no
+  # sign-off mode checks, are left out of the hold repair.
+  set test_enables [get_pins -hierarchical -filter "direction == input" */SCE]
+  set_false_path -hold -to $test_enables
   repair_timing -hold -hold_margin 0.05
+  unset_path_exceptions -hold -to $test_enables
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0.0 -repair_tns 100
   unset_case_analysis [get_ports scan_en]

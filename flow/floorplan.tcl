@@ -205,6 +205,30 @@ utl::info FLW 911 "$shortened rows cut back under the north corners"
 # payload.tcl), when the stages are moved in.
 hard_blockage 0 $framer_top $core_width $core_height
 
+# Channels inside the columns. The 60 um between two stacked macros carries both macros' read
+# data out to the logic, and the placer filled it with logic: at a target density of 0.44 the
+# twiddle and butterfly cells in the channel between mem_resp and mem_dly0 left 45 tracks of
+# horizontal overflow, one a gcell, and nowhere else (run grt_k7). The part of each channel
+# where the two macros face each other is blocked outright for global placement, and made
+# soft after it (flow/channels.tcl). Its rows stay: the antenna repair after global routing
+# puts diodes beside the macros' pins on the channel edges, and with the rows cut there it
+# found no site within its reach for three of them (DPL-0036, run grt_m1).
+foreach {side stack} $columns {
+  set roles {}
+  foreach {role orient} $stack {
+    lappend roles $role
+  }
+  foreach lower [lrange $roles 0 end-1] upper [lrange $roles 1 end] {
+    lassign $box($lower) low_x1 low_y1 low_x2 low_y2
+    lassign $box($upper) up_x1 up_y1 up_x2 up_y2
+    set x1 [expr {max($low_x1, $up_x1)}]
+    set x2 [expr {min($low_x2, $up_x2)}]
+    hard_blockage $x1 $low_y2 $x2 $up_y1
+    utl::info FLW 912 [format "channel %s-%s blocked: (%.2f, %.2f) to (%.2f, %.2f) core" \
+      $lower $upper $x1 $low_y2 $x2 $up_y1]
+  }
+}
+
 # Channels without capture flops: the strips between the columns and the core's west and east
 # edges, whose macro edges carry only the read port's address and enable, and the gap
 # between the input buffers.

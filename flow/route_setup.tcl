@@ -19,10 +19,31 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 estimate_parasitics -placement
+
+# SLEW AND CAPACITANCE AFTER THE TREE
+# Each clock gate copy hangs on its original's enable and test enable nets, which the flow
+# buffered before the copies existed: in run signoff_k_route those nets drove up to 1.8 pF,
+# with 26 ns at the copies' GATE and 16 ns at their SCE pins at ss, and the slow enable cost
+# 2 ns of clock gating setup. The design is repaired again here, with a margin of a fifth on
+# slew and capacitance for the routed wires, which read slower than the placement estimate
+# (most of the other 12,000 slew misses of that run lay between 1.0 and 1.2 ns).
+repair_design -slew_margin 20 -cap_margin 20
+
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+
+# Hold is repaired with scan_en free, so that the scan data paths of shift mode are repaired
+# too. A hold check at a scan flop's or clock gate's test enable (SCE) has no counterpart in
+# sign-off, since scan_en and scan_mode are held by case analysis in both modes (func.sdc,
+# shift.sdc). With the scan enable tree buffered by the repair above, those pins became the
+# worst hold endpoints, stayed unmended and took up the repair's iterations: 7,333
+# endpoints and 62 hold buffers (run grt_ma2), against 3,359 and 1,910 with the tree
+# unbuffered (run grt_k). They are left out of this repair only.
+set test_enables [get_pins -hierarchical -filter "direction == input" */SCE]
+set_false_path -hold -to $test_enables
 repair_timing -hold -hold_margin 0.15 -verbose
+unset_path_exceptions -hold -to $test_enables
 
 # With both corners loaded, a divided clock takes the slow corner's latency up to its
 # divider at the fast corner too, so hold repair pads crossings from clk_core into the
