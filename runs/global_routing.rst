@@ -279,3 +279,53 @@ at ``sym_data``, ``scan_out``, ``sym_valid`` and ``map_ready``. In shift
 the divided trees lose the divider's delay, so their paths into clk_core
 launch early; the ECO stage repairs hold in shift mode for this reason.
 Detailed routing was started from this database.
+
+Variant m (runs grt_ma1, grt_ma2, grt_ma, grt_m1, grt_m)
+--------------------------------------------------------
+
+Variant ``m`` takes three causes found in ``signoff_k_route`` and ``grt_k7``
+into the flow (commit ``87d33d6``):
+
+* Density. The placement target is 0.44. ``grt_k7`` had shown that this
+  takes the bins over 65% from 71 to 24, but leaves 45 tracks of
+  horizontal overflow in the channel between ``mem_resp`` and ``mem_dly0``,
+  where the placer put twiddle and butterfly logic. The four channels
+  between stacked macros are now blocked outright for global placement
+  (``flow/floorplan.tcl``) and made soft after it (``flow/channels.tcl``).
+  The first try cut the channels' rows as well (``grt_m1``): the route had
+  no overflow, but the antenna repair then put diodes beside the macro pins
+  on the channel edges and found no row within its reach for three of them
+  (``DPL-0036``), which stopped the stage. The rows now stay.
+* Slew. The clock gate copies hang on the enable and test enable nets
+  that the flow had buffered before the copies existed (26 ns at the
+  copies' ``GATE`` pins at ss in ``signoff_k_route``). ``repair_design``
+  now runs again after the tree, with a margin of a fifth on slew and
+  capacitance for the routed wires.
+* The root. The split of every tree's top level between two root buffers
+  (``grt_ma1``, on variant ``k``'s placement) took 0.57 ns off clk_core's
+  mean insertion at the tree step but only 0.25 ns off clk_half, whose
+  registers then saw the clock 0.88 ns after clk_core's, and the hold
+  repair found 7,290 endpoints and inserted 11 buffers. Only clk_half now
+  gets a root buffer for each top branch (``grt_ma2``: 4.33 / 4.58 ns,
+  0.25 ns apart).
+
+``grt_ma2`` still inserted only 62 hold buffers for 7,333 endpoints: the
+buffered scan enable tree had made the scan flops' ``SCE`` pins the worst
+hold endpoints, which no sign-off mode checks (scan_en and scan_mode are
+held by case analysis in both). They are left out of the hold repair
+(``flow/route_setup.tcl``), and ``grt_ma`` then inserted 1,927 buffers for
+1,907 endpoints. ``grt_ma`` (variant ``k``'s placement) ended with 11
+tracks of overflow and is not taken.
+
+``grt_m``, from a clean floorplan of variant ``m``::
+
+    [INFO FLW-0964] mean clock arrival after balancing: clk_core 4.511628720311334 clk_half 4.572671471795208 clk_qtr 4.4080724197288275
+    [INFO RSZ-0032] Inserted 1910 hold buffers.
+    [INFO FLW-0990] local density in 50 um bins: peak 91.0% at (750, 1650) um, 99th percentile 69.3%, 27 of 1362 bins over 65%
+    Total          3870861        985563           25.46%             0 /  0 /  0
+    [INFO ANT-0002] Found 10 net violations.
+
+The tree at 0.44 is larger and slower for clk_core than at 0.50 (4.51 ns
+for 4.33 at the tree step), but clk_half now arrives with it. The single
+hot bin lies beside ``mem_in0``, in the short rows of the framer. Detailed
+routing was started from this database.

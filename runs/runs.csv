@@ -69,3 +69,9 @@ eco_k,d380afd,ECO,,,,,,,,"make eco FLOW_VARIANT=k on route_kb's database: the fu
 signoff_k_route,d380afd,sign-off,-2.881,-281.2,-0.147,,293,,,"full sign-off on route_kb's database before the ECO, -j 6, 92 min beside the ECO: SIGNOFF FAIL, 21 checks pass (rtl, equiv, gatesim 24/24, crossings, grid, goals, ir 0.21%, power 191.1 mW among them); fail: slack (setup -2.881 ns at ss in the FFT pipeline, 243 endpoints; shift hold -0.147 ns at ss), electrical (15,881 slew pins at ss, worst 26 ns at the gate copies' enables), clocks (port skew at the divider flop only; clock-pin slew 129 ps at tt passes), antenna (157 nets), drc (293), lvs (62 shorts, 1 open), routing (912 rule violations, 211 trace shorts), placement (one cell without a tap, no pending row at the time)"
 scan_k,916a076,scan shift,,,,,,,,"make scan-shift FLOW_VARIANT=k on the routed netlist before the ECO: trace of 8 chains of 1,609 or 1,610 flops with their lockup latches, and a 1,650-bit pattern through every chain in 3,268 cycles (Icarus, 16 min): pass"
 clocks_k,916a076,clock and crossing reports,,,,,,,,"make clocks and make crossings on routed variant k with the parasitics of signoff_k_route, ss and ff: insertion 4.09 / 4.61 / 4.00 ns at ss (missed), met at ff; skew 0.80 ns within clk_core and up to 1.01 ns at four crossings at ss (missed), met at ff; every class between clocks meets setup and hold at ss and ff; both make targets exit non-zero on the misses, as they must"
+grt_ma1,efc4b8e,global routing,,,,,,,,"trial, stopped: variant k's placement with the tree's top level split between a west and an east root buffer in every domain, and repair_design (slew and capacitance margin 20%) after the tree: mean insertion at the tree step 3.76 / 4.64 / 3.79 ns at ss (cts_k: 4.33 / 4.89 / 4.21), but clk_half 0.88 ns behind clk_core; hold repair found 7,290 endpoints and inserted 11 buffers; stopped in its global route"
+grt_ma2,efc4b8e,global routing,,,,,,,,"trial, stopped: as grt_ma1 with clk_core's root whole and a root buffer for each of clk_half's five top branches: 4.33 / 4.58 / 4.21 ns at ss at the tree step, clk_half 0.25 ns behind clk_core; hold repair 7,333 endpoints, 62 buffers, worst at scan flops' SCE pins, which the buffered scan enable tree had made fast; stopped"
+grt_ma,87d33d6,global routing,0.023,,,11,,,,"trial, not taken: variant k's placement (density 0.50, no channel blockages) with the tree of grt_ma2 and the SCE pins left out of the hold repair: hold repair 1,907 endpoints, 1,927 buffers, worst -0.48 ns with the 0.15 ns margin at a scan data pin; local density peak 81.6%, 84 bins over 65%; 11 tracks of overflow in 2 gcells, so the antenna repair was skipped (929 nets)"
+grt_m1,efc4b8e,global routing,0.013,,,0,,,,"variant m, first try: density 0.44, channel blockages with their rows cut, the tree of grt_ma2, repair_design after the tree, SCE pins out of the hold repair: mean insertion 4.45 / 4.58 / 4.23 ns at ss at the tree step; hold repair 2,203 endpoints, 2,358 buffers; no overflow; local density peak 88.5% at (750, 1650) um, 99th percentile 70.1%, 29 bins over 65%; the antenna repair stopped the stage: three diodes beside macro pins in the channels found no row within reach (DPL-0036)"
+cts_m,87d33d6,clock tree,,,,,,,,"variant m: density 0.44 with the memory-column channels blocked for global placement (placement setup +0.03 ns, hold +0.05 ns in the flow's view); own tree with a root buffer for each of clk_half's four top branches: mean insertion at ss with placement parasitics 4.51 / 4.57 / 4.41 ns (cts_k: 4.33 / 4.89 / 4.21), clk_half 0.06 ns behind clk_core; 830 gate copies in clk_core, 1,152 in clk_half"
+grt_m,87d33d6,global routing,0.009,,,0,,,,"variant m: repair_design after the tree (2,806 resized, 376 buffers), setup +0.009 ns, hold repair 1,966 endpoints and 1,910 buffers (worst -0.21 ns with the 0.15 ns margin, at one scan data pin); no overflow; local density peak 91.0% at (750, 1650) um beside mem_in0, 99th percentile 69.3%, 27 of 1,362 bins over 65% (grt_k: 73); antenna repair 1,985 violations to 10 nets (jumpers and 7,316 diodes); 28 min at 8 threads"
