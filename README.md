@@ -22,6 +22,14 @@ judged by the full sign-off run `signoff_k_route` (`make signoff-run FLOW_VARIAN
 RECORD=--record`, sign-off configuration of commit `d380afd`, recorded in
 `runs/signoff.csv`). That run judged the routed database before the ECO stage. Earlier figures of variant `i` (the frozen RTL) are in `runs/signoff_full.rst`.
 
+The flow has changed since that run (commit `87d33d6`, variant `m`): a placement density of
+0.44 with the four channels between stacked memories blocked for global placement, a root
+buffer for each top branch of clk_half, `repair_design` again after the clock tree (the
+enables of the clock gate copies), and the test enable pins left out of the hold repair.
+Variant `m` reached global routing without overflow, with 27 bins of 50 um over 65% density
+for 73 (run `grt_m`, record "Variant m" in `runs/global_routing.rst`). The figures below are
+not yet from variant `m`.
+
 Runs are listed in `runs/runs.csv`, with records in `runs/`, each with the commit it was built
 from.
 
@@ -88,14 +96,16 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-* Detailed routing: the route is bounded at seven passes and leaves 1,232 violations, nearly
-  all in two spots of the equalizer where the cells fill up to 79% of the rows. The logic
-  stands at the target density of 0.50 there, and the tree, the gate copies and the repairs
-  add the rest; a target density of 0.44 brought the bins over 65% from 71 to 24, but put
-  logic into a memory channel (45 tracks of overflow, run `grt_k7`). The DRC and LVS misses
-  follow from these violations (run record "Detailed routing of the column floorplan").
+* Detailed routing: the route of variant `k` is bounded at seven passes and leaves 1,232
+  violations, nearly all in two spots of the equalizer where the cells fill up to 79% of the
+  rows. The DRC and LVS misses follow from these violations (run record "Detailed routing of
+  the column floorplan"). Variant `m` (density 0.44, memory channels blocked) is the next
+  layout to judge.
+* At global placement of variant `m`, two cells lie in row pieces of 4 um beside the input
+  memories that get no tap (`signoff run --early`, listed in `signoff/pending`).
 * Setup at ss: -2.88 ns in the FFT pipeline between the first two butterflies.
-* The enables of the equalizer's clock gate copies are unbuffered (26 ns slew at ss).
+* The enables of the equalizer's clock gate copies are unbuffered in variant `k` (26 ns slew
+  at ss); variant `m` repairs them after the tree.
 * Shift-mode hold after routing: -0.15 ns at 9 to 24 endpoints.
 * The ECO stage (`make eco FLOW_VARIANT=k`) ran on the routed database. Its shift step
   repaired shift-mode hold at ff in its own view (-0.14 to +0.05 ns, 19 buffers). Its func
