@@ -256,3 +256,34 @@ Next
   judge both reports (density and overflow) before routing.
 * Keep the bounded first route (six passes) so that a database is always
   written, and continue it in the ECO stage.
+
+Variant m (run route_m)
+-----------------------
+
+Variant ``m`` (density 0.44, memory channels blocked for global placement,
+commit ``87d33d6``) was routed from ``grt_m`` with the route bounded at
+passes 0 to 6, at 14 threads with no other flow run beside it (the CI
+rehearsal ran beside it for 40 minutes). The router's counts after each pass:
+
+=========  ==========
+pass       violations
+=========  ==========
+0          126,605
+1           66,987
+2           61,976
+3           11,395
+4            2,179
+5              797
+6              452
+=========  ==========
+
+1 h 38 min for the route, 1 h 46 min for the stage (``route_kb``: 1,232
+left after the same passes, 2 h 41 min at 12 threads with trials beside
+it). Of the 452, met1 holds 196 spacing and 169 shorts, met2 41 and 31,
+met3 13 and met4 2. By the router's report, 109 of them lie in one 100 um
+square at (1900, 1000) um in the equalizer, and 45 and 44 in the squares at
+(1800, 1100) and (1600, 1100); no other square holds more than 24.
+
+The tap ECO before fill put nine taps into the row pieces beside
+``mem_in0`` and found one row (``ROW_630_1``) with two cells and no free
+site (``FLW-0981``).

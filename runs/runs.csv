@@ -75,3 +75,4 @@ grt_ma,87d33d6,global routing,0.023,,,11,,,,"trial, not taken: variant k's place
 grt_m1,efc4b8e,global routing,0.013,,,0,,,,"variant m, first try: density 0.44, channel blockages with their rows cut, the tree of grt_ma2, repair_design after the tree, SCE pins out of the hold repair: mean insertion 4.45 / 4.58 / 4.23 ns at ss at the tree step; hold repair 2,203 endpoints, 2,358 buffers; no overflow; local density peak 88.5% at (750, 1650) um, 99th percentile 70.1%, 29 bins over 65%; the antenna repair stopped the stage: three diodes beside macro pins in the channels found no row within reach (DPL-0036)"
 cts_m,87d33d6,clock tree,,,,,,,,"variant m: density 0.44 with the memory-column channels blocked for global placement (placement setup +0.03 ns, hold +0.05 ns in the flow's view); own tree with a root buffer for each of clk_half's four top branches: mean insertion at ss with placement parasitics 4.51 / 4.57 / 4.41 ns (cts_k: 4.33 / 4.89 / 4.21), clk_half 0.06 ns behind clk_core; 830 gate copies in clk_core, 1,152 in clk_half"
 grt_m,87d33d6,global routing,0.009,,,0,,,,"variant m: repair_design after the tree (2,806 resized, 376 buffers), setup +0.009 ns, hold repair 1,966 endpoints and 1,910 buffers (worst -0.21 ns with the 0.15 ns margin, at one scan data pin); no overflow; local density peak 91.0% at (750, 1650) um beside mem_in0, 99th percentile 69.3%, 27 of 1,362 bins over 65% (grt_k: 73); antenna repair 1,985 violations to 10 nets (jumpers and 7,316 diodes); 28 min at 8 threads"
+route_m,87d33d6,detailed routing,,,,,452,,,"variant m routed from grt_m, bounded at passes 0 to 6, 14 threads: 126,605, 66,987, 61,976, 11,395, 2,179, 797 and 452 violations, 1 h 38 min; 109 of them in one 100 um square at (1900, 1000) um in the equalizer; the tap ECO placed 9 taps beside mem_in0 and left one row with two cells and no free site"
