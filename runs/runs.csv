@@ -76,3 +76,6 @@ grt_m1,efc4b8e,global routing,0.013,,,0,,,,"variant m, first try: density 0.44, 
 cts_m,87d33d6,clock tree,,,,,,,,"variant m: density 0.44 with the memory-column channels blocked for global placement (placement setup +0.03 ns, hold +0.05 ns in the flow's view); own tree with a root buffer for each of clk_half's four top branches: mean insertion at ss with placement parasitics 4.51 / 4.57 / 4.41 ns (cts_k: 4.33 / 4.89 / 4.21), clk_half 0.06 ns behind clk_core; 830 gate copies in clk_core, 1,152 in clk_half"
 grt_m,87d33d6,global routing,0.009,,,0,,,,"variant m: repair_design after the tree (2,806 resized, 376 buffers), setup +0.009 ns, hold repair 1,966 endpoints and 1,910 buffers (worst -0.21 ns with the 0.15 ns margin, at one scan data pin); no overflow; local density peak 91.0% at (750, 1650) um beside mem_in0, 99th percentile 69.3%, 27 of 1,362 bins over 65% (grt_k: 73); antenna repair 1,985 violations to 10 nets (jumpers and 7,316 diodes); 28 min at 8 threads"
 route_m,87d33d6,detailed routing,,,,,452,,,"variant m routed from grt_m, bounded at passes 0 to 6, 14 threads: 126,605, 66,987, 61,976, 11,395, 2,179, 797 and 452 violations, 1 h 38 min; 109 of them in one 100 um square at (1900, 1000) um in the equalizer; the tap ECO placed 9 taps beside mem_in0 and left one row with two cells and no free site"
+signoff_m_route,87d33d6,sign-off,-0.400,-2.48,-0.349,,101,1508200,144708,"full sign-off on route_m's database before the ECO (not run), -j 10, 101 min, configuration of 6e36f9a: SIGNOFF OPEN, 21 checks pass (rtl, equiv, gatesim 24/24, crossings, grid, goals, ir 0.21%, power 195.9 mW among them); open: slack (setup -0.400 ns at ss, 15 endpoints; hold -0.349 ns at ss into mem_in0 behind a late clock branch), electrical (2,680 slew pins at ss, worst 6.7 ns; 12 capacitance), clocks (the offset entry matched no register; now a pattern), antenna (129 nets), drc (101), lvs (25 shorts, 1 open), routing (321 rule violations, 101 trace shorts), placement (two cells without a tap beside mem_in0)"
+scan_m,87d33d6,scan shift,,,,,,,,"make scan-shift FLOW_VARIANT=m on the routed netlist, beside signoff_m_route: trace of 8 chains of 1,609 or 1,610 flops with their lockup latches, and a 1,650-bit pattern through every chain in 3,268 cycles (Icarus, 22 min): pass"
+clocks_m,87d33d6,clock and crossing reports,,,,,,,,"make clocks and make crossings on routed variant m with the parasitics of signoff_m_route, ss and ff: insertion 4.44 / 4.18 / 4.23 ns at ss (missed), met at ff; every crossing skew within 0.6 ns at ss and ff (worst 0.52 ns); within clk_core -2.15 ns at ss from the input-row branch into mem_in0 (missed); every class between clocks meets setup and hold at ss and ff; both exit non-zero on the misses"

@@ -28,7 +28,7 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.offset]]
-name = ["u_clock_reset.half_q"]
+name = ["u_clock_reset.half_q*"]
 reason = "the clock divider's flop is clocked at the root, ahead of the clk_core tree, so that the divided clocks can start their own trees early; it samples div_sync at the root's arrival, about 3.7 ns before the other port registers at ss"
 
 [[timing.macro_pin]]
