@@ -285,8 +285,9 @@ test-check-views:
 
 # ECO ON THE ROUTED DATABASE
 # make eco FLOW_VARIANT=k repairs the routed database of variant k with the flow's extracted
-# parasitics (6_final.spef, read at both corners) and writes variant k_eco, whose 6_1_fill.odb
-# the flow then reports and streams. make signoff judges that variant.
+# parasitics (6_final.spef, read at each corner), or with a sign-off run's parasitics of each
+# corner given as ECO_SPEF_slow, ECO_SPEF_typ and ECO_SPEF_fast, and writes variant k_eco,
+# whose 6_1_fill.odb the flow then reports and streams. make signoff judges that variant.
 ECO_VARIANT  = $(FLOW_VARIANT)_eco
 ECO_RESULTS  = $(WORK_HOME)/results/sky130hd/grackle_ier/$(ECO_VARIANT)
 ECO_REPORTS  = $(WORK_HOME)/reports/sky130hd/grackle_ier/$(ECO_VARIANT)
@@ -294,7 +295,10 @@ ECO_THREADS ?= $(NUM_CORES)
 # The detailed route after the ECO's edits is bounded like the flow's (seven passes): its
 # first pass reworks the whole block (4,993 violations after it in the ECO of variant n).
 ECO_ROUTE_ITERATIONS ?= 6
+# Rounds of antenna repair and route after the ECO's detailed route, while violations remain.
+ECO_ANTENNA_ROUNDS ?= 3
 ECO_SPEF_slow ?= $(RESULTS)/6_final.spef
+ECO_SPEF_typ  ?= $(RESULTS)/6_final.spef
 ECO_SPEF_fast ?= $(RESULTS)/6_final.spef
 
 .PHONY: eco
@@ -305,8 +309,10 @@ eco: views
 		input=$(ECO_RESULTS)/eco_shift.odb; [ $$step = shift ] && input=$(RESULTS)/6_final.odb; \
 		output=$(ECO_RESULTS)/eco_shift.odb; [ $$step = func ] && output=$(ECO_RESULTS)/6_1_fill.odb; \
 		STEP=$$step ODB_IN=$$input ODB_OUT=$$output SDC_OUT=$(ECO_RESULTS)/6_1_fill.sdc \
-		SDC_SHIFT=$(CURDIR)/constraints/shift.sdc SPEF_SLOW=$(ECO_SPEF_slow) SPEF_FAST=$(ECO_SPEF_fast) \
-		SLOW_LIBS="$(SLOW_LIB_FILES)" FAST_LIBS="$(FAST_LIB_FILES)" THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+		SDC_SHIFT=$(CURDIR)/constraints/shift.sdc \
+		SPEF_SLOW=$(ECO_SPEF_slow) SPEF_TYP=$(ECO_SPEF_typ) SPEF_FAST=$(ECO_SPEF_fast) \
+		SLOW_LIBS="$(SLOW_LIB_FILES)" TYP_LIBS="$(LIBS_tt_025C_1v80)" FAST_LIBS="$(FAST_LIB_FILES)" \
+		THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 		REPORTS_DIR=$(ECO_REPORTS) \
 		DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
 		FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \

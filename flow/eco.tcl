@@ -1,24 +1,24 @@
 # ECO ON THE ROUTED DATABASE
 # Run with: openroad -exit flow/eco.tcl, with STEP (shift or func), ODB_IN, ODB_OUT, SPEF_SLOW,
-# SPEF_FAST, SLOW_LIBS, FAST_LIBS, SDC_SHIFT, THREADS and ROUTE_ITERATIONS set. The shift
-# step repairs hold in shift mode at ff alone, because in shift the divided trees lose the
-# divider's delay and their paths into clk_core miss hold (-0.22 ns at ff after global
-# routing, run grt_k). The func step then repairs slew, setup and hold with the flow's
+# SPEF_TYP, SPEF_FAST, SLOW_LIBS, TYP_LIBS, FAST_LIBS, SDC_SHIFT, THREADS, ROUTE_ITERATIONS and
+# ANTENNA_ROUNDS set. The shift step repairs hold in shift mode at ss, tt and ff, each corner
+# with its own parasitics: in shift the divided trees lose the divider's delay, and the input
+# ports are timed against scan_clk, so that the routed layout of variant n missed shift hold
+# at all three corners (-0.091, -0.139 and -0.102 ns, run signoff_n_route), and a repair at
+# ff alone leaves tt. The func step then repairs slew, setup and hold with the flow's
 # constraints at ss and ff, and routes what both steps changed. Only new, resized and moved
 # cells lose their wires.
 set_thread_count $::env(THREADS)
 set step $::env(STEP)
 if {$step eq "shift"} {
-  foreach lib $::env(FAST_LIBS) {
-    read_liberty $lib
-  }
+  set corners {slow typ fast}
 } else {
-  define_corners slow fast
-  foreach lib $::env(SLOW_LIBS) {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $::env(FAST_LIBS) {
-    read_liberty -corner fast $lib
+  set corners {slow fast}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
   }
 }
 read_db $::env(ODB_IN)
@@ -31,11 +31,8 @@ if {$step eq "shift"} {
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-if {$step eq "shift"} {
-  read_spef $::env(SPEF_FAST)
-} else {
-  read_spef -corner slow $::env(SPEF_SLOW)
-  read_spef -corner fast $::env(SPEF_FAST)
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF_[string toupper $corner])
 }
 
 set block [ord::get_db_block]
@@ -61,7 +58,9 @@ set before [cell_state]
 if {$step eq "shift"} {
   repair_timing -hold -hold_margin 0.05
 } else {
-  repair_design
+  # The margin keeps the repaired pins clear of the 1 ns limit at ss, which sign-off reads
+  # on its own extraction.
+  repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   unset_case_analysis [get_ports scan_en]
@@ -127,8 +126,19 @@ if {$step eq "func"} {
   set_routing_layers -signal met1-met4
   set route_args [list -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)]
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt {*}$route_args
-  repair_antennas -iterations 3 -ratio_margin 30
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt {*}$route_args
+  # Rerouted long nets can break the antenna rules again, so the repair and its route are
+  # repeated while the check finds violations, up to ANTENNA_ROUNDS rounds.
+  for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+    set violations [check_antennas]
+    utl::info FLW 997 "ECO antenna round $round: $violations nets break a rule"
+    if {$violations == 0} {
+      break
+    }
+    repair_antennas -iterations 3 -ratio_margin 30
+    global_connect
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
   filler_placement $::env(FILL_CELLS)
   global_connect
   write_sdc $::env(SDC_OUT)
