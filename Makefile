@@ -305,10 +305,10 @@ ECO_SPEF_fast ?= $(RESULTS)/6_final.spef
 eco: views
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(RUN_DIR)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
-	for step in shift func; do \
-		input=$(ECO_RESULTS)/eco_shift.odb; [ $$step = shift ] && input=$(RESULTS)/6_final.odb; \
-		output=$(ECO_RESULTS)/eco_shift.odb; [ $$step = func ] && output=$(ECO_RESULTS)/6_1_fill.odb; \
-		STEP=$$step ODB_IN=$$input ODB_OUT=$$output SDC_OUT=$(ECO_RESULTS)/6_1_fill.sdc \
+	input=$(RESULTS)/6_final.odb; \
+	for step in shift:slow shift:typ shift:fast func; do \
+		output=$(ECO_RESULTS)/eco_$${step/:/_}.odb; [ $$step = func ] && output=$(ECO_RESULTS)/6_1_fill.odb; \
+		STEP=$${step%%:*} CORNER=$${step#*:} ODB_IN=$$input ODB_OUT=$$output SDC_OUT=$(ECO_RESULTS)/6_1_fill.sdc \
 		SDC_SHIFT=$(CURDIR)/constraints/shift.sdc \
 		SPEF_SLOW=$(ECO_SPEF_slow) SPEF_TYP=$(ECO_SPEF_typ) SPEF_FAST=$(ECO_SPEF_fast) \
 		SLOW_LIBS="$(SLOW_LIB_FILES)" TYP_LIBS="$(LIBS_tt_025C_1v80)" FAST_LIBS="$(FAST_LIB_FILES)" \
@@ -316,8 +316,9 @@ eco: views
 		REPORTS_DIR=$(ECO_REPORTS) \
 		DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
 		FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
-		openroad -no_init -exit flow/eco.tcl > $(RUN_DIR)/eco_$$step.log 2>&1 || \
-		{ tail -20 $(RUN_DIR)/eco_$$step.log; exit 1; }; \
+		openroad -no_init -exit flow/eco.tcl > $(RUN_DIR)/eco_$${step/:/_}.log 2>&1 || \
+		{ tail -20 $(RUN_DIR)/eco_$${step/:/_}.log; exit 1; }; \
+		input=$$output; \
 	done
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

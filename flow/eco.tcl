@@ -1,17 +1,22 @@
 # ECO ON THE ROUTED DATABASE
 # Run with: openroad -exit flow/eco.tcl, with STEP (shift or func), ODB_IN, ODB_OUT, SPEF_SLOW,
 # SPEF_TYP, SPEF_FAST, SLOW_LIBS, TYP_LIBS, FAST_LIBS, SDC_SHIFT, THREADS, ROUTE_ITERATIONS and
-# ANTENNA_ROUNDS set. The shift step repairs hold in shift mode at ss, tt and ff, each corner
-# with its own parasitics: in shift the divided trees lose the divider's delay, and the input
-# ports are timed against scan_clk, so that the routed layout of variant n missed shift hold
-# at all three corners (-0.091, -0.139 and -0.102 ns, run signoff_n_route), and a repair at
-# ff alone leaves tt. The func step then repairs slew, setup and hold with the flow's
-# constraints at ss and ff, and routes what both steps changed. Only new, resized and moved
-# cells lose their wires.
+# ANTENNA_ROUNDS set, and for the shift step CORNER (slow, typ or fast).
+#
+# The shift step repairs hold in shift mode, one corner to a session as sign-off times it: in
+# shift the divided trees lose the divider's delay, and the input ports are timed against
+# scan_clk, so that the routed layout of variant p missed shift hold at all three corners
+# (-0.156, -0.171 and -0.145 ns, run signoff_p_pre). With the three corners in one session and
+# the constraints read before the parasitics, the repair saw -0.08 ns and left the misses (first
+# ECO of variant p): the port budgets count from the mean clock arrival (at_mean_arrival), which
+# the constraints take from the timing as it stands when they are read. The parasitics are
+# therefore read first. The func step then repairs slew, setup and hold with the flow's
+# constraints at ss and ff, buffers the scan_clk port, and routes what all steps changed. Only
+# new, resized and moved cells lose their wires.
 set_thread_count $::env(THREADS)
 set step $::env(STEP)
 if {$step eq "shift"} {
-  set corners {slow typ fast}
+  set corners [list $::env(CORNER)]
 } else {
   set corners {slow fast}
 }
@@ -22,18 +27,23 @@ foreach corner $corners {
   }
 }
 read_db $::env(ODB_IN)
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF_[string toupper $corner])
+}
 set ::clock_tree_built 1
 if {$step eq "shift"} {
   read_sdc $::env(SDC_SHIFT)
 } else {
   read_sdc $::env(GRACKLE_SDC)
 }
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
+# The constraints set port loads after the parasitics were read, and a load set after them is
+# timed wrongly until they are read again.
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_[string toupper $corner])
 }
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 proc cell_state {} {
@@ -58,6 +68,19 @@ set before [cell_state]
 if {$step eq "shift"} {
   repair_timing -hold -hold_margin 0.05
 } else {
+  # SCAN CLOCK PORT
+  # scan_clk meets the three clock multiplexers with no buffer between (sign-off's electrical
+  # check, port_buffers). One buffer at the port drives all three, so every tree in shift
+  # mode gets the same added delay.
+  set port_net [[$block findBTerm scan_clk] getNet]
+  set port_loads {}
+  foreach iterm [$port_net getITerms] {
+    lappend port_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [$port_net getName] -buffer_name scan_clk_port_buf \
+    -location [list [ord::dbu_to_microns [$port_box xCenter]] [ord::dbu_to_microns [$port_box yCenter]]]
+  utl::info FLW 998 "ECO func: scan_clk port buffer before [llength $port_loads] loads: $port_loads"
   # The margin keeps the repaired pins clear of the 1 ns limit at ss, which sign-off reads
   # on its own extraction.
   repair_design -slew_margin 10 -cap_margin 10
@@ -134,7 +157,9 @@ if {$step eq "func"} {
     if {$violations == 0} {
       break
     }
-    repair_antennas -iterations 3 -ratio_margin 30
+    # From detailed routing the repair takes one iteration; more call the incremental global
+    # route, which stopped on congestion (GRT-0232, first ECO of variant p).
+    repair_antennas -ratio_margin 30
     global_connect
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt {*}$route_args
   }
