@@ -94,3 +94,14 @@ handoff_n,e2c8dad,hand-off views,,,,,,,,"make handoff FLOW_VARIANT=n SIGNOFF_OUT
 cts_p,fe7a714,clock tree,,,,,,,,"variant p, the flow of variant n with the top-branch balance on (GRACKLE_BRANCH_BALANCE = 1), rebuilt from synthesis (place 8 threads, 34 min with synthesis): top branch means at ss with placement parasitics from 3.26-4.29 to 4.11-4.27 ns in clk_core (37 delay buffers) and 4.03-4.70 to 4.61-4.73 ns in clk_half (12), then 1 delay buffer in clk_core and 10 in clk_qtr; mean insertion 4.58 / 4.54 / 4.51 ns (cts_n 4.30 / 4.36 / 4.35)"
 grt_p,fe7a714,global routing,,,,0,,,,"variant p from cts_p, 14 threads, 90 min (grt_n: 40 min at 8 threads, without a CI rehearsal beside it): repair_design before the repairs 2,946 slew and 78 capacitance violations (2,795 resized, 397 buffers); setup repair from -0.645 ns at 24 endpoints to +0.026 ns in the repair table; hold repair 1,797 endpoints, 1,507 buffers, table from -3.670 ns (at the scan data pin of u_clock_reset.u_core_sync.stage1) to -0.244 ns at a scan data pin in the equalizer, not all within the 0.15 ns margin (RSZ-0064; grt_n ended at -0.113); no overflow, wirelength 9.03 m; local density peak 88.0%, 27 of 1,372 bins over 65% (as grt_n); repair_design on global-route parasitics 2,143 slew and 35 capacitance violations, 164 buffers; antenna repair 9,021 diodes, 6 nets left (grt_n: 9)"
 route_p,fe7a714,detailed routing,,,,,55,,,"variant p routed from grt_p, bounded at passes 0 to 6, 14 threads: 88,310, 49,695, 46,351, 5,948, 613, 115 and 50 violations (route_n: 27); one antenna round after it (184 diodes) and its route, 3,266 to 55; 7 antenna nets left by the router's check (route_n: 19); 97 min; finished to the GDS (6_report); not judged by sign-off, the ECO stage not run"
+rebuild_p,67a41dd,flow to GDS,,,,0,55,,,"variant p rebuilt from synthesis on a new machine with an empty build folder (flow of fe7a714, unchanged since): synthesis and placement 16 min at 8 threads, tree 5 min, global route 39 min at 14 threads, detailed route 36 min at 14 threads, finish 5 min; every figure equals the first build (cts_p, grt_p, route_p): mean insertion 4.58 / 4.54 / 4.51 ns at the tree step, hold table end -0.244 ns, 6 antenna nets after global routing, 55 router violations and 7 antenna nets after the detailed route"
+cts_q,67a41dd,clock tree,,,,,,,,"variant q: variant p's placement with the top-branch balance off (make cts GRACKLE_BRANCH_BALANCE=0), that is the tree of variant n: mean insertion 4.30 / 4.36 / 4.35 ns at ss with placement parasitics, as cts_n"
+grt_q,67a41dd,global routing,,,-0.113,0,,,,"variant q at 7 threads: 1,816 hold endpoints, 9 antenna nets, as grt_n; 20 min; its detailed route was stopped in its second pass once signoff_p_pre showed that variant p passes the port skew that variant n misses; not taken"
+signoff_p_pre,67a41dd,sign-off (parasitics; slack clocks electrical antenna routing),0.055,,-0.171,,5,,,"signoff --only parasitics (8 min), then --only slack,clocks,electrical,antenna,routing on routed variant p before the ECO: clocks passes every item, port skew within 0.5 ns in func (variant n: 0.63), clock-pin slew 124 ps at tt; it reads FAIL only on the stale pending row; setup +0.055 ns at ss, functional hold met (+0.008 ns at ff); shift hold -0.156 ns at ss (31 endpoints), -0.171 at tt (51), -0.145 at ff (68), from smp0_data[13] and smp1_valid into the sample framer; slew 1,108 pins over 1 ns at ss (98 at tt, 44 at ff), the worst 7.98 ns on u_dfe/g_tap[3].u_tap/u_tree_im/_1109_ (one xnor2_1 driving one load over 231 fF of detoured wire); capacitance 1 pin (mem_in0 dout1[11], 28.45 fF of 27.56); scan_clk without a port buffer; 7 antenna nets; router checker 5 (2 met1 spacing, 1 met4 spacing, 2 met2 shorts)"
+eco_p1,67a41dd,ECO,,,,,,,,"make eco FLOW_VARIANT=p with the parasitics of signoff_p_par, 8 threads: the shift step (three corners in one session, constraints read before the parasitics) saw -0.08 ns and added 82 buffers; the func step resized 71 cells for slew, added 98 hold buffers and routed 502 nets, 6,119 to 6 violations in seven passes (15 min); 77 antenna nets after it; repair_antennas -iterations 3 stopped with GRT-0232 (congestion in its incremental global route); failed, no database"
+eco_p2,e09c144,ECO,,,,,9,,,"make eco FLOW_VARIANT=p ECO_THREADS=14 with the parasitics of signoff_p_par: shift step one corner to a session, parasitics read before the constraints: ss -0.16 ns (38 buffers), tt -0.04 (19), ff -0.03 (44), each to +0.05 ns in its own view; func step: clkbuf_8 at scan_clk, 147 slew and 2 capacitance violations (71 cells resized), 37 hold endpoints (42 buffers), setup on 38 endpoints; 57 cells added, 392 nets to route; detailed route 6,054 to 7 violations, antenna rounds 75 nets (590 diodes), 16 (170), 7, 4 left, 9 router violations; 40 min; judged by signoff_p_eco"
+signoff_p_eco,e09c144,sign-off,-0.382,,-0.463,,,,,"full sign-off on the ECO variant p_eco, -j 12, 42 min: SIGNOFF FAIL, 21 checks pass; 197 tree nets on the double-width rule are open (routing: each in two pieces, 175 met3 and 199 met4 minimum-area violations on them; lvs: 197 opens and 3 shorts; drc: the same minimum-area errors and 2 met3 spacing; parasitics fails on the 197 nets), and the timing on them is wrong: setup -0.382 ns at ss, functional hold -0.079 ns at tt, shift hold -0.463 ns at ss, port skew 0.75 ns; slew 411 pins over at ss (the 7.94 ns net unchanged), the SRAM output pin still over its capacitance limit; antennas 4 nets; its figures went to runs/signoff.csv and were replaced there by signoff_p_route's; see runs/eco_p.rst"
+scan_p_eco,e09c144,scan shift,,,,,,,,"make scan-shift FLOW_VARIANT=p_eco on the ECO netlist: 8 chains of 1,609 or 1,610 flops, 1,650-bit pattern in 3,268 cycles: pass"
+eco_p0,e09c144,ECO (trial),,,,,7,,,"make eco FLOW_VARIANT=p ECO_VARIANT=p_eco0 ECO_ANTENNA_ROUNDS=0, 6 threads, to learn whether the route alone breaks the tree nets: detailed route 6,054 to 7 violations; scripts/spef_opens.py on the flow's extraction finds 213 nets open, all tree nets on the double-width rule, the 197 of signoff_p_eco among them (0 in variant p); so the ECO's detailed route, not its antenna rounds, breaks them; not judged by sign-off"
+scan_p,e09c144,scan shift,,,,,,,,"make scan-shift FLOW_VARIANT=p on the routed netlist of variant p: 8 chains of 1,609 or 1,610 flops, 1,650-bit pattern in 3,268 cycles (Icarus, 12 min): pass"
+signoff_p_route_killed,e09c144,sign-off,,,,,,,,"first full sign-off run on variant p, -j 8, beside the sign-off run of p_eco and an ECO trial: stopped after 13 minutes when the kernel's out-of-memory killer ended one of its Python processes (15 GB); 12 checks had passed and antenna was open; run again as signoff_p_route"

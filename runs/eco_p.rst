@@ -1,0 +1,81 @@
+ECO of variant p
+================
+
+Two runs of the ECO stage (``make eco``, ``flow/eco.tcl``) on the routed
+database of variant ``p``, each with the parasitics that sign-off extracted
+from that database (run ``signoff_p_par``, ``signoff run --only
+parasitics``), and one full sign-off run on the result. Neither run gave a
+layout better than its input: the second left 197 clock nets open. The
+README's figures therefore come from variant ``p`` before the ECO (run
+``signoff_p_route``).
+
+Input: what sign-off found before the ECO
+------------------------------------------
+
+Run ``signoff_p_pre`` (``--only slack,clocks,electrical,antenna,routing``
+on routed variant ``p``, commit ``67a41dd``):
+
+* clocks: every item passes, port skew in func within 0.5 ns (variant
+  ``n``: 0.63 ns), clock-pin slew 124 ps at tt.
+* slack: setup +0.055 ns at ss, functional hold met (+0.008 ns at ff);
+  shift hold -0.156 ns at ss (31 endpoints), -0.171 ns at tt (51) and
+  -0.145 ns at ff (68), from the input ports ``smp0_data[13]`` and
+  ``smp1_valid`` into the sample framer.
+* electrical: 1,108 pins over the 1 ns slew limit at ss, the worst 7.98 ns
+  on ``u_dfe/g_tap[3].u_tap/u_tree_im/_1109_``, one ``xnor2_1`` that drives
+  one load over 231 fF of wire; one SRAM output pin over its capacitance
+  limit (``mem_in0`` ``dout1[11]``, 28.45 fF of 27.56); ``scan_clk`` with no
+  port buffer.
+* antenna: 7 nets. routing: 5 violations of the router's checker.
+
+First ECO (``eco_p1``, commit ``67a41dd``)
+------------------------------------------
+
+The shift step timed the three corners in one session and read the
+constraints before the parasitics. It saw -0.08 ns where sign-off reads
+-0.17 ns: the port budgets count from the mean clock arrival, which the
+constraints take (``at_mean_arrival``) from the timing as it stands when
+they are read. The func step resized 71 cells for slew, added 98 hold
+buffers, and routed 502 nets, from 6,119 to 6 violations in seven passes
+(15 minutes at 8 threads). Its antenna check then found 77 nets, and
+``repair_antennas -iterations 3`` stopped with GRT-0232 (congestion in the
+incremental global route that a second iteration calls). No database was
+written.
+
+Second ECO (``eco_p2``, commit ``e09c144``)
+-------------------------------------------
+
+Changes: the shift step one corner to a session with the parasitics read
+before the constraints, and again after them; one antenna iteration per
+round, up to three rounds; a ``clkbuf_8`` at the ``scan_clk`` port.
+
+* Shift step: ss saw -0.16 ns (38 endpoints, 38 buffers), tt -0.04 ns (18,
+  19 buffers), ff -0.03 ns (52, 44 buffers); each ended at +0.05 ns or
+  better in its own view.
+* Func step: 147 slew and 2 capacitance violations (71 cells resized, no
+  buffer), 37 hold endpoints (42 buffers), setup repair on 38 endpoints;
+  57 cells added, 392 nets to route. Detailed route 6,054 to 7 violations;
+  antenna rounds: 75 nets (590 diodes), 16 (170 diodes), 7, and 4 left,
+  with 9 router violations. 40 minutes at 14 threads.
+
+Full sign-off on it, run ``signoff_p_eco`` (``make signoff-run
+FLOW_VARIANT=p_eco RECORD=--record``, in ``runs/signoff.csv``): 197 clock
+nets are open. The routing check finds each in two pieces (for example
+``clock_root_half_in``: ``clock_root_half_3_delay_0/A`` does not reach the
+multiplexer's output), with 175 and 199 minimum-area violations on met3 and
+met4 on the same nets; LVS reports the same 197 opens and 3 shorts; the
+parasitics check fails on the 197 nets, and the timing that follows is
+wrong (setup -0.38 ns at ss, functional hold misses, port skew 0.75 ns).
+Every one of the 197 nets is a tree net on the double-width rule
+(``clock_double``); an own parse of the SPEFs finds no net in two pieces in
+the parasitics of the input layout (``signoff_p_par``) and the same 197 in
+those of ``signoff_p_eco``. ``core_clk``, for one, carries in the ECO's
+layout an antenna diode beside its load, on the load's side of the break.
+
+What was not done: the cause inside the router was not found. The ECO's
+first detailed route reworks much of the block (6,054 violations after its
+first pass), which moves the tree's wires and gives them new antenna
+violations, and the diodes and jumpers that the repair then adds sit on
+those double-width nets. A third run without antenna rounds
+(``eco_p0``) tells whether the route alone breaks them; see its row in
+``runs/runs.csv``.
