@@ -146,6 +146,20 @@ global_route -end_incremental -allow_congestion
 # The router's search passes are bounded, because it would otherwise go on through every
 # violation that the bounded first route left.
 if {$step eq "func"} {
+  # The tree's double-width rule is taken off every net before the detailed route. With it,
+  # the route left 213 tree nets open, each in two pieces, and sign-off found 197 of them open
+  # after the antenna rounds (runs eco_p0 and signoff_p_eco). The wires already drawn keep
+  # their width. Not yet shown to work: in trial eco_p3 the route reached 0 violations, but the
+  # run was stopped in its second antenna round for memory, so whether the tree nets stay in
+  # one piece was not checked.
+  set ndr_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  utl::info FLW 999 "ECO func: double-width rule taken off $ndr_nets nets before the detailed route"
   set_routing_layers -signal met1-met4
   set route_args [list -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)]
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt {*}$route_args

@@ -72,10 +72,22 @@ the parasitics of the input layout (``signoff_p_par``) and the same 197 in
 those of ``signoff_p_eco``. ``core_clk``, for one, carries in the ECO's
 layout an antenna diode beside its load, on the load's side of the break.
 
-What was not done: the cause inside the router was not found. The ECO's
-first detailed route reworks much of the block (6,054 violations after its
-first pass), which moves the tree's wires and gives them new antenna
-violations, and the diodes and jumpers that the repair then adds sit on
-those double-width nets. A third run without antenna rounds
-(``eco_p0``) tells whether the route alone breaks them; see its row in
-``runs/runs.csv``.
+A third run without antenna rounds (``eco_p0``, ``make eco
+ECO_VARIANT=p_eco0 ECO_ANTENNA_ROUNDS=0``) settles where they break:
+``scripts/spef_opens.py`` on the flow's extraction of its layout finds 213
+nets open, all of them tree nets on the double-width rule and the 197 of
+``signoff_p_eco`` among them, against none in variant ``p``. The ECO's
+detailed route, not its antenna rounds, breaks them. The ECO's first pass
+reworks much of the block (6,054 violations after it), so the route rips up
+and redraws the tree's wires too, and leaves double-width nets in two
+pieces without counting them as violations. The cause inside the router was
+not found.
+
+A fourth run (``eco_p3``) took the double-width rule off every net (415)
+before the detailed route, which is what ``flow/eco.tcl`` now does. Its
+route, from ``eco_p0``'s shift-step database, reached 0 violations, and its
+antenna rounds found 66 and then 17 nets. It was stopped during the second
+round's route by a memory watch that ends the trial when free memory falls
+under 5 GB, beside the sign-off run ``signoff_p_route``. It wrote no
+database, so whether the tree nets stay in one piece without the rule was
+not checked. That is the next run of the ECO.

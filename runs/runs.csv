@@ -105,3 +105,6 @@ scan_p_eco,e09c144,scan shift,,,,,,,,"make scan-shift FLOW_VARIANT=p_eco on the 
 eco_p0,e09c144,ECO (trial),,,,,7,,,"make eco FLOW_VARIANT=p ECO_VARIANT=p_eco0 ECO_ANTENNA_ROUNDS=0, 6 threads, to learn whether the route alone breaks the tree nets: detailed route 6,054 to 7 violations; scripts/spef_opens.py on the flow's extraction finds 213 nets open, all tree nets on the double-width rule, the 197 of signoff_p_eco among them (0 in variant p); so the ECO's detailed route, not its antenna rounds, breaks them; not judged by sign-off"
 scan_p,e09c144,scan shift,,,,,,,,"make scan-shift FLOW_VARIANT=p on the routed netlist of variant p: 8 chains of 1,609 or 1,610 flops, 1,650-bit pattern in 3,268 cycles (Icarus, 12 min): pass"
 signoff_p_route_killed,e09c144,sign-off,,,,,,,,"first full sign-off run on variant p, -j 8, beside the sign-off run of p_eco and an ECO trial: stopped after 13 minutes when the kernel's out-of-memory killer ended one of its Python processes (15 GB); 12 checks had passed and antenna was open; run again as signoff_p_route"
+handoff_p,e09c144,hand-off views,,,,,,,,"make handoff FLOW_VARIANT=p SIGNOFF_OUT=build/signoff_p_par VIEW_JOBS=2: GDS, LEF, netlist, SPEF at three corners, six timing views (each in a session of its own), SDC, crossing and clock reports; check-views: 12 of 12 comparisons within tolerance (2,136 port checks each); test-check-views refuses the ff view at ss and the edited view; 13 min"
+clocks_p,e09c144,clock and crossing reports,,,,,,,,"make clocks and make crossings on routed variant p with the parasitics of signoff_p_par: insertion at ss 4.41 (3.91-4.84) / 4.32 / 4.50 ns (missed), 1.60 / 1.51 / 1.56 at ff; skew at ss within clk_core 0.85, clk_half 0.73, clk_qtr 0.11, clk_core to clk_half 0.78 ns (missed), other pairs within 0.56, all met at ff; every class between and within the clocks meets setup and hold at ss and ff (worst between clocks: setup +1.18 ns, hold +0.264 ns)"
+eco_p3,e09c144,ECO (trial),,,,,0,,,"the func step of the ECO alone, from eco_p0's shift-step database, with the double-width rule taken off every net (415) before the detailed route (flow/eco.tcl as committed after this run), 10 threads: detailed route to 0 violations; antenna rounds 66 nets, 17 nets; stopped in the second round's route by a memory watch that ends the trial when free memory falls under 5 GB, beside the sign-off run signoff_p_route (4 GB free); no database, so whether the tree nets stay whole was not checked"
