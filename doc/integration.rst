@@ -7,13 +7,15 @@ with eight SRAM macros inside. It runs on one clock entry, ``clk_core`` at
 ``clk_qtr``. These notes are for the chip team that places it, powers it,
 balances its clock against the neighbours and times it.
 
-The views described here come from the routed layout of flow variant ``n``
-(current RTL, detailed route bounded at seven passes and one antenna round)
-and from the parasitics of the sign-off run ``signoff_n_route`` on it. That
-layout is not signed off. It misses setup by 0.03 ns at ss inside the
-block, hold in shift mode by up to 0.14 ns at one input port, its route
-leaves DRC and LVS errors, and its clock tree misses the insertion and skew
-targets (see "Open items"). The views are written again by ``make
+The views described here come from the routed layout of flow variant ``p``
+(current RTL, top branches of the clock trees balanced, detailed route
+bounded at seven passes and one antenna round, no ECO stage) and from the
+parasitics that sign-off extracted from it (run ``signoff_p_par``; the full
+sign-off run on the same database is ``signoff_p_route``). That layout is
+not signed off. It misses hold in shift mode by up to 0.17 ns at the
+sample inputs, breaks the slew limit on 1,108 pins at ss and the antenna
+rule on 7 nets, and its clock tree misses the insertion and skew targets
+(see "Open items"). The views are written again by ``make
 handoff`` from whatever layout the flow produced last, so the figures below
 change with the next routed variant.
 
@@ -77,11 +79,11 @@ and late, with the SDC's 5% derates; ``logs/func_CORNER.log``):
 =========  ==============  ==============  ==============
 clock      ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 =========  ==============  ==============  ==============
-clk_half   1.50 to 1.66    0.75 to 0.83    0.48 to 0.53
-clk_qtr    1.26 to 1.40    0.61 to 0.68    0.39 to 0.43
+clk_half   1.43 to 1.58    0.70 to 0.77    0.45 to 0.49
+clk_qtr    1.29 to 1.42    0.62 to 0.69    0.40 to 0.44
 =========  ==============  ==============  ==============
 
-Source latency of the divided clocks from the ``clk_core`` pin to the divider's multiplexer output, in ns.
+Source latency of the divided clocks from the ``clk_core`` pin to the divider's multiplexer output, in ns (rising edges).
 
 Insertion delay
 ---------------
@@ -89,27 +91,26 @@ Insertion delay
 For the chip's clock balancing we give the mean arrival of each domain's
 register clock pins, measured from the ``clk_core`` pin, so a divided
 clock's figure includes its divider. The ss and ff figures are the clock
-report's (``make clocks``, ``runs/reports/clocks_routed_n.rst``) on the
-routed layout of variant ``n`` with the parasitics of ``signoff_n_route``.
+report's (``make clocks``, ``runs/reports/clocks_routed_p.rst``) on the
+routed layout of variant ``p`` with the parasitics of ``signoff_p_par``.
 The clock report does not run at tt. The tt row is the mean clock arrival
 that the sign-off library's ``mean_clock_arrival`` gives in the view session
-at tt (``logs/func_tt_025C_1v80.log``). At ss and ff that measure reads 3.906,
-3.949 and 4.200 ns and 1.435, 1.382 and 1.462 ns, 0.02 to 0.06 ns below the
+at tt (``logs/func_tt_025C_1v80.log``). At ss and ff that measure reads 4.353,
+4.262 and 4.436 ns and 1.584, 1.486 and 1.543 ns, 0.02 to 0.06 ns below the
 clock report's means, so the tt row may be low by a similar amount.
 
 ========  ======================  ============  ======================
 domain    ss_100C_1v60            tt_025C_1v80  ff_n40C_1v95
 ========  ======================  ============  ======================
-clk_core  3.968 (3.389 to 4.751)  2.160         1.455 (1.244 to 1.716)
-clk_half  4.010 (3.441 to 4.353)  2.102         1.401 (1.199 to 1.523)
-clk_qtr   4.261 (4.187 to 4.292)  2.225         1.482 (1.451 to 1.495)
+clk_core  4.414 (3.912 to 4.836)  2.397         1.604 (1.403 to 1.751)
+clk_half  4.323 (3.994 to 4.780)  2.267         1.506 (1.382 to 1.651)
+clk_qtr   4.497 (4.420 to 4.528)  2.349         1.563 (1.531 to 1.576)
 ========  ======================  ============  ======================
 
 Mean insertion delay in ns, with the earliest and latest register in parentheses.
 
 The requirement is 3.5 ns for ``clk_core`` and 4.0 ns for the divided
-clocks at ss, which this layout misses (``clk_half`` by 0.01 ns on its
-mean). The block is not signed off, so the chip's tree should be balanced
+clocks at ss, which this layout misses. The block is not signed off, so the chip's tree should be balanced
 against these figures for planning only, and against the signed-off
 layout's report for tape-out.
 
@@ -173,7 +174,9 @@ In shift mode every data input and output is timed on ``scan_clk`` with
 
 Signal pins are on met2 on the north and south edges and on met3 on the
 west and east edges, 0.68 um apart at the least. The positions below are the
-spans of pin centres in the LEF abstract of variant ``n``, in um from the
+spans of pin centres in the LEF abstract of variant ``n``; the pin script
+has not changed since, and the LEF of variant ``p`` puts ``smp0_valid`` at
+the same 1,517.77 um (the only pin compared), in um from the
 die's lower left corner (x on the north and south edges, y on the west and
 east edges).
 
@@ -220,10 +223,10 @@ own. Each SRAM has its own met4 ring, which the met5 straps join. The chip's
 met5 straps must therefore run at the same pitch and positions over the
 block, and met5 between them holds the block's metal fill.
 
-The sign-off run ``signoff_n_route`` measured a static drop of 0.21%
+The sign-off run ``signoff_p_route`` measured a static drop of 0.21%
 (3.7 mV) against the 3% limit, with ideal supplies on every met5 pin shape.
-The same run gave 195.9 mW at tt on the testbench's workload, 77.6 mW of it
-in the SRAMs and 46.7 mW in the clock network.
+The same run gave 195.8 mW at tt on the testbench's workload, 77.6 mW of it
+in the SRAMs and 46.8 mW in the clock network.
 
 Because the chip's drop up to the met5 straps adds to the block's, the chip
 level keeps at most 2.79%. A chip grid that feeds the
@@ -240,7 +243,7 @@ The block has full scan in eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, shifted by ``scan_clk`` at 25 MHz with ``scan_mode`` and
 ``scan_en`` high. In shift mode every clock multiplexer selects ``scan_clk``,
 which enters at x = 1,544.45 um on the south edge, and the reset
-synchronizers are held inactive. The final netlist of variant ``n`` has
+synchronizers are held inactive. The final netlist of variant ``p`` has
 12,877 scan flops in five chains of 1,610 and three of 1,609, which the scan
 shift simulation (``make scan-shift``) traces and shifts a 1,650-bit pattern
 through. Two ``dlxtn`` lockup latches join the trees where a chain passes
@@ -318,28 +321,33 @@ Open items
 ----------
 
 These are the open items of the block as ``signoff/pending`` and the README
-list them for variant ``n``, and what they mean for the chip.
+list them for variant ``p`` (run ``signoff_p_route``), and what they mean
+for the chip.
 
-* Timing. Setup misses by 0.032 ns at ss at two endpoints inside the
-  spectral estimator. In shift mode, hold misses by up to 0.14 ns (tt) from
-  the input port ``smp0_data[15]`` into its capture flop, and output hold by
-  0.013 ns at ff at two AXI read data ports. The views carry these port
-  arcs as they are, so a chip timed with them sees the shift-mode misses.
-  Functional hold is met at every corner.
-* Clock tree. Insertion delay at ss is 3.97, 4.01 and 4.26 ns against 3.5
-  and 4.0 ns, and skew misses 0.6 ns at ss within ``clk_core`` (0.98 ns),
-  within ``clk_half`` (0.81 ns) and at the crossings (up to 0.75 ns). The
-  port registers' clock arrivals lie up to 0.63 ns from the mean
-  ``clk_core`` arrival at ss. The views carry each port's own latency, so a
-  chip timed with them sees that spread.
-* DRC and LVS. The kit's deck finds no violation and LVS is clean, but metal
-  density was not checked, and the block is not signed off.
-* Antennas. 19 nets break an antenna rule, and the LEF abstract carries no
+* Timing. Setup is met at every corner (+0.055 ns at ss) and functional
+  hold at ss, tt and ff. In shift mode, hold misses by up to 0.17 ns (tt)
+  from the sample inputs ``smp0_data`` and ``smp1_valid`` into their capture
+  flops, at 31 to 68 endpoints. The views carry these port arcs as they
+  are, so a chip timed with them sees the shift-mode misses.
+* Clock tree. Insertion delay at ss is 4.41, 4.32 and 4.50 ns against 3.5
+  and 4.0 ns, and skew misses 0.6 ns at ss within ``clk_core`` (0.85 ns),
+  within ``clk_half`` (0.73 ns) and from ``clk_core`` to ``clk_half`` (0.78
+  ns). The port registers' clock arrivals lie within 0.5 ns of the mean
+  ``clk_core`` arrival at ss, as sign-off's clocks check requires.
+* Routing, DRC and LVS. The detailed route leaves 5 violations: 2 met2
+  shorts in the equalizer, one with a clock tree net, which LVS finds too,
+  and 3 met1 and 1 met4 spacing errors, which the kit's deck finds too.
+  Metal density was not checked. The block is not signed off.
+* Antennas. 7 nets break an antenna rule, and the LEF abstract carries no
   antenna figures on its pins, so the chip's own antenna check will not see
   nets into the block. The chip should give each block input an
   ``ANTENNAGATEAREA`` in its copy of the LEF until the block writes them.
-* Slew. 1,025 pins exceed the 1 ns slew limit at ss, the worst 7.9 ns on one
-  net inside the equalizer. Capacitance and clock-pin slew at tt are met.
+* Slew. 1,108 pins exceed the 1 ns slew limit at ss, the worst 7.98 ns on
+  one net inside the equalizer; one SRAM output pin is over its capacitance
+  limit, and ``scan_clk`` has no port buffer. Clock-pin slew at tt is met.
+* The ECO stage, which was to repair the shift-mode hold, the slew and the
+  antennas on the routed layout, leaves clock tree nets open and is not
+  used for these views.
 * Size. The design has 118,770 cells against the requirements' estimate of
   42,000 (corrected plan about 120,000), and the outline of 7.41 mm2 is fixed
   from that.
