@@ -106,10 +106,12 @@ Open (each with its figure in `signoff/pending`):
   through the functional constraints.
 * The ECO stage, which was to repair these, does not work on this layout. Its shift step,
   one corner to a session, repaired the shift-mode hold in its own view, but its detailed
-  route reworks much of the block, the antenna rounds after it then put diodes on the tree's
-  double-width nets, and sign-off found 197 of those nets open, with LVS opens, DRC
-  minimum-area errors and wrong timing (run `signoff_p_eco`, `runs/eco_p.rst`). `make signoff`
-  therefore judges the routed database without it. A run without the antenna rounds left 213 such nets open (run `eco_p0`): the ECO's detailed route itself breaks them. The ECO now takes the double-width rule off the tree nets before its route; a trial of that (run `eco_p3`) routed to 0 violations but was stopped before its result could be checked.
+  route reworks much of the block and leaves tree nets on the double-width rule in two
+  pieces: sign-off found 197 of them open, with LVS opens, DRC minimum-area errors and wrong
+  timing (run `signoff_p_eco`, `runs/eco_p.rst`), and a run without the antenna rounds left
+  213 open (run `eco_p0`). `make signoff` therefore judges the routed database without it.
+  The ECO now takes the double-width rule off before its route; a trial of that (run
+  `eco_p3`) routed to 0 violations but was stopped before its nets could be checked.
 * Slew after routing: 1,108 pins over 1 ns at ss, the worst (7.98 ns) on one net of the
   equalizer's tap 3, one `xnor2_1` driving one load over 231 fF of detoured wire; one SRAM
   output pin over its capacitance limit; `scan_clk` meets the clock multiplexers with no
