@@ -54,7 +54,7 @@ from.
 | port budgets, uncertainty, derates, drivers, loads | the specification's | `sdc`, `constrained` and `exceptions` pass | `signoff_p_route`, CI |
 | static IR drop | 3% per rail | 0.21% (3.7 mV), with ideal supplies on every met5 pin shape | `signoff_p_route` |
 | power | (reported) | 195.8 mW (SRAMs 77.6 mW, clock 46.8 mW, leakage 0.12 mW) on the workload at tt | `signoff_p_route` |
-| scan | eight balanced chains | eight chains of 1,609 or 1,610 flops; a 1,650-bit pattern shifts through every chain of the routed netlist of variant `n` (3,268 cycles, Icarus) and of the ECO netlist of variant `p` (`scan_p_eco`); the routed netlist of variant `p` itself was not simulated | `scan_n`, `scan_p_eco` |
+| scan | eight balanced chains | eight chains of 1,609 or 1,610 flops; a 1,650-bit pattern shifts through every chain of the routed netlist of variant `p` (3,268 cycles, Icarus), as it did for variant `n` and the ECO netlist of `p` | `make scan-shift FLOW_VARIANT=p` (`scan_p`) |
 | coverage | 90% of lines and branches | 99.37% of lines, 98.87% of branches | `signoff_p_route`, CI |
 | mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 18 of 20 in control logic | `signoff_p_route`, CI |
 | logic checks | rtl, equiv, structure, gatesim | rtl, equiv, structure and gatesim (24 of 24) pass on the routed netlist | `signoff_p_route` |
@@ -90,7 +90,7 @@ Closed:
   equalizer's newest feedback level from a constant, because every level is odd; the four
   registers are listed as recoded with the reference's bit 0.
 * Scan: eight chains stitched by location with lockup latches; the shift simulation passes
-  on the routed netlists of variant `n` and of the ECO variant of `p`.
+  on the routed netlist of variant `p` (run `scan_p`).
 * Hand-off: `make handoff` writes the GDS, the LEF, a Liberty view for each mode at ss, tt
   and ff (each in a session of its own), the netlist, the SPEF of each corner, the SDC of each
   mode and the crossing and clock reports; `make check-views` compares every view with flat
