@@ -149,9 +149,9 @@ if {$step eq "func"} {
   # The tree's double-width rule is taken off every net before the detailed route. With it,
   # the route left 213 tree nets open, each in two pieces, and sign-off found 197 of them open
   # after the antenna rounds (runs eco_p0 and signoff_p_eco). The wires already drawn keep
-  # their width. Not yet shown to work: in trial eco_p3 the route reached 0 violations, but the
-  # run was stopped in its second antenna round for memory, so whether the tree nets stay in
-  # one piece was not checked.
+  # their width. This does not cure it: in trial eco_p4 (one antenna round) the route reached 0
+  # violations, and the flow's extraction still found 34 tree nets in two pieces
+  # (scripts/spef_opens.py), against 213 with the rule on.
   set ndr_nets 0
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {

@@ -90,4 +90,10 @@ antenna rounds found 66 and then 17 nets. It was stopped during the second
 round's route by a memory watch that ends the trial when free memory falls
 under 5 GB, beside the sign-off run ``signoff_p_route``. It wrote no
 database, so whether the tree nets stay in one piece without the rule was
-not checked. That is the next run of the ECO.
+not checked. A fifth run (``eco_p4``), the same with one antenna round and
+nothing else beside it, routed to 0 violations (2,563 after its first pass,
+against 6,054 with the rule), found 66 antenna nets and 17 after its round,
+and wrote its database. ``scripts/spef_opens.py`` on the flow's extraction
+of it finds 34 tree nets in two pieces (213 with the rule on). Taking the
+rule off reduces the breakage but does not cure it; the ECO stays out of
+``make signoff``. It was not judged by sign-off.

@@ -110,8 +110,9 @@ Open (each with its figure in `signoff/pending`):
   pieces: sign-off found 197 of them open, with LVS opens, DRC minimum-area errors and wrong
   timing (run `signoff_p_eco`, `runs/eco_p.rst`), and a run without the antenna rounds left
   213 open (run `eco_p0`). `make signoff` therefore judges the routed database without it.
-  The ECO now takes the double-width rule off before its route; a trial of that (run
-  `eco_p3`) routed to 0 violations but was stopped before its nets could be checked.
+  The ECO now takes the double-width rule off before its route: in a trial of that (run
+  `eco_p4`) the route reached 0 violations, but 34 tree nets were still open by the flow's
+  extraction, so the ECO stays out of `make signoff`.
 * Slew after routing: 1,108 pins over 1 ns at ss, the worst (7.98 ns) on one net of the
   equalizer's tap 3, one `xnor2_1` driving one load over 231 fF of detoured wire; one SRAM
   output pin over its capacitance limit; `scan_clk` meets the clock multiplexers with no
