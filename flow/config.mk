@@ -118,16 +118,19 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 25 -congestion_report_ite
 # Antennas are repaired after global routing with a 30% margin on the ratio, because the
 # SRAM views carry only the gate area that the run-time LEF adds; the flow's own repair
 # without a margin is skipped. The detailed route left 129 nets over the rule that the
-# global route's repair had passed (run signoff_m_route), so the flow's round after the
-# detailed route runs once, with its incremental route.
+# global route's repair had passed (run signoff_m_route), so the flow repairs again after
+# the detailed route, with its incremental route. One round left 7 nets (run
+# signoff_p_route); the round is repeated while the check finds any, up to three times.
 export SKIP_ANTENNA_REPAIR           = 1
 export POST_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route_antennas.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT  = 1
-# The detailed route is bounded at six search passes, so that a database is always written.
-# Unbounded, the equalizer's dense rows took two hours to reach 330 violations and lost only
-# a fifth of them a pass (run route_k).
-export DETAILED_ROUTE_END_ITERATION  = 6
+export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
+# The detailed route is bounded, so that a database is always written. Unbounded, the
+# equalizer's dense rows of variant k took two hours to reach 330 violations and lost only a
+# fifth of them a pass (run route_k). Variant p's route fell from 88,310 violations to 50 in
+# seven passes, the last two taking 32 and 18 s, and stopped there with 55 left (run
+# rebuild_p); the bound is now 20 passes.
+export DETAILED_ROUTE_END_ITERATION  = 20
 # Tap cells for the few short rows beside mem_in0 that hold cells out of any tap's reach.
 export PRE_FILLCELL_TCL             = $(FLOW_DIR)/taps_eco.tcl
 

@@ -37,6 +37,31 @@ foreach inst [$block getInsts] {
   utl::info FLW 955 "root buffer for the $domain clock beside [$inst getName]"
 }
 
+# SCAN CLOCK PORT
+# scan_clk met the three multiplexers' scan inputs with no buffer between, which sign-off's
+# electrical check refuses (port_buffers, run signoff_p_route). One buffer beside the port,
+# legalized below and fixed, drives all three, so every tree in shift mode gets the same
+# added delay. The ECO stage had added it on the routed database instead.
+set scan_port [$block findBTerm scan_clk]
+if {[$block findInst scan_clk_port_buf] eq "NULL"} {
+  set port_net [$scan_port getNet]
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] scan_clk_port_buf]
+  set scan_net [odb::dbNet_create $block scan_clk_port_buf_out]
+  $scan_net setSigType CLOCK
+  set moved {}
+  foreach iterm [$port_net getITerms] {
+    lappend moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    $iterm disconnect
+    $iterm connect $scan_net
+  }
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm X] connect $scan_net
+  set port_box [[lindex [$scan_port getBPins] 0] getBBox]
+  $port_buffer setLocation [$port_box xMin] [expr {[[$block getCoreArea] yMin] + round(2.72 * $dbu)}]
+  $port_buffer setPlacementStatus PLACED
+  utl::info FLW 957 "scan_clk port buffer before [llength $moved] loads: $moved"
+}
+
 # DIVIDER FLOPS
 # The divider flops stay at the root. Each drives its clock's multiplexer and its own toggle
 # logic, and every divided register pays its clock-to-output: at the smallest size it took
@@ -65,6 +90,7 @@ detailed_placement
 foreach domain {core half qtr} {
   [$block findInst clock_root_$domain] setPlacementStatus FIRM
 }
+[$block findInst scan_clk_port_buf] setPlacementStatus FIRM
 foreach inst $dividers {
   $inst setPlacementStatus FIRM
 }

@@ -146,20 +146,23 @@ global_route -end_incremental -allow_congestion
 # The router's search passes are bounded, because it would otherwise go on through every
 # violation that the bounded first route left.
 if {$step eq "func"} {
-  # The tree's double-width rule is taken off every net before the detailed route. With it,
-  # the route left 213 tree nets open, each in two pieces, and sign-off found 197 of them open
-  # after the antenna rounds (runs eco_p0 and signoff_p_eco). The wires already drawn keep
-  # their width. This does not cure it: in trial eco_p4 (one antenna round) the route reached 0
-  # violations, and the flow's extraction still found 34 tree nets in two pieces
-  # (scripts/spef_opens.py), against 213 with the rule on.
+  # The tree's nets keep their double-width rule, and their wires are destroyed, so that the
+  # detailed route draws them again from their guides, as the flow's route did. Kept, their
+  # wires came back in pieces: with the rule on, the route left 213 tree nets open (runs
+  # eco_p0 and signoff_p_eco); with the rule taken off before the route, 34 (trial eco_p4, by
+  # scripts/spef_opens.py on the flow's extraction). In the flow's own route stage, which
+  # draws every net from its guide, no tree net was open (run signoff_p_route).
   set ndr_nets 0
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
       incr ndr_nets
     }
   }
-  utl::info FLW 999 "ECO func: double-width rule taken off $ndr_nets nets before the detailed route"
+  utl::info FLW 999 "ECO func: wires of $ndr_nets double-width tree nets destroyed before the detailed route"
   set_routing_layers -signal met1-met4
   set route_args [list -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)]
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt {*}$route_args

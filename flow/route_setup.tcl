@@ -44,10 +44,22 @@ unset_case_analysis [get_ports scan_en]
 # worst hold endpoints, stayed unmended and took up the repair's iterations: 7,333
 # endpoints and 62 hold buffers (run grt_ma2), against 3,359 and 1,910 with the tree
 # unbuffered (run grt_k). They are left out of this repair only.
+#
+# The input ports' hold budgets are lowered for this repair by how far the shift-mode mean
+# clock arrival lies before their domain's own mean (flow/shift_hold.tcl), so that the
+# repair covers shift mode too, and are restored after it.
+source [file join [file dirname [info script]] shift_hold.tcl]
+set shift_offsets [grackle_shift_offsets]
+set port_delays [grackle_min_input_delays]
+utl::info FLW 988 "input ports with budgets lowered for the hold repair: [grackle_shift_port_hold $shift_offsets $port_delays -1]"
 set test_enables [get_pins -hierarchical -filter "direction == input" */SCE]
 set_false_path -hold -to $test_enables
 repair_timing -hold -hold_margin 0.15 -verbose
 unset_path_exceptions -hold -to $test_enables
+grackle_shift_port_hold $shift_offsets $port_delays 1
+if {[grackle_min_input_delays] ne $port_delays} {
+  utl::error FLW 989 "input port budgets differ after their restoration"
+}
 
 # With both corners loaded, a divided clock takes the slow corner's latency up to its
 # divider at the fast corner too, so hold repair pads crossings from clk_core into the
