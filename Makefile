@@ -145,12 +145,20 @@ SIGNOFF_OUT ?= build/signoff_full
 
 .PHONY: signoff signoff-run scan-shift test-scan handoff check-views test-check-views
 
-# The ECO stage is not part of it: on variant p it left 197 clock nets open (run signoff_p_eco,
-# runs/eco_p.rst), so sign-off judges the routed database itself until the ECO is mended.
+# The ECO stage repairs the routed database with the parasitics that sign-off extracts from it
+# (ECO_PAR), and the sign-off run, the scan shift, the timing reports and the hand-off views
+# then judge its result, variant $(FLOW_VARIANT)_eco. Until its route drew the tree nets again
+# from their guides (flow/eco.tcl), it left clock nets open (run signoff_p_eco, runs/eco_p.rst).
+ECO_PAR ?= build/signoff_$(FLOW_VARIANT)_par
+
 signoff: finish
+	signoff run signoff/grackle_ier.toml -j $(SIGNOFF_JOBS) --only parasitics -D variant=$(FLOW_VARIANT) --out $(ECO_PAR)
+	$(MAKE) --no-print-directory eco ECO_SPEF_slow=$(CURDIR)/$(ECO_PAR)/parasitics/ss_100C_1v60.spef \
+		ECO_SPEF_typ=$(CURDIR)/$(ECO_PAR)/parasitics/tt_025C_1v80.spef \
+		ECO_SPEF_fast=$(CURDIR)/$(ECO_PAR)/parasitics/ff_n40C_1v95.spef
 	@status=0; \
 	for step in signoff-run scan-shift test-scan test-fourstate timing-reports handoff; do \
-		$(MAKE) --no-print-directory $$step || { echo "make $$step failed"; status=1; }; \
+		$(MAKE) --no-print-directory $$step FLOW_VARIANT=$(ECO_VARIANT) || { echo "make $$step failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -288,14 +296,15 @@ test-check-views:
 # make eco FLOW_VARIANT=k repairs the routed database of variant k with the flow's extracted
 # parasitics (6_final.spef, read at each corner), or with a sign-off run's parasitics of each
 # corner given as ECO_SPEF_slow, ECO_SPEF_typ and ECO_SPEF_fast, and writes variant k_eco,
-# whose 6_1_fill.odb the flow then reports and streams. make signoff judges that variant.
+# whose 6_1_fill.odb the flow then reports and streams. make signoff runs it with the parasitics
+# of a sign-off extraction and judges that variant.
 ECO_VARIANT  = $(FLOW_VARIANT)_eco
 ECO_RESULTS  = $(WORK_HOME)/results/sky130hd/grackle_ier/$(ECO_VARIANT)
 ECO_REPORTS  = $(WORK_HOME)/reports/sky130hd/grackle_ier/$(ECO_VARIANT)
 ECO_THREADS ?= $(NUM_CORES)
-# The detailed route after the ECO's edits is bounded like the flow's (seven passes): its
-# first pass reworks the whole block (4,993 violations after it in the ECO of variant n).
-ECO_ROUTE_ITERATIONS ?= 6
+# The detailed route after the ECO's edits is bounded like the flow's (20 passes): its first
+# pass reworks the whole block (4,993 violations after it in the ECO of variant n).
+ECO_ROUTE_ITERATIONS ?= 20
 # Rounds of antenna repair and route after the ECO's detailed route, while violations remain.
 ECO_ANTENNA_ROUNDS ?= 3
 ECO_SPEF_slow ?= $(RESULTS)/6_final.spef
@@ -317,6 +326,7 @@ eco: views
 		REPORTS_DIR=$(ECO_REPORTS) \
 		DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
 		FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+		FILL_CONFIG="$$($(ORFS) print-FILL_CONFIG | sed -n 's/^FILL_CONFIG: //p')" \
 		openroad -no_init -exit flow/eco.tcl > $(RUN_DIR)/eco_$${step/:/_}.log 2>&1 || \
 		{ tail -20 $(RUN_DIR)/eco_$${step/:/_}.log; exit 1; }; \
 		input=$$output; \

@@ -54,6 +54,62 @@ proc cell_state {} {
   return $state
 }
 
+# METAL FILL
+# The routed database carries the finish stage's metal fill, which the ECO's wires would cross:
+# sign-off found 177 shorts between fill and rerouted nets, and LVS 4 shorts through fill, in
+# the first ECO whose route kept the tree whole (run signoff_p_eco5). The fill is removed here
+# and drawn again after the route.
+set fills [$block getFills]
+foreach fill $fills {
+  odb::dbFill_destroy $fill
+}
+utl::info FLW 993 "ECO $step: [llength $fills] metal fill shapes removed"
+
+# NETS OVER THE SLEW OR CAPACITANCE LIMIT
+# Reads the violators of the timing as it stands, and puts a buffer beside the driver of each
+# net that holds one. Returns the number of nets buffered. An unparsed report line stops it.
+proc grackle_buffer_slow_nets {report} {
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report
+  set stream [open $report]
+  set drivers {}
+  while {[gets $stream line] >= 0} {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      close $stream
+      utl::error FLW 991 "unparsed violator line: $line"
+    }
+    # Brackets in a hierarchical name are literal, so they are escaped for the pattern.
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] == 0} {
+      # A port: the scan_clk and data ports have buffers of their own.
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {![get_property $driver is_hierarchical]} {
+        dict set drivers [get_full_name $driver] [list $driver $net]
+      }
+    }
+  }
+  close $stream
+  set count 0
+  dict for {name entry} $drivers {
+    lassign $entry driver net
+    set iterm [sta::sta_to_db_pin $driver]
+    set box [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_full_name $net] \
+      -location $location -buffer_name eco_slew_$count
+    incr count
+  }
+  return $count
+}
+
 # REPAIR
 report_worst_slack -max
 report_worst_slack -min
@@ -72,18 +128,32 @@ if {$step eq "shift"} {
   # scan_clk meets the three clock multiplexers with no buffer between (sign-off's electrical
   # check, port_buffers). One buffer at the port drives all three, so every tree in shift
   # mode gets the same added delay.
-  set port_net [[$block findBTerm scan_clk] getNet]
-  set port_loads {}
-  foreach iterm [$port_net getITerms] {
-    lappend port_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  # The flow places this buffer at the clock root (flow/cts_setup.tcl) since variant r; the
+  # ECO adds it only to a layout built before.
+  if {[$block findInst scan_clk_port_buf] eq "NULL"} {
+    set port_net [[$block findBTerm scan_clk] getNet]
+    set port_loads {}
+    foreach iterm [$port_net getITerms] {
+      lappend port_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [$port_net getName] -buffer_name scan_clk_port_buf \
+      -location [list [ord::dbu_to_microns [$port_box xCenter]] [ord::dbu_to_microns [$port_box yCenter]]]
+    utl::info FLW 998 "ECO func: scan_clk port buffer before [llength $port_loads] loads: $port_loads"
   }
-  set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [$port_net getName] -buffer_name scan_clk_port_buf \
-    -location [list [ord::dbu_to_microns [$port_box xCenter]] [ord::dbu_to_microns [$port_box yCenter]]]
-  utl::info FLW 998 "ECO func: scan_clk port buffer before [llength $port_loads] loads: $port_loads"
   # The margin keeps the repaired pins clear of the 1 ns limit at ss, which sign-off reads
   # on its own extraction.
   repair_design -slew_margin 10 -cap_margin 10
+  # repair_design reads these wires without their extracted parasitics (EST-0027: it falls
+  # back on the wire load model, and found 147 slew violations where sign-off found 1,108 in
+  # run signoff_p_route), and it leaves some nets over the limit on any parasitics: on variant
+  # p's placement estimate it left 255 of 5,520 pins, among them the worst of sign-off, an
+  # xnor2_1 of the equalizer 1.3 mm from its only load (about 240 fF, 8 ns at ss). The
+  # timing still reads the extracted parasitics of every net that the repair left alone, so
+  # each net that is still over a slew or capacitance limit gets a buf_8 beside its driver,
+  # which then drives the wire.
+  set buffered [grackle_buffer_slow_nets $::env(REPORTS_DIR)/eco_slew_violators.rpt]
+  utl::info FLW 992 "ECO func: buffers beside the drivers of $buffered nets over a slew or capacitance limit"
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   unset_case_analysis [get_ports scan_en]
@@ -183,6 +253,7 @@ if {$step eq "func"} {
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
   filler_placement $::env(FILL_CELLS)
   global_connect
+  density_fill -rules $::env(FILL_CONFIG)
   write_sdc $::env(SDC_OUT)
 }
 write_db $::env(ODB_OUT)
