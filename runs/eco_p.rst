@@ -97,3 +97,46 @@ and wrote its database. ``scripts/spef_opens.py`` on the flow's extraction
 of it finds 34 tree nets in two pieces (213 with the rule on). Taking the
 rule off reduces the breakage but does not cure it; the ECO stays out of
 ``make signoff``. It was not judged by sign-off.
+
+A sixth run (``eco_p5``, flow of commit ``dc0ed72``) destroyed the wires of
+the 415 tree nets on the double-width rule before the detailed route and kept
+the rule, so that the router drew them again from their guides, as the
+flow's own route does. It ran the func step alone from ``eco_p0``'s
+shift-step database with the parasitics of ``signoff_p_par``, 7 threads, one
+antenna round. Its route went from 4,763 violations after the first pass to
+0; the antenna round found 67 nets and left 16. ``scripts/spef_opens.py`` on
+the flow's extraction of its layout finds no net in pieces (``eco_p4``: 34,
+``eco_p0``: 213).
+
+The full sign-off run on it, ``signoff_p_eco5`` (``make signoff-run
+FLOW_VARIANT=p_eco5``, -j 7, not recorded), read SIGNOFF FAIL with 24 checks
+passing:
+
+* slack: met in func and shift at ss, tt and ff (setup +0.024 ns at ss;
+  hold +0.339, +0.124 and +0.065 ns in func and +0.202, +0.124 and +0.052 ns
+  in shift at ss, tt and ff). The check failed only because its pending
+  row had nothing left under it. The shift-mode hold misses of
+  ``signoff_p_route`` (-0.171 ns) are repaired.
+* drc: no violation by the kit's deck; it failed only on its pending row.
+* clocks (16 of 16), crossings, gatesim (24 of 24), equiv, rtl, power
+  (196.0 mW), IR (0.21%) pass.
+* routing: 177 shorts, every one between the finish stage's metal fill and a
+  rerouted net. The ECO started from the database with fill and routed
+  across it.
+* lvs: 4 shorts, through the same fill.
+* antenna: 16 nets after the one round, among them ``mem_resp``'s address
+  nets.
+* electrical: 434 pins over the slew limit at ss (98 at tt, 44 at ff), the
+  worst still the equalizer's tap 3 at 7.98 ns, and the SRAM output pin over
+  its capacitance limit. The ECO's ``repair_design`` had found only 147 slew
+  violations: it reads the routed wires without their extracted parasitics
+  (EST-0027, wire load model). On variant p's placement estimate,
+  ``repair_design`` also leaves 255 of 5,520 pins over the limit, among them
+  that xnor2_1, which the global placer put 1.3 mm from its only load (an own
+  session on ``4_cts.odb``, not a recorded run).
+
+From these the ECO (commit ``2a219a7``) removes the metal fill before the
+repair and draws it again after the route, puts a buf_8 beside the driver of
+each net that the timing with the extracted parasitics still reads over a
+slew or capacitance limit after ``repair_design`` (88 nets on ``signoff_p_par``
+in an own session), and runs up to three antenna rounds.

@@ -110,3 +110,5 @@ clocks_p,e09c144,clock and crossing reports,,,,,,,,"make clocks and make crossin
 eco_p3,e09c144,ECO (trial),,,,,0,,,"the func step of the ECO alone, from eco_p0's shift-step database, with the double-width rule taken off every net (415) before the detailed route (flow/eco.tcl as committed after this run), 10 threads: detailed route to 0 violations; antenna rounds 66 nets, 17 nets; stopped in the second round's route by a memory watch that ends the trial when free memory falls under 5 GB, beside the sign-off run signoff_p_route (4 GB free); no database, so whether the tree nets stay whole was not checked"
 signoff_p_route,e09c144,sign-off,0.055,,-0.171,,5,1511900,118770,"full sign-off on routed variant p without the ECO, -j 10, 48 min: SIGNOFF FAIL, 22 checks pass; clocks passes every item (port skew within 0.5 ns in func; signoff_n_route 0.63) and fails only on its stale pending row (removed); setup +0.055 ns at ss, functional hold met; open: shift hold -0.156 / -0.171 / -0.145 ns at ss / tt / ff, slew 1,108 pins at ss (worst 7.98 ns), one SRAM output pin over its capacitance limit, scan_clk without port buffer, 7 antenna nets; fail without rows at the run's start: routing 5 (2 met1 and 1 met4 spacing, 2 met2 shorts), lvs 2 shorts (one with clock_core_branch4_7_out), drc 4 (m1.2 3, m4.2 1); power 195.8 mW, IR 0.21%, goals 7 of 7, gatesim 24 of 24, rtl and equiv pass; see runs/signoff_p_route.rst"
 eco_p4,e09c144,ECO (trial),,,,,0,,,"as eco_p3 with one antenna round, nothing beside it but a CI rehearsal, 10 threads, 29 min: detailed route 2,563 (with the rule on: 6,054) to 0 violations, 66 antenna nets, 17 after the round; scripts/spef_opens.py on the flow's extraction finds 34 tree nets in two pieces (eco_p0: 213); taking the double-width rule off reduces the breakage and does not cure it; not judged by sign-off"
+eco_p5,dc0ed72,ECO (trial),,,,,0,,,"the func step of the ECO alone, from eco_p0's shift-step database, with the parasitics of signoff_p_par: the wires of the 415 double-width tree nets destroyed before the detailed route, the rule kept, 7 threads, one antenna round: route 4,763 to 0 violations; antenna 67 nets, 16 after the round; scripts/spef_opens.py on the flow's extraction: no net in pieces (eco_p4: 34); 33 min with the report"
+signoff_p_eco5,dc0ed72,sign-off,0.024,,0.052,,0,1515234,118770,"full sign-off on eco_p5, -j 7, 45 min, not recorded: SIGNOFF FAIL, 24 checks pass; slack met in func and shift at ss, tt and ff (shift hold +0.202 / +0.124 / +0.052 ns) and drc clean, both failing only on their stale pending rows; routing 177 shorts and lvs 4 shorts, all with the finish stage's metal fill that the ECO routed across; antenna 16 nets; slew 434 / 98 / 44 pins at ss / tt / ff (worst 7.98 ns, tap 3), the SRAM output pin over its capacitance limit; power 196.0 mW, IR 0.21%; see runs/eco_p.rst"
