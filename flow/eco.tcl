@@ -245,8 +245,11 @@ if {$step eq "func"} {
       break
     }
     # From detailed routing the repair takes one iteration; more call the incremental global
-    # route, which stopped on congestion (GRT-0232, first ECO of variant p).
-    repair_antennas -ratio_margin 30
+    # route, which stopped on congestion (GRT-0232, first ECO of variant p). The repair's own
+    # incremental route sees the overflow that the ECO's global route allowed above, and
+    # without -allow_congestion it marks the guides congested, which the detailed router then
+    # refuses (DRT-0352 in the first antenna round of run eco6).
+    repair_antennas -ratio_margin 30 -allow_congestion
     global_connect
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt {*}$route_args
   }

@@ -140,3 +140,14 @@ repair and draws it again after the route, puts a buf_8 beside the driver of
 each net that the timing with the extracted parasitics still reads over a
 slew or capacitance limit after ``repair_design`` (88 nets on ``signoff_p_par``
 in an own session), and runs up to three antenna rounds.
+
+``eco_p6``: the whole ECO of commit ``2a219a7`` (``make eco FLOW_VARIANT=p
+ECO_VARIANT=p_eco6`` with the parasitics of ``signoff_p_par``). The three
+shift steps ended normally. The func step put a buf_8 beside the drivers of
+65 nets, added 284 cells, routed 830 nets again and reached 0 violations; the
+first antenna round found 139 nets, and its detailed route stopped with
+DRT-0352 (input route guides are congested). The repair's own incremental
+global route had met the overflow that the ECO's global route allows, and
+without ``-allow_congestion`` it marks the guides it writes as congested,
+which the detailed router refuses. The ECO's antenna rounds now call
+``repair_antennas -allow_congestion``. The run left no layout to judge.

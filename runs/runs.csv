@@ -112,3 +112,4 @@ signoff_p_route,e09c144,sign-off,0.055,,-0.171,,5,1511900,118770,"full sign-off 
 eco_p4,e09c144,ECO (trial),,,,,0,,,"as eco_p3 with one antenna round, nothing beside it but a CI rehearsal, 10 threads, 29 min: detailed route 2,563 (with the rule on: 6,054) to 0 violations, 66 antenna nets, 17 after the round; scripts/spef_opens.py on the flow's extraction finds 34 tree nets in two pieces (eco_p0: 213); taking the double-width rule off reduces the breakage and does not cure it; not judged by sign-off"
 eco_p5,dc0ed72,ECO (trial),,,,,0,,,"the func step of the ECO alone, from eco_p0's shift-step database, with the parasitics of signoff_p_par: the wires of the 415 double-width tree nets destroyed before the detailed route, the rule kept, 7 threads, one antenna round: route 4,763 to 0 violations; antenna 67 nets, 16 after the round; scripts/spef_opens.py on the flow's extraction: no net in pieces (eco_p4: 34); 33 min with the report"
 signoff_p_eco5,dc0ed72,sign-off,0.024,,0.052,,0,1515234,118770,"full sign-off on eco_p5, -j 7, 45 min, not recorded: SIGNOFF FAIL, 24 checks pass; slack met in func and shift at ss, tt and ff (shift hold +0.202 / +0.124 / +0.052 ns) and drc clean, both failing only on their stale pending rows; routing 177 shorts and lvs 4 shorts, all with the finish stage's metal fill that the ECO routed across; antenna 16 nets; slew 434 / 98 / 44 pins at ss / tt / ff (worst 7.98 ns, tap 3), the SRAM output pin over its capacitance limit; power 196.0 mW, IR 0.21%; see runs/eco_p.rst"
+eco_p6,2a219a7,ECO,,,,,,,,"the whole ECO with fill removed and drawn again and buf_8 beside slow nets, 8 threads: shift steps end normally; func step buffers 65 nets, adds 284 cells, reroutes 830 nets to 0 violations; first antenna round 139 nets, then its detailed route stops with DRT-0352 (guides marked congested by the repair's incremental global route); no layout; see runs/eco_p.rst"
