@@ -170,10 +170,14 @@ if {$step eq "shift"} {
 # Only new and resized cells are legalized: every other placed cell is locked for the
 # detailed placement, so that their wires stay. Unlocked, detailed_placement also moved
 # neighbours of the new cells, and the detailed route then worked over the whole block.
+# Tie cells (conb_1) stay free, since the flow's routed database can hold some within their
+# padding (13 in the database of variant r, which check_placement refused, run eco_r1); the
+# legalization moves those, and their nets are routed again like those of any moved cell.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"
       && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
