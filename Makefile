@@ -307,6 +307,10 @@ ECO_THREADS ?= $(NUM_CORES)
 ECO_ROUTE_ITERATIONS ?= 20
 # Rounds of antenna repair and route after the ECO's detailed route, while violations remain.
 ECO_ANTENNA_ROUNDS ?= 3
+# ECO_STEPS and ECO_INPUT run part of it: ECO_STEPS=func ECO_INPUT=$(ECO_RESULTS)/eco_shift_fast.odb
+# repeats the func step on the shift steps' result.
+ECO_STEPS ?= shift:slow shift:typ shift:fast func
+ECO_INPUT ?= $(RESULTS)/6_final.odb
 ECO_SPEF_slow ?= $(RESULTS)/6_final.spef
 ECO_SPEF_typ  ?= $(RESULTS)/6_final.spef
 ECO_SPEF_fast ?= $(RESULTS)/6_final.spef
@@ -315,8 +319,8 @@ ECO_SPEF_fast ?= $(RESULTS)/6_final.spef
 eco: views
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(RUN_DIR)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
-	input=$(RESULTS)/6_final.odb; \
-	for step in shift:slow shift:typ shift:fast func; do \
+	input=$(ECO_INPUT); \
+	for step in $(ECO_STEPS); do \
 		output=$(ECO_RESULTS)/eco_$${step/:/_}.odb; [ $$step = func ] && output=$(ECO_RESULTS)/6_1_fill.odb; \
 		STEP=$${step%%:*} CORNER=$${step#*:} ODB_IN=$$input ODB_OUT=$$output SDC_OUT=$(ECO_RESULTS)/6_1_fill.sdc \
 		SDC_SHIFT=$(CURDIR)/constraints/shift.sdc \

@@ -216,6 +216,41 @@ dict for {name net} $nets {
 utl::info FLW 995 "ECO $step: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion
 
+# DETAILED ROUTE
+# The ECO's detailed route can stop on a pin that has no access point, on a net that the ECO
+# did not touch (DRT-1231 at u_reg_port's RESET_B pins in the first full ECO of variant r, run
+# eco_r2). The net's wire is then destroyed, so that the router draws it again from its guide
+# with fresh access points, and the route is run again, up to five times. Any other error
+# stops the ECO.
+proc grackle_detailed_route {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} err]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {$pins eq "" || $attempt > 5} {
+      utl::error FLW 978 "ECO detailed route failed ($err) on attempt $attempt"
+    }
+    foreach {line pin} $pins {
+      set cut [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 977 "ECO detailed route: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      utl::info FLW 979 "ECO detailed route attempt $attempt: $pin has no access point; wire of [$net getName] destroyed"
+    }
+  }
+}
+
 # ROUTE
 # The router's search passes are bounded, because it would otherwise go on through every
 # violation that the bounded first route left.
@@ -239,7 +274,7 @@ if {$step eq "func"} {
   utl::info FLW 999 "ECO func: wires of $ndr_nets double-width tree nets destroyed before the detailed route"
   set_routing_layers -signal met1-met4
   set route_args [list -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)]
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt {*}$route_args
+  grackle_detailed_route [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt {*}$route_args]
   # Rerouted long nets can break the antenna rules again, so the repair and its route are
   # repeated while the check finds violations, up to ANTENNA_ROUNDS rounds.
   for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
@@ -255,7 +290,7 @@ if {$step eq "func"} {
     # refuses (DRT-0352 in the first antenna round of run eco6).
     repair_antennas -ratio_margin 30 -allow_congestion
     global_connect
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt {*}$route_args
+    grackle_detailed_route [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt {*}$route_args]
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
   filler_placement $::env(FILL_CELLS)
