@@ -308,7 +308,9 @@ ECO_ROUTE_ITERATIONS ?= 20
 # Rounds of antenna repair and route after the ECO's detailed route, while violations remain.
 ECO_ANTENNA_ROUNDS ?= 3
 # ECO_STEPS and ECO_INPUT run part of it: ECO_STEPS=func ECO_INPUT=$(ECO_RESULTS)/eco_shift_fast.odb
-# repeats the func step on the shift steps' result.
+# repeats the func step on the shift steps' result. A step that stops on pins without access
+# points (FLW-0978, flow/eco.tcl) is run again, up to four tries, with those pins' nets listed in
+# eco_no_access.txt, which a partial run keeps from the earlier tries.
 ECO_STEPS ?= shift:slow shift:typ shift:fast func
 ECO_INPUT ?= $(RESULTS)/6_final.odb
 ECO_SPEF_slow ?= $(RESULTS)/6_final.spef
@@ -319,9 +321,11 @@ ECO_SPEF_fast ?= $(RESULTS)/6_final.spef
 eco: views
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(RUN_DIR)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+	[ "$(ECO_INPUT)" != "$(RESULTS)/6_final.odb" ] || rm -f $(ECO_REPORTS)/eco_no_access.txt
 	input=$(ECO_INPUT); \
 	for step in $(ECO_STEPS); do \
 		output=$(ECO_RESULTS)/eco_$${step/:/_}.odb; [ $$step = func ] && output=$(ECO_RESULTS)/6_1_fill.odb; \
+		for attempt in 1 2 3 4; do \
 		STEP=$${step%%:*} CORNER=$${step#*:} ODB_IN=$$input ODB_OUT=$$output SDC_OUT=$(ECO_RESULTS)/6_1_fill.sdc \
 		SDC_SHIFT=$(CURDIR)/constraints/shift.sdc \
 		SPEF_SLOW=$(ECO_SPEF_slow) SPEF_TYP=$(ECO_SPEF_typ) SPEF_FAST=$(ECO_SPEF_fast) \
@@ -331,8 +335,11 @@ eco: views
 		DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
 		FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
 		FILL_CONFIG="$$($(ORFS) print-FILL_CONFIG | sed -n 's/^FILL_CONFIG: //p')" \
-		openroad -no_init -exit flow/eco.tcl > $(RUN_DIR)/eco_$${step/:/_}.log 2>&1 || \
-		{ tail -20 $(RUN_DIR)/eco_$${step/:/_}.log; exit 1; }; \
+		openroad -no_init -exit flow/eco.tcl > $(RUN_DIR)/eco_$${step/:/_}.log 2>&1 && break; \
+		tail -20 $(RUN_DIR)/eco_$${step/:/_}.log; \
+		grep -q 'FLW-0978' $(RUN_DIR)/eco_$${step/:/_}.log && [ $$attempt -lt 4 ] || exit 1; \
+		mv $(RUN_DIR)/eco_$${step/:/_}.log $(RUN_DIR)/eco_$${step/:/_}_try$$attempt.log; \
+		done; \
 		input=$$output; \
 	done
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

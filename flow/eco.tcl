@@ -217,38 +217,30 @@ utl::info FLW 995 "ECO $step: [expr {[dict size $after] - [dict size $before]}] 
 global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTE
-# The ECO's detailed route can stop on a pin that has no access point, on a net that the ECO
-# did not touch (DRT-1231 at u_reg_port's RESET_B pins in the first full ECO of variant r, run
-# eco_r2). The net's wire is then destroyed, so that the router draws it again from its guide
-# with fresh access points, and the route is run again, up to five times. Any other error
-# stops the ECO.
+# The ECO's detailed route can stop on a pin that has no access point, on a net whose wire the
+# ECO destroyed (DRT-1231 at u_reg_port's RESET_B pins in the ECO of variant r, run eco_r2).
+# The pins are then appended to eco_no_access.txt and the step stops; make runs it again, and
+# the wires of those pins' nets are destroyed before the route, so that the router draws them
+# again with fresh access points. Calling detailed_route again in the same session, after the
+# error, left 2,486 violations that twenty passes did not reduce (run eco_r3).
+set ::no_access_file $::env(REPORTS_DIR)/eco_no_access.txt
 proc grackle_detailed_route {route_args} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} err]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {$pins eq "" || $attempt > 5} {
-      utl::error FLW 978 "ECO detailed route failed ($err) on attempt $attempt"
-    }
-    foreach {line pin} $pins {
-      set cut [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-      if {$inst eq "NULL"} {
-        utl::error FLW 977 "ECO detailed route: no instance for pin $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      utl::info FLW 979 "ECO detailed route attempt $attempt: $pin has no access point; wire of [$net getName] destroyed"
-    }
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} err]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
   }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {$pins ne ""} {
+    set out [open $::no_access_file a]
+    foreach {line pin} $pins {
+      puts $out $pin
+    }
+    close $out
+    utl::error FLW 978 "ECO detailed route: [expr {[llength $pins] / 2}] pins without access point, appended to $::no_access_file; run the step again"
+  }
+  utl::error FLW 977 "ECO detailed route failed: $err"
 }
 
 # ROUTE
@@ -272,6 +264,23 @@ if {$step eq "func"} {
     }
   }
   utl::info FLW 999 "ECO func: wires of $ndr_nets double-width tree nets destroyed before the detailed route"
+  if {[file exists $::no_access_file]} {
+    set in [open $::no_access_file]
+    foreach pin [split [string trim [read $in]] \n] {
+      set cut [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 976 "ECO func: no instance for pin $pin of $::no_access_file"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      utl::info FLW 979 "ECO func: $pin had no access point in an earlier try; wire of [$net getName] destroyed"
+    }
+    close $in
+  }
   set_routing_layers -signal met1-met4
   set route_args [list -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)]
   grackle_detailed_route [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt {*}$route_args]
