@@ -113,3 +113,12 @@ eco_p4,e09c144,ECO (trial),,,,,0,,,"as eco_p3 with one antenna round, nothing be
 eco_p5,dc0ed72,ECO (trial),,,,,0,,,"the func step of the ECO alone, from eco_p0's shift-step database, with the parasitics of signoff_p_par: the wires of the 415 double-width tree nets destroyed before the detailed route, the rule kept, 7 threads, one antenna round: route 4,763 to 0 violations; antenna 67 nets, 16 after the round; scripts/spef_opens.py on the flow's extraction: no net in pieces (eco_p4: 34); 33 min with the report"
 signoff_p_eco5,dc0ed72,sign-off,0.024,,0.052,,0,1515234,118770,"full sign-off on eco_p5, -j 7, 45 min, not recorded: SIGNOFF FAIL, 24 checks pass; slack met in func and shift at ss, tt and ff (shift hold +0.202 / +0.124 / +0.052 ns) and drc clean, both failing only on their stale pending rows; routing 177 shorts and lvs 4 shorts, all with the finish stage's metal fill that the ECO routed across; antenna 16 nets; slew 434 / 98 / 44 pins at ss / tt / ff (worst 7.98 ns, tap 3), the SRAM output pin over its capacitance limit; power 196.0 mW, IR 0.21%; see runs/eco_p.rst"
 eco_p6,2a219a7,ECO,,,,,,,,"the whole ECO with fill removed and drawn again and buf_8 beside slow nets, 8 threads: shift steps end normally; func step buffers 65 nets, adds 284 cells, reroutes 830 nets to 0 violations; first antenna round 139 nets, then its detailed route stops with DRT-0352 (guides marked congested by the repair's incremental global route); no layout; see runs/eco_p.rst"
+rebuild_r,3b59261,flow to GDS,,,,0,0,,,"variant r rebuilt from synthesis on a new machine with an empty build folder, flow of 1d075d7, which later commits leave unchanged up to the finish stage (RTL unchanged since 762aed6): scan_clk port buffer at the clock root, hold repair before global routing with the shift-mode port budgets (219 inputs lowered by the shift-mode mean offset, 0.463 ns at ss), slew repair after global routing always run (1,975 resized, 169 buffers), detailed route bounded at 20 passes with up to three antenna rounds; 8 threads up to global routing, 10 for the finish stage: synthesis and placement 15 min, tree 5 min, global route 38 min (1,627 hold buffers), detailed route 84 min to 0 violations (antenna rounds 98, 18 and 7 nets; 4 left by the router's check), finish 5 min"
+signoff_r_par,3b59261,extraction,,,,,,,,"signoff run --only parasitics -D variant=r at 8 jobs, 8 min: the SPEF of ss, tt and ff that the ECO and the own reports read"
+signoff_r,3b59261,sign-off,-0.160,,-0.129,,0,1513600,118770,"full sign-off trial on routed variant r, -j 7 beside the ECO, 43 min, not recorded: SIGNOFF FAIL, 23 checks pass; routing, drc and lvs clean and failing only on their stale pending rows; clocks fails on port skew at ss (div_sync_q 0.559 ns off the mean, 3 of 364 port registers over 0.5 ns; variant p met it); open: setup -0.160 ns at ss (4 endpoints), shift hold -0.094 / -0.129 ns at tt / ff (ss met), slew 1,280 / 116 / 48 pins, one register output over its capacitance limit, 4 antenna nets; power 196.1 mW, IR 0.21%"
+eco_r1,3b59261,ECO,,,,,,,,"the whole ECO on routed variant r with the parasitics of signoff_r_par: the first shift step stopped at check_placement, 13 conb_1 cells of the routed database within their padding; tie cells are now left free for the ECO's detailed placement (2645ea7)"
+eco_r2,2645ea7,ECO,,,,,,,,"the whole ECO: shift steps end normally (36, 0 and 10 cells added at ss, tt and ff); func step buffers 69 nets over a slew or capacitance limit, adds 156 cells, reroutes 678 nets; its detailed route stopped in pass 0 with DRT-1231, a RESET_B pin of u_reg_port without access point"
+eco_r3,dba946e,ECO,,,,,2486,,,"the func step alone from eco_r2's shift-step database, with the same-session retry of the detailed route after DRT-1231 (two nets' wires destroyed, two retries): the route then ran 20 passes and stayed at 2,486 violations from pass 2 on (1,653 shorts, 824 spacing, many with VDD and VSS); stopped in its first antenna round; the retry now runs in a new session (36f3b07)"
+scan_r,3076301,scan shift,,,,,,,,"make scan-shift FLOW_VARIANT=r on the routed netlist of variant r: trace PASS, 8 chains of 1,609 to 1,610 flops with the two lockup latches; simulation PASS, 3,268 cycles of a 1,650-bit pattern (Icarus, 13 min)"
+clocks_r,3076301,clock report,,,,,,,,"make timing-reports FLOW_VARIANT=r SIGNOFF_OUT=build/signoff_r on the routed database of variant r: clock report FAIL (mean insertion at ss 4.447, 4.348, 4.521 ns against 3.5 and 4.0; max clk_core 5.042 ns; skew at ss 0.941 ns in clk_core, 0.706 in clk_half, 0.956 clk_core to clk_half; utilization 49.0% against 46 +/- 1; met at ff); crossing report FAIL only on clk_core to clk_core setup at ss (-0.160 ns), every class between clocks met; both refuse their bad cases; runs/reports/clocks_routed_r.rst, crossings_routed_r.rst"
+handoff_r,3076301,hand-off views,,,,,,,,"make handoff FLOW_VARIANT=r SIGNOFF_OUT=build/signoff_r HANDOFF=build/handoff_r: GDS, LEF, netlist, SPEF at ss, tt and ff, Liberty views for func and shift at each corner (one session each, 3 at a time, 3 min each), SDC, crossing and clock reports; check-views: 12 of 12 views within 0.010 ns at inputs and 0.100 ns at outputs of flat timing (2,136 port checks each); the ff view against ss timing and an edited ss view refused; 9 min"
