@@ -7,15 +7,17 @@ with eight SRAM macros inside. It runs on one clock entry, ``clk_core`` at
 ``clk_qtr``. These notes are for the chip team that places it, powers it,
 balances its clock against the neighbours and times it.
 
-The views described here come from the routed layout of flow variant ``p``
-(current RTL, top branches of the clock trees balanced, detailed route
-bounded at seven passes and one antenna round, no ECO stage) and from the
-parasitics that sign-off extracted from it (run ``signoff_p_par``; the full
-sign-off run on the same database is ``signoff_p_route``). That layout is
-not signed off. It misses hold in shift mode by up to 0.17 ns at the
-sample inputs, breaks the slew limit on 1,108 pins at ss and the antenna
-rule on 7 nets, and its clock tree misses the insertion and skew targets
-(see "Open items"). The views are written again by ``make
+The views described here come from the routed layout of flow variant ``r``
+(current RTL, top branches of the clock trees balanced, a port buffer on
+``scan_clk``, hold repair with the shift-mode port budgets, detailed route
+to 0 violations with three antenna rounds, no ECO stage; run ``handoff_r``)
+and from the parasitics that sign-off extracted from it in the trial run
+``signoff_r`` (the recorded full sign-off run on the same database is
+``signoff_r_route``). That layout is not signed off. It misses setup at ss
+by 0.160 ns at 4 endpoints inside the block, hold in shift mode by up to
+0.129 ns between registers at ff, breaks the slew limit on 1,280 pins at
+ss and the antenna rule on 4 nets, and its clock tree misses the insertion
+and skew targets (see "Open items"). The views are written again by ``make
 handoff`` from whatever layout the flow produced last, so the figures below
 change with the next routed variant.
 
@@ -79,8 +81,8 @@ and late, with the SDC's 5% derates; ``logs/func_CORNER.log``):
 =========  ==============  ==============  ==============
 clock      ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 =========  ==============  ==============  ==============
-clk_half   1.43 to 1.58    0.70 to 0.77    0.45 to 0.49
-clk_qtr    1.29 to 1.42    0.62 to 0.69    0.40 to 0.44
+clk_half   1.45 to 1.60    0.71 to 0.79    0.45 to 0.50
+clk_qtr    1.31 to 1.45    0.64 to 0.70    0.40 to 0.45
 =========  ==============  ==============  ==============
 
 Source latency of the divided clocks from the ``clk_core`` pin to the divider's multiplexer output, in ns (rising edges).
@@ -91,20 +93,20 @@ Insertion delay
 For the chip's clock balancing we give the mean arrival of each domain's
 register clock pins, measured from the ``clk_core`` pin, so a divided
 clock's figure includes its divider. The ss and ff figures are the clock
-report's (``make clocks``, ``runs/reports/clocks_routed_p.rst``) on the
-routed layout of variant ``p`` with the parasitics of ``signoff_p_par``.
+report's (``make clocks``, ``runs/reports/clocks_routed_r.rst``) on the
+routed layout of variant ``r`` with the parasitics of ``signoff_r``.
 The clock report does not run at tt. The tt row is the mean clock arrival
 that the sign-off library's ``mean_clock_arrival`` gives in the view session
-at tt (``logs/func_tt_025C_1v80.log``). At ss and ff that measure reads 4.353,
-4.262 and 4.436 ns and 1.584, 1.486 and 1.543 ns, 0.02 to 0.06 ns below the
+at tt (``logs/func_tt_025C_1v80.log``). At ss and ff that measure reads 4.380,
+4.282 and 4.455 ns and 1.593, 1.491 and 1.548 ns, 0.02 to 0.07 ns below the
 clock report's means, so the tt row may be low by a similar amount.
 
 ========  ======================  ============  ======================
 domain    ss_100C_1v60            tt_025C_1v80  ff_n40C_1v95
 ========  ======================  ============  ======================
-clk_core  4.414 (3.912 to 4.836)  2.397         1.604 (1.403 to 1.751)
-clk_half  4.323 (3.994 to 4.780)  2.267         1.506 (1.382 to 1.651)
-clk_qtr   4.497 (4.420 to 4.528)  2.349         1.563 (1.531 to 1.576)
+clk_core  4.447 (3.907 to 5.042)  2.412         1.614 (1.417 to 1.821)
+clk_half  4.348 (4.023 to 4.762)  2.276         1.512 (1.383 to 1.643)
+clk_qtr   4.521 (4.444 to 4.552)  2.360         1.569 (1.538 to 1.583)
 ========  ======================  ============  ======================
 
 Mean insertion delay in ns, with the earliest and latest register in parentheses.
@@ -223,9 +225,9 @@ own. Each SRAM has its own met4 ring, which the met5 straps join. The chip's
 met5 straps must therefore run at the same pitch and positions over the
 block, and met5 between them holds the block's metal fill.
 
-The sign-off run ``signoff_p_route`` measured a static drop of 0.21%
+The sign-off run ``signoff_r_route`` measured a static drop of 0.21%
 (3.7 mV) against the 3% limit, with ideal supplies on every met5 pin shape.
-The same run gave 195.8 mW at tt on the testbench's workload, 77.6 mW of it
+The same run gave 196.1 mW at tt on the testbench's workload, 77.6 mW of it
 in the SRAMs and 46.8 mW in the clock network.
 
 Because the chip's drop up to the met5 straps adds to the block's, the chip
@@ -243,7 +245,7 @@ The block has full scan in eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, shifted by ``scan_clk`` at 25 MHz with ``scan_mode`` and
 ``scan_en`` high. In shift mode every clock multiplexer selects ``scan_clk``,
 which enters at x = 1,544.45 um on the south edge, and the reset
-synchronizers are held inactive. The final netlist of variant ``p`` has
+synchronizers are held inactive. The final netlist of variant ``r`` has
 12,877 scan flops in five chains of 1,610 and three of 1,609, which the scan
 shift simulation (``make scan-shift``) traces and shifts a 1,650-bit pattern
 through. Two ``dlxtn`` lockup latches join the trees where a chain passes
@@ -321,33 +323,35 @@ Open items
 ----------
 
 These are the open items of the block as ``signoff/pending`` and the README
-list them for variant ``p`` (run ``signoff_p_route``), and what they mean
+list them for variant ``r`` (run ``signoff_r_route``), and what they mean
 for the chip.
 
-* Timing. Setup is met at every corner (+0.055 ns at ss) and functional
-  hold at ss, tt and ff. In shift mode, hold misses by up to 0.17 ns (tt)
-  from the sample inputs ``smp0_data`` and ``smp1_valid`` into their capture
-  flops, at 31 to 68 endpoints. The views carry these port arcs as they
-  are, so a chip timed with them sees the shift-mode misses.
-* Clock tree. Insertion delay at ss is 4.41, 4.32 and 4.50 ns against 3.5
-  and 4.0 ns, and skew misses 0.6 ns at ss within ``clk_core`` (0.85 ns),
-  within ``clk_half`` (0.73 ns) and from ``clk_core`` to ``clk_half`` (0.78
-  ns). The port registers' clock arrivals lie within 0.5 ns of the mean
-  ``clk_core`` arrival at ss, as sign-off's clocks check requires.
-* Routing, DRC and LVS. The detailed route leaves 5 violations: 2 met2
-  shorts in the equalizer, one with a clock tree net, which LVS finds too,
-  and 3 met1 and 1 met4 spacing errors, which the kit's deck finds too.
-  Metal density was not checked. The block is not signed off.
-* Antennas. 7 nets break an antenna rule, and the LEF abstract carries no
-  antenna figures on its pins, so the chip's own antenna check will not see
-  nets into the block. The chip should give each block input an
-  ``ANTENNAGATEAREA`` in its copy of the LEF until the block writes them.
-* Slew. 1,108 pins exceed the 1 ns slew limit at ss, the worst 7.98 ns on
-  one net inside the equalizer; one SRAM output pin is over its capacitance
-  limit, and ``scan_clk`` has no port buffer. Clock-pin slew at tt is met.
-* The ECO stage, which was to repair the shift-mode hold, the slew and the
-  antennas on the routed layout, leaves clock tree nets open and is not
-  used for these views.
+* Timing. Setup misses at ss by 0.160 ns at 4 endpoints inside the
+  spectral estimator, and is met at tt and ff; functional hold is met at
+  ss, tt and ff. In shift mode, hold is met at ss and misses by 0.094 ns
+  at tt (4 endpoints) and 0.129 ns at ff (16). The five worst paths that
+  sign-off's report lists at ff lie between registers inside the block
+  (from the register port's threshold into the notch designer, and inside
+  the map FIFO); the other endpoints were not read. In func mode every
+  class of port path meets setup and hold at ss and ff (crossing report).
+* Clock tree. Insertion delay at ss is 4.45, 4.35 and 4.52 ns against 3.5
+  and 4.0 ns, and skew misses 0.6 ns at ss within ``clk_core`` (0.94 ns),
+  within ``clk_half`` (0.71 ns) and from ``clk_core`` to ``clk_half`` (0.96
+  ns). At ss three ``clk_core`` port registers lie more than 0.5 ns from
+  the mean arrival, ``div_sync_q`` 0.559 ns after it; at tt and ff every
+  port register is within 0.31 ns.
+* Routing, DRC and LVS pass. Metal density was not checked.
+* Antennas. 4 nets break an antenna rule, all inside the block at SRAM
+  inputs, and the LEF abstract carries no antenna figures on its pins, so
+  the chip's own antenna check will not see nets into the block. The chip
+  should give each block input an ``ANTENNAGATEAREA`` in its copy of the
+  LEF until the block writes them.
+* Slew. 1,280 pins exceed the 1 ns slew limit at ss, the worst 7.86 ns on
+  one net inside the equalizer; one register output is over its
+  capacitance limit at ss. Clock-pin slew at tt is met.
+* The ECO stage, which is to repair the timing and the slew on the routed
+  layout, has not given a layout that sign-off judged on this variant, and
+  is not used for these views.
 * Size. The design has 118,770 cells against the requirements' estimate of
   42,000 (corrected plan about 120,000), and the outline of 7.41 mm2 is fixed
   from that.

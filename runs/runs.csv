@@ -122,3 +122,8 @@ eco_r3,dba946e,ECO,,,,,2486,,,"the func step alone from eco_r2's shift-step data
 scan_r,3076301,scan shift,,,,,,,,"make scan-shift FLOW_VARIANT=r on the routed netlist of variant r: trace PASS, 8 chains of 1,609 to 1,610 flops with the two lockup latches; simulation PASS, 3,268 cycles of a 1,650-bit pattern (Icarus, 13 min)"
 clocks_r,3076301,clock report,,,,,,,,"make timing-reports FLOW_VARIANT=r SIGNOFF_OUT=build/signoff_r on the routed database of variant r: clock report FAIL (mean insertion at ss 4.447, 4.348, 4.521 ns against 3.5 and 4.0; max clk_core 5.042 ns; skew at ss 0.941 ns in clk_core, 0.706 in clk_half, 0.956 clk_core to clk_half; utilization 49.0% against 46 +/- 1; met at ff); crossing report FAIL only on clk_core to clk_core setup at ss (-0.160 ns), every class between clocks met; both refuse their bad cases; runs/reports/clocks_routed_r.rst, crossings_routed_r.rst"
 handoff_r,3076301,hand-off views,,,,,,,,"make handoff FLOW_VARIANT=r SIGNOFF_OUT=build/signoff_r HANDOFF=build/handoff_r: GDS, LEF, netlist, SPEF at ss, tt and ff, Liberty views for func and shift at each corner (one session each, 3 at a time, 3 min each), SDC, crossing and clock reports; check-views: 12 of 12 views within 0.010 ns at inputs and 0.100 ns at outputs of flat timing (2,136 port checks each); the ff view against ss timing and an edited ss view refused; 9 min"
+signoff_r_route_oom,57adc02,sign-off,-0.160,,-0.129,,0,,118770,"first recorded full sign-off of routed variant r, -j 7, beside the ECO trial eco_r4 and a CI rehearsal, 52 min: SIGNOFF FAIL only on routing, whose rule pass lost one tile to the kernel's out-of-memory killer (openroad of 15 GB, exit -9); every other figure as signoff_r; run again on its own as signoff_r_route"
+eco_r4,36f3b07,ECO,,,,,0,,,"the func step from eco_r2's shift-step database in a new session, with the nets of the two pins that had no access point in eco_r2 and eco_r3 drawn again (eco_no_access.txt, written from their logs): 69 nets buffered, 12 + 24 cells resized for setup, 65 hold buffers, 156 cells added, 678 nets rerouted; detailed route 5,691 to 0 violations in 5 passes; antenna rounds 21, 10 and 2 nets (476, 144 and 41 diodes), each routed to 0; 2 antenna nets by the router's check; fill, report and GDS; 56 min with the report"
+crossings_r_eco,36f3b07,crossing report,0.189,,0.071,,,,,"make crossings FLOW_VARIANT=r_eco with the flow's own extraction 6_final.spef read at ss and ff (not sign-off's): PASS, every class timed, no negative slack (clk_core to clk_core setup +0.189 ns at ss, hold +0.071 ns at ff); runs/reports/crossings_routed_r_eco.rst"
+signoff_r_eco_part,57adc02,sign-off (part),-0.017,,0.051,,,,,"signoff run --only parasitics,slack,electrical,antenna -D variant=r_eco at 2 jobs beside signoff_r_route, 10 min, not recorded: setup -0.017 ns at ss at 1 endpoint (r: -0.160 at 4), met at tt and ff; hold met in func and shift at ss, tt and ff (shift ff +0.051; r: -0.129); slew 131 / 20 / 2 pins (r: 1,280 / 116 / 48), worst mem_in0 csb0 3.36 ns behind the ECO's buffer wire19129 at 135.9 fF; 2 antenna nets (r: 4); routing, drc, lvs, clocks and logic checks not run; see runs/eco_r.rst"
+signoff_r_route,57adc02,sign-off,-0.160,,-0.129,,0,1513600,118770,"full sign-off on routed variant r without the ECO, -j 9, 42 min, recorded: SIGNOFF OPEN, 25 checks pass (routing, drc and lvs among them); open under their pending rows: slack (setup -0.160 ns at ss at 4 endpoints, shift hold -0.094 / -0.129 ns at tt / ff), electrical (slew 1,280 / 116 / 48 pins, one register output over its capacitance limit), clocks (port skew 0.559 ns at ss, div_sync_q), antenna (4 nets); power 196.1 mW, IR 0.21%; see runs/signoff_r_route.rst"

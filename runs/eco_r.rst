@@ -1,0 +1,67 @@
+ECO stage on variant r
+======================
+
+The ECO stage (``make eco``, ``flow/eco.tcl``) on the routed database of
+variant ``r``, with the parasitics of the sign-off extraction
+``signoff_r_par``. Its steps: hold repair in shift mode at ss, tt and ff,
+one corner to a session; then in func the scan_clk port buffer where the
+flow has none, ``repair_design``, a buf_8 beside the driver of each net
+still over a slew or capacitance limit, setup and hold repair, the
+detailed placement of new and resized cells, the detailed route of the
+changed nets and of the double-width tree nets, up to three antenna
+rounds, fill and the GDS.
+
+``eco_r1`` (commit ``3b59261``, the whole ECO): the first shift step stopped
+at ``check_placement``. The flow's routed database holds 13 ``conb_1`` tie
+cells within their padding. The flow's detailed-route stage sets no
+placement padding, and its antenna repair legalizes its diodes beside
+them; sign-off's drc check found no npc.2 error from it. The ECO now
+leaves tie cells free for its detailed placement (commit ``2645ea7``).
+
+``eco_r2`` (``2645ea7``, the whole ECO): the shift steps ended normally
+(36, 0 and 10 cells added at ss, tt and ff). The func step put a buf_8
+beside the drivers of 69 nets, added 156 cells and routed 678 nets again,
+and its detailed route stopped in pass 0 with DRT-1231: the pin RESET_B of
+``u_reg_port/preamble[247]`` had no access point.
+
+``eco_r3`` (``dba946e``, the func step alone from ``eco_r2``'s shift-step
+database): the detailed route was called again in the same session after
+destroying the wire of the failing pin's net. A second pin (RESET_B of
+``u_reg_port/min_count[1]``) failed the same way, and after the second retry
+the route ran its 20 passes and stayed at 2,486 violations from the second
+pass on (1,653 shorts, 824 spacing, many with VDD and VSS). It was stopped
+in its first antenna round. The ECO now lists such pins in
+``eco_no_access.txt`` and stops, and make runs the step again in a new
+session, up to four tries, with those pins' nets drawn again (commit
+``36f3b07``).
+
+``eco_r4`` (``36f3b07``, the func step alone from the same shift-step
+database): the list held the two pins of ``eco_r2`` and ``eco_r3``, written
+from their logs by the same pattern the ECO uses. The route went from 5,691
+violations to 0 in five passes. The three antenna rounds found 21, 10 and 2
+nets, and each of their routes reached 0; the router's check leaves 2
+antenna nets. The stage wrote ``6_final.odb`` and the GDS of variant
+``r_eco``. The crossing report on it with the flow's own extraction (not
+sign-off's) passes: every class is timed and no slack is negative
+(``runs/reports/crossings_routed_r_eco.rst``).
+
+The sign-off run ``signoff_r_eco_part`` (``signoff run ... --only
+parasitics,slack,electrical,antenna -D variant=r_eco``, two jobs, beside the
+recorded run ``signoff_r_route``, 10 minutes, not recorded) judged part of
+that layout with sign-off's own extraction:
+
+* slack: setup -0.017 ns at ss at one endpoint,
+  ``u_spectral_estimator/s3_square_a[0]`` to ``s4_data[25]`` (variant ``r``:
+  -0.160 ns at 4); met at tt and ff. Hold met in func and shift at ss, tt
+  and ff (shift at ff +0.051 ns; ``r``: -0.129 ns).
+* electrical: 131 pins over the slew limit at ss, 20 at tt, 2 at ff (``r``:
+  1,280, 116, 48). The worst, 3.36 ns at ss, is the chip select ``csb0`` of
+  ``mem_in0``, driven by ``wire19129``, a buffer that the ECO's
+  ``repair_design`` put on that net and that drives 135.9 fF of routed
+  wire against its 81.5 fF limit at ss.
+* antenna: 2 nets (``r``: 4), ``mem_resp``'s ``csb0`` on met3 and one
+  twiddle data net on met2.
+
+Routing, DRC, LVS, clocks, power and the logic checks were not run on this
+variant, so it is not the judged layout; the README's figures stay those
+of ``signoff_r_route``.

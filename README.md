@@ -9,60 +9,57 @@ decision-feedback equalizer trained on each preamble. It also carries the
 node's 144-bit downstream payload bus through two registers. It is one flat
 block, `grackle_ier`, in sky130hd at 75 MHz, with eight SRAM macros.
 
-![variant p routed: the six column memories at the west and east edges, the input row under the framer, the met5 straps across the die, the blocked north corners empty, and the spots that the detailed route left (white crosses)](runs/images/routed_p_small.png)
+![variant r routed: the six column memories at the west and east edges, the input row under the framer, the met5 straps across the die and the blocked north corners empty](runs/images/routed_r_small.png)
 
 ## Targets and results
 
-RTL freeze is declared at commit `9817781`. The figures come from variant `p`: the current
-RTL (RTL of commit `762aed6`) with the flow of commit `fe7a714`, which commits since then
-leave unchanged up to the detailed route and finish: the memory columns and input row,
-placement density 0.44 with the channels between stacked memories blocked for global
-placement, rows without a tap dropped, the own clock tree built from the clock pins with a
-root buffer for each top branch, delay buffers in front of the early root buffers
-(`GRACKLE_BRANCH_BALANCE = 1`) and delay buffers that balance the three trees, leaf clock nets
-on the default rule, setup repaired with a 0.25 ns margin, `repair_design` again on the global
-route's parasitics, and the detailed route bounded at seven passes with one antenna round
-after it. It was built from synthesis with 8 threads up to the tree and 14 threads from
-global routing on (run `rebuild_p`), and judged by the full sign-off run `signoff_p_route`
-(`make signoff-run FLOW_VARIANT=p RECORD=--record`, sign-off configuration of commit
-`e09c144`, recorded in `runs/signoff.csv`) on the routed database, without the ECO stage.
-The ECO stage was run twice on this layout and made it worse: the second run left 197 clock
-nets open (runs `eco_p1`, `eco_p2`, sign-off run `signoff_p_eco`, `runs/eco_p.rst`).
-Earlier figures of variant `n` are in `runs/signoff_n_route.rst`, of variant `m` in
-`runs/signoff_m_route.rst`, of variant `k` in `runs/signoff_k_route.rst` and of variant `i`
-(the frozen RTL) in `runs/signoff_full.rst`.
+RTL freeze is declared at commit `9817781`. The figures come from variant `r`: the current
+RTL (RTL of commit `762aed6`) with the flow of commit `1d075d7`, which later commits leave
+unchanged up to the finish stage. Against variant `p` its flow puts a port buffer on
+`scan_clk` at the clock root, gives the hold repair before global routing the shift-mode
+budgets of the input ports, runs the slew repair after global routing in every case, and
+bounds the detailed route at 20 passes with up to three antenna rounds after it. It was built
+from synthesis on an empty build folder with 8 threads up to the detailed route and 10 for
+the finish stage (run `rebuild_r`), and judged by the full sign-off run `signoff_r_route`
+(`make signoff-run FLOW_VARIANT=r RECORD=--record SIGNOFF_OUT=build/signoff_r_route`, sign-off
+configuration and pending list of commit `57adc02`, recorded in `runs/signoff.csv`) on the
+routed database, without the ECO stage (see Status). The own clock and crossing reports
+and the hand-off views use the parasitics of the trial run `signoff_r` on the same database.
+Earlier figures of variant `p` are in `runs/signoff_p_route.rst`, of variant `n` in
+`runs/signoff_n_route.rst`, of `m` in `runs/signoff_m_route.rst`, of `k` in
+`runs/signoff_k_route.rst` and of `i` (the frozen RTL) in `runs/signoff_full.rst`.
 
 Runs are listed in `runs/runs.csv`, with records in `runs/`, each with the commit it was built
 from.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 75 MHz at ss, 1.60 V, 100 C | setup met in func at every corner (+0.055 ns at ss); functional hold met at ss, tt and ff (+0.008 ns at ff); in shift mode hold -0.156 ns at ss, -0.171 at tt, -0.145 at ff (31 to 68 endpoints, the worst from the input ports `smp0_data[13]` and `smp1_valid` into the sample framer) | `signoff_p_route`, slack |
-| FFT engine | a filter block every 512 core cycles | 512 | bench `workload`, `signoff_p_route` |
-| equalizer | a symbol every 3 clk_half cycles | 3 in a backlog, from the symbol port (`eq_symbol_cycles`); 3 at the equalizer input with the RTL-only probe; 3.02 as the busy-period mean | bench `workload`, `signoff_p_route`, run record "Top-level testbench" |
-| notch update | at most 2,500 core cycles | 2,244 (uncontended 1,549) | bench `workload`, `signoff_p_route` |
-| size | about 42,000 cells (corrected plan: about 120,000) | 118,770 cells at 6 taps; the size check passes | `signoff_p_route` |
-| outline | 1.3:1 at 46% | die 3,099.48 x 2,390.88 um (the specification's area and aspect goals); utilization 49.0% after routing | `signoff_p_route`, `runs/reports/clocks_routed_p.rst` |
-| insertion delay | clk_core 3.5 ns, divided 4.0 ns | mean clock arrival at the registers with extracted parasitics: clk_core 4.41 (3.91 to 4.84), clk_half 4.32 (3.99 to 4.78), clk_qtr 4.50 ns at ss; 1.60, 1.51, 1.56 ns at ff | `signoff_p_par` parasitics, `runs/reports/clocks_routed_p.rst` |
-| skew | 0.6 ns within a domain and at crossings | at ss: within clk_core 0.85, clk_half 0.73, clk_qtr 0.11 ns; at crossings 0.78 ns clk_core to clk_half, the other pairs within 0.56 ns. At ff every figure is met (within 0.33 ns). Own clock report, ss and ff only | `signoff_p_par` parasitics, `runs/reports/clocks_routed_p.rst` |
-| crossings | every path class between and within the three clocks timed, no multicycle | every class between and within the clocks meets setup and hold at ss and ff on the routed layout (worst setup between clocks +1.18 ns clk_core to clk_half at ss, worst hold +0.264 ns into clk_core at ff) | `signoff_p_par` parasitics, `runs/reports/crossings_routed_p.rst` |
-| clock slew | 150 ps at register clock pins at tt | met (124 ps); the clocks check passes every item, port registers within 0.5 ns of the mean arrival in func | `signoff_p_route`, clocks |
-| routing | met1 to met4, supply met4 and met5 at 180 um | global routing without overflow; the detailed route, bounded at seven passes, left 55 violations by its own count; sign-off's routing check: 5 violations of the router's checker: 2 met1 spacing, 1 met4 spacing and 2 met2 shorts in the equalizer, one of them with the tree net `clock_core_branch4_7_out` | `rebuild_p`, `signoff_p_route` |
-| DRC, LVS | clean | DRC by the kit's deck: 4 violations (3 met1 spacing in the equalizer's tap 0, 1 met4 spacing at `resp_wr_data[3]`; metal density not checked); LVS: 2 shorts in the equalizer's tap 4, one with the tree net `clock_core_branch4_7_out`, no open | `signoff_p_route` |
-| antennas | none | 7 nets after the antenna round after detailed routing, two on SRAM address pins of `mem_resp` | `signoff_p_route`, antenna |
-| slew and capacitance | the kit's limits | 1,108 pins over 1 ns at ss (98 at tt, 44 at ff), the worst 7.98 ns on one net of the equalizer's tap 3; one SRAM output pin over its capacitance limit (28.45 fF of 27.56) | `signoff_p_route`, electrical |
-| port budgets, uncertainty, derates, drivers, loads | the specification's | `sdc`, `constrained` and `exceptions` pass | `signoff_p_route`, CI |
-| static IR drop | 3% per rail | 0.21% (3.7 mV), with ideal supplies on every met5 pin shape | `signoff_p_route` |
-| power | (reported) | 195.8 mW (SRAMs 77.6 mW, clock 46.8 mW, leakage 0.12 mW) on the workload at tt | `signoff_p_route` |
-| scan | eight balanced chains | eight chains of 1,609 or 1,610 flops; a 1,650-bit pattern shifts through every chain of the routed netlist of variant `p` (3,268 cycles, Icarus), as it did for variant `n` and the ECO netlist of `p` | `make scan-shift FLOW_VARIANT=p` (`scan_p`) |
-| coverage | 90% of lines and branches | 99.37% of lines, 98.87% of branches | `signoff_p_route`, CI |
-| mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 18 of 20 in control logic | `signoff_p_route`, CI |
-| logic checks | rtl, equiv, structure, gatesim | rtl, equiv, structure and gatesim (24 of 24) pass on the routed netlist | `signoff_p_route` |
+| clock | 75 MHz at ss, 1.60 V, 100 C | setup -0.160 ns at ss at 4 endpoints in the spectral estimator, met at tt and ff; functional hold met at ss, tt and ff (+0.075 ns at ff); shift-mode hold met at ss (+0.053 ns), -0.094 ns at tt and -0.129 ns at ff (4 and 16 endpoints, from `u_reg_port/thresh[5]` into the notch designer) | `signoff_r_route`, slack |
+| FFT engine | a filter block every 512 core cycles | 512 | bench `workload`, `signoff_r_route` |
+| equalizer | a symbol every 3 clk_half cycles | 3 in a backlog, from the symbol port (`eq_symbol_cycles`); 3 at the equalizer input with the RTL-only probe; 3.02 as the busy-period mean | bench `workload`, `signoff_r_route`, run record "Top-level testbench" |
+| notch update | at most 2,500 core cycles | 2,244 (uncontended 1,549) | bench `workload`, `signoff_r_route` |
+| size | about 42,000 cells (corrected plan: about 120,000) | 118,770 cells at 6 taps; the size check passes | `signoff_r_route` |
+| outline | 1.3:1 at 46% | die 3,099.48 x 2,390.88 um (the specification's area and aspect goals); utilization 49.0% after routing | `signoff_r_route`, `runs/reports/clocks_routed_r.rst` |
+| insertion delay | clk_core 3.5 ns, divided 4.0 ns | mean clock arrival at the registers with extracted parasitics: clk_core 4.45 (3.91 to 5.04), clk_half 4.35 (4.02 to 4.76), clk_qtr 4.52 ns at ss; 1.61, 1.51, 1.57 ns at ff | `signoff_r` parasitics, `runs/reports/clocks_routed_r.rst` |
+| skew | 0.6 ns within a domain and at crossings | at ss: within clk_core 0.94, clk_half 0.71, clk_qtr 0.11 ns; at crossings 0.96 ns clk_core to clk_half, the other pairs within 0.56 ns. At ff every figure is met (within 0.40 ns). Own clock report, ss and ff only | `signoff_r` parasitics, `runs/reports/clocks_routed_r.rst` |
+| crossings | every path class between and within the three clocks timed, no multicycle | every class between the clocks meets setup and hold at ss and ff on the routed layout (worst setup between clocks +0.989 ns clk_core to clk_half at ss, worst hold +0.218 ns clk_half to clk_core at ff); within clk_core setup misses at ss (-0.160 ns) | `signoff_r` parasitics, `runs/reports/crossings_routed_r.rst` |
+| clock slew | 150 ps at register clock pins at tt | met (127 ps); port registers within 0.5 ns of the mean arrival at tt and ff, but at ss three clk_core port registers lie further, `div_sync_q` 0.559 ns after the mean | `signoff_r_route`, clocks |
+| routing | met1 to met4, supply met4 and met5 at 180 um | global routing without overflow; detailed route to 0 violations; sign-off's routing check passes | `rebuild_r`, `signoff_r_route` |
+| DRC, LVS | clean | DRC by the kit's deck clean (metal density not checked); LVS clean | `signoff_r_route` |
+| antennas | none | 4 nets after three antenna rounds after detailed routing, all on met3 at SRAM inputs of `mem_resp` and `mem_avg` | `signoff_r_route`, antenna |
+| slew and capacitance | the kit's limits | 1,280 pins over 1 ns at ss (116 at tt, 48 at ff), the worst 7.86 ns on one net of the equalizer's tap 3; one register output over its capacitance limit at ss (390.5 fF of 341.5) | `signoff_r_route`, electrical |
+| port budgets, uncertainty, derates, drivers, loads | the specification's | `sdc`, `constrained` and `exceptions` pass | `signoff_r_route`, CI |
+| static IR drop | 3% per rail | 0.21% (3.7 mV), with ideal supplies on every met5 pin shape | `signoff_r_route` |
+| power | (reported) | 196.1 mW (SRAMs 77.6 mW, clock 46.8 mW, leakage 0.12 mW) on the workload at tt | `signoff_r_route` |
+| scan | eight balanced chains | eight chains of 1,609 or 1,610 flops; a 1,650-bit pattern shifts through every chain of the routed netlist of variant `r` (3,268 cycles, Icarus) | `make scan-shift FLOW_VARIANT=r` (`scan_r`) |
+| coverage | 90% of lines and branches | 99.37% of lines, 98.87% of branches | `signoff_r_route`, CI |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 18 of 20 in control logic | `signoff_r_route`, CI |
+| logic checks | rtl, equiv, structure, gatesim | rtl, equiv, structure and gatesim (24 of 24) pass on the routed netlist | `signoff_r_route` |
 
 ## Status
 
 The design is not signed off, and no release is declared, since only `SIGNOFF PASS` signs
-the design off. The full sign-off run `signoff_p_route` of variant `p` reads SIGNOFF FAIL: 22 checks pass; antenna, slack and electrical are open under their pending rows; routing, lvs and drc fail on the detailed route's leftovers (5 router violations, 2 shorts, 4 spacing errors by the kit's deck), for which the pending list had no rows when the run started; and clocks, which passes every item of its own, fails only on its pending row, written for variant `n` and now removed.
+the design off. The full sign-off run `signoff_r_route` of variant `r` reads SIGNOFF OPEN: 25 checks pass, and antenna, slack, clocks and electrical fail only on items that `signoff/pending` lists.
 Every miss stands in `signoff/pending` with its figure.
 
 Closed:
@@ -76,56 +73,70 @@ Closed:
   netlist. Coverage and mutants pass and join CI.
 * The floorplan: memories in two columns and an input row, every macro's top edge on the
   router's grid, the channels between stacked memories kept free of logic (global routing
-  without overflow at density 0.44), and no row piece without a tap (placement passes, and
-  the early check at global placement in CI).
-* Setup at every corner, and functional hold at ss, tt and ff, on the routed layout of
-  variant `p`.
+  without overflow at density 0.44), and no row piece without a tap.
+* Routing, DRC and LVS: the detailed route reaches 0 violations, and sign-off's routing,
+  drc and lvs checks pass on variant `r` (variant `p` left 5 router violations and 2 shorts).
+* Functional hold at ss, tt and ff; setup at tt and ff.
+* Shift-mode hold at the input ports: the hold repair before global routing now sees the
+  shift-mode budgets (flow/shift_hold.tcl), and the misses at the sample inputs of variant
+  `p` (-0.171 ns) are gone.
+* `scan_clk` has a port buffer at the clock root; the SRAM output pin of variant `p` that
+  was over its capacitance limit is within it.
 * The clock distribution as specified: root multiplexers and root buffers fixed at the entry,
   every clock gate copied per leaf cluster, a tree built by script from the clock pins up,
   the top branches balanced in front of their root buffers, and the three trees balanced on
-  their mean arrival. The clocks check passes every item: clock-pin slew at tt, and port
-  registers within 0.5 ns of the mean arrival in func (variant `n` missed at 0.63 ns).
-* Crossings: every class between and within the clocks meets setup and hold at ss and ff.
+  their mean arrival; clock-pin slew at tt is met.
+* Crossings: every class between the clocks meets setup and hold at ss and ff.
 * The logic checks on the routed netlist: rtl, equiv, structure and gatesim (24 of 24). Synthesis feeds bit 0 of the
   equalizer's newest feedback level from a constant, because every level is odd; the four
   registers are listed as recoded with the reference's bit 0.
 * Scan: eight chains stitched by location with lockup latches; the shift simulation passes
-  on the routed netlist of variant `p` (run `scan_p`).
+  on the routed netlist of variant `r` (run `scan_r`).
 * Hand-off: `make handoff` writes the GDS, the LEF, a Liberty view for each mode at ss, tt
   and ff (each in a session of its own), the netlist, the SPEF of each corner, the SDC of each
   mode and the crossing and clock reports; `make check-views` compares every view with flat
   timing and is seen to fail on two wrong views. Integration notes are in
-  `doc/integration.rst`. On variant `p` (run `handoff_p`, with the parasitics of `signoff_p_par`): 12 of 12 views within tolerance (2,136 port checks each), and the check refused both wrong views.
+  `doc/integration.rst`. On variant `r` (run `handoff_r`, with the parasitics of `signoff_r`): 12 of 12 views within tolerance (2,136 port checks each), and the check refused both wrong views.
 
 Open (each with its figure in `signoff/pending`):
 
-* Shift-mode hold: -0.156 ns at ss, -0.171 at tt and -0.145 at ff, at 31 to 68 endpoints,
-  from the input ports `smp0_data[13]` and `smp1_valid` into the sample framer. The port
-  budgets count from the mean clock arrival, and the capture registers' clocks arrive about
-  0.5 ns after it; the hold repair before global routing sees the shift-mode ports only
-  through the functional constraints.
-* The ECO stage, which was to repair these, does not work on this layout. Its shift step,
-  one corner to a session, repaired the shift-mode hold in its own view, but its detailed
-  route reworks much of the block and leaves tree nets on the double-width rule in two
-  pieces: sign-off found 197 of them open, with LVS opens, DRC minimum-area errors and wrong
-  timing (run `signoff_p_eco`, `runs/eco_p.rst`), and a run without the antenna rounds left
-  213 open (run `eco_p0`). `make signoff` therefore judges the routed database without it.
-  The ECO now takes the double-width rule off before its route: in a trial of that (run
-  `eco_p4`) the route reached 0 violations, but 34 tree nets were still open by the flow's
-  extraction, so the ECO stays out of `make signoff`.
-* Slew after routing: 1,108 pins over 1 ns at ss, the worst (7.98 ns) on one net of the
-  equalizer's tap 3, one `xnor2_1` driving one load over 231 fF of detoured wire; one SRAM
-  output pin over its capacitance limit; `scan_clk` meets the clock multiplexers with no
-  buffer between. Antennas: 7 nets.
-* Routing: the detailed route, bounded at seven passes, leaves 5 violations by sign-off's check, two of them met2 shorts that LVS finds too, one with a tree net.
-* Insertion delay misses 3.5 and 4.0 ns at ss (4.41, 4.32 and 4.50 ns); met at ff. The delay
-  buffers in front of the early root buffers bring every top branch to the latest one, so
-  the mean insertion grew by about 0.4 ns against variant `n` (3.97, 4.01, 4.26 ns).
-* Skew misses 0.6 ns at ss within clk_core (0.85 ns) and clk_half (0.73 ns) and from clk_core
-  to clk_half (0.78 ns); met at ff.
+* Setup at ss: -0.160 ns at 4 endpoints in one stage of the spectral estimator
+  (`s3_square_b` to `s4_data`). Variant `p` met setup (+0.055 ns); variant `r`'s slew
+  repair after global routing, which `p` skipped, changed the layout before the detailed
+  route. The paths were not analysed further.
+* Shift-mode hold at tt (-0.094 ns) and ff (-0.129 ns), between registers, from the
+  register port's threshold into the notch designer, where the trees in shift mode arrive
+  apart.
+* The ECO stage, which repairs these, slew and capacitance on the routed database, has not
+  given a layout that sign-off judged on variant `r`. Its runs found, one by one, that the
+  flow's routed database holds tie cells within their padding (`eco_r1`), that its detailed
+  route meets pins without access points (DRT-1231, `eco_r2`), and that calling the router
+  again in the same session leaves 2,486 violations that do not fall (`eco_r3`). The ECO now
+  frees tie cells for its placement and runs a step again in a new session, with the nets of
+  such pins drawn again. So run, the ECO (`eco_r4`) routed to 0 violations with 2 antenna
+  nets, and a sign-off run of part of the checks on it (`signoff_r_eco_part`: parasitics,
+  slack, electrical, antenna; not recorded) read setup -0.017 ns at ss at one endpoint, hold
+  met in func and shift at every corner, 131 slew pins at ss (the worst the chip select of
+  `mem_in0`, behind a buffer of the ECO's own `repair_design`) and 2 antenna nets. Routing,
+  DRC, LVS, clocks and the logic checks were not run on it, so it is not the judged layout
+  (`runs/eco_r.rst`).
+* Slew after routing: 1,280 pins over 1 ns at ss, the worst (7.86 ns) on one net of the
+  equalizer's tap 3, where an `xnor2_1` that the global placer put far from its load drives
+  a long wire, which `repair_design` leaves; one register output over its capacitance limit
+  at ss.
+* Antennas: 4 nets on met3 at SRAM inputs after three antenna rounds.
+* Port skew at ss: three clk_core port registers lie more than 0.5 ns from the mean arrival,
+  `div_sync_q` 0.559 ns after it; variant `p` met it. Not analysed further.
+* Insertion delay misses 3.5 and 4.0 ns at ss (means 4.45, 4.35 and 4.52 ns); met at ff. The
+  delay buffers in front of the early root buffers bring every top branch to the latest one.
+* Skew misses 0.6 ns at ss within clk_core (0.94 ns) and clk_half (0.71 ns) and from clk_core
+  to clk_half (0.96 ns); met at ff.
 * The equalizer's rate figure comes from the symbol port, where a late symbol can look like
   a backlog; the probe at the equalizer input is built only outside sign-off, because the
   sign-off rules refuse references into the design.
+* The flow's detailed-route stage sets no placement padding for tie cells, so its antenna
+  repair can legalize cells beside them (13 conb_1 within their padding in variant `r`); the
+  kit's deck found no npc.2 error from it in `signoff_r_route`.
 * The design is one level, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
@@ -158,8 +169,8 @@ tools are present. `make signoff` takes several hours on 8 cores.
 |---|---|
 | `make ci` | the test command: model and unit tests, the four-state simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check with its failing case |
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow by stage (`build/flow/`), one database saved per stage; `make grt` stops after global routing |
-| `make signoff` | the flow to GDS, `signoff run` in full on the routed database, the scan shift simulation, the four-state simulation, the crossing and clock reports, and the hand-off views; the ECO stage is left out (see Status). With `FLOW_VARIANT=p` and the thread counts of run `rebuild_p` (8 up to the tree, 14 after it) it rebuilds the layout of the figures above |
-| `make eco` | the ECO stage on the routed database of `FLOW_VARIANT`, written as variant `FLOW_VARIANT_eco` with its GDS; it leaves tree nets open (see Status) |
+| `make signoff` | the flow to GDS, the extraction of the routed layout, the ECO stage on it, then on the ECO's variant `signoff run` in full, the scan shift simulation, the four-state simulation, the crossing and clock reports, and the hand-off views. The figures above come from the routed variant without the ECO, judged by `make signoff-run`; `make finish FLOW_VARIANT=r NUM_CORES=8` rebuilds that layout |
+| `make eco` | the ECO stage on the routed database of `FLOW_VARIANT`, written as variant `FLOW_VARIANT_eco` with its GDS: hold repair in shift mode at each corner, then slew, capacitance, setup and hold in func, the detailed route of the changed nets, antenna rounds and fill (see Status) |
 | `make handoff` | GDS, LEF, netlist, SPEF of each corner, a timing view for each mode at ss, tt and ff, the constraints and the crossing and clock reports (`build/handoff/`), then `make check-views` |
 | `make check-views`, `make test-check-views` | compare each timing view with flat timing of the routed block; show that the check refuses two wrong views |
 | `make test-floorplan` | shows that the floorplan check fails on a bad floorplan |
