@@ -66,12 +66,91 @@ foreach fill $fills {
 utl::info FLW 993 "ECO $step: [llength $fills] metal fill shapes removed"
 
 # NETS OVER THE SLEW OR CAPACITANCE LIMIT
-# Reads the violators of the timing as it stands, and puts a buffer beside the driver of each
-# net that holds one. Returns the number of nets buffered. An unparsed report line stops it.
-proc grackle_buffer_slow_nets {report} {
+# Reads the violators of the timing as it stands (the extracted parasitics of every net that
+# the repair before left alone) and mends each net that holds one:
+# - a driver below size 4 is sized up in its family (an a2111oi_0 gave 1.32 ns at ss into one
+#   buffer beside it, and a small repair buffer drove 136 fF to an SRAM's chip select, run
+#   eco_r4);
+# - where all loads lie within eco_near_um of the driver and it has no larger size, a buf_8
+#   beside it drives them;
+# - otherwise the loads are grouped by squares of eco_group_um; where there are several
+#   groups, each one away from the driver gets a buf_4 at its centre; and the way from the
+#   driver to each group away from it gets buf_8 repeaters, one every eco_repeat_um and at
+#   least one. A wire's delay grows with the square of its length: the worst misses of run
+#   eco_r4 were single wires of 1.7 mm, on met1, from an output buffer to its port (pt_out,
+#   2.08 ns at ss), and 18 clock-gate enables spread over 1 mm on one net (1.42 ns). A buffer
+#   beside the driver, which the first version of this stage put on every such net, leaves
+#   the wire as it is.
+# Clock nets and tree nets are left alone. Returns the number of nets mended; an unparsed
+# report line or a violator that names no pin or port stops it.
+set ::eco_near_um 200.0
+set ::eco_group_um 300.0
+set ::eco_repeat_um 600.0
+
+proc grackle_xy {pin} {
+  lassign [sta::pin_location $pin] x y
+  return [list [expr {$x * 1e6}] [expr {$y * 1e6}]]
+}
+
+proc grackle_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc grackle_centre {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    set sx [expr {$sx + [lindex $point 0]}]
+    set sy [expr {$sy + [lindex $point 1]}]
+  }
+  set n [llength $points]
+  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
+# The next larger size of a cell in its family that the flow may use, or "" where there is none.
+proc grackle_larger_cell {cell_name} {
+  if {![regexp {^(.*)_([0-9]+)$} $cell_name -> family size]} {
+    return ""
+  }
+  set best ""
+  set best_size 1000
+  foreach lib_cell [get_lib_cells -quiet ${family}_*] {
+    set name [get_name $lib_cell]
+    if {![regexp {_([0-9]+)$} $name -> other] || $other <= $size || $other >= $best_size} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      set best $name
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+# Inserts a buffer of CELL at XY on the net of DRIVER, before LOADS (all loads when the list
+# is empty), and returns the new buffer's input pin, which stays on the driver's net.
+proc grackle_insert {driver cell xy name loads} {
+  set net [get_full_name [get_nets -of_objects $driver]]
+  if {[llength $loads] == 0} {
+    set inst [insert_buffer -buffer_cell $cell -net $net -location $xy -buffer_name $name]
+  } else {
+    set inst [insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location $xy \
+      -buffer_name $name]
+  }
+  incr ::eco_buffers
+  return [get_pins -of_objects $inst -filter "direction == input"]
+}
+
+proc grackle_repair_slow_nets {report} {
   report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report
   set stream [open $report]
-  set drivers {}
+  set nets {}
   while {[gets $stream line] >= 0} {
     if {![string match "*VIOLATED*" $line]} {
       continue
@@ -80,33 +159,110 @@ proc grackle_buffer_slow_nets {report} {
       close $stream
       utl::error FLW 991 "unparsed violator line: $line"
     }
-    # Brackets in a hierarchical name are literal, so they are escaped for the pattern.
+    # Brackets in a hierarchical name are literal, so they are escaped for the pattern; in a
+    # macro's bus pin or a port they index the bus.
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {[llength $pin] == 0} {
-      # A port: the scan_clk and data ports have buffers of their own.
-      continue
+      set pin [get_pins -quiet $name]
     }
-    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $pin] == 1} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [set port [get_ports -quiet $name]]] == 1} {
+      set db_net [[sta::sta_to_db_port $port] getNet]
+      set net [expr {$db_net eq "NULL" ? "" : [get_nets -quiet [$db_net getName]]}]
+    } else {
+      utl::error FLW 989 "no pin or port for violator $name"
+    }
     if {[llength $net] == 0} {
       continue
     }
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      if {![get_property $driver is_hierarchical]} {
-        dict set drivers [get_full_name $driver] [list $driver $net]
-      }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK" || [$db_net getNonDefaultRule] ne "NULL"} {
+      continue
     }
+    set drivers [sta::net_driver_pins $net]
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    dict set nets [get_full_name $net] [lindex $drivers 0]
   }
   close $stream
+  set ::eco_buffers 0
+  set sized 0
   set count 0
-  dict for {name entry} $drivers {
-    lassign $entry driver net
-    set iterm [sta::sta_to_db_pin $driver]
-    set box [$iterm getBBox]
-    set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_full_name $net] \
-      -location $location -buffer_name eco_slew_$count
+  dict for {net_name driver} $nets {
+    set net [get_nets -of_objects $driver]
+    set origin [grackle_xy $driver]
+    set groups {}
+    set far 0.0
+    foreach load [sta::net_load_pins $net] {
+      set xy [grackle_xy $load]
+      set key [expr {int([lindex $xy 0] / $::eco_group_um)}],[expr {int([lindex $xy 1] / $::eco_group_um)}]
+      dict lappend groups $key [list $load $xy]
+      set far [expr {max($far, [grackle_distance $origin $xy])}]
+    }
+    if {[dict size $groups] == 0} {
+      continue
+    }
     incr count
+    # A driver below size 4 is sized up in its family: a small repair buffer drove 136 fF of
+    # wire to an SRAM's chip select against its 81 fF limit (wire19129, run eco_r4).
+    set inst ""
+    set cell ""
+    if {![get_property $driver is_port]} {
+      set inst [get_cells -of_objects $driver]
+      set ref [get_property $inst ref_name]
+      if {[regexp {_([0-9]+)$} $ref -> size] && $size < 4} {
+        set cell [grackle_larger_cell $ref]
+      }
+    }
+    if {$cell ne ""} {
+      puts "ECO slew: $net_name: [get_full_name $inst] sized up from $ref to $cell"
+      replace_cell $inst $cell
+      incr sized
+    }
+    if {$far < $::eco_near_um} {
+      if {$cell eq ""} {
+        puts "ECO slew: $net_name: loads within [format %.0f $far] um; buf_8 beside the driver"
+        grackle_insert $driver sky130_fd_sc_hd__buf_8 $origin eco_slew_$count {}
+      }
+      continue
+    }
+    set single [expr {[dict size $groups] == 1}]
+    set before $::eco_buffers
+    dict for {key members} $groups {
+      set points {}
+      set loads {}
+      foreach member $members {
+        lassign $member load xy
+        lappend points $xy
+        if {![get_property $load is_port]} {
+          lappend loads $load
+        }
+      }
+      set centre [grackle_centre $points]
+      set distance [grackle_distance $origin $centre]
+      if {$single} {
+        # One group: the wire to it is what is slow, so it gets repeaters only, before all loads.
+        set target {}
+      } elseif {$distance < $::eco_near_um || [llength $loads] == 0} {
+        continue
+      } else {
+        set target [grackle_insert $driver sky130_fd_sc_hd__buf_4 $centre eco_group_${count}_ $loads]
+      }
+      if {$distance > $::eco_near_um} {
+        set repeaters [expr {max(1, int($distance / $::eco_repeat_um))}]
+        for {set i $repeaters} {$i >= 1} {incr i -1} {
+          set f [expr {double($i) / ($repeaters + 1)}]
+          set xy [list [expr {[lindex $origin 0] + $f * ([lindex $centre 0] - [lindex $origin 0])}] \
+            [expr {[lindex $origin 1] + $f * ([lindex $centre 1] - [lindex $origin 1])}]]
+          set target [grackle_insert $driver sky130_fd_sc_hd__buf_8 $xy eco_repeat_${count}_ $target]
+        }
+      }
+    }
+    puts "ECO slew: $net_name: [dict size $groups] groups up to [format %.0f $far] um from the driver; [expr {$::eco_buffers - $before}] buffers"
   }
+  utl::info FLW 990 "ECO func: $count nets over a slew or capacitance limit; $sized drivers sized up, $::eco_buffers buffers inserted"
   return $count
 }
 
@@ -150,10 +306,8 @@ if {$step eq "shift"} {
   # p's placement estimate it left 255 of 5,520 pins, among them the worst of sign-off, an
   # xnor2_1 of the equalizer 1.3 mm from its only load (about 240 fF, 8 ns at ss). The
   # timing still reads the extracted parasitics of every net that the repair left alone, so
-  # each net that is still over a slew or capacitance limit gets a buf_8 beside its driver,
-  # which then drives the wire.
-  set buffered [grackle_buffer_slow_nets $::env(REPORTS_DIR)/eco_slew_violators.rpt]
-  utl::info FLW 992 "ECO func: buffers beside the drivers of $buffered nets over a slew or capacitance limit"
+  # each net that is still over a slew or capacitance limit is mended by where its loads lie.
+  grackle_repair_slow_nets $::env(REPORTS_DIR)/eco_slew_violators.rpt
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   unset_case_analysis [get_ports scan_en]
