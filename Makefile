@@ -146,19 +146,27 @@ SIGNOFF_OUT ?= build/signoff_full
 .PHONY: signoff signoff-run scan-shift test-scan handoff check-views test-check-views
 
 # The ECO stage repairs the routed database with the parasitics that sign-off extracts from it
-# (ECO_PAR), and the sign-off run, the scan shift, the timing reports and the hand-off views
-# then judge its result, variant $(FLOW_VARIANT)_eco. Until its route drew the tree nets again
-# from their guides (flow/eco.tcl), it left clock nets open (run signoff_p_eco, runs/eco_p.rst).
+# (ECO_PAR), in two rounds: the second repairs, on its own extraction, what the route of the
+# first one left (run eco_r6 on the result of eco_r4). The sign-off run, the scan shift, the
+# timing reports and the hand-off views then judge the result, variant
+# $(FLOW_VARIANT)_eco_eco. Until its route drew the tree nets again from their guides
+# (flow/eco.tcl), the ECO left clock nets open (run signoff_p_eco, runs/eco_p.rst).
 ECO_PAR ?= build/signoff_$(FLOW_VARIANT)_par
+FINAL_VARIANT = $(FLOW_VARIANT)_eco_eco
 
-signoff: finish
+.PHONY: eco-round
+eco-round:
 	signoff run signoff/grackle_ier.toml -j $(SIGNOFF_JOBS) --only parasitics -D variant=$(FLOW_VARIANT) --out $(ECO_PAR)
 	$(MAKE) --no-print-directory eco ECO_SPEF_slow=$(CURDIR)/$(ECO_PAR)/parasitics/ss_100C_1v60.spef \
 		ECO_SPEF_typ=$(CURDIR)/$(ECO_PAR)/parasitics/tt_025C_1v80.spef \
 		ECO_SPEF_fast=$(CURDIR)/$(ECO_PAR)/parasitics/ff_n40C_1v95.spef
+
+signoff: finish
+	$(MAKE) --no-print-directory eco-round
+	$(MAKE) --no-print-directory eco-round FLOW_VARIANT=$(FLOW_VARIANT)_eco
 	@status=0; \
 	for step in signoff-run scan-shift test-scan test-fourstate timing-reports handoff; do \
-		$(MAKE) --no-print-directory $$step FLOW_VARIANT=$(ECO_VARIANT) || { echo "make $$step failed"; status=1; }; \
+		$(MAKE) --no-print-directory $$step FLOW_VARIANT=$(FINAL_VARIANT) || { echo "make $$step failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -311,7 +319,7 @@ ECO_ANTENNA_ROUNDS ?= 3
 # repeats the func step on the shift steps' result. A step that stops on pins without access
 # points (FLW-0978, flow/eco.tcl) is run again, up to four tries, with those pins' nets listed in
 # eco_no_access.txt, which a partial run keeps from the earlier tries.
-ECO_STEPS ?= shift:slow shift:typ shift:fast func
+ECO_STEPS ?= balance shift:slow shift:typ shift:fast func
 ECO_INPUT ?= $(RESULTS)/6_final.odb
 ECO_SPEF_slow ?= $(RESULTS)/6_final.spef
 ECO_SPEF_typ  ?= $(RESULTS)/6_final.spef

@@ -1,8 +1,11 @@
 # ECO ON THE ROUTED DATABASE
-# Run with: openroad -exit flow/eco.tcl, with STEP (shift or func), ODB_IN, ODB_OUT, SPEF_SLOW,
-# SPEF_TYP, SPEF_FAST, SLOW_LIBS, TYP_LIBS, FAST_LIBS, SDC_SHIFT, THREADS, ROUTE_ITERATIONS and
-# ANTENNA_ROUNDS set, and for the shift step CORNER (slow, typ or fast).
+# Run with: openroad -exit flow/eco.tcl, with STEP (balance, shift or func), ODB_IN, ODB_OUT,
+# SPEF_SLOW, SPEF_TYP, SPEF_FAST, SLOW_LIBS, TYP_LIBS, FAST_LIBS, SDC_SHIFT, THREADS,
+# ROUTE_ITERATIONS and ANTENNA_ROUNDS set, and for the shift step CORNER (slow, typ or fast).
 #
+# The balance step, first, takes delay stages off the top branches of the clock trees that
+# arrive late on the extracted parasitics at ss (see TOP BRANCH BALANCE below), so that the
+# hold repair of the later steps sees the clocks as they will be.
 # The shift step repairs hold in shift mode, one corner to a session as sign-off times it: in
 # shift the divided trees lose the divider's delay, and the input ports are timed against
 # scan_clk, so that the routed layout of variant p missed shift hold at all three corners
@@ -17,6 +20,8 @@ set_thread_count $::env(THREADS)
 set step $::env(STEP)
 if {$step eq "shift"} {
   set corners [list $::env(CORNER)]
+} elseif {$step eq "balance"} {
+  set corners {slow}
 } else {
   set corners {slow fast}
 }
@@ -266,6 +271,168 @@ proc grackle_repair_slow_nets {report} {
   return $count
 }
 
+# TOP BRANCH BALANCE ON EXTRACTED PARASITICS
+# The flow balances the top branches of clk_core and clk_half at the tree, on placement
+# parasitics, with chains of clkbuf_2 stages in front of the early root buffers (named
+# ROOT_delay_N, flow/clock.tcl). On the extracted parasitics of the routed layout the balance
+# does not hold: in variant r_eco at ss the branch of clock_root_core arrived 0.5 ns after the
+# others (mean 5.12 ns at its leaves, 4.52 to 4.63 ns at the other large branches), and its
+# leaf 148 clocks u_core_sync.stage2 and the port register div_sync_q, which sign-off's port
+# skew (0.559 ns) and the own skew report (0.94 and 0.96 ns) name. The balance step measures
+# each branch's mean arrival at its registers at ss and takes stages off the chains of the
+# late branches, nearest the root buffer first, while the branch is later than the domain's
+# earliest large branch by at least 0.6 of the stage's delay. A stage is taken off by joining
+# its input net to its loads; it adds no cell, so nothing moves.
+proc grackle_subtree_pins {root} {
+  set pins {}
+  set nets [list [[$root findITerm X] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *clkbuf_* $master] || [string match *dlclkp_* $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } else {
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $::grackle_clock_pins $name]} {
+          lappend pins [dict get $::grackle_clock_pins $name]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc grackle_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc grackle_mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [grackle_arrival $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [list [expr {$count > 0 ? $sum / $count : 0.0}] $count]
+}
+
+# The delay stages in front of ROOT, from the source to the root buffer.
+proc grackle_delay_chain {root} {
+  set chain {}
+  set inst $root
+  while 1 {
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp "^[$root getName]_delay_\[0-9\]+\$" [$driver getName]]} {
+      return $chain
+    }
+    set chain [linsert $chain 0 $driver]
+    set inst $driver
+  }
+}
+
+proc grackle_remove_stage {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach net [list $in_net $out_net] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm X] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+proc grackle_balance_branches {} {
+  set block [ord::get_db_block]
+  # The arrivals below are read from paths that only a timing update finds.
+  report_worst_slack -max
+  set ::grackle_clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      dict set ::grackle_clock_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
+    }
+  }
+  set removed 0
+  foreach domain {core half} {
+    set roots {}
+    foreach inst [$block getInsts] {
+      if {[regexp "^clock_root_${domain}(_\[0-9\]+)?\$" [$inst getName]]} {
+        lappend roots $inst
+      }
+    }
+    set means {}
+    set target ""
+    foreach root $roots {
+      lassign [grackle_mean_arrival [grackle_subtree_pins $root]] mean count
+      dict set means [$root getName] [list $mean $count]
+      if {$count >= 50 && ($target eq "" || $mean < $target)} {
+        set target $mean
+      }
+    }
+    if {$target eq ""} {
+      continue
+    }
+    foreach root $roots {
+      lassign [dict get $means [$root getName]] mean count
+      set excess [expr {$mean - $target}]
+      set taken {}
+      set chain [grackle_delay_chain $root]
+      foreach stage [lreverse $chain] {
+        set delay [expr {[grackle_arrival [sta::find_pin [$stage getName]/X]] \
+          - [grackle_arrival [sta::find_pin [$stage getName]/A]]}]
+        if {$excess < 0.6 * $delay || [llength [[[$stage findITerm X] getNet] getITerms]] != 2} {
+          break
+        }
+        lappend taken "[$stage getName] ([format %.3f $delay] ns)"
+        set excess [expr {$excess - $delay}]
+      }
+      utl::info FLW 988 "ECO balance: [$root getName], $count registers, mean [format %.3f $mean] ns at ss against [format %.3f $target] ns; [llength $chain] stages, [llength $taken] taken off: $taken"
+      foreach entry $taken {
+        grackle_remove_stage [$block findInst [lindex $entry 0]]
+        incr removed
+      }
+    }
+  }
+  return $removed
+}
+
 # REPAIR
 report_worst_slack -max
 report_worst_slack -min
@@ -279,6 +446,8 @@ global_route -start_incremental
 set before [cell_state]
 if {$step eq "shift"} {
   repair_timing -hold -hold_margin 0.05
+} elseif {$step eq "balance"} {
+  utl::info FLW 987 "ECO balance: [grackle_balance_branches] delay stages taken off"
 } else {
   # SCAN CLOCK PORT
   # scan_clk meets the three clock multiplexers with no buffer between (sign-off's electrical
