@@ -283,6 +283,9 @@ proc grackle_repair_slow_nets {report} {
 # late branches, nearest the root buffer first, while the branch is later than the domain's
 # earliest large branch by at least 0.6 of the stage's delay. A stage is taken off by joining
 # its input net to its loads; it adds no cell, so nothing moves.
+#
+# The walk below is that of subtree_pins in flow/clock.tcl, written again here so that the tree
+# stage's script, on which every built layout depends, stays as it is.
 proc grackle_subtree_pins {root} {
   set pins {}
   set nets [list [[$root findITerm X] getNet]]

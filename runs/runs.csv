@@ -127,3 +127,5 @@ eco_r4,36f3b07,ECO,,,,,0,,,"the func step from eco_r2's shift-step database in a
 crossings_r_eco,36f3b07,crossing report,0.189,,0.071,,,,,"make crossings FLOW_VARIANT=r_eco with the flow's own extraction 6_final.spef read at ss and ff (not sign-off's): PASS, every class timed, no negative slack (clk_core to clk_core setup +0.189 ns at ss, hold +0.071 ns at ff); runs/reports/crossings_routed_r_eco.rst"
 signoff_r_eco_part,57adc02,sign-off (part),-0.017,,0.051,,,,,"signoff run --only parasitics,slack,electrical,antenna -D variant=r_eco at 2 jobs beside signoff_r_route, 10 min, not recorded: setup -0.017 ns at ss at 1 endpoint (r: -0.160 at 4), met at tt and ff; hold met in func and shift at ss, tt and ff (shift ff +0.051; r: -0.129); slew 131 / 20 / 2 pins (r: 1,280 / 116 / 48), worst mem_in0 csb0 3.36 ns behind the ECO's buffer wire19129 at 135.9 fF; 2 antenna nets (r: 4); routing, drc, lvs, clocks and logic checks not run; see runs/eco_r.rst"
 signoff_r_route,57adc02,sign-off,-0.160,,-0.129,,0,1513600,118770,"full sign-off on routed variant r without the ECO, -j 9, 42 min, recorded: SIGNOFF OPEN, 25 checks pass (routing, drc and lvs among them); open under their pending rows: slack (setup -0.160 ns at ss at 4 endpoints, shift hold -0.094 / -0.129 ns at tt / ff), electrical (slew 1,280 / 116 / 48 pins, one register output over its capacitance limit), clocks (port skew 0.559 ns at ss, div_sync_q), antenna (4 nets); power 196.1 mW, IR 0.21%; see runs/signoff_r_route.rst"
+signoff_r_eco,1e7e923,sign-off,-0.017,,0.051,,0,1518107,118770,"full sign-off on variant r_eco (the ECO eco_r4 on routed r), make signoff-run FLOW_VARIANT=r_eco SIGNOFF_OUT=build/signoff_r_eco SIGNOFF_JOBS=9, 27 min, not recorded: SIGNOFF OPEN, 26 checks pass (routing, drc, lvs, rtl, equiv, structure, gatesim among them); open: slack (setup -0.017 ns at ss at 1 endpoint; hold met in func and shift at every corner, +0.051 ns shift ff), electrical (slew 131 / 20 / 2 pins, worst mem_in0 csb0 3.36 ns behind the ECO's buffer wire19129, 135.9 fF of 81.5), clocks (port skew 0.548 ns at ss, smp_data_q[21] early at 3.904 against the mean 4.452 ns), antenna (2 nets); power 196.2 mW, IR 0.21%"
+eco_r5,7f58db3,ECO,,,,,,,,"second ECO round on r_eco with the parasitics of signoff_r_eco_part and the slow nets mended by where their loads lie: shift steps added nothing, the func step mended 64 nets (2 drivers sized up, 125 buffers) and added 166 cells; stopped by hand in its first detailed-route pass, to add the branch balance step before it (eco_r6)"
