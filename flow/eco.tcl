@@ -71,8 +71,8 @@ foreach fill $fills {
 utl::info FLW 993 "ECO $step: [llength $fills] metal fill shapes removed"
 
 # NETS OVER THE SLEW OR CAPACITANCE LIMIT
-# Reads the violators of the timing as it stands (the extracted parasitics of every net that
-# the repair before left alone) and mends each net that holds one:
+# Reads the violators of the timing as it stands, on the extracted parasitics, and mends each
+# net that holds one:
 # - a driver below size 4 is sized up in its family (an a2111oi_0 gave 1.32 ns at ss into one
 #   buffer beside it, and a small repair buffer drove 136 fF to an SRAM's chip select, run
 #   eco_r4);
@@ -469,17 +469,20 @@ if {$step eq "shift"} {
       -location [list [ord::dbu_to_microns [$port_box xCenter]] [ord::dbu_to_microns [$port_box yCenter]]]
     utl::info FLW 998 "ECO func: scan_clk port buffer before [llength $port_loads] loads: $port_loads"
   }
-  # The margin keeps the repaired pins clear of the 1 ns limit at ss, which sign-off reads
-  # on its own extraction.
-  repair_design -slew_margin 10 -cap_margin 10
-  # repair_design reads these wires without their extracted parasitics (EST-0027: it falls
-  # back on the wire load model, and found 147 slew violations where sign-off found 1,108 in
-  # run signoff_p_route), and it leaves some nets over the limit on any parasitics: on variant
-  # p's placement estimate it left 255 of 5,520 pins, among them the worst of sign-off, an
-  # xnor2_1 of the equalizer 1.3 mm from its only load (about 240 fF, 8 ns at ss). The
-  # timing still reads the extracted parasitics of every net that the repair left alone, so
-  # each net that is still over a slew or capacitance limit is mended by where its loads lie.
+  # The nets that the extracted parasitics show over a limit are mended first, by where their
+  # loads lie (grackle_repair_slow_nets). Mended after repair_design, they were missed where
+  # repair_design had already changed the net on its own estimate: in run eco_r6 it changed
+  # the test-enable net of 18 clock-gate copies, which then still read 1.32 ns at ss on the
+  # extraction of its result.
   grackle_repair_slow_nets $::env(REPORTS_DIR)/eco_slew_violators.rpt
+  # repair_design then takes the rest. It reads the wires without their extracted parasitics
+  # (EST-0027: it falls back on the wire load model, and found 147 slew violations where
+  # sign-off found 1,108 in run signoff_p_route), and it leaves some nets over the limit on
+  # any parasitics: on variant p's placement estimate it left 255 of 5,520 pins, among them an
+  # xnor2_1 of the equalizer 1.3 mm from its only load (about 240 fF, 8 ns at ss). The margin
+  # keeps the repaired pins clear of the 1 ns limit at ss, which sign-off reads on its own
+  # extraction.
+  repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   unset_case_analysis [get_ports scan_en]

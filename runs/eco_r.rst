@@ -65,3 +65,61 @@ that layout with sign-off's own extraction:
 Routing, DRC, LVS, clocks, power and the logic checks were not run on this
 variant, so it is not the judged layout; the README's figures stay those
 of ``signoff_r_route``.
+
+The full sign-off run ``signoff_r_eco`` (``make signoff-run
+FLOW_VARIANT=r_eco SIGNOFF_OUT=build/signoff_r_eco SIGNOFF_JOBS=9``, 27
+minutes, not recorded) then judged the whole of that layout: SIGNOFF OPEN,
+26 checks pass, routing, drc, lvs, rtl, equiv, structure and gatesim among
+them. Open: setup -0.017 ns at ss at one endpoint, the 131 slew pins above,
+2 antenna nets, and port skew at ss: 0.548 ns, now from
+``u_sample_framer/smp_data_q[21]``, 3.904 ns against the mean 4.452 ns.
+
+Second round: eco_r5 and eco_r6
+-------------------------------
+
+Two causes were read from ``signoff_r_eco``:
+
+* The slew misses that the first round left are long wires, not weak
+  drivers. 59 of them are output ports of the pass-through bus: each output
+  buffer stands near the second register stage in the middle of the die,
+  and drives 1.3 to 1.9 mm of wire to its port on the east edge, partly on
+  met1 (``pt_out[72]``: 1,720 um on met1, 2.08 ns at ss). 36 are the enable
+  and test-enable pins of clock-gate copies spread over 1 mm on one net
+  (1.42 ns). A buf_8 beside the driver, which the first round put on each
+  such net, leaves the wire as it is. The func step now sizes up drivers
+  below size 4 and, for a net whose loads lie away from the driver, puts a
+  buf_4 at each group of loads (300 um squares) and buf_8 repeaters every
+  600 um on the way (commit ``7f58db3``). On the extraction of
+  ``r_eco`` it mended 68 nets with 147 buffers in a trial session.
+* The clock trees' top branches are out of balance on extracted
+  parasitics. The flow balances them at the tree on placement parasitics;
+  at ss on ``r_eco`` the branch of ``clock_root_core`` (1,033 registers)
+  arrived at 5.12 ns against 4.55 to 4.71 ns for the other large branches,
+  and that branch holds ``u_core_sync.stage2`` and ``div_sync_q``, which the
+  own skew report and sign-off's port skew named. A new first step of the
+  ECO, ``balance``, measures each branch's mean arrival at its registers at
+  ss and takes delay stages off the chains in front of the late root
+  buffers (commit ``131c0d7``).
+
+``eco_r5`` (``7f58db3``, the ECO on ``r_eco`` with the parasitics of
+``signoff_r_eco_part``): the shift steps added nothing; the func step mended
+64 nets (2 drivers sized up, 125 buffers) and added 166 cells. It was
+stopped by hand in its first detailed-route pass, to run the balance step
+ahead of it.
+
+``eco_r6`` (``131c0d7``, the same input and parasitics): the balance step
+took 6 stages off (2 in front of ``clock_root_core``, 0.27 ns each, one each
+in front of ``clock_root_core_1`` and ``_7`` and of ``clock_root_half_1``
+and ``_4``); the shift steps then added 0, 12 and 13 hold buffers at ss, tt
+and ff; the func step mended 64 nets (2 drivers sized up, 125 buffers),
+resized 10 cells for setup, added 54 hold buffers, 182 cells in all, and
+routed 375 nets and the 410 tree nets again: 3,687 violations to 0 in five
+passes, antenna rounds of 31, 4 and 0 nets (83 and 20 diodes), each routed
+to 0, and the router's antenna check found 0 nets. The step wrote its
+database and constraints, and then stopped on an error in the script's
+last lines: the script had been edited (three comment lines) while the
+run read it, and openroad reads a script as it goes, so the last lines
+were read twice, shifted. The results had been written before the error;
+the copy of the constraints, the report and the GDS, which make runs after
+the steps, were run by hand (``make do-6_report do-gds`` of the flow for
+variant ``r_eco_eco``). A script is no longer edited while a run uses it.
