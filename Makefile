@@ -383,5 +383,9 @@ clocks: views
 
 # Both reports must refuse a bad input: a multicycle path without a reason, and a database
 # without a clock tree.
+# The bad cases need the synthesized and placed databases, which an ECO variant (NAME_eco...)
+# does not hold: they come from the variant that the ECO rounds started from.
+BASE_VARIANT = $(firstword $(subst _eco, ,$(FLOW_VARIANT)))
 test-timing: views
-	RESULTS=$(RESULTS) OUT=$(REPORTS)/timing_bad_cases tests/timing/run_bad_cases.sh
+	RESULTS=$(WORK_HOME)/results/sky130hd/grackle_ier/$(BASE_VARIANT) OUT=$(REPORTS)/timing_bad_cases \
+		tests/timing/run_bad_cases.sh
