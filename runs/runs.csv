@@ -129,3 +129,8 @@ signoff_r_eco_part,57adc02,sign-off (part),-0.017,,0.051,,,,,"signoff run --only
 signoff_r_route,57adc02,sign-off,-0.160,,-0.129,,0,1513600,118770,"full sign-off on routed variant r without the ECO, -j 9, 42 min, recorded: SIGNOFF OPEN, 25 checks pass (routing, drc and lvs among them); open under their pending rows: slack (setup -0.160 ns at ss at 4 endpoints, shift hold -0.094 / -0.129 ns at tt / ff), electrical (slew 1,280 / 116 / 48 pins, one register output over its capacitance limit), clocks (port skew 0.559 ns at ss, div_sync_q), antenna (4 nets); power 196.1 mW, IR 0.21%; see runs/signoff_r_route.rst"
 signoff_r_eco,1e7e923,sign-off,-0.017,,0.051,,0,1518107,118770,"full sign-off on variant r_eco (the ECO eco_r4 on routed r), make signoff-run FLOW_VARIANT=r_eco SIGNOFF_OUT=build/signoff_r_eco SIGNOFF_JOBS=9, 27 min, not recorded: SIGNOFF OPEN, 26 checks pass (routing, drc, lvs, rtl, equiv, structure, gatesim among them); open: slack (setup -0.017 ns at ss at 1 endpoint; hold met in func and shift at every corner, +0.051 ns shift ff), electrical (slew 131 / 20 / 2 pins, worst mem_in0 csb0 3.36 ns behind the ECO's buffer wire19129, 135.9 fF of 81.5), clocks (port skew 0.548 ns at ss, smp_data_q[21] early at 3.904 against the mean 4.452 ns), antenna (2 nets); power 196.2 mW, IR 0.21%"
 eco_r5,7f58db3,ECO,,,,,,,,"second ECO round on r_eco with the parasitics of signoff_r_eco_part and the slow nets mended by where their loads lie: shift steps added nothing, the func step mended 64 nets (2 drivers sized up, 125 buffers) and added 166 cells; stopped by hand in its first detailed-route pass, to add the branch balance step before it (eco_r6)"
+eco_r6,131c0d7,ECO,,,,,0,,,"second ECO round on r_eco (parasitics of signoff_r_eco_part, copied as signoff_r_eco_par), writing r_eco_eco: balance step took 6 delay stages off late top branches; shift steps 0 / 12 / 13 hold buffers at ss / tt / ff; func step mended 64 slow nets (2 drivers sized up, 125 buffers), 10 cells resized for setup, 54 hold buffers, 182 cells added, 375 nets and 410 tree nets routed again: 3,687 to 0 violations in 5 passes, antenna rounds 31 / 4 / 0 nets, router's antenna check 0; stopped on an error after writing its database because its script was edited while it ran (runs/eco_r.rst); report and GDS run by hand; about 40 min"
+signoff_r_eco_eco,131c0d7,sign-off,0.151,,0.037,,0,1521115,118770,"full sign-off of r_eco_eco, -j 9, 27 min, not recorded: slack, clocks and antenna pass (setup +0.151 ns at ss; hold +0.074 func ff, +0.037 shift ff; port skew 0.451 ns at ss; 0 antenna nets); electrical open (30 slew pins at ss, none at tt and ff); SIGNOFF FAIL only on the stale pending rows of slack, clocks and antenna and on the record check"
+timing_r_eco_eco,5e58afc,own clock and crossing reports,,,,,,,,"make timing-reports FLOW_VARIANT=r_eco_eco SIGNOFF_OUT=build/signoff_r_eco_eco: insertion at ss 4.373 / 4.274 / 4.528 ns (r: 4.447 / 4.348 / 4.521), skew at ss within clk_core 0.623 ns (r: 0.941), clk_half 0.477 (r: 0.706), clk_core to clk_half 0.533 (r: 0.956); every crossing class met; the bad cases first failed for want of 1_synth.odb in an ECO variant and pass once they read variant r's databases (5e58afc)"
+signoff_r_eco_eco_rec,f10250a,sign-off,0.151,,0.037,,0,1521115,118770,"recorded full sign-off of r_eco_eco (make signoff-run FLOW_VARIANT=r_eco_eco RECORD=--record), -j 6 beside the ECO eco_r8 and the own timing reports, 40 min: SIGNOFF OPEN, 28 checks pass; only electrical open under its pending row (30 slew pins at ss); power 196.5 mW, IR 0.21%"
+eco_r8,d35ddc2,ECO,,,,,0,,,"third ECO round on r_eco_eco (parasitics of signoff_r_eco_eco), writing r_eco_eco_eco, with the slow nets mended before repair_design: balance took 1 stage off (clock_root_half_1); shift steps 0 / 0 / 16 hold buffers; func step mended the test-enable net of the clock-gate copies (4 groups, 8 buffers) and 4 pt_out ports; detailed route and three antenna rounds to 0 violations and 0 antenna nets"

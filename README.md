@@ -13,6 +13,23 @@ block, `grackle_ier`, in sky130hd at 75 MHz, with eight SRAM macros.
 
 ## Targets and results
 
+**Latest result.** Three ECO rounds on the routed database of variant `r` (runs `eco_r4`,
+`eco_r6` and `eco_r8`, `runs/eco_r.rst`) gave variant `r_eco_eco_eco`. Its recorded full
+sign-off run `signoff_r_eco3_rec` (`make signoff-run FLOW_VARIANT=r_eco_eco_eco
+RECORD=--record`, configuration and pending list of commit `5e58afc`, figures in
+`runs/signoff.csv`) read **SIGNOFF FAIL**: 28 checks pass, among them slack (setup and hold
+met in func and shift at ss, tt and ff), clocks, antenna (0 nets), routing, drc and lvs, and
+electrical fails on one pin, the port `pt_out[116]` at 1.033 ns against the 1 ns slew limit at
+ss. That pin had no pending row when the run started; `signoff/pending` now lists it. The run
+before it, `signoff_r_eco_eco_rec` on variant `r_eco_eco` (two rounds), read SIGNOFF OPEN with
+only electrical open (30 slew pins at ss). The own clock report on `r_eco_eco`
+(`make timing-reports`, run `timing_r_eco_eco`) reads mean insertion at ss of 4.37, 4.27 and
+4.53 ns (still over 3.5 and 4.0) and skew at ss of 0.62 ns within clk_core (over 0.6), 0.48 ns
+within clk_half and 0.53 ns from clk_core to clk_half. The design is not signed off. The table
+below still gives the figures of variant `r` without the ECO (run `signoff_r_route`), and was
+not brought up to these runs; hand-off views were not written from the ECO variants.
+
+
 RTL freeze is declared at commit `9817781`. The figures come from variant `r`: the current
 RTL (RTL of commit `762aed6`) with the flow of commit `1d075d7`, which later commits leave
 unchanged up to the finish stage. Against variant `p` its flow puts a port buffer on
