@@ -134,3 +134,4 @@ signoff_r_eco_eco,131c0d7,sign-off,0.151,,0.037,,0,1521115,118770,"full sign-off
 timing_r_eco_eco,5e58afc,own clock and crossing reports,,,,,,,,"make timing-reports FLOW_VARIANT=r_eco_eco SIGNOFF_OUT=build/signoff_r_eco_eco: insertion at ss 4.373 / 4.274 / 4.528 ns (r: 4.447 / 4.348 / 4.521), skew at ss within clk_core 0.623 ns (r: 0.941), clk_half 0.477 (r: 0.706), clk_core to clk_half 0.533 (r: 0.956); every crossing class met; the bad cases first failed for want of 1_synth.odb in an ECO variant and pass once they read variant r's databases (5e58afc)"
 signoff_r_eco_eco_rec,f10250a,sign-off,0.151,,0.037,,0,1521115,118770,"recorded full sign-off of r_eco_eco (make signoff-run FLOW_VARIANT=r_eco_eco RECORD=--record), -j 6 beside the ECO eco_r8 and the own timing reports, 40 min: SIGNOFF OPEN, 28 checks pass; only electrical open under its pending row (30 slew pins at ss); power 196.5 mW, IR 0.21%"
 eco_r8,d35ddc2,ECO,,,,,0,,,"third ECO round on r_eco_eco (parasitics of signoff_r_eco_eco), writing r_eco_eco_eco, with the slow nets mended before repair_design: balance took 1 stage off (clock_root_half_1); shift steps 0 / 0 / 16 hold buffers; func step mended the test-enable net of the clock-gate copies (4 groups, 8 buffers) and 4 pt_out ports; detailed route and three antenna rounds to 0 violations and 0 antenna nets"
+signoff_r_eco3_rec,5e58afc,sign-off,,,,,0,,118770,"recorded full sign-off of r_eco_eco_eco (three ECO rounds), -j 10, 36 min: SIGNOFF FAIL, 28 checks pass (slack, clocks, antenna, routing, drc, lvs among them); electrical fails on one pin, pt_out[116] at 1.033 ns at ss, which had no pending row; row added after the run"
