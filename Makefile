@@ -146,13 +146,13 @@ SIGNOFF_OUT ?= build/signoff_full
 .PHONY: signoff signoff-run scan-shift test-scan handoff check-views test-check-views
 
 # The ECO stage repairs the routed database with the parasitics that sign-off extracts from it
-# (ECO_PAR), in three rounds: each later one repairs, on its own extraction, what the route of
-# the round before left (runs eco_r4, eco_r6 and eco_r8, runs/eco_r.rst). The sign-off run,
-# the scan shift, the timing reports and the hand-off views then judge the result, variant
-# $(FLOW_VARIANT)_eco_eco_eco. Until its route drew the tree nets again from their guides
+# (ECO_PAR), in four rounds: each later one repairs, on its own extraction, what the route of
+# the round before left (runs eco_r4, eco_r6, eco_r8 and eco_r9, runs/eco_r.rst). The sign-off
+# run, the scan shift, the timing reports and the hand-off views then judge the result, variant
+# $(FLOW_VARIANT)_eco_eco_eco_eco. Until its route drew the tree nets again from their guides
 # (flow/eco.tcl), the ECO left clock nets open (run signoff_p_eco, runs/eco_p.rst).
 ECO_PAR ?= build/signoff_$(FLOW_VARIANT)_par
-FINAL_VARIANT = $(FLOW_VARIANT)_eco_eco_eco
+FINAL_VARIANT = $(FLOW_VARIANT)_eco_eco_eco_eco
 
 .PHONY: eco-round
 eco-round:
@@ -165,6 +165,7 @@ signoff: finish
 	$(MAKE) --no-print-directory eco-round
 	$(MAKE) --no-print-directory eco-round FLOW_VARIANT=$(FLOW_VARIANT)_eco
 	$(MAKE) --no-print-directory eco-round FLOW_VARIANT=$(FLOW_VARIANT)_eco_eco
+	$(MAKE) --no-print-directory eco-round FLOW_VARIANT=$(FLOW_VARIANT)_eco_eco_eco
 	@status=0; \
 	for step in signoff-run scan-shift test-scan test-fourstate timing-reports handoff; do \
 		$(MAKE) --no-print-directory $$step FLOW_VARIANT=$(FINAL_VARIANT) || { echo "make $$step failed"; status=1; }; \

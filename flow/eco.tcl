@@ -88,6 +88,13 @@ utl::info FLW 993 "ECO $step: [llength $fills] metal fill shapes removed"
 #   the wire as it is.
 # Clock nets and tree nets are left alone. Returns the number of nets mended; an unparsed
 # report line or a violator that names no pin or port stops it.
+# Nets within eco_slew_margin of the slew limit are mended too: the route of a round moves
+# wires that it does not mend, and the port pt_out[116], untouched by the third round (run
+# eco_r8), went from 0.997 ns to 1.033 ns at ss, over the 1 ns limit (run signoff_r_eco3_rec);
+# every other pin then over 0.9 ns moved by 0.01 ns at most. The report is read against the
+# lower limit, which is then set back to the constraints' value (constraints/electrical.sdc).
+set ::eco_slew_limit 1.00
+set ::eco_slew_margin 0.05
 set ::eco_near_um 200.0
 set ::eco_group_um 300.0
 set ::eco_repeat_um 600.0
@@ -153,7 +160,9 @@ proc grackle_insert {driver cell xy name loads} {
 }
 
 proc grackle_repair_slow_nets {report} {
+  set_max_transition [expr {$::eco_slew_limit * (1.0 - $::eco_slew_margin)}] [current_design]
   report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report
+  set_max_transition $::eco_slew_limit [current_design]
   set stream [open $report]
   set nets {}
   while {[gets $stream line] >= 0} {
