@@ -123,3 +123,51 @@ were read twice, shifted. The results had been written before the error;
 the copy of the constraints, the report and the GDS, which make runs after
 the steps, were run by hand (``make do-6_report do-gds`` of the flow for
 variant ``r_eco_eco``). A script is no longer edited while a run uses it.
+
+Third round: eco_r8
+-------------------
+
+The sign-off run of ``r_eco_eco`` (``signoff_r_eco_eco``, full, not
+recorded, 27 minutes at ``-j 9``) passed slack, clocks and antenna: setup
++0.151 ns at ss, hold +0.074 ns in func and +0.037 ns in shift at ff, port
+skew 0.451 ns at ss and 0 antenna nets. It left 30 slew pins at ss, none at
+tt and ff. 18 of them are the test-enable pins (SCE) of the copies of one
+clock gate, ``g_gate[1]`` of the FFT pipeline, on one net behind
+``wire17220`` and ``load_slew17223`` (1.32 ns), and 4 are ``pt_out`` ports.
+That net had been changed in the func step by ``repair_design``, on its own
+estimate, before the mending of slow nets read it; so the mending now runs
+before ``repair_design`` (commit ``d35ddc2``).
+
+``eco_r8`` (``d35ddc2``, the ECO on ``r_eco_eco`` with the parasitics of
+``signoff_r_eco_eco_par``) gave ``r_eco_eco_eco``. The balance step took one
+stage off, ``clock_root_half_1_delay_3`` (0.259 ns); the shift steps added
+0, 0 and 16 hold buffers at ss, tt and ff; the func step mended 5 nets with
+16 buffers (the test-enable net in 4 groups with 8 buffers, and
+``pt_out[115]``, ``[61]``, ``[20]`` and ``[5]`` with two repeaters each),
+resized 18 cells for setup and added 1 hold buffer, and routed 71 nets and
+the 409 tree nets again: 2,536 violations after the first pass, 168 after
+the second, then 0, with antenna rounds of 2, 1 and 0 nets.
+
+The recorded run of ``r_eco_eco`` (``signoff_r_eco_eco_rec``, ``make
+signoff-run FLOW_VARIANT=r_eco_eco RECORD=--record``, pending list of
+``f10250a``) read SIGNOFF OPEN: 28 checks pass, and only electrical is
+open, under its row (the 30 slew pins).
+
+The recorded run of ``r_eco_eco_eco`` (``signoff_r_eco3_rec``, ``make
+signoff-run FLOW_VARIANT=r_eco_eco_eco RECORD=--record
+SIGNOFF_OUT=build/signoff_r_eco3_rec``, pending list of ``5e58afc``, 36
+minutes at ``-j 10``) read **SIGNOFF FAIL**: 28 checks pass, among them
+slack, clocks, antenna (0 nets), routing, drc and lvs. Electrical fails on
+one pin, the port ``pt_out[116]`` at 1.033 ns at ss in func and shift,
+which had no pending row, since the row had been taken out in the
+expectation that the third round cleared the last slew pins.
+
+``pt_out[116]`` was not one of the nets the third round mended: on the
+extraction of ``r_eco_eco`` it read 0.997 ns at ss, just under the limit.
+Its wire was drawn again in the third round's route, beside the repeaters
+of ``pt_out[115]``, and read 1.033 ns on the extraction of
+``r_eco_eco_eco``. Of the other 154 pins over 0.9 ns on both extractions,
+none moved by more than 0.01 ns (a scratch session of OpenROAD on both
+databases with their extractions at ss, limit set to 0.9 ns). The mending
+now also takes nets within 5% of the limit (0.95 ns; commit ``fce400f``),
+and ``make signoff`` runs a fourth round.
