@@ -7,19 +7,19 @@ with eight SRAM macros inside. It runs on one clock entry, ``clk_core`` at
 ``clk_qtr``. These notes are for the chip team that places it, powers it,
 balances its clock against the neighbours and times it.
 
-The views described here come from the routed layout of flow variant ``r``
-(current RTL, top branches of the clock trees balanced, a port buffer on
-``scan_clk``, hold repair with the shift-mode port budgets, detailed route
-to 0 violations with three antenna rounds, no ECO stage; run ``handoff_r``)
-and from the parasitics that sign-off extracted from it in the trial run
-``signoff_r`` (the recorded full sign-off run on the same database is
-``signoff_r_route``). That layout is not signed off. It misses setup at ss
-by 0.160 ns at 4 endpoints inside the block, hold in shift mode by up to
-0.129 ns between registers at ff, breaks the slew limit on 1,280 pins at
-ss and the antenna rule on 4 nets, and its clock tree misses the insertion
-and skew targets (see "Open items"). The views are written again by ``make
-handoff`` from whatever layout the flow produced last, so the figures below
-change with the next routed variant.
+The views described here come from the routed layout of flow variant
+``r_eco_eco_eco_eco``: variant ``r`` (current RTL, flow of ``1d075d7``,
+detailed route to 0 violations) after four rounds of the ECO stage on the
+routed database, each on the parasitics extracted from the round before
+(runs ``eco_r4``, ``eco_r6``, ``eco_r8`` and ``eco_r9``). The views were
+written by ``make handoff`` (run ``handoff_r_eco4``) with the parasitics
+of ``signoff_r_eco4_par`` (an extraction by the sign-off command of the same
+database), and the recorded full sign-off run on that database is
+``signoff_r_eco4_rec``. The block's own clock report still misses the
+requirements' insertion delay at ss, skew within ``clk_core`` at ss by
+0.009 ns, and the utilization target (see "Open items"). The views are
+written again by ``make handoff`` from whatever layout the flow produced
+last, so the figures below change with the next routed variant.
 
 Hand-off views
 --------------
@@ -93,28 +93,34 @@ Insertion delay
 For the chip's clock balancing we give the mean arrival of each domain's
 register clock pins, measured from the ``clk_core`` pin, so a divided
 clock's figure includes its divider. The ss and ff figures are the clock
-report's (``make clocks``, ``runs/reports/clocks_routed_r.rst``) on the
-routed layout of variant ``r`` with the parasitics of ``signoff_r``.
-The clock report does not run at tt. The tt row is the mean clock arrival
-that the sign-off library's ``mean_clock_arrival`` gives in the view session
-at tt (``logs/func_tt_025C_1v80.log``). At ss and ff that measure reads 4.380,
-4.282 and 4.455 ns and 1.593, 1.491 and 1.548 ns, 0.02 to 0.07 ns below the
-clock report's means, so the tt row may be low by a similar amount.
+report's (``make clocks``, ``runs/reports/clocks_routed_r_eco4.rst``, run
+``timing_r_eco4``) on the routed layout of variant ``r_eco_eco_eco_eco``
+with the parasitics of ``signoff_r_eco4_par``. The clock report does not
+run at tt. The tt row is the mean clock arrival that the sign-off library's
+``mean_clock_arrival`` gives in the view session at tt
+(``logs/func_tt_025C_1v80.log`` of ``handoff_r_eco4``). At ss and ff that
+measure reads 4.278, 4.133 and 4.463 ns and 1.558, 1.439 and 1.552 ns,
+0.02 to 0.07 ns below the clock report's means, so the tt row may be low
+by a similar amount.
 
 ========  ======================  ============  ======================
 domain    ss_100C_1v60            tt_025C_1v80  ff_n40C_1v95
 ========  ======================  ============  ======================
-clk_core  4.447 (3.907 to 5.042)  2.412         1.614 (1.417 to 1.821)
-clk_half  4.348 (4.023 to 4.762)  2.276         1.512 (1.383 to 1.643)
-clk_qtr   4.521 (4.444 to 4.552)  2.360         1.569 (1.538 to 1.583)
+clk_core  4.346 (3.874 to 4.603)  2.358         1.580 (1.401 to 1.681)
+clk_half  4.200 (3.970 to 4.464)  2.196         1.460 (1.364 to 1.557)
+clk_qtr   4.530 (4.450 to 4.561)  2.365         1.573 (1.540 to 1.586)
 ========  ======================  ============  ======================
 
 Mean insertion delay in ns, with the earliest and latest register in parentheses.
 
 The requirement is 3.5 ns for ``clk_core`` and 4.0 ns for the divided
-clocks at ss, which this layout misses. The block is not signed off, so the chip's tree should be balanced
-against these figures for planning only, and against the signed-off
-layout's report for tape-out.
+clocks at ss, which this layout misses. The chip's tree should be balanced
+against these figures for planning, and against the report of the layout
+that is taken to tape-out.
+
+Skew at the crossing registers, from the same report, is at most 0.525 ns
+at ss (``clk_core`` to ``clk_half``) and 0.255 ns at ff for every pair of
+domains; within ``clk_core`` it is 0.609 ns at ss against 0.6 ns.
 
 Resets
 ------

@@ -171,3 +171,33 @@ none moved by more than 0.01 ns (a scratch session of OpenROAD on both
 databases with their extractions at ss, limit set to 0.9 ns). The mending
 now also takes nets within 5% of the limit (0.95 ns; commit ``fce400f``),
 and ``make signoff`` runs a fourth round.
+
+Fourth round: eco_r9
+--------------------
+
+``eco_r9`` (``fce400f``, the ECO on ``r_eco_eco_eco`` with the parasitics
+of ``signoff_r_eco3_rec``, 8 threads, 38 minutes) gave
+``r_eco_eco_eco_eco``. The balance step took one stage off,
+``clock_root_half_3_delay_1`` (0.230 ns; its branch arrived 0.205 ns after
+the earliest large ``clk_half`` branch). The shift steps found no hold
+violation at ss, tt or ff. The func step mended 12 nets within 5% of the
+slew limit: ``pt_out[116]``, ``[106]``, ``[22]``, ``[114]`` and ``[121]``
+and ``scan_out[6]`` and ``[4]`` with repeaters (two each, three on
+``scan_out[4]``, whose wire runs 2.4 mm), two wires in the framer and the
+first butterfly with one and two buffers, one buf_8 beside an equalizer
+driver, and two ``xnor2_1`` of the equalizer's adder trees sized up to
+``xnor2_2``; 19 buffers in all. ``repair_design`` then found 8 slew
+violations on its own estimate, setup needed no repair, and 3 hold buffers
+were added; 22 cells in all. The detailed route of 42 nets and the 408
+tree nets went from 2,562 violations to 0 in six passes, and the antenna
+rounds found 4 nets and then 0.
+
+On the extraction of ``r_eco_eco_eco_eco`` (``signoff_r_eco4_par``, ``signoff
+run --only parasitics``) an OpenROAD session at ss with the flow's
+constraints found no pin over the 1 ns limit and two over 0.95 ns:
+``pt_out[105]`` and ``pt_out[110]`` at 0.99 ns. ``pt_out[105]`` had read
+0.91 ns on the extraction before; its wire runs beside ``pt_out[106]``,
+whose repeaters this round added, so the route of a neighbour moved it by
+0.08 ns, more than the 5% margin that the mending keeps. The pass-through
+wires run side by side for 1.3 to 1.7 mm from the register stage to the
+east edge, and each mended one changes its neighbours' coupling.
