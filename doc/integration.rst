@@ -231,9 +231,9 @@ own. Each SRAM has its own met4 ring, which the met5 straps join. The chip's
 met5 straps must therefore run at the same pitch and positions over the
 block, and met5 between them holds the block's metal fill.
 
-The sign-off run ``signoff_r_route`` measured a static drop of 0.21%
+The sign-off run ``signoff_r_eco4_rec`` measured a static drop of 0.21%
 (3.7 mV) against the 3% limit, with ideal supplies on every met5 pin shape.
-The same run gave 196.1 mW at tt on the testbench's workload, 77.6 mW of it
+The same run gave 196.5 mW at tt on the testbench's workload, 77.6 mW of it
 in the SRAMs and 46.8 mW in the clock network.
 
 Because the chip's drop up to the met5 straps adds to the block's, the chip
@@ -251,7 +251,7 @@ The block has full scan in eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, shifted by ``scan_clk`` at 25 MHz with ``scan_mode`` and
 ``scan_en`` high. In shift mode every clock multiplexer selects ``scan_clk``,
 which enters at x = 1,544.45 um on the south edge, and the reset
-synchronizers are held inactive. The final netlist of variant ``r`` has
+synchronizers are held inactive. The final netlist of variant ``r_eco_eco_eco_eco`` has
 12,877 scan flops in five chains of 1,610 and three of 1,609, which the scan
 shift simulation (``make scan-shift``) traces and shifts a 1,650-bit pattern
 through. Two ``dlxtn`` lockup latches join the trees where a chain passes
@@ -329,37 +329,35 @@ Open items
 ----------
 
 These are the open items of the block as ``signoff/pending`` and the README
-list them for variant ``r`` (run ``signoff_r_route``), and what they mean
-for the chip.
+list them for variant ``r_eco_eco_eco_eco`` (recorded run
+``signoff_r_eco4_rec``, SIGNOFF PASS, and the own clock report of run
+``timing_r_eco4``), and what they mean for the chip.
 
-* Timing. Setup misses at ss by 0.160 ns at 4 endpoints inside the
-  spectral estimator, and is met at tt and ff; functional hold is met at
-  ss, tt and ff. In shift mode, hold is met at ss and misses by 0.094 ns
-  at tt (4 endpoints) and 0.129 ns at ff (16). The five worst paths that
-  sign-off's report lists at ff lie between registers inside the block
-  (from the register port's threshold into the notch designer, and inside
-  the map FIFO); the other endpoints were not read. In func mode every
-  class of port path meets setup and hold at ss and ff (crossing report).
-* Clock tree. Insertion delay at ss is 4.45, 4.35 and 4.52 ns against 3.5
-  and 4.0 ns, and skew misses 0.6 ns at ss within ``clk_core`` (0.94 ns),
-  within ``clk_half`` (0.71 ns) and from ``clk_core`` to ``clk_half`` (0.96
-  ns). At ss three ``clk_core`` port registers lie more than 0.5 ns from
-  the mean arrival, ``div_sync_q`` 0.559 ns after it; at tt and ff every
-  port register is within 0.31 ns.
-* Routing, DRC and LVS pass. Metal density was not checked.
-* Antennas. 4 nets break an antenna rule, all inside the block at SRAM
-  inputs, and the LEF abstract carries no antenna figures on its pins, so
-  the chip's own antenna check will not see nets into the block. The chip
-  should give each block input an ``ANTENNAGATEAREA`` in its copy of the
-  LEF until the block writes them.
-* Slew. 1,280 pins exceed the 1 ns slew limit at ss, the worst 7.86 ns on
-  one net inside the equalizer; one register output is over its
-  capacitance limit at ss. Clock-pin slew at tt is met.
-* The ECO stage, which is to repair the timing and the slew on the routed
-  layout, has not given a layout that sign-off judged on this variant, and
-  is not used for these views.
+* Timing. Setup and hold are met in ``func`` and ``shift`` at ss, tt and ff
+  on the extracted parasitics (setup +0.151 ns at ss, hold +0.073 ns in
+  ``func`` and +0.063 ns in ``shift`` at ff). Every class of port path meets
+  setup and hold at ss and ff (crossing report).
+* Clock tree. Insertion delay at ss is 4.346, 4.200 and 4.530 ns (latest
+  registers 4.603, 4.464 and 4.561 ns) against 3.5 and 4.0 ns, and skew
+  within ``clk_core`` at ss is 0.609 ns against 0.6 ns; at ff every figure
+  is met. Every port register is within 0.449 ns of its domain's mean
+  arrival at ss. The chip's tree must be balanced to the insertion figures
+  above, not to the requirement's.
+* Utilization is 49.1% of the core against the 46% planned; the outline is
+  as specified.
+* Slew. No pin is over the 1 ns limit at any corner. Two ``pt_out`` ports
+  read 0.99 ns at ss in an own session on the same extraction, so a chip
+  load on them above the 20 fF of the SDC would take them over; the views'
+  output tables carry the load dependence.
+* Routing, DRC, LVS and antennas pass. Metal density was not checked. The
+  LEF abstract carries no antenna figures on its pins, so the chip's own
+  antenna check will not see nets into the block; the chip should give each
+  block input an ``ANTENNAGATEAREA`` in its copy of the LEF until the block
+  writes them.
 * Size. The design has 118,770 cells against the requirements' estimate of
   42,000 (corrected plan about 120,000), and the outline of 7.41 mm2 is fixed
   from that.
 * The ``shift`` views and the insertion figures at tt rest on the same
   layout, and the SRAM arcs at ss and ff on a typical view.
+* The layout came from ECO rounds run at four commits; a clean rebuild with
+  ``make signoff`` has not been run, and no release is declared.

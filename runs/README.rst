@@ -41,4 +41,6 @@ record                                  subject
 ``signoff_full.rst``                    the full sign-off run on the routed layout
 ``placed_timing.rst``                   placed timing at ss: RTL changes and full repair
 ``views.rst``                           hand-off views and their check against flat timing
+``eco_r.rst``                           the ECO rounds on variant r and their sign-off runs
+``signoff_r_eco4_rec.rst``              the recorded sign-off run of the final layout (SIGNOFF PASS)
 ======================================  ==============================================

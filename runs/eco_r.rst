@@ -201,3 +201,7 @@ whose repeaters this round added, so the route of a neighbour moved it by
 0.08 ns, more than the 5% margin that the mending keeps. The pass-through
 wires run side by side for 1.3 to 1.7 mm from the register stage to the
 east edge, and each mended one changes its neighbours' coupling.
+
+The recorded run of ``r_eco_eco_eco_eco`` (``signoff_r_eco4_rec``, pending
+list of ``7afbb42``, without the electrical row) read **SIGNOFF PASS**, 29
+checks passing (``runs/signoff_r_eco4_rec.rst``).
