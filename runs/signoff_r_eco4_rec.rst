@@ -5,7 +5,10 @@ Run ``signoff_r_eco4_rec``: ``make signoff-run FLOW_VARIANT=r_eco_eco_eco_eco
 RECORD=--record SIGNOFF_OUT=build/signoff_r_eco4_rec``, that is ``signoff run
 signoff/grackle_ier.toml`` in full at eight jobs, in the modes ``func`` and
 ``shift`` at ss, tt and ff, on the routed database after four ECO rounds
-(``runs/eco_r.rst``; sign-off configuration and pending list of ``7afbb42``).
+(``runs/eco_r.rst``; sign-off configuration and pending list of ``7afbb42``;
+the text of the project's own rows, which sign-off does not judge, was
+rewritten in the working copy while the run went on and committed in
+``6727741``).
 It took 39 minutes, beside the own timing reports and then the hand-off
 views, which used the parasitics of ``signoff_r_eco4_par``. The main figures
 are in ``runs/signoff.csv``, the worst paths of each mode and corner in
