@@ -129,19 +129,24 @@ Resets
 pin             domain    effect when low alone
 ==============  ========  ===========================================================
 ``rst_core_n``  clk_core  framer, engine, overlap-add, estimator and designer reset
-``rst_half_n``  clk_half  equalizer and register port reset, every register to its default
+``rst_half_n``  clk_half  equalizer and register port reset; RW and W1C registers, PERF_SYMS
+                          and PERF_SCYC to their defaults
 ``rst_qtr_n``   clk_qtr   map port and symbol port reset
 ==============  ========  ===========================================================
 
 Each pin is synchronized by two flip-flops on its own clock, so a single
 domain's reset asserts and releases synchronously. The three pins low
 together form the chip reset, which clears every synchronizer
-asynchronously. The order we expect is:
+asynchronously. Each reset pin, and the three together for a chip reset,
+must stay low for at least eight ``clk_core`` cycles. The order we expect
+is:
 
 1. Assert all three pins together, with ``clk_core`` running or not.
 2. Start ``clk_core`` and the ``div_sync`` pulses, if they are not running.
 3. Release the pins in any order. The core domain leaves reset two
-   ``clk_core`` edges after ``rst_core_n`` rises. The divided domains stay in
+   ``clk_core`` edges after ``rst_core_n`` rises. The first sample taken
+   after a core reset is the one on the third ``clk_core`` edge after
+   ``rst_core_n`` rises; it gets index 0. The divided domains stay in
    reset until the first ``div_sync`` pulse has locked the dividers, and then
    leave it two of their own edges after their pin rises.
 
@@ -236,13 +241,13 @@ The sign-off run ``signoff_r_eco4_rec`` measured a static drop of 0.21%
 The same run gave 196.5 mW at tt on the testbench's workload, 77.6 mW of it
 in the SRAMs and 46.8 mW in the clock network.
 
-Because the chip's drop up to the met5 straps adds to the block's, the chip
-level keeps at most 2.79%. A chip grid that feeds the
-straps only at the block's edges must count the drop along the block's met5
-straps in its own share, because the measurement above fed every strap
-along its length; the specification estimates under 0.7% for one strap that
-carries the block's whole current. These figures are of a layout that is not
-final, and the drop has not been measured with the chip's real feed points.
+The measurement fed every met5 strap along its whole length, so it leaves
+out the drop along the straps. At the measured power, 109 mA share 13
+straps a rail, 8.4 mA each, and a 22 ohm strap drops about 1.3% of 1.8 V
+when fed from both ends of the block (I*R/8) and 5.1% when fed from one end
+(I*R/2). The chip must feed every strap at both ends. The chip's own drop
+up to the strap ends then keeps about 1.5% of the 3% (3% less 0.21% less
+1.3%). The drop has not been measured with the chip's real feed points.
 
 Scan
 ----

@@ -60,10 +60,16 @@ Sample ports
 ~~~~~~~~~~~~
 
 A sample is taken on every ``clk_core`` edge with its valid high. The first
-sample of each symbol is on time. The block cannot refuse samples: those
-that arrive while the core is in reset are dropped, and a sample that
-would overwrite one not yet read sets the channel's overflow flag (the
-filtered output is then undefined until the next long gap).
+sample of each symbol is on time. A channel's samples average at most
+10.24 Msps (5.12 Msym/s). The block cannot refuse samples: those that
+arrive while the core is in reset are dropped, and a sample that would
+overwrite one not yet read sets the channel's overflow flag (the filtered
+output is then undefined until the end of the first long gap that starts
+after the overflow). The first sample taken after a core reset is the one
+on the third ``clk_core`` edge after ``rst_core_n`` rises; it gets index 0.
+
+Each reset pin, and the three together for a chip reset, must stay low for
+at least eight ``clk_core`` cycles.
 
 Burst map
 ~~~~~~~~~
@@ -76,6 +82,9 @@ bits      field   meaning
 17:2      start   index of the first sample of the interval
 33:18     length  samples in the interval, at least 2; even for a burst
 ========  ======  =========================================================
+
+An interval may be up to 65,535 samples long (65,534 for a burst);
+positions inside it count from its start and are not compared as indices.
 
 A channel's entries come in order of start and do not overlap. Samples
 that no entry covers are idle. An entry must be taken before its first
@@ -123,6 +132,10 @@ window while the core is in reset answers SLVERR with data 0.
 Registers
 ---------
 
+Bits outside the listed fields read 0 and ignore writes; ``PERF_CTRL``
+reads 0. A field reads back as written, also where a larger or zero value
+acts as a limit.
+
 Global registers
 ~~~~~~~~~~~~~~~~
 
@@ -139,15 +152,16 @@ address  name         type  reset       fields
 0x00C    IRQ_ENABLE   RW    0           same bits; ``irq`` is the OR of enabled status bits
 0x010    PERF_CTRL    WO                bit 0 written as 1 clears the PERF counters
 0x014    PERF_BLOCKS  RO    0           filter blocks through the engine
-0x018    PERF_FCYC    RO    0           engine cycles of F and I passes
+0x018    PERF_FCYC    RO    0           cycles in which the pipeline advances with an F or I pass
 0x01C    PERF_SYMS    RO    0           symbols from the equalizer
 0x020    PERF_SCYC    RO    0           clk_half cycles with a symbol waiting or in the equalizer
-0x024    MAP_LATE     RO    0           burst map entries dropped as late (saturating)
+0x024    MAP_LATE     RO    0           7:0 burst map entries dropped as late (saturating at 255)
 =======  ===========  ====  ==========  ==================================================
 
 The overflow flags and ``div_error`` are sticky until the chip reset (the
 overflow flags until a core reset). ``IRQ_STATUS`` bits are set when the
-matching event or flag occurs and cleared by writing 1. Counters in the
+matching event or flag occurs and cleared by writing 1. Bits 4 to 6 are set
+when their flag rises; a flag that is already set sets nothing. Counters in the
 core that change while the core is in reset raise no interrupt.
 
 Channel registers
@@ -165,8 +179,10 @@ offset  name          type  reset       fields
                                         3 256-QAM), 8:4 ``MU_FF`` shift, 14:10 ``MU_FB``
                                         shift, 21:16 preamble length in symbols (above
                                         32 acts as 32)
-0x0C    EQ_SCALE      RW    0x0800      15:0 level spacing ``D``
+0x0C    EQ_SCALE      RW    0x0800      15:0 level spacing ``D``; ``D`` = 0 gives the
+                                        decision +-(S-1) by the sign of ``y``
 0x10    EST_STATUS    RO    0           7:0 block count, 15:8 estimation blocks skipped
+                                        since the last core reset (saturating)
 0x14    UPD_COUNT     RO    0           15:0 updates done, 31:16 updates skipped
 0x18    UPD_CYCLES    RO    0           15:0 cycles of the last update from the last
                                         word of its last estimation block, 31:16 from
@@ -191,7 +207,8 @@ Average window
 read that meets a pending estimator or tap write of the same word waits
 until that write is done (at most seven core cycles) and returns the new
 value. While an update runs, words 0 to 64 of
-its channel hold the windowed taps.
+its channel hold the windowed taps. A word not written since power-up or
+the last core reset reads its old contents.
 
 Requests that meet
 ------------------
@@ -215,9 +232,13 @@ or tap write of it pending                  macro and returns the new value
 read of the average window while the core   SLVERR, data 0
 is in reset, or when it enters reset
 during the read
-write of THRESH, MIN_COUNT, EQ_CFG or       the new value is used from the next
-EQ_SCALE while an update or burst runs      decision or burst; an update that has
-                                            passed its floor passes keeps its values
+write of THRESH or MIN_COUNT while an       the new value is used from the next
+update runs                                 decision; an update that has passed its
+                                            floor passes keeps its values
+write of EQ_CFG or EQ_SCALE while a burst   each field is used from some symbol of
+of its channel runs                         that burst on; which symbol is free
+write of a preamble word while its          the new code is used from some later
+channel trains                              symbol of the burst
 map entry taken in the ``clk_qtr`` cycle    the entry is dropped with the input register
 in which the core reset asserts
 two channels' symbols ready together        either may leave first; each channel's

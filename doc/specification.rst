@@ -36,6 +36,9 @@ Conventions
   gives the same exact integers.
 * Sample indices are 16-bit counts per channel that wrap. Comparisons of
   indices use the 16-bit difference as a signed number.
+* An interval of the burst map may be up to 65,535 samples long (65,534
+  for a burst). Positions inside it count from its start and are not
+  compared as indices.
 
 Data flow
 ---------
@@ -73,8 +76,8 @@ Data flow
    until the response is written. Otherwise the update is skipped and
    counted, and the averages carry on into the next long gap.
 8. The equalizer on clk_half takes the burst samples of both channels,
-   two per symbol, and sends one soft symbol per symbol through a FIFO to
-   the clk_qtr symbol port.
+   two per symbol, and sends one soft symbol per symbol through a
+   four-entry FIFO to the clk_qtr symbol port.
 
 The filter has a group delay of 32 samples. A burst that occupies input
 indices ``s .. s+L-1`` occupies filtered indices ``s+32 .. s+L+31``.
@@ -328,7 +331,8 @@ Equalizer
 ---------
 
 The equalizer keeps a separate state for each channel: ``FF_TAPS``
-feedforward coefficients ``c[i]`` (8 planned, Q2.14), four feedback
+feedforward coefficients ``c[i]`` in Q2.14 (six in this block; the
+requirements accept 6 to 10), four feedback
 coefficients ``b[j]``, the last ``FF_TAPS`` samples ``x[0]`` (newest) to
 ``x[FF_TAPS-1]``, and the last four decision levels ``l[0]`` (newest) to
 ``l[3]``. Levels are odd integers, with ``S`` = 2, 4, 8 or 16 levels a
@@ -362,6 +366,29 @@ once. After the preamble the
 coefficients hold and the decision enters the history. The soft symbol
 ``y`` leaves with the channel, and flags for the first and last symbol
 of the burst and for preamble symbols.
+
+The step shifts must suit the constellation, because the update products
+grow with the levels. The reset values (``MU_FF`` 14, ``MU_FB`` 3) train
+QPSK, and with them a 16-QAM preamble through strong ISI can diverge. We
+swept the reference model with a 32-symbol preamble through a one-symbol
+echo of 0.35, two samples a symbol and 20 LSB of noise, four seeds each,
+and counted a setting as training when every one of the 200 symbols after
+the preamble was decided right (``runs/eq_steps.txt``, written by
+``scripts/eq_step_sweep.py``). Shifts up to ``MU_FF`` 24 and ``MU_FB`` 16
+were tried.
+
+==============  ======  ============  ============
+constellation   ``D``   ``MU_FF``     ``MU_FB``
+==============  ======  ============  ============
+QPSK            2048    12 to 24      3 to 16
+16-QAM          2048    15 to 24      5 to 10
+64-QAM          2048    17 to 24      8 to 9
+256-QAM         1024    20 to 24      9 to 10
+==============  ======  ============  ============
+
+Each doubling of ``D`` asks for two more in ``MU_FF``, since the
+feedforward step grows with ``D**2``, and leaves ``MU_FB`` as it is (16-QAM
+at ``D`` = 4096 trained with ``MU_FF`` 17 to 24 and ``MU_FB`` 5 to 10).
 
 The newest level ``l[0]`` feeds back within one clk_half cycle: ``b[0]*l[0]``
 is chosen from precomputed multiples of ``b[0]`` and subtracted in the
@@ -441,16 +468,22 @@ synchronizer outputs are held inactive.
 What a reset of one domain alone does:
 
 * ``rst_core_n``: framer, engine, overlap-add, estimator and designer
-  return to their reset state. Sample indices restart at 0, averages,
-  counts, tails and response-valid flags clear, and the equalizer input
-  FIFO empties. ``map_ready`` is low and the map input register empties.
+  return to their reset state. Sample indices restart at 0, block counts,
+  tails and response-valid flags clear, and the equalizer input FIFO
+  empties. The average words keep their contents until the next
+  estimation block overwrites them. ``map_ready`` is low and the map input register empties.
   The equalizer drops its current bursts.
-* ``rst_half_n``: the equalizer and the register port return to reset;
-  every register takes its default. The FIFOs into and out of clk_half
-  empty. Meanwhile the core drops burst samples at the FIFO output.
+* ``rst_half_n``: the equalizer and the register port return to reset.
+  Every RW and W1C register, ``PERF_SYMS`` and ``PERF_SCYC`` take their
+  defaults; the other RO registers keep showing the core's state. The
+  FIFOs into and out of clk_half empty. Meanwhile the core drops burst
+  samples at the FIFO output. The rest of a burst under way is dropped;
+  up to two symbols already in the clk_qtr output stage still leave, so
+  that burst may reach the MAC without a last symbol.
 * ``rst_qtr_n``: the map port and the symbol port return to reset, with
   ``map_ready`` and ``sym_valid`` low, and the symbol FIFO empties.
-  Meanwhile the equalizer drops its symbols.
+  Meanwhile the equalizer drops its symbols. Entries that the core has not
+  yet taken from the map port, up to four, are dropped without count.
 
 Each side of a crossing sees the other domain's reset as a synchronous
 signal and treats the crossing as empty while it is asserted.
@@ -563,13 +596,15 @@ Power grid
 The grid has met1 rails under every row, met4 straps of 1.6 um every
 27.14 um and met5 straps of 4 um at the chip's 180 um pitch. The met5
 straps are the block's supply pins and join the met4 rings of the
-macros. With about 100 mW (48 mW in the macros at 6 mW each, about 50 mW
-of logic at the typical corner), 56 mA share 13 straps a rail, 4.3 mA
-each. A 4 um strap across the die is 22 ohm, so fed from one edge it drops
-about 2.6% of the supply and fed from both ends about 0.7%. The chip
-feeds the straps from both ends. The sign-off IR check measures the whole
-grid, met1 rails included, against the 3% limit; the share that the chip
-level keeps is given in the integration notes.
+macros. The sign-off run measured 196.5 mW at tt (run
+``signoff_r_eco4_rec``), about 109 mA that share 13 straps a rail, 8.4 mA
+each. A 4 um strap across the die is 22 ohm and draws its current along its
+length, so fed from both ends it drops about 1.3% of 1.8 V (I*R/8) and fed
+from one end 5.1% (I*R/2). The chip must feed the straps from both ends.
+The sign-off IR check has ideal supplies along every met5 pin shape, so it
+measures the met4 straps and met1 rails below them and leaves the drop
+along the met5 straps out; the share that the chip level keeps is given in
+the integration notes.
 
 Clock tree
 ----------
@@ -680,7 +715,8 @@ Timing budgets
   the typical-only SRAMs 10%.
 * The slew limit is 1.0 ns on every net. At 0.5 ns the slow corner asked
   for 27,000 repair buffers after placement. The SRAM address and mask
-  pins keep the SRAM library's 0.5 ns in the flow.
+  pins are held to 0.5 ns, in the flow and at sign-off, by run-time copies
+  of the SRAM Liberty that carry that limit in place of the kit's 0.04 ns.
 * An SRAM read delivers data after the falling edge, about 7.3 ns into the
   13.333 ns cycle at the slow corner with the 10% derate, so its capture
   flop, with no logic in front, has about 5 ns of slack. These figures rest

@@ -119,6 +119,11 @@ codes in the same cycle.
 Equalizer input and symbol FIFOs
 --------------------------------
 
+The equalizer input FIFO's write and read sides (``eqf_w_*``,
+``eqf_r_*``), the symbol FIFO's (``symf_w_*``, ``symf_r_*``) and the symbol
+port's output (``sym_*``) are valid/ready pairs with a data word. A word
+moves at a rising edge of its side's clock with both valid and ready high.
+
 ``xfer_fifo`` joins two domains of one root. Its storage and write
 pointer are on the write clock and its read pointer on the read clock,
 and the pointers are compared across as single-cycle paths. While the
