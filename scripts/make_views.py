@@ -27,9 +27,11 @@ def lef_copy(text):
 
 
 # The 0.04 ns limit on address and mask pins is met by no cell and stops repair at the slow
-# corner. The copy drops it, and the SDC holds those pins to its own limit instead.
+# corner. The copy holds those pins to 0.5 ns, the library's own default, for the flow and for
+# sign-off. OpenSTA applies a library's default only to output pins, so the limit is written
+# on each pin rather than dropped.
 def lib_copy(text):
-    kept, count = re.subn(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", "", text, flags=re.M)
+    kept, count = re.subn(r"^(\s*max_transition\s*:\s*)0\.04(\s*;)", r"\g<1>0.5\g<2>", text, flags=re.M)
     if count == 0:
         raise SystemExit("no 0.04 ns transition limit found; the kit's Liberty has changed")
     return kept
