@@ -51,9 +51,9 @@ First review
        arrive for a 512-sample buffer.
      - Updates start at the gap end, the second channel's floor pass runs
        during the first update's transforms, and the first filter block
-       after a gap waits for its update. The second update ends about
-       2,560 cycles after the gap end with at most about 350 samples
-       buffered.
+       after a gap waits for its update. The second NI pass goes between
+       the first NI and NF passes, and the second update ends about 2,070
+       cycles after the gap end.
      - ``r4_gaps``
    * - R5
      - serious

@@ -65,7 +65,9 @@ sample of each symbol is on time. A channel's samples average at most
 arrive while the core is in reset are dropped, and a sample that would
 overwrite one not yet read sets the channel's overflow flag (the filtered
 output is then undefined until the end of the first long gap that starts
-after the overflow). The first sample taken after a core reset is the one
+after the overflow). The same holds for the samples of an estimation block
+whose pass has started; that block is left out of the averages and
+counted as skipped. The first sample taken after a core reset is the one
 on the third ``clk_core`` edge after ``rst_core_n`` rises; it gets index 0.
 
 Each reset pin, and the three together for a chip reset, must stay low for
@@ -87,16 +89,20 @@ An interval may be up to 65,535 samples long (65,534 for a burst);
 positions inside it count from its start and are not compared as indices.
 
 A channel's entries come in order of start and do not overlap. Samples
-that no entry covers are idle. An entry must be taken before its first
-sample arrives; a later one is dropped and counted. A burst is at least
+that no entry covers are idle. An entry must be taken at least one
+``clk_core`` cycle before its first sample arrives, that is, its handshake
+must come on an earlier ``clk_core`` edge than the one that takes that
+sample. A later entry is dropped and counted in ``MAP_LATE``. A burst is at least
 32 samples long and starts on a symbol. A gap of 256 samples or more
 closes the filter stream and is used for estimation; a shorter gap is
 filtered like idle time.
 
-The port holds up to two entries on the clk_qtr side, then up to four
-entries of each channel on the core side. ``map_ready`` is low while the
-clk_qtr or the core domain is in reset or while the input register is
-full.
+Each entry passes to its channel's queue in the ``clk_core`` cycle after
+its handshake. A channel holds up to 16 entries of bursts and long gaps
+together, each until its interval has left the equalizer input FIFO, and
+at most four of them are long gaps that have not yet ended. ``map_ready`` is low while the clk_qtr or the core domain is
+in reset, and while any of these queues has fewer than two free places
+(fewer than one when no entry was taken at the last clk_qtr edge).
 
 Soft symbols
 ~~~~~~~~~~~~

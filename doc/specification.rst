@@ -217,7 +217,9 @@ Its rules:
   would read ``mem_avg`` through port 1 in the same cycles.
 * Each channel has one waiting estimation block. A newer one replaces it,
   and the older is counted as skipped; so is a waiting block whose first
-  sample is about to be overwritten.
+  sample is about to be overwritten. A block whose pass has started and
+  whose unread samples are overwritten sets the channel's overflow flag,
+  is not accumulated and is counted as skipped.
 * F passes take the channels in turn, and so do E passes. While an NI or
   NF pass waits and the last pass was E, no further E pass is chosen.
 
@@ -255,7 +257,15 @@ sample.
 The equalizer input FIFO holds 128 words. Overlap-add pauses when it is
 full, and the block stays in the reorder time half meanwhile. At the FIFO
 output each sample is compared with the channel's burst windows, shifted
-by 32. Samples outside every burst are dropped; burst samples go to
+by 32. A window is entered at the sample whose index is its start and
+left at its last sample, so it may lie any distance ahead of the FIFO
+output and be up to 65,534 samples long. Each long gap's entry stands
+among the windows in map order and is never entered. At the channel's
+first sample after the gap's close block, every entry up to and including
+the gap's own is removed and the channel continues at the gap end, so a
+window whose start fell in a block dropped on an overflow is entered at
+the next sample that arrives, or removed once it has ended. Samples outside every burst are
+dropped; burst samples go to
 clk_half through a four-entry register FIFO with their channel and the
 first and last flags of their burst.
 
@@ -309,14 +319,16 @@ about 256 + 530 + 530 cycles, 1,549 in the workload run, and its last response
 word is written about 2,100 cycles after the gap end at most (the last
 estimation pass takes about 530 of them). The requirement allows 2,500.
 
-Estimation words of a channel that arrive while its own update runs are
-dropped, because words 0 to 64 hold taps then. A skip resolves at once.
-When both channels have an update, the second one's floor pass runs while
-the first is in its NI and NF passes; the NI and NF passes go one update
-after the other, and the second NI pass may follow the first NF pass
-directly. Port 1 of ``mem_avg`` serves the estimator first, then the
-designer's mask and tap reads, then its floor reads, then the average
-window. Each read is chosen a cycle before it reaches the macro, so that
+An estimation block of a channel whose first word leaves the engine while
+its own update runs is dropped whole and not counted, because words 0 to 64
+hold taps then. A skip resolves at once. When both channels have an update,
+the second one's floor pass runs beside the first NI pass, and the second
+NI pass goes between the first NI and NF passes (NI0, NI1, NF0, NF1).
+While an NI pass runs, the designer requests the pass after it, and the
+engine stalls for its first words. Port 1 of ``mem_avg`` serves the
+estimator first, then the designer's mask and tap reads, then the average
+window. The floor reads use port 0 in cycles in which the estimator
+writes nothing. Each read is chosen a cycle before it reaches the macro, so that
 the port's select and address come straight from flip-flops, and its word
 returns three cycles after the choice. The engine's output word is
 registered before the estimator or the designer acts on it. Each close block gives
@@ -324,8 +336,8 @@ its channel one credit and each resolved update takes one, and an NF pass
 starts only with a credit in hand.
 
 When both channels' gaps end together, the second update finishes about
-2,560 cycles after the gap end, while up to about 350 samples of that
-channel wait in its 512-sample buffer (run ``r4_gaps``).
+2,070 cycles after the gap end (run ``r4_gaps``), and about 2,420 when both
+gaps end right behind their last estimation blocks.
 
 Equalizer
 ---------
@@ -448,6 +460,16 @@ flip-flops hang on the root: their outputs are the plain Q of each flop,
 and each passes its own multiplexer (divider or ``scan_clk``), on whose
 output ``clk_half`` and ``clk_qtr`` are defined.
 
+In the RTL the phase is held in ``half_phase`` and ``qtr_phase``, which
+the phase check reads, and the two flops that drive the clock
+multiplexers copy it by blocking assignment. In simulation a register on
+clk_half or clk_qtr therefore takes, at an edge shared with clk_core, the
+value from before that edge, as it does on the balanced trees. Synthesis
+merges each copy with its flop. Sign-off's gate-level simulation updates
+every flop, the divider flops included, in the same scheduling region, so
+on a netlist these crossings are taken one clk_core cycle earlier than on
+the RTL and in silicon; the testbench passes with either timing.
+
 A two-bit phase ``ph`` advances on every core edge; ``clk_half`` is high
 for ``ph`` = 0 and 2 and ``clk_qtr`` for ``ph`` = 0 and 1, so both rise as
 ``ph`` becomes 0. ``div_sync`` is high in the core cycle before that
@@ -482,8 +504,9 @@ What a reset of one domain alone does:
   that burst may reach the MAC without a last symbol.
 * ``rst_qtr_n``: the map port and the symbol port return to reset, with
   ``map_ready`` and ``sym_valid`` low, and the symbol FIFO empties.
-  Meanwhile the equalizer drops its symbols. Entries that the core has not
-  yet taken from the map port, up to four, are dropped without count.
+  Meanwhile the equalizer drops its symbols. An entry taken at the clk_qtr
+  edge where the reset asserts is dropped without count; every earlier
+  entry has reached the core's queue by then.
 
 Each side of a crossing sees the other domain's reset as a synchronous
 signal and treats the crossing as empty while it is asserted.
@@ -536,7 +559,8 @@ The plan's three full-width rows were built first; their macros formed
 walls across the core, and global routing sent nets over them and did not
 converge (run records "Global routing" in ``runs/``). Every macro writes
 through port 0 (its south edge unmirrored) and reads through port 1 (its
-north edge). Channels are 60 um wherever a read edge faces another macro
+north edge). ``mem_avg`` also reads through port 0 for the designer's floor
+passes. Channels are 60 um wherever a read edge faces another macro
 or the core edge.
 
 Each macro's top edge lies exactly on a line of the global router's

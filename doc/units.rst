@@ -89,8 +89,9 @@ with ``nd_pass_start``, a pulse in the cycle the pass's first word enters
 the pipeline. From that cycle on the engine takes one source word
 (``nd_src_take``) in each advancing cycle of the pass, 256 in all; the
 designer shows a valid ``nd_src_data`` with ``nd_src_valid`` whenever the
-pass needs one, and raises the request only when the first word is
-ready. A missing word stalls the engine.
+pass needs one. It raises the request when the first word is ready or,
+for the pass after a running NI pass, while that pass runs; the engine
+then stalls until the first word comes. A missing word stalls the engine.
 
 The designer writes ``mem_resp`` through ``resp_wr_en``, ``resp_wr_addr``
 and ``resp_wr_data`` (port 0, taken at a rising edge) and drives the

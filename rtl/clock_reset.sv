@@ -27,13 +27,15 @@ module clock_reset (
 
   // DIVIDERS
   // The dividers have no functional reset, so a domain reset never moves a clock edge.
-  // Phase (half_q, qtr_q): 0 = (1,1), 1 = (0,1), 2 = (1,0), 3 = (0,0).
+  // Phase (half_phase, qtr_phase): 0 = (1,1), 1 = (0,1), 2 = (1,0), 3 = (0,0).
   logic half_q;
   logic qtr_q;
+  logic half_phase;
+  logic qtr_phase;
   logic div_sync_q;
   logic phase_zero;
 
-  assign phase_zero = half_q & qtr_q;
+  assign phase_zero = half_phase & qtr_phase;
 
   always_ff @(posedge core_clk) begin
     div_sync_q <= div_sync;
@@ -41,15 +43,33 @@ module clock_reset (
 
   always_ff @(posedge core_clk) begin
     if (div_sync_q && !locked) begin
-      half_q <= 1'b0;
-      qtr_q <= 1'b1;
+      half_phase <= 1'b0;
+      qtr_phase <= 1'b1;
     end else begin
-      half_q <= ~half_q;
-      if (!half_q) begin
-        qtr_q <= ~qtr_q;
+      half_phase <= ~half_phase;
+      if (!half_phase) begin
+        qtr_phase <= ~qtr_phase;
       end
     end
   end
+
+  // The clock flops copy the phase by blocking assignment, so that in simulation clk_half and
+  // clk_qtr rise with clk_core and their registers take the values from before the edge, as on
+  // the balanced trees. Only the clock multiplexers may read half_q and qtr_q, because a reader
+  // on clk_core would race the copy. Synthesis merges each clock flop with its phase flop.
+  // verilator lint_off BLKSEQ
+  always_ff @(posedge core_clk) begin
+    if (div_sync_q && !locked) begin
+      half_q = 1'b0;
+      qtr_q = 1'b1;
+    end else begin
+      half_q = ~half_phase;
+      if (!half_phase) begin
+        qtr_q = ~qtr_phase;
+      end
+    end
+  end
+  // verilator lint_on BLKSEQ
 
   clock_mux u_half_mux (
     .in0 (half_q),

@@ -8,12 +8,13 @@ module frame_channel
   input  logic        smp_valid,     // pin register holds a sample, written in this cycle
   output logic [8:0]  wr_addr,
 
-  input  logic        map_valid,     // burst map entry of this channel offered
+  input  logic        map_valid,     // burst map entry of this channel, for one cycle
   input  logic        map_kind,
   input  logic [15:0] map_start,
   input  logic [15:0] map_len,
-  output logic        map_take,
   output logic        map_late,
+  output logic        map_room_one,  // both queues can take one more entry
+  output logic        map_room_two,  // both queues can take two more entries
 
   output logic        fblk_valid,
   output logic [8:0]  fblk_addr,
@@ -26,10 +27,13 @@ module frame_channel
   output logic        eblk_valid,
   output logic [8:0]  eblk_addr,
   input  logic        eblk_take,
+  input  logic        eblk_done,
+  output logic        eblk_lost,     // last estimation block read had samples overwritten
   output logic        gap_end,
   input  logic        upd_resolved,
 
   output logic        win_valid,
+  output logic        win_gap,       // head entry is a long gap
   output logic [15:0] win_start,
   output logic [15:0] win_len,
   input  logic        win_pop,
@@ -37,6 +41,8 @@ module frame_channel
   output logic        overflow,
   output logic [7:0]  est_skip
 );
+
+  localparam int WINDOWS = 16;
 
   // SAMPLE INDEX
   logic [15:0] index;
@@ -63,40 +69,30 @@ module frame_channel
   end
 
   // MAP ENTRIES
-  // An entry is late when a sample at or after its start has already been classified.
+  // The entry is offered in the first clk_core cycle after its handshake, when index_next
+  // counts every sample at the pins up to and including the handshake edge. An entry is late
+  // when its first sample is among them. The port holds ready low unless both queues have
+  // room, so an entry in time is always queued.
   logic        late;
   logic        long_gap;
-  logic        gap_full;
-  logic        win_full;
   logic        gap_push;
   logic        win_push;
   logic [15:0] lead;
+  logic        gap_room_one;
+  logic        gap_room_two;
+  logic        win_room_one;
+  logic        win_room_two;
 
   // map_start - index_next, with smp_valid on the carry of a single adder
   assign lead = map_start + ~index + {15'd0, !smp_valid};
   assign late = lead[15];
   assign long_gap = map_kind && (map_len[15:8] != 8'd0);
 
-  always_comb begin
-    map_take = 1'b0;
-    gap_push = 1'b0;
-    win_push = 1'b0;
-    if (map_valid) begin
-      if (late) begin
-        map_take = 1'b1;
-      end else if (!map_kind) begin
-        map_take = !win_full;
-        win_push = !win_full;
-      end else if (long_gap) begin
-        map_take = !gap_full;
-        gap_push = !gap_full;
-      end else begin
-        map_take = 1'b1;
-      end
-    end
-  end
-
-  assign map_late = map_valid & late;
+  assign win_push = map_valid && !late && (!map_kind || long_gap);
+  assign gap_push = map_valid && !late && long_gap;
+  assign map_late = map_valid && late;
+  assign map_room_one = win_room_one && gap_room_one;
+  assign map_room_two = win_room_two && gap_room_two;
 
   // LONG GAP QUEUE
   logic        gap_valid;
@@ -116,7 +112,8 @@ module frame_channel
     .rst_n      (rst_n),
     .push       (gap_push),
     .push_data  ({map_len - 16'd1, map_start}),
-    .full       (gap_full),
+    .room_one   (gap_room_one),
+    .room_two   (gap_room_two),
     .pop        (gap_pop),
     .head_valid (gap_valid),
     .head_data  (gap_head)
@@ -149,14 +146,20 @@ module frame_channel
   end
 
   // BURST WINDOW QUEUE
-  logic [31:0] win_head;
+  // A window leaves when its burst has passed the equalizer FIFO output, up to about 400
+  // samples after the burst ends. Sixteen windows cover back-to-back bursts of 32 samples at
+  // 10.24 Msps with their entries up to 3,000 cycles ahead. Each long gap is queued here as
+  // well, in order with the bursts, so that the FIFO output can tell where its stream
+  // restarts. It leaves when the first filtered sample after the gap reaches that output.
+  logic [32:0] win_head;
 
-  shift_queue #(.W(32), .DEPTH(4)) u_win_queue (
+  shift_queue #(.W(33), .DEPTH(WINDOWS)) u_win_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (win_push),
-    .push_data  ({map_len, map_start}),
-    .full       (win_full),
+    .push_data  ({map_kind, map_len, map_start}),
+    .room_one   (win_room_one),
+    .room_two   (win_room_two),
     .pop        (win_pop),
     .head_valid (win_valid),
     .head_data  (win_head)
@@ -164,6 +167,7 @@ module frame_channel
 
   assign win_start = win_head[15:0];
   assign win_len = win_head[31:16];
+  assign win_gap = win_head[32];
 
   // CLASSIFIED SAMPLE
   logic        cls_valid;
@@ -312,31 +316,40 @@ module frame_channel
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      overflow <= 1'b0;
-    end else if ((smp_valid && (hit_block || hit_fetch)) || block_lost) begin
-      overflow <= 1'b1;
-    end
-  end
-
   // ESTIMATION BLOCK
-  // A waiting block is withdrawn once a write reaches its first sample.
+  // A waiting block is withdrawn once a write reaches its first sample. A taken block is read
+  // at fetch_addr, so a write there, or one of its first sample in the cycle of the take,
+  // overwrites a sample not yet read. The block is then reported lost with eblk_done.
   logic [15:0] eblk_first;
   logic        eblk_new;
+  logic        eblk_touch;           // this write replaces the block's first sample
   logic        eblk_hit;
   logic        eblk_skip;
-  logic        skip_seen;           // eblk_skip a cycle later, off the engine's take
+  logic        eblk_read;            // block taken and not yet fully read
+  logic        eblk_spoilt;          // a sample of the block in reading was overwritten
+  logic        read_hit;
+  logic        skip_seen;            // eblk_skip a cycle later, off the engine's take
+  logic        lost_seen;
+  logic [8:0]  skip_sum;
 
   assign eblk_new = cls_valid && cls_eblk;
-  assign eblk_hit = smp_valid && eblk_valid && !eblk_take && (eblk_first == overwritten);
+  assign eblk_touch = smp_valid && eblk_valid && (eblk_first == overwritten);
+  assign eblk_hit = eblk_touch && !eblk_take;
   assign eblk_skip = eblk_valid && !eblk_take && (eblk_new || eblk_hit);
   assign eblk_addr = eblk_first[8:0];
+  assign skip_sum = {1'b0, est_skip} + {8'd0, skip_seen} + {8'd0, lost_seen};
+
+  // fetch_addr has moved one past the block in the cycle of eblk_done.
+  assign read_hit = (eblk_touch && eblk_take) || (smp_valid && eblk_read && !eblk_done && index[8:0] == fetch_addr);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eblk_valid <= 1'b0;
+      eblk_read <= 1'b0;
+      eblk_spoilt <= 1'b0;
+      eblk_lost <= 1'b0;
       skip_seen <= 1'b0;
+      lost_seen <= 1'b0;
       est_skip <= '0;
     end else begin
       if (eblk_new) begin
@@ -344,16 +357,37 @@ module frame_channel
       end else if (eblk_take || eblk_hit) begin
         eblk_valid <= 1'b0;
       end
-      skip_seen <= eblk_skip;
-      if (skip_seen && est_skip != 8'hff) begin
-        est_skip <= est_skip + 8'd1;
+      if (eblk_take) begin
+        eblk_read <= 1'b1;
+      end else if (eblk_done) begin
+        eblk_read <= 1'b0;
       end
+      if (read_hit) begin
+        eblk_spoilt <= 1'b1;
+      end else if (eblk_done) begin
+        eblk_spoilt <= 1'b0;
+      end
+      if (eblk_done) begin
+        eblk_lost <= eblk_spoilt;
+      end
+      skip_seen <= eblk_skip;
+      lost_seen <= eblk_done && eblk_spoilt;
+      est_skip <= skip_sum[8] ? 8'hff : skip_sum[7:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (eblk_new) begin
       eblk_first <= cls_index - 16'd255;
+    end
+  end
+
+  // OVERFLOW
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow <= 1'b0;
+    end else if ((smp_valid && (hit_block || hit_fetch)) || block_lost || read_hit) begin
+      overflow <= 1'b1;
     end
   end
 

@@ -103,9 +103,11 @@ module grackle_ier
   logic [1:0][8:0]   eblk_addr;
   logic [1:0]        eblk_take;
   logic [1:0]        eblk_done;
+  logic [1:0]        eblk_lost;
   logic [1:0]        gap_end;
   logic [1:0]        upd_resolved;
   logic [1:0]        win_valid;
+  logic [1:0]        win_gap;
   logic [1:0][15:0]  win_start;
   logic [1:0][15:0]  win_len;
   logic [1:0]        win_pop;
@@ -203,9 +205,11 @@ module grackle_ier
     .eblk_addr    (eblk_addr),
     .eblk_take    (eblk_take),
     .eblk_done    (eblk_done),
+    .eblk_lost    (eblk_lost),
     .gap_end      (gap_end),
     .upd_resolved (upd_resolved),
     .win_valid    (win_valid),
+    .win_gap      (win_gap),
     .win_start    (win_start),
     .win_len      (win_len),
     .win_pop      (win_pop),
@@ -282,6 +286,7 @@ module grackle_ier
     .resp_wr_data  (resp_wr_data),
     .resp_valid    (resp_valid),
     .win_valid     (win_valid),
+    .win_gap       (win_gap),
     .win_start     (win_start),
     .win_len       (win_len),
     .win_pop       (win_pop),
@@ -310,6 +315,7 @@ module grackle_ier
     .gap_end       (gap_end),
     .e_pending     (e_pending),
     .fclose_done   (fclose_done),
+    .eblk_lost     (eblk_lost),
     .upd_resolved  (upd_resolved),
     .resp_wr_en    (resp_wr_en),
     .resp_wr_addr  (resp_wr_addr),

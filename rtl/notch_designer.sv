@@ -39,10 +39,14 @@ module notch_designer
   output logic [1:0]       count_clear,
   output logic [1:0]       upd_active,
 
-  output logic             rd_req,
+  output logic             rd_req,       // port 1: mask and tap reads
   output logic [8:0]       rd_addr,
   input  logic             rd_grant,
   input  logic [31:0]      rd_data,      // mem_avg word of the read granted three cycles back
+  output logic             floor_req,    // port 0: floor reads
+  output logic [8:0]       floor_addr,
+  input  logic             floor_grant,
+  input  logic [31:0]      floor_data,   // as rd_data, for port 0
 
   output logic [1:0][15:0] upd_done_cnt,
   output logic [1:0][15:0] upd_skip_cnt,
@@ -55,6 +59,9 @@ module notch_designer
   // An update holds the floor unit through its floor passes and the F*T product, and then
   // the pass unit through its NI and NF feeds. The floor unit takes the other channel's
   // update as soon as the first one has moved on, so its floor passes overlap those passes.
+  // The floor reads use port 0, the feeds port 1, so a floor pass runs beside an NI feed. The
+  // pass unit feeds one pass at a time, and an update whose NI pass has been fed waits for
+  // its NF feed, so the other channel's NI pass can go between them.
   typedef enum logic [2:0] {
     FLOOR_IDLE,
     FLOOR_MEAN,
@@ -66,7 +73,6 @@ module notch_designer
   typedef enum logic [1:0] {
     PASS_IDLE,
     NI_FEED,
-    NI_OUT,
     NF_FEED
   } pass_state_t;
 
@@ -75,8 +81,10 @@ module notch_designer
   logic         floor_ch;
   logic         pass_ch;
   logic         hand_off;
-
-  assign hand_off = floor_state == FLOOR_HELD && pass_state == PASS_IDLE;
+  logic         nf_start;
+  logic         plan_valid;     // pass after the running NI pass, requested ahead
+  logic         plan_ni;
+  logic         plan_ch;
 
   // BUS EVENTS
   logic ni_word;
@@ -93,9 +101,11 @@ module notch_designer
   // written seven cycles after the bus register holds it, and a read, which reaches the
   // macro a cycle after it is granted, waits until seven more positions have arrived. No tap
   // needs a word that leaves after its own NF input slot, so a short stall of the NF pass
-  // cannot lock the pipeline.
-  logic signed [9:0] tap_reach;   // last NI position seen less 7, -1 before the first
-  logic              ni_last;
+  // cannot lock the pipeline. Each channel is tracked, since the other channel's NI output
+  // can follow before the NF feed has read every tap.
+  logic signed [9:0]      tap_reach [2];   // last NI position seen less 7, -1 before the first
+  logic [1:0]             ni_last;
+  logic                   taps_begun;  // the first five taps of the waiting NF are in
   logic [7:0]        tap_position;
   logic [7:0]        next_tap;
   logic [7:0]        next_position;
@@ -201,12 +211,22 @@ module notch_designer
     end
   end
 
-  assign close_ready = credit[pass_ch] == 2'b01;
+  // NF ORDER
+  // An update whose NI pass has been fed waits for its NF feed. When both channels wait, the
+  // one fed first goes first.
+  logic [1:0] waiting;
+  logic       older;
+  logic       nf_ch;
+  logic       nf_ready;
+
+  assign nf_ch = waiting[older] ? older : !older;
+  assign close_ready = credit[nf_ch] == 2'b01;
+  assign nf_ready = waiting[nf_ch] && close_ready;
+  assign taps_begun = ni_last[nf_ch] || (!tap_reach[nf_ch][9] && (tap_reach[nf_ch][8] || tap_reach[nf_ch][7:6] == 2'b11));
 
   // FLOOR READS
   logic       floor_reading;
   logic [8:0] floor_index;
-  logic       floor_req;
   logic       floor_launch;
   logic       floor_d1;
   logic       floor_d2;
@@ -275,19 +295,20 @@ module notch_designer
   end
 
   always_ff @(posedge clk) begin
-    tap_now <= $signed({2'b00, tap_position}) <= tap_reach;
-    tap_next <= $signed({2'b00, next_position}) <= tap_reach;
+    tap_now <= $signed({2'b00, tap_position}) <= tap_reach[pass_ch];
+    tap_next <= $signed({2'b00, next_position}) <= tap_reach[pass_ch];
   end
 
-  assign tap_written = (forward_seen && (d1_valid ? tap_next : tap_now)) || (ni_last && !pipe_busy[pass_ch]);
+  assign tap_written = (forward_seen && (d1_valid ? tap_next : tap_now))
+                    || (ni_last[pass_ch] && !pipe_busy[pass_ch]);
 
-  // READ PORT
-  // Feed reads go ahead of floor reads, because the engine waits on the feed.
+  // READ PORTS
   assign feed_req = fetch;
-  assign rd_req = feed_req || floor_req;
-  assign rd_addr = feed_req ? {pass_ch, read_bin} : {floor_ch, floor_index[7:0]};
+  assign rd_req = feed_req;
+  assign rd_addr = {pass_ch, read_bin};
   assign launch = feed_req && rd_grant;
-  assign floor_launch = floor_req && !feed_req && rd_grant;
+  assign floor_addr = {floor_ch, floor_index[7:0]};
+  assign floor_launch = floor_req && floor_grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -349,10 +370,10 @@ module notch_designer
       clip_value <= 32'd0;
     end else if (floor_state == PRODUCT) begin
       clip_value <= threshold[7] ? level : 32'd0;
-    end else if (floor_state == FLOOR_CLIP && {1'b0, rd_data} > {level, 1'b0}) begin
+    end else if (floor_state == FLOOR_CLIP && {1'b0, floor_data} > {level, 1'b0}) begin
       clip_value <= {level[30:0], 1'b0};
     end else begin
-      clip_value <= rd_data;
+      clip_value <= floor_data;
     end
   end
 
@@ -467,7 +488,7 @@ module notch_designer
   logic [31:0] pass_word;
   logic [31:0] default_word;
   logic [8:0]  notch_total;
-  logic [8:0]  notch_held;     // kept for the response count while the next NI pass counts
+  logic [1:0][8:0] notch_held; // NI count of each channel, kept for its response count
 
   always_comb begin
     case (d3_bin)
@@ -573,21 +594,32 @@ module notch_designer
   end
 
   assign nd_src_data = zeros_active ? 32'd0 : fifo_data[fifo_rd_ptr];
-  assign nd_pass_req = feeding && !pass_started && fifo_count == 3'(SOURCE_DEPTH);
-  assign nd_pass_type = forward ? PASS_NF : PASS_NI;
-  assign nd_pass_ch = pass_ch;
+  // The pass after a running NI pass is requested while that pass runs, so the engine
+  // starts it right behind and stalls a few cycles for its first words. Its words never wait
+  // on the engine: an NI feed reads averages, and an NF pass is planned only once its first
+  // five taps are in mem_avg.
+  logic plan_want;
+
+  assign plan_want = pass_state == NI_FEED && pass_started && !plan_valid
+                  && (floor_state == FLOOR_HELD || (nf_ready && taps_begun));
+
+  assign nd_pass_req = plan_valid || (feeding && !pass_started && fifo_count == 3'(SOURCE_DEPTH));
+  assign nd_pass_type = (plan_valid ? !plan_ni : forward) ? PASS_NF : PASS_NI;
+  assign nd_pass_ch = plan_valid ? plan_ch : pass_ch;
 
   // PASS SEQUENCE
-  // The pass unit is free once tap 64 has been taken. Response words are counted per channel
-  // from the bus.
+  // The pass unit is free once tap 64 has been taken, or the last NI word. A new NI pass goes
+  // ahead of a waiting NF pass. Response words are counted per channel from the bus.
   logic feed_done;
 
   assign feed_done = pass_started && read_index == read_end && !d1_valid && !d2_valid && !d3_valid
                   && fifo_count == 3'd0;
+  assign hand_off = pass_state == PASS_IDLE && floor_state == FLOOR_HELD && !(plan_valid && !plan_ni);
+  assign nf_start = pass_state == PASS_IDLE && !hand_off && nf_ready && !(plan_valid && plan_ni);
 
   always_ff @(posedge clk) begin
-    if (pass_state == NF_FEED && feed_done) begin
-      notch_held <= notch_total;
+    if (pass_state == NI_FEED && feed_done) begin
+      notch_held[pass_ch] <= notch_total;
     end
   end
 
@@ -597,47 +629,72 @@ module notch_designer
       pass_ch <= 1'b0;
       read_index <= 9'd0;
       pass_started <= 1'b0;
-      tap_reach <= -10'sd1;
-      ni_last <= 1'b0;
+      plan_valid <= 1'b0;
+      plan_ni <= 1'b0;
+      plan_ch <= 1'b0;
+      waiting <= 2'b00;
+      older <= 1'b0;
+      tap_reach[0] <= -10'sd1;
+      tap_reach[1] <= -10'sd1;
+      ni_last <= 2'b00;
     end else begin
       if (feeding && nd_pass_start) begin
         pass_started <= 1'b1;
       end
-      if (ni_word) begin
-        tap_reach <= $signed({2'b00, bus_pos}) - 10'sd7;
-      end
-      if (ni_word && bus_pos == 8'd255) begin
-        ni_last <= 1'b1;
+
+      // Plan
+      if (plan_want) begin
+        plan_valid <= 1'b1;
+        plan_ni <= floor_state == FLOOR_HELD;
+        plan_ch <= floor_state == FLOOR_HELD ? floor_ch : nf_ch;
+      end else if (nd_pass_start) begin
+        plan_valid <= 1'b0;
       end
 
-      case (pass_state)
-        PASS_IDLE: begin
-          if (hand_off) begin
-            pass_state <= NI_FEED;
-            pass_ch <= floor_ch;
-            read_index <= 9'd0;
-            pass_started <= 1'b0;
-            tap_reach <= -10'sd1;
-            ni_last <= 1'b0;
+      // Taps
+      for (int c = 0; c < 2; c++) begin
+        if (hand_off && floor_ch == c[0]) begin
+          tap_reach[c] <= -10'sd1;
+          ni_last[c] <= 1'b0;
+        end else if (ni_word && bus_ch == c[0]) begin
+          tap_reach[c] <= $signed({2'b00, bus_pos}) - 10'sd7;
+          if (bus_pos == 8'd255) begin
+            ni_last[c] <= 1'b1;
           end
         end
+      end
 
-        NI_FEED,
-        NF_FEED: begin
-          if (feed_done && pass_state == NI_FEED) begin
-            pass_state <= NI_OUT;
-          end else if (feed_done) begin
-            pass_state <= PASS_IDLE;
-          end else if (launch) begin
-            read_index <= read_index + 9'd1;
+      // NF order
+      if (pass_state == NI_FEED && feed_done) begin
+        waiting[pass_ch] <= 1'b1;
+        if (!waiting[!pass_ch]) begin
+          older <= pass_ch;
+        end
+      end
+      if (nf_start) begin
+        waiting[nf_ch] <= 1'b0;
+      end
+
+      // Feed
+      case (pass_state)
+        PASS_IDLE: begin
+          if (hand_off || nf_start) begin
+            if (hand_off) begin
+              pass_state <= NI_FEED;
+            end else begin
+              pass_state <= NF_FEED;
+            end
+            pass_ch <= hand_off ? floor_ch : nf_ch;
+            read_index <= 9'd0;
+            pass_started <= 1'b0;
           end
         end
 
         default: begin
-          if (close_ready) begin
-            pass_state <= NF_FEED;
-            read_index <= 9'd0;
-            pass_started <= 1'b0;
+          if (feed_done) begin
+            pass_state <= PASS_IDLE;
+          end else if (launch) begin
+            read_index <= read_index + 9'd1;
           end
         end
       endcase
@@ -707,17 +764,9 @@ module notch_designer
           resp_valid[c] <= 1'b1;
           upd_done_cnt[c] <= upd_done_cnt[c] + 16'd1;
           upd_cycles[c] <= {since_gap[c], since_block[c]};
-          notched[c] <= notch_held;
+          notched[c] <= notch_held[c];
         end
       end
-    end
-  end
-
-  // The held notch count belongs to the update whose response words are still in flight. An
-  // active channel outside both units is such an update.
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(pass_state == NF_FEED && feed_done && upd_active[!pass_ch] && floor_state == FLOOR_IDLE));
     end
   end
 

@@ -7,6 +7,7 @@ module ola_drain
 
   input  logic              seg_push,
   input  logic              seg_ch,
+  input  logic              seg_close,
   input  logic [15:0]       seg_first,
   input  logic [7:0]        seg_len,
   output logic              seg_room,
@@ -20,6 +21,7 @@ module ola_drain
   input  logic [31:0]       rd_data,
 
   input  logic [1:0]        win_valid,
+  input  logic [1:0]        win_gap,
   input  logic [1:0][15:0]  win_start,
   input  logic [1:0][15:0]  win_len,
   output logic [1:0]        win_pop,
@@ -35,6 +37,7 @@ module ola_drain
   // One segment per block: its channel, the filtered index of its first
   // sample and the number of samples it puts into the FIFO.
   logic [3:0]  seg_ch_q;
+  logic [3:0]  seg_close_q;
   logic [15:0] seg_first_q [4];
   logic [7:0]  seg_len_q [4];
   logic [1:0]  seg_rp;
@@ -50,12 +53,19 @@ module ola_drain
   always_ff @(posedge clk) begin
     if (seg_room) begin
       seg_ch_q[seg_wp] <= seg_ch;
+      seg_close_q[seg_wp] <= seg_close;
       seg_first_q[seg_wp] <= seg_first;
       seg_len_q[seg_wp] <= seg_len;
     end
   end
 
   // WINDOW COMPARE
+  // Samples of a channel pass in index order, so a window is entered at the sample whose index
+  // equals its start and left at the one that equals its last index. Index differences are
+  // never read as signed, because a window may lie more than 32,767 samples ahead of the
+  // head sample, and a window may be up to 65,534 samples long. The framer queues each long
+  // gap among the windows. A gap entry is never entered and leaves only after its close
+  // segment, so no window is compared across the gap.
   logic        have;
   logic        ch;                 // channel of the head segment
   logic [15:0] idx;                // filtered index of the head sample, less GROUP_DELAY
@@ -63,13 +73,19 @@ module ola_drain
   logic [16:0] head_at_next;
   logic        window_ch;          // channel that the window registers were loaded for
   logic        window_valid;
+  logic        window_gap;         // head entry is a long gap
   logic [15:0] window_start;
-  logic [15:0] window_end;         // window_start + window length
-  logic        window_long;        // window of 32,768 samples or more
+  logic [15:0] window_span;        // window length less one
+  logic [1:0]  entered;            // the channel's head window has been entered
+  logic [1:0]  after_close;        // the channel's last segment closed its stream
+  logic        barrier;
+  logic        this_gap;
+  logic [15:0] expect_idx [2];     // index that the channel's next sample should have
+  logic [15:0] jump;               // samples of the head channel that never reach the FIFO
   logic [15:0] offset;
-  logic [15:0] beyond;             // idx - window_end
-  logic        ahead;
-  logic        past;
+  logic        enter;
+  logic        active;
+  logic        stale;
   logic        burst;
   logic        last;
   logic        pop;
@@ -92,35 +108,44 @@ module ola_drain
   always_ff @(posedge clk) begin
     window_ch <= ch;
     window_valid <= win_valid[ch];
+    window_gap <= win_gap[ch];
     window_start <= win_start[ch];
-    window_end <= win_start[ch] + win_len[ch];
-    window_long <= win_len[ch] > 16'h7fff;
+    window_span <= win_len[ch] - 16'd1;
   end
 
   // A pop reaches the framer a cycle after the decision and its next window
   // is registered here a cycle after that, so two cycles are skipped.
   assign have = seg_cnt != 3'd0 && fifo_written != fifo_read && pop_q == 2'b00 && !pop_wait
                 && window_ch == ch;
-  // Both differences come straight from registers. A sample that is not
-  // ahead has an offset below 32,768, so the sign of beyond decides against
-  // any shorter window.
+
+  // Samples go missing only where a filter block was dropped on an overflow, or across a long
+  // gap. After a dropped block, a window whose start was missed is entered at the next sample,
+  // and one that has ended by then is popped unused.
+  assign jump = idx - expect_idx[ch];
   assign offset = idx - window_start;
-  assign beyond = idx - window_end;
-  assign ahead = offset[15];
-  assign past = window_valid && !ahead && !window_long && !beyond[15];
-  assign burst = window_valid && !ahead && (window_long || beyond[15]);
-  assign last = beyond == 16'hffff;
+  assign enter = window_valid && !window_gap && !entered[ch] && offset <= jump;
+  assign active = entered[ch] || enter;
+  assign stale = active && offset > window_span;
+  assign burst = active && !stale;
+  assign last = offset == window_span;
+
+  // After a close segment, every entry up to its own gap entry is popped before the channel's
+  // next sample is taken, and the gap entry sets the index at which the stream restarts. A
+  // block dropped after the gap then still gives an exact jump, and a window that an overflow
+  // left behind never stays at the head past the next gap.
+  assign barrier = after_close[ch] && window_valid;
+  assign this_gap = window_gap && window_start == expect_idx[ch] - GROUP_DELAY[15:0];
 
   // Reads in flight and the output stage never hold more than two samples.
   assign credit = ({1'b0, out_cnt} + {2'b00, t1_v} + {2'b00, t2_v}) < 3'd2;
 
-  assign rd_req = have && burst && credit;
+  assign rd_req = have && !barrier && burst && credit;
   assign rd_addr = fifo_read[6:0];
-  assign take = have && (!burst && !past || rd_req && rd_grant);
+  assign take = have && !barrier && (!burst && !stale || rd_req && rd_grant);
   assign seg_last = pos == seg_len_q[seg_rp] - 8'd1;
   assign seg_end = take && seg_last;
   assign fifo_room = fifo_used != FIFO_WORDS;
-  assign pop = have && (past || (rd_req && rd_grant && last));
+  assign pop = have && (barrier || stale || (rd_req && rd_grant && last));
   assign win_pop = pop_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -135,6 +160,10 @@ module ola_drain
       pop_wait <= 1'b0;
       t1_v <= 1'b0;
       t2_v <= 1'b0;
+      entered <= '0;
+      after_close <= '0;
+      expect_idx[0] <= 16'd0 - GROUP_DELAY[15:0];
+      expect_idx[1] <= 16'd0 - GROUP_DELAY[15:0];
     end else begin
       if (seg_push) begin
         seg_wp <= seg_wp + 2'd1;
@@ -153,6 +182,18 @@ module ola_drain
       pop_wait <= pop_q != 2'b00;
       t1_v <= rd_req && rd_grant;
       t2_v <= t1_v;
+      if (pop) begin
+        entered[ch] <= 1'b0;
+      end else if (have && burst && rd_req && rd_grant) begin
+        entered[ch] <= 1'b1;
+      end
+      if (pop && barrier && this_gap) begin
+        expect_idx[ch] <= window_start + window_span + 16'd1 - GROUP_DELAY[15:0];
+        after_close[ch] <= 1'b0;
+      end else if (take) begin
+        expect_idx[ch] <= idx + 16'd1;
+        after_close[ch] <= seg_end && seg_close_q[seg_rp];
+      end
     end
   end
 
@@ -237,23 +278,10 @@ module ola_drain
   endproperty
   assert property (head_current);
 
-  // The window registers may still miss a window that the framer has just
-  // queued, but the decision on the head sample is always the one that the
-  // framer's current window gives.
-  function automatic logic [3:0] window_flags(input logic valid, input logic [15:0] start,
-                                              input logic [15:0] length);
-    logic [15:0] position;
-    logic        in_window;
-    position = idx - start;
-    in_window = valid && !position[15] && position < length;
-    return {valid && !position[15] && position >= length, in_window,
-            in_window && position == length - 16'd1, in_window && position == 16'd0};
-  endfunction
-
+  // Every burst sample lies in the window that the framer shows.
   property window_current;
     @(posedge clk) disable iff (!rst_n)
-      have |-> {past, burst, burst && last, burst && offset == 16'd0}
-               == window_flags(win_valid[ch], win_start[ch], win_len[ch]);
+      have && burst |-> win_valid[ch] && idx - win_start[ch] < win_len[ch];
   endproperty
   assert property (window_current);
 

@@ -31,10 +31,12 @@ module sample_framer
   output logic [1:0][8:0]        eblk_addr,
   input  logic [1:0]             eblk_take,
   input  logic [1:0]             eblk_done,
+  output logic [1:0]             eblk_lost,
   output logic [1:0]             gap_end,
   input  logic [1:0]             upd_resolved,
 
   output logic [1:0]             win_valid,
+  output logic [1:0]             win_gap,
   output logic [1:0][15:0]       win_start,
   output logic [1:0][15:0]       win_len,
   input  logic [1:0]             win_pop,
@@ -62,50 +64,39 @@ module sample_framer
   end
 
   // MAP PORT
-  logic             stage_valid;
-  logic             stage_ready;
-  logic [MAP_W-1:0] stage_data;
-  logic             entry_valid;
-  logic             entry_ready;
+  logic             entry_toggle;
+  logic             entry_seen;     // entry_toggle one cycle later
+  logic             entry_new;
   logic [MAP_W-1:0] entry_data;
+  logic [1:0]       room_one;
+  logic [1:0]       room_two;
+  logic [1:0]       offer;
+  logic [1:0]       late;
 
   map_port u_map_port (
-    .qclk       (qclk),
-    .qrst_n     (qrst_n),
-    .core_rst_n (rst_n),
-    .map_valid  (map_valid),
-    .map_ready  (map_ready),
-    .map_data   (map_data),
-    .out_valid  (stage_valid),
-    .out_ready  (stage_ready),
-    .out_data   (stage_data)
-  );
-
-  xfer_fifo #(.W(MAP_W), .DEPTH(2)) u_map_fifo (
-    .wclk         (qclk),
-    .wrst_n       (qrst_n),
-    .w_peer_rst_n (rst_n),
-    .w_valid      (stage_valid),
-    .w_ready      (stage_ready),
-    .w_data       (stage_data),
-    .rclk         (clk),
-    .rrst_n       (rst_n),
-    .r_peer_rst_n (qrst_n),
-    .r_valid      (entry_valid),
-    .r_ready      (entry_ready),
-    .r_data       (entry_data)
+    .qclk         (qclk),
+    .qrst_n       (qrst_n),
+    .core_rst_n   (rst_n),
+    .room_one     (room_one == 2'b11),
+    .room_two     (room_two == 2'b11),
+    .map_valid    (map_valid),
+    .map_ready    (map_ready),
+    .map_data     (map_data),
+    .entry_toggle (entry_toggle),
+    .entry_data   (entry_data)
   );
 
   // ENTRY ROUTING
-  logic       entry_chan;
-  logic [1:0] offer;
-  logic [1:0] take;
-  logic [1:0] late;
+  // entry_seen has no reset and follows the toggle in every cycle, so a reset of either
+  // domain never shows a stale entry as new. A clk_qtr reset clears the toggle at once, and
+  // its reset level keeps that change from counting.
+  always_ff @(posedge clk) begin
+    entry_seen <= entry_toggle;
+  end
 
-  assign entry_chan = entry_data[0];
-  assign offer[0] = entry_valid && !entry_chan;
-  assign offer[1] = entry_valid && entry_chan;
-  assign entry_ready = entry_chan ? take[1] : take[0];
+  assign entry_new = (entry_toggle != entry_seen) && qrst_n;
+  assign offer[0] = entry_new && !entry_data[0];
+  assign offer[1] = entry_new && entry_data[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,8 +119,9 @@ module sample_framer
       .map_kind     (entry_data[1]),
       .map_start    (entry_data[17:2]),
       .map_len      (entry_data[33:18]),
-      .map_take     (take[c]),
       .map_late     (late[c]),
+      .map_room_one (room_one[c]),
+      .map_room_two (room_two[c]),
       .fblk_valid   (fblk_valid[c]),
       .fblk_addr    (fblk_addr[c]),
       .fblk_count   (fblk_count[c]),
@@ -141,9 +133,12 @@ module sample_framer
       .eblk_valid   (eblk_valid[c]),
       .eblk_addr    (eblk_addr[c]),
       .eblk_take    (eblk_take[c]),
+      .eblk_done    (eblk_done[c]),
+      .eblk_lost    (eblk_lost[c]),
       .gap_end      (gap_end[c]),
       .upd_resolved (upd_resolved[c]),
       .win_valid    (win_valid[c]),
+      .win_gap      (win_gap[c]),
       .win_start    (win_start[c]),
       .win_len      (win_len[c]),
       .win_pop      (win_pop[c]),

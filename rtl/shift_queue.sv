@@ -7,7 +7,8 @@ module shift_queue #(
   input  logic         rst_n,
   input  logic         push,
   input  logic [W-1:0] push_data,
-  output logic         full,
+  output logic         room_one,     // at least one slot free
+  output logic         room_two,     // at least two slots free
   input  logic         pop,
   output logic         head_valid,
   output logic [W-1:0] head_data
@@ -19,7 +20,8 @@ module shift_queue #(
   logic [CW-1:0] count;
   logic [CW-1:0] fill;
 
-  assign full = count == DEPTH[CW-1:0];
+  assign room_one = count < DEPTH[CW-1:0];
+  assign room_two = count < DEPTH[CW-1:0] - 1'b1;
   assign head_valid = count != '0;
   assign head_data = slot[0];
 

@@ -23,6 +23,7 @@ module spectral_estimator
   input  logic [1:0]       gap_end,
   input  logic [1:0]       e_pending,
   input  logic [1:0]       fclose_done,
+  input  logic [1:0]       eblk_lost,      // last estimation block read had samples overwritten
   output logic [1:0]       upd_resolved,
 
   output logic             resp_wr_en,
@@ -88,8 +89,26 @@ module spectral_estimator
   assign bus_tap_bin = !bus_bin[7] && (!bus_bin[6] || bus_bin[5:0] == 6'd0);
 
   // Blocks of a channel whose update is running belong to the next gap. They are dropped,
-  // because words 0 to 64 of the channel hold taps and the count is cleared at the end.
-  assign est_word = bus_take && bus_type == PASS_E && !upd_active[bus_ch];
+  // because words 0 to 64 of the channel hold taps and the count is cleared at the end. The
+  // choice is made for the whole block as its first word leaves the engine, since an update
+  // can end while a block is in the pipeline but never starts then. A block whose unread
+  // samples were overwritten during its pass is dropped too; the framer flags it before the
+  // block's first word leaves, because the pipeline latency is longer than the pass.
+  logic [1:0] block_taken;     // current E block of the channel is accumulated
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_taken <= 2'b00;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (eng_out_valid && eng_out_type == PASS_E && eng_out_ch == c[0] && eng_out_pos == 8'd0) begin
+          block_taken[c] <= !upd_active[c] && !eblk_lost[c];
+        end
+      end
+    end
+  end
+
+  assign est_word = bus_take && bus_type == PASS_E && block_taken[bus_ch];
   assign tap_word = bus_take && bus_type == PASS_NI && upd_active[bus_ch] && bus_tap_bin;
 
   window_rom u_window_rom (
@@ -360,8 +379,8 @@ module spectral_estimator
   // BLOCK SUMS
   // The designer's first floor pass would read back exactly the words of the last block when
   // all 256 of them were written, so their sum is kept as they go to the macro. Bin 255 is
-  // the last word of every block. Any other write of the channel (a tap, or a block whose
-  // first words were dropped) leaves the sum unusable until a whole block follows.
+  // the last word of every block. A tap write of the channel leaves the sum unusable until
+  // a whole block follows.
   logic [1:0][39:0] block_sum;
   logic [1:0][8:0]  block_words;
   logic [1:0]       mean_valid;
@@ -428,8 +447,8 @@ module spectral_estimator
   // READ PORT ARBITRATION
   // Port 1 is driven straight from registers, because the macro samples its select and
   // address early in the cycle. Each read is therefore chosen a cycle ahead. A power read is
-  // chosen while its word is in stage 1 and reaches the macro in stage 2. The designer comes
-  // next (its feed reads ahead of its floor reads), then the average window.
+  // chosen while its word is in stage 1 and reaches the macro in stage 2. The designer's
+  // feed comes next, then the average window.
   logic       power_next;
   logic       design_req;
   logic [8:0] design_addr;
@@ -476,17 +495,41 @@ module spectral_estimator
     end
   end
 
+  // PORT 0
+  // Writes go first, and the designer's floor reads take the cycles between them. The port
+  // is driven from registers, chosen a cycle ahead as on port 1.
+  logic       floor_req;
+  logic [8:0] floor_addr;
+  logic       floor_grant;
+  logic       p0_en;
+  logic [8:0] p0_addr;
+
+  assign floor_grant = floor_req && !s4_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_en <= 1'b0;
+    end else begin
+      p0_en <= s4_valid || floor_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p0_addr <= s4_valid ? s4_addr : floor_addr;
+  end
+
   // AVERAGE MEMORY
   logic [31:0] rd_data;
-  logic [31:0] unused_rdata;
+  logic [31:0] p0_rdata;
+  logic [31:0] floor_data;
 
   sram_512x32 mem_avg (
     .clk      (clk),
-    .p0_en    (wr_en),
+    .p0_en    (p0_en),
     .p0_we    (wr_en),
-    .p0_addr  (wr_addr),
+    .p0_addr  (p0_addr),
     .p0_wdata (wr_data),
-    .p0_rdata (unused_rdata),
+    .p0_rdata (p0_rdata),
     .p1_en    (rd_en),
     .p1_addr  (rd_addr),
     .p1_rdata (rd_data)
@@ -495,6 +538,7 @@ module spectral_estimator
   // Read data is captured straight from the macro pins.
   always_ff @(posedge clk) begin
     avg_data <= rd_data;
+    floor_data <= p0_rdata;
   end
 
   // AVERAGE WINDOW
@@ -559,6 +603,10 @@ module spectral_estimator
     .rd_addr       (design_addr),
     .rd_grant      (design_grant),
     .rd_data       (avg_data),
+    .floor_req     (floor_req),
+    .floor_addr    (floor_addr),
+    .floor_grant   (floor_grant),
+    .floor_data    (floor_data),
     .upd_done_cnt  (upd_done_cnt),
     .upd_skip_cnt  (upd_skip_cnt),
     .upd_cycles    (upd_cycles),

@@ -26,6 +26,7 @@ module weight_ola
   input  logic [1:0]        resp_valid,
 
   input  logic [1:0]        win_valid,
+  input  logic [1:0]        win_gap,
   input  logic [1:0][15:0]  win_start,
   input  logic [1:0][15:0]  win_len,
   output logic [1:0]        win_pop,
@@ -567,6 +568,7 @@ module weight_ola
     .rst_n        (rst_n),
     .seg_push     (seg_push),
     .seg_ch       (blk.ch),
+    .seg_close    (blk.close),
     .seg_first    (blk.first),
     .seg_len      (emit_len),
     .seg_room     (seg_room),
@@ -578,6 +580,7 @@ module weight_ola
     .rd_grant     (drain_rd_grant),
     .rd_data      (tail_cap),
     .win_valid    (win_valid),
+    .win_gap      (win_gap),
     .win_start    (win_start),
     .win_len      (win_len),
     .win_pop      (win_pop),

@@ -64,7 +64,7 @@ def make_windows(rng, stream, count):
             continue
         if length >= 32:
             windows.append((start, length))
-    return [((stream["first"] + s) & 0xFFFF, n) for s, n in windows]
+    return [((stream["first"] + s) & 0xFFFF, n, 0) for s, n in windows]
 
 
 def burst_words(chan, filtered, windows):
@@ -75,7 +75,9 @@ def burst_words(chan, filtered, windows):
         by_index.setdefault(index, []).append(word)
         order.append(index)
     words = []
-    for start, length in windows:
+    for start, length, gap in windows:
+        if gap:
+            continue
         base = (start + GROUP_DELAY) & 0xFFFF
         for d in range(length):
             index = (base + d) & 0xFFFF
@@ -144,11 +146,14 @@ def main():
     filtered1 = filter_stream(stream_c, response1) + filter_stream(stream_d, response1)
 
     # WINDOWS
+    # Long gaps stand among the bursts in map order.
     windows0 = make_windows(rng, stream_a, 3)
-    windows0.append(((gap_a + 100) & 0xFFFF, 100))   # inside the gap, passed without samples
+    windows0.append((gap_a & 0xFFFF, 300, 1))
     windows0 += make_windows(rng, stream_b, 2)
     # A long burst across the index wrap keeps the FIFO full for a while.
-    windows1 = [((stream_c["first"] + 10) & 0xFFFF, 700)] + make_windows(rng, stream_d, 2)
+    gap_c = (stream_c["first"] + len(stream_c["samples"])) & 0xFFFF
+    windows1 = [((stream_c["first"] + 10) & 0xFFFF, 700, 0), (gap_c, 400, 1)]
+    windows1 += make_windows(rng, stream_d, 2)
 
     expect0 = burst_words(0, filtered0, windows0)
     expect1 = burst_words(1, filtered1, windows1)
@@ -170,7 +175,7 @@ def main():
                     [f"{pack(w):08x}" for b in blocks for w in b["samples"]])
         write_lines(os.path.join(args.outdir, f"resp{c}.txt"), [f"{pack(w):08x}" for w in response])
         write_lines(os.path.join(args.outdir, f"windows{c}.txt"),
-                    [len(windows)] + [f"{s} {n}" for s, n in windows])
+                    [len(windows)] + [f"{s} {n} {g}" for s, n, g in windows])
         write_lines(os.path.join(args.outdir, f"expect{c}.txt"),
                     [len(expect)] + [f"{w:09x}" for w in expect])
 

@@ -61,6 +61,7 @@ module tb_engine;
   logic [1:0][15:0]  win_start;
   logic [1:0][15:0]  win_len;
   logic [1:0]        win_pop;
+  logic [1:0]        win_gap;
   logic              eqf_valid;
   logic              eqf_ready;
   logic [EQIN_W-1:0] eqf_data;
@@ -116,6 +117,7 @@ module tb_engine;
   int          win_count [2];
   int          win_s [2][64];
   int          win_l [2][64];
+  int          win_g [2][64];
   int          expect_count [2];
   logic [34:0] expect_words [2][4096];
   int          nd_count;
@@ -144,7 +146,7 @@ module tb_engine;
       fd = $fopen($sformatf("%s/windows%0d.txt", dir, c), "r");
       code = $fscanf(fd, "%d", win_count[c]);
       for (int i = 0; i < win_count[c]; i++) begin
-        code = $fscanf(fd, "%d %d", win_s[c][i], win_l[c][i]);
+        code = $fscanf(fd, "%d %d %d", win_s[c][i], win_l[c][i], win_g[c][i]);
       end
       $fclose(fd);
       fd = $fopen($sformatf("%s/expect%0d.txt", dir, c), "r");
@@ -283,6 +285,7 @@ module tb_engine;
       win_valid[c] = win_index[c] < win_count[c];
       win_start[c] = 16'(win_s[c][win_index[c]]);
       win_len[c] = 16'(win_l[c][win_index[c]]);
+      win_gap[c] = win_g[c][win_index[c]] != 0;
     end
   end
 

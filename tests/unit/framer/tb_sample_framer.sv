@@ -40,9 +40,11 @@ module tb_sample_framer;
   logic [1:0][8:0]  eblk_addr;
   logic [1:0]       eblk_take;
   logic [1:0]       eblk_done;
+  logic [1:0]       eblk_lost;
   logic [1:0]       gap_end;
   logic [1:0]       upd_resolved;
   logic [1:0]       win_valid;
+  logic [1:0]       win_gap;
   logic [1:0][15:0] win_start;
   logic [1:0][15:0] win_len;
   logic [1:0]       win_pop;
@@ -76,9 +78,11 @@ module tb_sample_framer;
     .eblk_addr    (eblk_addr),
     .eblk_take    (eblk_take),
     .eblk_done    (eblk_done),
+    .eblk_lost    (eblk_lost),
     .gap_end      (gap_end),
     .upd_resolved (upd_resolved),
     .win_valid    (win_valid),
+    .win_gap      (win_gap),
     .win_start    (win_start),
     .win_len      (win_len),
     .win_pop      (win_pop),
@@ -116,6 +120,9 @@ module tb_sample_framer;
   int          expect_e [2][$];
   int          gap_last [2][$];
   int          resolve_delay [2];
+  int          read_spacing [2];        // cycles per estimation read, 1 for back to back
+  int          window_latency [2];      // samples after a window ends before it pops, -1 at random
+  bit          window_hold [2];         // no window pops
   bit          engine_on [2];
   bit          estimate_on [2];
 
@@ -127,6 +134,7 @@ module tb_sample_framer;
   int taken_e [2];
   int taken_f [2];
   int late_expected;
+  int lost_seen [2];
   bit phase_run;
 
   function automatic void derive(input int c);
@@ -264,6 +272,28 @@ module tb_sample_framer;
           taken_e[c]++;
           #1;
           eblk_take[c] = 1'b1;
+          // A slow read leaves the address on the next word, as the engine's fetch does.
+          if (read_spacing[c] > 1) begin
+            for (int k = 0; k < 256; k++) begin
+              in_rd_en[c] = 1'b1;
+              in_rd_addr[c] = 9'((addr + k) % 512);
+              @(posedge clk);
+              #1;
+              eblk_take[c] = 1'b0;
+              in_rd_en[c] = 1'b0;
+              in_rd_addr[c] = 9'((addr + k + 1) % 512);
+              repeat (read_spacing[c] - 1) @(posedge clk);
+              #1;
+            end
+            eblk_done[c] = 1'b1;
+            @(posedge clk);
+            if (eblk_lost[c]) begin
+              lost_seen[c]++;
+            end
+            #1;
+            eblk_done[c] = 1'b0;
+            continue;
+          end
           for (int k = 0; k <= 256; k++) begin
             if (k < 256) begin
               in_rd_en[c] = 1'b1;
@@ -323,8 +353,10 @@ module tb_sample_framer;
   end
 
   // WINDOW READER
+  // Long gaps are queued among the windows, flagged by win_gap.
   int expect_win_start [2][$];
   int expect_win_len [2][$];
+  bit expect_win_gap [2][$];
 
   for (genvar c = 0; c < 2; c++) begin : g_window
     initial begin
@@ -333,16 +365,20 @@ module tb_sample_framer;
         @(posedge clk);
         #1;
         win_pop[c] = 1'b0;
-        if (win_valid[c] && ($urandom % 8) == 0) begin
+        if (win_valid[c] && !window_hold[c]
+            && (window_latency[c] < 0 ? ($urandom % 8) == 0
+                : sent[c] >= int'(win_start[c]) + int'(win_len[c]) + window_latency[c])) begin
           if (expect_win_start[c].size() == 0) begin
             fail($sformatf("ch%0d unexpected window %0d", c, win_start[c]));
-          end else if (int'(win_start[c]) != expect_win_start[c][0] || int'(win_len[c]) != expect_win_len[c][0]) begin
-            fail($sformatf("ch%0d window %0d+%0d, expected %0d+%0d", c, win_start[c], win_len[c],
-                           expect_win_start[c][0], expect_win_len[c][0]));
+          end else if (int'(win_start[c]) != expect_win_start[c][0] || int'(win_len[c]) != expect_win_len[c][0]
+                       || win_gap[c] != expect_win_gap[c][0]) begin
+            fail($sformatf("ch%0d window %0d+%0d gap %0d, expected %0d+%0d gap %0d", c, win_start[c], win_len[c],
+                           win_gap[c], expect_win_start[c][0], expect_win_len[c][0], expect_win_gap[c][0]));
           end
           if (expect_win_start[c].size() != 0) begin
             void'(expect_win_start[c].pop_front());
             void'(expect_win_len[c].pop_front());
+            void'(expect_win_gap[c].pop_front());
           end
           win_pop[c] = 1'b1;
         end
@@ -392,6 +428,7 @@ module tb_sample_framer;
       resolved[c] = 0;
       taken_e[c] = 0;
       taken_f[c] = 0;
+      lost_seen[c] = 0;
       drive_time[c].delete();
     end
     go = 1'b0;
@@ -413,7 +450,11 @@ module tb_sample_framer;
       if (gaps_seen[c] != gap_last[c].size()) begin
         fail($sformatf("%s ch%0d: %0d gap ends, expected %0d", name, c, gaps_seen[c], gap_last[c].size()));
       end
-      if (int'(est_skip[c]) != skips[c]) begin
+      // A negative count asks for at least one lost estimation block, each counted as skipped.
+      if (skips[c] < 0 && (lost_seen[c] == 0 || int'(est_skip[c]) < lost_seen[c])) begin
+        fail($sformatf("%s ch%0d: est_skip %0d with %0d blocks lost", name, c, est_skip[c], lost_seen[c]));
+      end
+      if (skips[c] >= 0 && int'(est_skip[c]) != skips[c]) begin
         fail($sformatf("%s ch%0d: est_skip %0d, expected %0d", name, c, est_skip[c], skips[c]));
       end
       if (expect_win_start[c].size() != 0) begin
@@ -433,6 +474,16 @@ module tb_sample_framer;
     phase_run = 1'b0;
   endtask
 
+  task automatic core_reset();
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    repeat (40) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+  endtask
+
   initial begin
     map_valid = 1'b0;
     map_data = '0;
@@ -443,6 +494,9 @@ module tb_sample_framer;
       engine_on[c] = 1'b1;
       estimate_on[c] = 1'b1;
       resolve_delay[c] = 100;
+      read_spacing[c] = 1;
+      window_latency[c] = -1;
+      window_hold[c] = 1'b0;
     end
 
     repeat (4) @(posedge clk);
@@ -461,10 +515,12 @@ module tb_sample_framer;
     gap_start[1] = '{0, 1000, 1300};
     gap_len[1] = '{300, 256, 300};
     resolve_delay[1] = 2000;
-    expect_win_start[0] = '{200, 1200, 1500};
-    expect_win_len[0] = '{64, 96, 40};
-    expect_win_start[1] = '{400, 700};
-    expect_win_len[1] = '{64, 32};
+    expect_win_start[0] = '{200, 500, 1200, 1500, 1700};
+    expect_win_len[0] = '{64, 600, 96, 40, 256};
+    expect_win_gap[0] = '{0, 1, 0, 0, 1};
+    expect_win_start[1] = '{0, 400, 700, 1000, 1300};
+    expect_win_len[1] = '{300, 64, 32, 256, 300};
+    expect_win_gap[1] = '{1, 0, 0, 1, 1};
     start_phase();
     fork
       begin
@@ -523,8 +579,9 @@ module tb_sample_framer;
     n_samples[1] = 700;
     period[1] = 2;
     engine_on[1] = 1'b0;
-    expect_win_start[0] = '{900};
-    expect_win_len[0] = '{32};
+    expect_win_start[0] = '{900, 100};
+    expect_win_len[0] = '{32, 600};
+    expect_win_gap[0] = '{0, 1};
     start_phase();
     @(posedge qclk);
     #1;
@@ -544,6 +601,86 @@ module tb_sample_framer;
       fail("overwritten estimation block still shown");
     end
 
+    // Phase C: a channel's full window queue holds no entry of the other channel
+    core_reset();
+    n_samples[0] = 0;
+    n_samples[1] = 300;
+    period[1] = 8;
+    engine_on[0] = 1'b1;
+    engine_on[1] = 1'b1;
+    estimate_on[0] = 1'b1;
+    gap_start[0] = '{};
+    gap_len[0] = '{};
+    gap_start[1] = '{};
+    gap_len[1] = '{};
+    window_hold[0] = 1'b1;
+    expect_win_start[0] = '{1000, 1100, 1200, 1300, 1400};
+    expect_win_len[0] = '{64, 64, 64, 64, 64};
+    expect_win_gap[0] = '{0, 0, 0, 0, 0};
+    expect_win_start[1] = '{16};
+    expect_win_len[1] = '{64};
+    expect_win_gap[1] = '{0};
+    start_phase();
+    for (int k = 0; k < 5; k++) begin
+      send_entry(0, 1'b0, 1000 + 100 * k, 64);
+    end
+    send_entry(1, 1'b0, 16, 64);
+    go = 1'b1;
+    wait (sent[1] == n_samples[1]);
+    repeat (200) @(posedge clk);
+    window_hold[0] = 1'b0;
+    finish_phase("phase C", 0, 0, 1'b0, 1'b0, 0);
+
+    // Phase D: back-to-back bursts of 32 samples, windows held until 400 samples after their
+    // burst, each entry offered 3,000 cycles before its first sample or when ready allows
+    core_reset();
+    n_samples[0] = 100 + 24 * 32 + 600;
+    period[0] = 7;
+    n_samples[1] = 0;
+    window_latency[0] = 400;
+    expect_win_start[0] = '{};
+    expect_win_len[0] = '{};
+    expect_win_gap[0] = '{};
+    expect_win_start[1] = '{};
+    expect_win_len[1] = '{};
+    expect_win_gap[1] = '{};
+    for (int k = 0; k < 24; k++) begin
+      expect_win_start[0].push_back(100 + 32 * k);
+      expect_win_len[0].push_back(32);
+      expect_win_gap[0].push_back(1'b0);
+    end
+    start_phase();
+    go = 1'b1;
+    fork
+      for (int k = 0; k < 24; k++) begin
+        wait_index(0, 100 + 32 * k - 3000 / 7);
+        send_entry(0, 1'b0, 100 + 32 * k, 32);
+      end
+    join_none
+    finish_phase("phase D", 0, 0, 1'b0, 1'b0, 0);
+    window_latency[0] = -1;
+
+    // Phase E: an estimation block read slower than its samples arrive is overwritten
+    core_reset();
+    expect_win_start[0] = '{100};
+    expect_win_len[0] = '{1024};
+    expect_win_gap[0] = '{1};
+    n_samples[0] = 100 + 1024 + 60;
+    period[0] = 2;
+    gap_start[0] = '{100};
+    gap_len[0] = '{1024};
+    read_spacing[0] = 8;
+    resolve_delay[0] = 10;
+    start_phase();
+    fork
+      begin
+        send_entry(0, 1'b1, 100, 1024);
+        go = 1'b1;
+      end
+    join_none
+    finish_phase("phase E", -1, 0, 1'b1, 1'b0, 0);
+    read_spacing[0] = 1;
+
     if (errors == 0) begin
       $display("PASS tb_sample_framer");
     end else begin
@@ -553,7 +690,7 @@ module tb_sample_framer;
   end
 
   initial begin
-    #5ms;
+    #20ms;
     $display("FAIL tb_sample_framer: time-out");
     $finish;
   end

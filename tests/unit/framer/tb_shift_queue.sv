@@ -2,14 +2,15 @@
 module tb_shift_queue;
 
   localparam int W = 32;
-  localparam int DEPTH = 4;
-  localparam int CYCLES = 20000;
+  localparam int DEPTH = 16;
+  localparam int CYCLES = 40000;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         push;
   logic [W-1:0] push_data;
-  logic         full;
+  logic         room_one;
+  logic         room_two;
   logic         pop;
   logic         head_valid;
   logic [W-1:0] head_data;
@@ -29,8 +30,8 @@ module tb_shift_queue;
       $display("ERROR at %0t: head_valid %b with %0d entries", $time, head_valid, expected.size());
       errors++;
     end
-    if (full !== (expected.size() == DEPTH)) begin
-      $display("ERROR at %0t: full %b with %0d entries", $time, full, expected.size());
+    if (room_one !== (expected.size() < DEPTH) || room_two !== (expected.size() < DEPTH - 1)) begin
+      $display("ERROR at %0t: room %b %b with %0d entries", $time, room_one, room_two, expected.size());
       errors++;
     end
     if (expected.size() != 0 && head_data !== expected[0]) begin
@@ -62,7 +63,7 @@ module tb_shift_queue;
       @(negedge clk);
       check();
       occupancy[expected.size()]++;
-      push = !full && $urandom_range(99) < push_percent;
+      push = room_one && $urandom_range(99) < push_percent;
       pop = head_valid && $urandom_range(99) < pop_percent;
       push_data = $urandom();
       if (push && pop) begin
@@ -87,8 +88,8 @@ module tb_shift_queue;
       $display("ERROR: no push and pop in the same cycle");
       errors++;
     end
-    $display("cycles %0d, push and pop together %0d, fill %0d %0d %0d %0d %0d", CYCLES, push_and_pop,
-             occupancy[0], occupancy[1], occupancy[2], occupancy[3], occupancy[4]);
+    $display("cycles %0d, push and pop together %0d, cycles at each fill %p", CYCLES, push_and_pop,
+             occupancy);
     if (errors == 0) begin
       $display("PASS tb_shift_queue");
     end else begin

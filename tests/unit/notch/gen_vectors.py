@@ -11,7 +11,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from grackle_model.arith import BITREV8, pack  # noqa: E402
 from grackle_model.fft import N, fft_pass  # noqa: E402
 from grackle_model.filter import R8  # noqa: E402
-from grackle_model.notch import AVG_MAX, COUNT_MAX, TAPS, NotchChannel  # noqa: E402
+from grackle_model.notch import TAPS, NotchChannel  # noqa: E402
 
 # Script opcodes in bits 31:28. The stand-in engine plays passes and events in script order.
 OP_END = 0
@@ -24,16 +24,18 @@ OP_DELAY = 6
 OP_THRESH = 7
 OP_WAIT_NF = 8
 OP_STALL = 9
+OP_DEADLINE = 10
 
 # Record: flags (bit 0 done, bit 1 floor read back), count, notched, F*T high and low, the
 # window, NI source, NI output, taps, NF source, NF output and mu.
 RECORD_WORDS = 5 + 5 * N + TAPS + 1
 
-# Words of an E pass that follows the NF pass of its channel directly, without stalls, and
-# still meet the update. Only position 0 leaves before the update ends.
-STRADDLE = 1
-
 THRESH = (0x680, 0x040)
+
+# Cycles from the common gap end (the start of the last E pass here) to the second update's
+# resolution. With the second NI pass between the first NI and NF passes it is about 2,160;
+# one pass pair later it is about 2,650.
+SECOND_UPDATE_CYCLES = 2300
 MIN_COUNT = (0x04, 0x00)
 
 
@@ -68,33 +70,14 @@ class Scenario:
         return [(-32768, -32768)] * N
 
     # SCRIPT
-    def estimate(self, channel, block, dropped=0):
-        """E pass whose first `dropped` words meet the channel's update (N for all)."""
+    def estimate(self, channel, block, dropped=False):
+        """E pass; a dropped one meets its channel's update with its first word."""
         emitted = fft_pass(block, "E")
         self.e_words.extend(pack(word) for word in emitted)
-        self.script.append((OP_E << 28) | (dropped << 8) | channel)
-        if dropped == 0:
+        self.script.append((OP_E << 28) | (int(dropped) << 8) | channel)
+        if not dropped:
             self.channels[channel].accumulate(block)
             self.whole[channel] = True
-        elif dropped < N:
-            self.partial_accumulate(channel, emitted, dropped)
-            self.whole[channel] = False
-
-    def partial_accumulate(self, channel, emitted, dropped):
-        # The dropped bins keep what mem_avg held (taps in words 0 to 64), and the floor
-        # passes read mem_avg, so the averages become the memory words.
-        estimator = self.channels[channel].estimator
-        for position, (re, im) in enumerate(emitted):
-            if position < dropped:
-                continue
-            k = BITREV8[position]
-            power = (re * re + im * im) >> 4
-            if estimator.count == 0:
-                estimator.words[k] = power
-            else:
-                estimator.words[k] = min(estimator.words[k] + power, AVG_MAX)
-        estimator.averages = list(estimator.words)
-        estimator.count = min(estimator.count + 1, COUNT_MAX)
 
     def filter_pass(self, channel, close=False):
         self.script.append((OP_F << 28) | (int(close) << 1) | channel)
@@ -123,6 +106,11 @@ class Scenario:
 
     def wait_nf(self, channel):
         self.script.append((OP_WAIT_NF << 28) | channel)
+
+    def deadline(self, channel, cycles):
+        """Wait for the channel's next resolution, at most `cycles` after its gap end."""
+        self.script.append((OP_DEADLINE << 28) | ((cycles // 4) << 16) | (self.resolved[channel] << 8)
+                           | channel)
 
     def stall(self, percent):
         self.script.append((OP_STALL << 28) | (percent << 8))
@@ -191,7 +179,7 @@ def build(seed):
 
     # A block of channel 0 that reaches the estimator during its own update is dropped
     s.wait_active(0)
-    s.estimate(0, s.tone_block(ingress0, 1500.0), dropped=N)
+    s.estimate(0, s.tone_block(ingress0, 1500.0), dropped=True)
 
     # Channel 1 saturates bin 0 with full-scale blocks, and guard 15 wraps below bin 0
     s.wait_resolved(1)
@@ -241,8 +229,8 @@ def build(seed):
     s.wait_resolved(0)
     s.wait_resolved(1)
 
-    # An E pass right after channel 1's NF pass loses its first word to the update, so the
-    # next update cannot use the estimator's sum and reads its floor mean back
+    # An E pass right after channel 1's NF pass has its first word out before the update
+    # ends. It is dropped whole and not counted, so the next gap finds no block and is skipped.
     s.filter_pass(1)
     s.filter_pass(1, close=True)
     for _ in range(2):
@@ -250,18 +238,34 @@ def build(seed):
     s.gap_end(1)
     s.stall(0)
     s.wait_nf(1)
-    s.estimate(1, s.tone_block([(64, 5000.0)], 900.0), dropped=STRADDLE)
+    s.estimate(1, s.tone_block([(64, 5000.0)], 900.0), dropped=True)
     s.delay(600)
     s.stall(25)
     s.filter_pass(1, close=True)
     s.gap_end(1)
     s.wait_resolved(1)
 
-    # A whole block after the read-back update brings the sum back
+    # A whole block after the skip gives an update again
     s.filter_pass(1, close=True)
     s.estimate(1, s.tone_block(ingress1, 1000.0))
     s.gap_end(1)
     s.wait_resolved(1)
+
+    # Both gaps end together right behind their last blocks, without stalls. The second
+    # update's NI pass goes between the first update's NI and NF passes.
+    s.stall(0)
+    s.filter_pass(0)
+    s.filter_pass(1)
+    s.filter_pass(0, close=True)
+    s.filter_pass(1, close=True)
+    for _ in range(4):
+        s.estimate(0, s.tone_block(ingress0, 1200.0))
+        s.estimate(1, s.tone_block(ingress1, 1200.0))
+    s.gap_end(0)
+    s.gap_end(1)
+    s.deadline(0, SECOND_UPDATE_CYCLES)
+    s.deadline(1, SECOND_UPDATE_CYCLES)
+    s.stall(25)
     s.end()
     return s
 

@@ -49,6 +49,7 @@ module tb_notch;
   logic [1:0]       gap_end;
   logic [1:0]       e_pending;
   logic [1:0]       fclose_done;
+  logic [1:0]       eblk_lost = 2'b00;     // no overwrites in these vectors
   logic [1:0]       upd_resolved;
   logic             resp_wr_en;
   logic [8:0]       resp_wr_addr;
@@ -118,7 +119,7 @@ module tb_notch;
   int  slot_kind [4];
   int  slot_ch [4];
   bit  slot_close [4];
-  int  slot_dropped [4];       // leading E words expected to meet the channel's update
+  bit  slot_dropped [4];       // E block expected to meet its channel's update
   int  slot_base [4];
   int  sp = 0;
   int  e_next = 0;
@@ -197,6 +198,7 @@ module tb_notch;
 
   int gap_cycle [2];
   int ni_after_nf = 0;          // NI passes started right behind another update's NF pass
+  int nf_after_ni = 0;          // NF passes started right behind another update's NI pass
   int last_e_cycle [2];
   int last_resp_cycle [2];
 
@@ -209,21 +211,19 @@ module tb_notch;
     pending = (j > 0 && is_real(slot_kind[(j - 1) % 4])) || (j > 1 && is_real(slot_kind[(j - 2) % 4]));
     command = script[sp];
     consumed = 1'b0;
-    slot_dropped[j % 4] = 0;
+    slot_dropped[j % 4] = 1'b0;
     slot_close[j % 4] = 1'b0;
     if (nd_pass_req && previous != KIND_E) begin
       slot_kind[j % 4] = nd_pass_type == PASS_NI ? KIND_NI : KIND_NF;
       if (previous == KIND_NF && nd_pass_type == PASS_NI) begin
         ni_after_nf++;
       end
+      if (previous == KIND_NI && nd_pass_type == PASS_NF && slot_ch[(j - 1) % 4] != int'(nd_pass_ch)) begin
+        nf_after_ni++;
+      end
       slot_ch[j % 4] = int'(nd_pass_ch);
       slot_base[j % 4] = record_index[nd_pass_ch] * RECORD_WORDS;
       check(expected(nd_pass_ch, slot_base[j % 4])[0], "pass requested for a gap that expects a skip");
-      if (nd_pass_type == PASS_NI) begin
-        check(dut.u_notch_designer.limit == {expected(nd_pass_ch, slot_base[j % 4] + 3)[7:0],
-                                             expected(nd_pass_ch, slot_base[j % 4] + 4)},
-              $sformatf("F*T of channel %0d", nd_pass_ch));
-      end
       running = 1'b1;
     end else if (nd_pass_req && pending) begin
       // The pass before an NI or NF pass is never an E pass.
@@ -233,7 +233,7 @@ module tb_notch;
       slot_kind[j % 4] = command[31:28] == 4'd1 ? KIND_E : KIND_F;
       slot_ch[j % 4] = int'(command[0]);
       slot_close[j % 4] = command[1] && command[31:28] == 4'd2;
-      slot_dropped[j % 4] = command[31:28] == 4'd1 ? int'(command[16:8]) : 0;
+      slot_dropped[j % 4] = command[31:28] == 4'd1 && command[8];
       if (command[31:28] == 4'd1) begin
         slot_base[j % 4] = e_next;
         e_next += 256;
@@ -251,28 +251,38 @@ module tb_notch;
   endtask
 
   // The device samples on the rising edge, so the stand-in records there what it saw and
-  // moves its own state on the falling edge. The estimator decides on an E word a cycle
-  // after it left the engine, from its bus register, so the check waits that cycle.
+  // moves its own state on the falling edge. The estimator takes or drops a whole E block by
+  // its channel's update as the first word leaves the engine, and acts on each word a cycle
+  // later, from its bus register, so the word check waits that cycle.
   bit adv_seen = 1'b0;
   bit e_seen = 1'b0;
   int e_seen_ch;
   int e_seen_pos;
   bit e_seen_dropped;
+  int straddled = 0;           // dropped blocks whose update ended during their output
 
   always @(posedge clk) begin
     adv_seen <= eng_adv;
     if (rst_n) begin
       if (e_seen) begin
-        check(dut.est_word == !e_seen_dropped && dut.upd_active[e_seen_ch] == e_seen_dropped,
-              $sformatf("E word %0d of channel %0d %s its channel's update", e_seen_pos, e_seen_ch,
-                        dut.upd_active[e_seen_ch] ? "met" : "missed"));
+        check(dut.est_word == !e_seen_dropped,
+              $sformatf("E word %0d of channel %0d %s", e_seen_pos, e_seen_ch,
+                        e_seen_dropped ? "taken from a dropped block" : "dropped"));
       end
       e_seen <= eng_adv && eng_out_valid && out_kind == KIND_E;
       e_seen_ch <= out_ch;
       e_seen_pos <= out_pos;
-      e_seen_dropped <= out_pos < slot_dropped[out_slot % 4];
+      e_seen_dropped <= slot_dropped[out_slot % 4];
       if (eng_adv && eng_out_valid && out_kind == KIND_E) begin
-        if (out_pos == 255 && slot_dropped[out_slot % 4] < 256) begin
+        if (out_pos == 0) begin
+          check(dut.upd_active[out_ch] == slot_dropped[out_slot % 4],
+                $sformatf("E block of channel %0d %s its channel's update", out_ch,
+                          dut.upd_active[out_ch] ? "met" : "missed"));
+        end
+        if (out_pos == 255 && slot_dropped[out_slot % 4] && !dut.upd_active[out_ch]) begin
+          straddled++;
+        end
+        if (out_pos == 255 && !slot_dropped[out_slot % 4]) begin
           last_e_cycle[out_ch] = cycle;
         end
       end
@@ -280,6 +290,11 @@ module tb_notch;
         if (gap_end[c]) begin
           gap_cycle[c] = cycle;
         end
+      end
+      if (nd_pass_start && in_kind == KIND_NI) begin
+        check(dut.u_notch_designer.limit == {expected(slot_ch[in_slot % 4], slot_base[in_slot % 4] + 3)[7:0],
+                                             expected(slot_ch[in_slot % 4], slot_base[in_slot % 4] + 4)},
+              $sformatf("F*T of channel %0d", slot_ch[in_slot % 4]));
       end
       if (nd_src_take) begin
         int at;
@@ -349,6 +364,16 @@ module tb_notch;
             4'd9: begin
               stall_percent = int'(command[15:8]);
               sp++;
+            end
+            4'd10: begin
+              if (resolved_count[command[0]] >= int'(command[15:8])) begin
+                $display("channel %0d resolved %0d cycles after its gap end", command[0],
+                         cycle - gap_cycle[command[0]]);
+                check(cycle - gap_cycle[command[0]] <= 4 * int'(command[27:16]),
+                      $sformatf("channel %0d resolved %0d cycles after its gap end, limit %0d", command[0],
+                                cycle - gap_cycle[command[0]], 4 * int'(command[27:16])));
+                sp++;
+              end
             end
             default: ;
           endcase
@@ -629,15 +654,18 @@ module tb_notch;
             $sformatf("channel %0d resolved %0d gaps, expected %0d", c, record_index[c], config_words[4 + c]));
     end
     check(window_hits > 5, $sformatf("only %0d window reads met a pending write", window_hits));
-    check(folded_means >= 5 && read_means >= 1,
+    check(folded_means >= 5,
           $sformatf("floor means: %0d from block sums, %0d read back", folded_means, read_means));
+    check(straddled > 0, "no dropped E block outlasted its channel's update");
     check(tap_reads == 65 * (folded_means + read_means),
           $sformatf("%0d tap reads for %0d updates", tap_reads, folded_means + read_means));
     check(overlap_reads > 0, "no floor read ran beside the other channel's passes");
-    check(ni_after_nf > 0, "no NI pass followed another update's NF pass directly");
+    check(nf_after_ni > 0, "no NF pass followed another update's NI pass directly");
     $display("floor means: %0d from block sums, %0d read back; %0d tap reads", folded_means, read_means, tap_reads);
     $display("floor unit beside the other channel's passes for %0d cycles, %0d reads", overlap_cycles, overlap_reads);
-    $display("%0d NI passes right behind an NF pass", ni_after_nf);
+    $display("%0d NI passes right behind an NF pass, %0d NF passes right behind an NI pass",
+             ni_after_nf, nf_after_ni);
+    $display("%0d dropped blocks outlasted their update", straddled);
     check(held_longest <= WINDOW_HOLD_MAX,
           $sformatf("a window read waited %0d cycles for a pending write", held_longest));
     $display("window reads %0d, of which %0d met a pending write, held for at most %0d cycles",
