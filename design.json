@@ -78,17 +78,17 @@
     "seconds": 8,
     "plusargs": [
       "+test=workload",
-      "+test=r2_ports",
+      "+test=r5_divsync,r2_ports",
       "+test=r3_tail",
       "+test=r4_gaps",
-      "+test=r5_divsync",
       "+test=r6_estimation",
-      "+test=reset_core",
+      "+test=axi_meet,reset_core",
       "+test=reset_half",
-      "+test=reset_qtr",
-      "+test=axi_meet",
-      "+test=short_gaps_powerup",
-      "+test=stall"
+      "+test=short_gaps_powerup,reset_qtr",
+      "+test=stall,eq_backlog",
+      "+test=long_windows",
+      "+test=map_ahead,map_train,map_lead,gaps_together,gaps_overflow",
+      "+test=estimation_meets,estimation_stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -440,10 +440,24 @@ The rate is measured in a backlog. A backlog interval runs from the
 acceptance of a symbol, while the samples of a whole further symbol already
 wait at the equalizer input, to the next acceptance. Every backlog interval
 must be at most 3 clk_half cycles, and the longest is the figure
-``eq_symbol_cycles``. The ports do not show the equalizer input, so the
-testbench takes sign-off's value from the symbol port, with ``sym_ready``
-high, as half the longest span of two successive intervals among symbols
-that leave at most two clk_qtr cycles apart.
+``eq_symbol_cycles``. The equalizer input is the 128-word equalizer input
+FIFO together with the clk_half sample FIFO and the pairing stage. The
+ports do not show it, so the testbench makes a backlog in run
+``eq_backlog``. Both channels carry bursts back to back at the full rate,
+and ``sym_ready`` is held low four times for 800 clk_core cycles, which
+fills the symbol output, the sample FIFO and the equalizer input FIFO with
+burst samples. After a release at most eight symbols are past their
+accept, and the 132 held samples make at least 65 whole symbols, so
+symbols 11 to 73 after the release are accepted in a backlog. The
+testbench measures symbols 12 to 60 and takes half the longest span of two
+successive intervals, because a symbol leaves a fixed time after its
+accept, rounded up to a clk_qtr edge.
+
+Overlap-add's tail reads take port 1 of ``mem_tail`` ahead of the FIFO's
+output for up to 64 cycles at the start of an I pass. The FIFO's output
+stage therefore reads up to 16 burst samples ahead, which with the
+four-entry sample FIFO keeps the equalizer fed for 60 core cycles without
+a read.
 
 ``eq_symbol_cycles_busy_mean`` is ``PERF_SCYC`` over ``PERF_SYMS``.
 ``PERF_SCYC`` counts the cycles in which a whole symbol waits or a slot is

@@ -32,6 +32,11 @@ module ola_drain
 );
 
   localparam logic [7:0] FIFO_WORDS = 8'd128;
+  // Overlap-add's tail reads take port 1 of mem_tail for up to 64 cycles at the start of an I
+  // pass, and the equalizer takes a sample every third core cycle in a backlog. The output
+  // stage therefore reads ahead by 16 samples, which with the four-entry clk_half FIFO covers
+  // 60 cycles without a read.
+  localparam int OUT_DEPTH = 16;
 
   // SEGMENTS
   // One segment per block: its channel, the filtered index of its first
@@ -100,7 +105,7 @@ module ola_drain
   logic [2:0]  t1_tag;
   logic        t2_v;
   logic [2:0]  t2_tag;
-  logic [1:0]  out_cnt;
+  logic [4:0]  out_cnt;
 
   // The head channel's window is registered, so that ch and the framer's
   // queue outputs stay out of the compare. It is one cycle behind ch, and
@@ -136,8 +141,8 @@ module ola_drain
   assign barrier = after_close[ch] && window_valid;
   assign this_gap = window_gap && window_start == expect_idx[ch] - GROUP_DELAY[15:0];
 
-  // Reads in flight and the output stage never hold more than two samples.
-  assign credit = ({1'b0, out_cnt} + {2'b00, t1_v} + {2'b00, t2_v}) < 3'd2;
+  // Reads in flight and the output stage never hold more than OUT_DEPTH samples.
+  assign credit = ({1'b0, out_cnt} + {5'd0, t1_v} + {5'd0, t2_v}) < 6'(OUT_DEPTH);
 
   assign rd_req = have && !barrier && burst && credit;
   assign rd_addr = fifo_read[6:0];
@@ -224,28 +229,28 @@ module ola_drain
   end
 
   // OUTPUT STAGE
-  logic [EQIN_W-1:0] out_q [2];
-  logic              out_wp;
-  logic              out_rp;
+  logic [EQIN_W-1:0] out_q [OUT_DEPTH];
+  logic [3:0]        out_wp;
+  logic [3:0]        out_rp;
   logic              out_pop;
 
-  assign eqf_valid = out_cnt != 2'd0;
+  assign eqf_valid = out_cnt != 5'd0;
   assign eqf_data = out_q[out_rp];
   assign out_pop = eqf_valid && eqf_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_wp <= 1'b0;
-      out_rp <= 1'b0;
+      out_wp <= '0;
+      out_rp <= '0;
       out_cnt <= '0;
     end else begin
       if (t2_v) begin
-        out_wp <= !out_wp;
+        out_wp <= out_wp + 4'd1;
       end
       if (out_pop) begin
-        out_rp <= !out_rp;
+        out_rp <= out_rp + 4'd1;
       end
-      out_cnt <= out_cnt + {1'b0, t2_v} - {1'b0, out_pop};
+      out_cnt <= out_cnt + {4'd0, t2_v} - {4'd0, out_pop};
     end
   end
 
@@ -287,7 +292,7 @@ module ola_drain
 
   property output_bounds;
     @(posedge clk) disable iff (!rst_n)
-      out_cnt <= 2'd2 && !(t2_v && out_cnt == 2'd2 && !out_pop);
+      out_cnt <= 5'(OUT_DEPTH) && !(t2_v && out_cnt == 5'(OUT_DEPTH) && !out_pop);
   endproperty
   assert property (output_bounds);
 `endif

@@ -8,10 +8,10 @@ module grackle_tb;
   import grackle_pkg::*;
 
   // VECTOR SIZES
-  localparam int SAMPLE_DEPTH = 16384;
+  localparam int SAMPLE_DEPTH = 65536;
   localparam int MAP_DEPTH = 1024;
-  localparam int SYMBOL_DEPTH = 8192;
-  localparam int SCRIPT_DEPTH = 1024;
+  localparam int SYMBOL_DEPTH = 32768;
+  localparam int SCRIPT_DEPTH = 2048;
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
 
   // SCRIPT OPERATIONS
@@ -39,6 +39,10 @@ module grackle_tb;
   localparam logic [7:0] OP_WATCHDOG = 8'h15;
   localparam logic [7:0] OP_WRITE_PAIR = 8'h17;
   localparam logic [7:0] OP_READ_PAIR = 8'h18;
+  localparam logic [7:0] OP_READ_CHOICE = 8'h19;
+  localparam logic [7:0] OP_UPDATE_BOUND = 8'h1A;
+  localparam logic [7:0] OP_BACKLOG = 8'h1B;
+  localparam logic [7:0] OP_PACE_FIGURE = 8'h1C;
 
   // SYMBOL TAGS
   localparam logic [3:0] TAG_REQUIRED = 4'h0;
@@ -143,7 +147,7 @@ module grackle_tb;
   // VECTORS
   logic [63:0]  smp0_mem [SAMPLE_DEPTH];   // {traffic cycle, sample}
   logic [63:0]  smp1_mem [SAMPLE_DEPTH];
-  logic [127:0] map_mem [MAP_DEPTH];       // {offer cycle, deadline, entry}
+  logic [127:0] map_mem [MAP_DEPTH];       // {offer cycle, taken before, entry}
   logic [39:0]  sym0_mem [SYMBOL_DEPTH];   // {tag, symbol word}
   logic [39:0]  sym1_mem [SYMBOL_DEPTH];
   logic [127:0] script_mem [SCRIPT_DEPTH]; // {op, flags, a, b, c}
@@ -151,6 +155,12 @@ module grackle_tb;
   // BENCH STATE
   real         period_ns = 13.333;
   string       test_name;
+  string       case_names [$];        // cases of this run, in order
+  string       case_name;
+  string       failed_cases;
+  int          case_errors;
+  bit          case_abandoned;        // error limit reached, the rest of the case is skipped
+  int unsigned traffic_total;         // traffic cycles of the cases closed so far
   int unsigned cyc;                 // clk_core rising edges so far
   int unsigned t0;                  // traffic time origin, a multiple of four
   int unsigned tcyc;                // traffic cycle of the last rising edge
@@ -243,15 +253,25 @@ module grackle_tb;
   int          updates_seen;
 
   // Equalizer pace at the symbol port
+  bit          pace_on;             // counting symbols after a release of sym_ready
+  int          pace_first;          // measured symbols after the release, counted from 1
+  int          pace_last;
+  int          pace_count;
+  int          pace_release;        // symbols taken before the release
+  int          pace_windows;        // windows opened and closed in this case
+  int          pace_closed;
   int unsigned port_time [2];       // clk_half count of the last two symbols, newest first
-  int          port_run;            // symbols in the present back-to-back run
   int unsigned pace_worst;          // widest span of two intervals, clk_half cycles
+  int unsigned window_worst;
   int          pace_spans;
+  int          symbols_taken;
 
 `ifdef GRACKLE_TB_EQ_PROBE
   // Equalizer input, RTL only
   localparam int EQ_BAR = `GRACKLE_TB_EQ_BAR;   // clk_half cycles a symbol in a backlog
   int unsigned half_count;
+  int          accepts;
+  bit          interval_backlog [SYMBOL_DEPTH];   // by the number of the accept that opens it
   int unsigned accept_time;
   bit          accept_backlog;      // a whole further symbol was at the input at the last accept
   int unsigned input_worst;
@@ -260,11 +280,8 @@ module grackle_tb;
 
   // REPORTING
   task automatic finish_run();
-    $display("symbols received %0d and %0d, holes %0d and %0d, unchecked %0d and %0d",
-             received[0], received[1], holes[0], holes[1], wild[0], wild[1]);
-    $display("FIGURE cycles %0d", tcyc);
-    if (pace_spans > 0)
-      $display("FIGURE eq_symbol_cycles %0.1f", real'(pace_worst) / 2.0);
+    close_case();
+    $display("FIGURE cycles %0d", traffic_total);
 `ifdef GRACKLE_TB_EQ_PROBE
     $display("equalizer input: %0d backlog intervals, the longest %0d clk_half cycles", input_intervals,
              input_worst);
@@ -274,7 +291,7 @@ module grackle_tb;
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+      $display("BENCH FAIL: %0d errors in %s", errors, failed_cases);
     $finish;
     // $finish ends the simulation at the end of this time step; the calling process waits here,
     // so that the script interpreter reads nothing past its end.
@@ -282,11 +299,27 @@ module grackle_tb;
       @(negedge clk_core);
   endtask
 
+  // Once a case reaches the error limit, a later case of the run still runs
   task automatic fail(input string what);
     errors = errors + 1;
-    $display("ERROR at traffic cycle %0d: %s", tcyc, what);
-    if (errors >= max_errors)
-      finish_run();
+    case_errors = case_errors + 1;
+    if (case_abandoned)
+      return;
+    $display("ERROR in %s at traffic cycle %0d: %s", case_name, tcyc, what);
+    if (case_errors >= max_errors) begin
+      if (case_names.size() == 0)
+        finish_run();
+      $display("%s stopped after %0d errors", case_name, case_errors);
+      case_abandoned = 1'b1;
+    end
+  endtask
+
+  task automatic close_case();
+    $display("%s: symbols received %0d and %0d, holes %0d and %0d, unchecked %0d and %0d", case_name,
+             received[0], received[1], holes[0], holes[1], wild[0], wild[1]);
+    if (case_errors > 0)
+      failed_cases = failed_cases.len() == 0 ? case_name : {failed_cases, ", ", case_name};
+    traffic_total = traffic_total + tcyc;
   endtask
 
   // SYMBOL CHECK
@@ -307,6 +340,8 @@ module grackle_tb;
     logic [39:0] after;
     bit found;
 
+    if (case_abandoned)
+      return;
     chan = int'(word[32]);
     index = sym_ptr[chan];
     entry = expected_symbol(chan, index);
@@ -363,28 +398,41 @@ module grackle_tb;
   endtask
 
   // EQUALIZER PACE AT THE PORT
-  // With sym_ready high the output path is faster than the equalizer, and a symbol leaves a fixed
-  // time after it was accepted, rounded up to a clk_qtr edge. Symbols that leave at most two
-  // clk_qtr cycles apart are taken as a backlog, and two successive intervals are measured
-  // together because the rounding hides which of them was long. The port cannot show whether the
-  // equalizer's input was empty, so this figure is not asserted (see the input probe below).
+  // Only the case's window of symbols after a release of sym_ready is measured, all accepted
+  // from a full equalizer input. A symbol leaves a fixed time after its accept, rounded up to a
+  // clk_qtr edge, so two successive intervals are measured together.
   task automatic measure_pace();
     int unsigned now;
     int unsigned span;
 
     now = cyc / 2;
-    if (port_run > 0 && now - port_time[0] <= 4)
-      port_run = port_run + 1;
-    else
-      port_run = 1;
-    if (port_run >= 3) begin
+    pace_count = pace_count + 1;
+
+    // A held equalizer fills the output stage and the symbol FIFO
+    if (pace_count >= 2 && pace_count <= 6 && now - port_time[0] != 2)
+      fail($sformatf("symbol %0d after the release came %0d clk_half cycles after the one before",
+                     pace_count, now - port_time[0]));
+
+    if (pace_count >= pace_first) begin
       span = now - port_time[1];
       pace_spans = pace_spans + 1;
       if (span > pace_worst)
         pace_worst = span;
+      if (span > window_worst)
+        window_worst = span;
     end
     port_time[1] = port_time[0];
     port_time[0] = now;
+
+    if (pace_count == pace_last) begin
+      pace_on = 1'b0;
+      pace_closed = pace_closed + 1;
+      $display("release %0d: symbols %0d to %0d after it, the widest span %0d clk_half cycles", pace_closed,
+               pace_first, pace_last, window_worst);
+`ifdef GRACKLE_TB_EQ_PROBE
+      check_window();
+`endif
+    end
   endtask
 
 `ifdef GRACKLE_TB_EQ_PROBE
@@ -412,6 +460,9 @@ module grackle_tb;
     if (!dut.u_dfe.accept)
       return;
 
+    accepts = accepts + 1;
+    if (accepts > 1 && accepts <= SYMBOL_DEPTH)
+      interval_backlog[accepts - 2] = accept_backlog;
     if (accept_backlog) begin
       interval = half_count - accept_time;
       input_intervals = input_intervals + 1;
@@ -438,6 +489,23 @@ module grackle_tb;
     end
     accept_backlog = samples[0] >= 2 || samples[1] >= 2 || dut.u_dfe.pair_valid[!dut.u_dfe.accept_ch];
     accept_time = half_count;
+  endtask
+
+  // Symbols leave in the order of their accepts, so the port's window maps onto accepts
+  task automatic check_window();
+    int first;
+    int last;
+    int outside;
+
+    first = pace_release + pace_first - 2;
+    last = pace_release + pace_last - 1;
+    outside = 0;
+    for (int m = first; m <= last; m++) begin
+      if (!interval_backlog[m - 1])
+        outside = outside + 1;
+    end
+    $display("equalizer input: window of accepts %0d to %0d, %0d of %0d intervals not in a backlog", first,
+             last + 1, outside, last - first + 1);
   endtask
 `endif
 
@@ -502,7 +570,6 @@ module grackle_tb;
     sym_fire = sym_valid && sym_ready;
 
     if (!edge_check_on) begin
-      port_run = 0;
       if (sym_fire)
         fail("symbol taken during a chip reset");
       return;
@@ -523,14 +590,12 @@ module grackle_tb;
 
     if (map_ready)
       map_ready_seen = 1'b1;
-    if (sym_fire)
+    if (sym_fire) begin
+      symbols_taken = symbols_taken + 1;
       take_symbol(sym_data);
-
-    // A held port or a reset breaks the run
-    if (!sym_ready || !rst_core_n || !rst_half_n || !rst_qtr_n)
-      port_run = 0;
-    else if (sym_fire)
-      measure_pace();
+      if (pace_on)
+        measure_pace();
+    end
   endtask
 
   // DRIVE AFTER A CLK_HALF EDGE
@@ -640,7 +705,7 @@ module grackle_tb;
     if (map_fire) begin
       entry = map_mem[map_ptr];
       if (tcyc >= entry[95:64])
-        fail($sformatf("map entry %0d taken at %0d, after its first sample at %0d", map_ptr, tcyc, entry[95:64]));
+        fail($sformatf("map entry %0d taken at %0d, not before %0d", map_ptr, tcyc, entry[95:64]));
       map_ptr = map_ptr + 1;
       map_valid = 1'b0;
     end
@@ -764,9 +829,11 @@ module grackle_tb;
       drive_qtr();
     drive_core();
 
-    if (traffic_on && tcyc > watchdog_limit) begin
+    if (traffic_on && tcyc > watchdog_limit && !case_abandoned) begin
       fail($sformatf("watchdog: still running at traffic cycle %0d", tcyc));
-      finish_run();
+      if (case_names.size() == 0)
+        finish_run();
+      case_abandoned = 1'b1;
     end
     if (cyc > 3_000_000) begin
       fail("watchdog: no progress");
@@ -781,7 +848,7 @@ module grackle_tb;
   endtask
 
   task automatic wait_until(input int unsigned time_point);
-    while (tcyc < time_point)
+    while (tcyc < time_point && !case_abandoned)
       tick();
   endtask
 
@@ -995,7 +1062,7 @@ module grackle_tb;
       OP_POLL: begin
         start = tcyc;
         data = ~b;
-        while (((data ^ b) & c) != 0) begin
+        while (((data ^ b) & c) != 0 && !case_abandoned) begin
           axi_read(a[11:0], data, response);
           if (tcyc - start > flags) begin
             fail($sformatf("0x%03h did not reach %08h under mask %08h, last %08h", a[11:0], b, c, data));
@@ -1034,15 +1101,13 @@ module grackle_tb;
           $display("FIGURE fft_block_cycles %0.2f", real'(engine_cycles) / real'(blocks));
           $display("FIGURE eq_symbol_cycles_busy_mean %0.3f", real'(symbol_cycles) / real'(symbols));
         end
-        if (pace_spans == 0)
-          fail("no symbols left the port back to back, so the equalizer pace was not measured");
       end
 
       // Wait for an update and keep the longer of its two UPD_CYCLES fields
       OP_UPDATE_WAIT: begin
         start = tcyc;
         data = 32'd0;
-        while (data[15:0] < b[15:0]) begin
+        while (data[15:0] < b[15:0] && !case_abandoned) begin
           axi_read(12'h114 + 12'(flags[0]) * 12'h040, data, response);
           if (tcyc - start > a) begin
             fail($sformatf("channel %0d update %0d did not come", flags[0], b));
@@ -1067,11 +1132,14 @@ module grackle_tb;
       end
 
       OP_WAIT_SYMBOLS: begin
-        while (!(channel_done(0) && channel_done(1))) begin
+        while (!(channel_done(0) && channel_done(1)) && !case_abandoned) begin
           tick();
           if (tcyc > a) begin
-            fail($sformatf("symbols missing: channel 0 at %0d of %0d, channel 1 at %0d of %0d",
-                           sym_ptr[0], last_required[0] + 1, sym_ptr[1], last_required[1] + 1));
+            for (int chan = 0; chan < 2; chan++) begin
+              if (!channel_done(chan))
+                fail($sformatf("channel %0d symbols missing: at %0d of %0d", chan, sym_ptr[chan],
+                               last_required[chan] + 1));
+            end
             break;
           end
         end
@@ -1152,6 +1220,55 @@ module grackle_tb;
 
       OP_WATCHDOG: watchdog_limit = a;
 
+      // The later of the channels' last updates, by UPD_CYCLES, within a window
+      OP_UPDATE_BOUND: begin
+        int unsigned longest;
+        int unsigned cycles;
+        longest = 0;
+        for (int chan = 0; chan < 2; chan++) begin
+          if (flags[chan]) begin
+            axi_read(12'h118 + 12'(chan) * 12'h040, data, response);
+            $display("channel %0d: UPD_CYCLES %0d after its last block, %0d after its gap end", chan,
+                     data[15:0], data[31:16]);
+            cycles = flags[8] ? data[31:16] : data[15:0];
+            if (cycles > longest)
+              longest = cycles;
+          end
+        end
+        if (longest < b || longest > c)
+          fail($sformatf("the later update took %0d cycles, expected %0d to %0d", longest, b, c));
+      end
+
+      // Release sym_ready and measure symbols a to b after it
+      OP_BACKLOG: begin
+        if (pace_on)
+          fail("a window opened before the last one closed");
+        sym_mode = 0;
+        pace_on = 1'b1;
+        pace_first = int'(a);
+        pace_last = int'(b);
+        pace_count = 0;
+        window_worst = 0;
+        pace_release = symbols_taken;
+        pace_windows = pace_windows + 1;
+`ifdef GRACKLE_TB_EQ_PROBE
+        $display("equalizer input at the release: %0d words in the input FIFO, %0d in the sample FIFO, pairs %b, held %b, %0d symbols reserved",
+                 8'(dut.u_weight_ola.u_drain.fifo_written - dut.u_weight_ola.u_drain.fifo_read),
+                 3'(dut.u_sample_fifo.wptr - dut.u_sample_fifo.rptr), dut.u_dfe.pair_valid,
+                 dut.u_dfe.hold_valid, dut.u_dfe.reserved);
+`endif
+      end
+
+      OP_PACE_FIGURE: begin
+        if (pace_first < 3 || pace_last < pace_first || pace_closed < pace_windows)
+          fail($sformatf("%0d of %0d windows closed, the last with %0d symbols of %0d to %0d", pace_closed,
+                         pace_windows, pace_count, pace_first, pace_last));
+        else if (pace_spans == 0)
+          fail("no span was measured");
+        else
+          $display("FIGURE eq_symbol_cycles %0.1f", real'(pace_worst) / 2.0);
+      end
+
       OP_WRITE_PAIR: write_pair(a[11:0], a[27:16], b, c, int'(flags[7:0]));
 
       OP_READ_PAIR: read_pair(a[11:0], a[27:16], b, c, int'(flags[7:0]));
@@ -1175,7 +1292,7 @@ module grackle_tb;
       assert_at = a;
       release_at = b;
     end
-    while (tcyc + 1 < assert_at)
+    while (tcyc + 1 < assert_at && !case_abandoned)
       tick();
 
     if (flags[2:0] == 3'b111)
@@ -1193,7 +1310,7 @@ module grackle_tb;
       pc = pc + 1;
     end
 
-    while (tcyc + 1 < release_at)
+    while (tcyc + 1 < release_at && !case_abandoned)
       tick();
     core_pin_next = 1'b1;
     half_pin_next = 1'b1;
@@ -1259,28 +1376,13 @@ module grackle_tb;
       fail($sformatf("0x%03h never showed its final sum", address[11:0]));
   endtask
 
-  // START
-  initial begin
-    period_ns = 13.333;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-
-    cyc = 0;
-    t0 = 0;
-    tcyc = 0;
-    traffic_on = 1'b0;
-    edge_check_on = 1'b0;
-    watchdog_limit = 200000;
-    errors = 0;
-    if (!$value$plusargs("max_errors=%d", max_errors))
-      max_errors = 8;
-    core_pin_next = 1'b0;
-    half_pin_next = 1'b0;
-    qtr_pin_next = 1'b0;
-    core_pin_history = '0;
-    half_pin_history = '0;
-    qtr_pin_history = '0;
+  // CASES
+  // Bench state at the start of a case
+  task automatic clear_bench();
+    map_valid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
     sync_mode = 0;
     sync_count = 0;
     sync_late = 1'b0;
@@ -1300,8 +1402,6 @@ module grackle_tb;
     sym_fire = 1'b0;
     sym_wait = 1'b0;
     sym_held = '0;
-    for (int k = 0; k < 4; k++)
-      pt_driven[k] = '0;
     half_seen = '0;
     qtr_seen = '0;
     axi_mode = 0;
@@ -1345,9 +1445,132 @@ module grackle_tb;
     irq_high_at_ar = 0;
     update_cycles_max = 0;
     updates_seen = 0;
+    pace_on = 1'b0;
+    pace_count = 0;
+    pace_windows = 0;
+    pace_closed = 0;
+    symbols_taken = 0;
+`ifdef GRACKLE_TB_EQ_PROBE
+    accepts = 0;
+    for (int k = 0; k < SYMBOL_DEPTH; k++)
+      interval_backlog[k] = 1'b0;
+`endif
+    case_errors = 0;
+    case_abandoned = 1'b0;
+  endtask
+
+  task automatic load_case();
+    $readmemh({"tests/cases/", case_name, "/smp0.hex"}, smp0_mem);
+    $readmemh({"tests/cases/", case_name, "/smp1.hex"}, smp1_mem);
+    $readmemh({"tests/cases/", case_name, "/map.hex"}, map_mem);
+    $readmemh({"tests/cases/", case_name, "/sym0.hex"}, sym0_mem);
+    $readmemh({"tests/cases/", case_name, "/sym1.hex"}, sym1_mem);
+    $readmemh({"tests/cases/", case_name, "/script.hex"}, script_mem);
+    last_required[0] = -1;
+    last_required[1] = -1;
+    for (int k = 0; k < SYMBOL_DEPTH; k++) begin
+      if (sym0_mem[k][39:36] == TAG_END)
+        break;
+      if (sym0_mem[k][39:36] == TAG_REQUIRED)
+        last_required[0] = k;
+    end
+    for (int k = 0; k < SYMBOL_DEPTH; k++) begin
+      if (sym1_mem[k][39:36] == TAG_END)
+        break;
+      if (sym1_mem[k][39:36] == TAG_REQUIRED)
+        last_required[1] = k;
+    end
+    $display("test %s: %0d and %0d symbols required, clk_core period %0.3f ns", case_name,
+             last_required[0] + 1, last_required[1] + 1, period_ns);
+  endtask
+
+  // Reads that must all agree with one of several outcomes. The script gives each address and
+  // mask, then the values of every outcome in the same order.
+  task automatic read_choice(input logic [23:0] count, input logic [31:0] outcomes, inout int pc);
+    logic [11:0] address [$];
+    logic [31:0] mask [$];
+    logic [31:0] seen [$];
+    logic [31:0] data;
+    logic [1:0] response;
+    int matched;
+    bit agree;
+
+    for (int k = 0; k < int'(count); k++) begin
+      address.push_back(script_mem[pc][75:64]);
+      mask.push_back(script_mem[pc][31:0]);
+      pc = pc + 1;
+    end
+    for (int k = 0; k < int'(count); k++) begin
+      axi_read(address[k], data, response);
+      seen.push_back(data);
+      if (response != 2'd0)
+        fail($sformatf("read of 0x%03h answered %0d", address[k], response));
+    end
+
+    matched = -1;
+    for (int n = 0; n < int'(outcomes) && matched < 0; n++) begin
+      agree = 1'b1;
+      for (int k = 0; k < int'(count); k++) begin
+        if (((script_mem[pc + n * int'(count) + k][63:32] ^ seen[k]) & mask[k]) != 0)
+          agree = 1'b0;
+      end
+      if (agree)
+        matched = n;
+    end
+    if (matched < 0) begin
+      for (int k = 0; k < int'(count); k++)
+        $display("0x%03h reads %08h, first outcome %08h", address[k], seen[k],
+                 script_mem[pc + k][63:32] & mask[k]);
+      fail($sformatf("%0d reads from 0x%03h on agree with none of %0d outcomes", count, address[0],
+                     outcomes));
+    end else begin
+      $display("%0d reads from 0x%03h on agree with outcome %0d of %0d", count, address[0], matched,
+               outcomes);
+    end
+    pc = pc + int'(outcomes) * int'(count);
+  endtask
+
+  // START
+  // A run holds one case or several separated by commas, each after a chip reset.
+  initial begin
+    string name;
+
+    period_ns = 13.333;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    name = "";
+    for (int k = 0; k < test_name.len(); k++) begin
+      if (test_name[k] == ",") begin
+        case_names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, test_name.substr(k, k)};
+      end
+    end
+    case_names.push_back(name);
+
+    cyc = 0;
+    t0 = 0;
+    tcyc = 0;
+    traffic_on = 1'b0;
+    edge_check_on = 1'b0;
+    watchdog_limit = 200000;
+    errors = 0;
+    failed_cases = "";
+    traffic_total = 0;
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 8;
+    core_pin_next = 1'b0;
+    half_pin_next = 1'b0;
+    qtr_pin_next = 1'b0;
+    core_pin_history = '0;
+    half_pin_history = '0;
+    qtr_pin_history = '0;
+    for (int k = 0; k < 4; k++)
+      pt_driven[k] = '0;
     port_time[0] = 0;
     port_time[1] = 0;
-    port_run = 0;
     pace_worst = 0;
     pace_spans = 0;
 `ifdef GRACKLE_TB_EQ_PROBE
@@ -1357,6 +1580,8 @@ module grackle_tb;
     input_worst = 0;
     input_intervals = 0;
 `endif
+    case_name = case_names[0];
+    clear_bench();
 
     div_sync = 1'b0;
     rst_core_n = 1'b0;
@@ -1384,26 +1609,6 @@ module grackle_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    $readmemh({"tests/cases/", test_name, "/smp0.hex"}, smp0_mem);
-    $readmemh({"tests/cases/", test_name, "/smp1.hex"}, smp1_mem);
-    $readmemh({"tests/cases/", test_name, "/map.hex"}, map_mem);
-    $readmemh({"tests/cases/", test_name, "/sym0.hex"}, sym0_mem);
-    $readmemh({"tests/cases/", test_name, "/sym1.hex"}, sym1_mem);
-    $readmemh({"tests/cases/", test_name, "/script.hex"}, script_mem);
-    for (int k = 0; k < SYMBOL_DEPTH; k++) begin
-      if (sym0_mem[k][39:36] == TAG_END)
-        break;
-      if (sym0_mem[k][39:36] == TAG_REQUIRED)
-        last_required[0] = k;
-    end
-    for (int k = 0; k < SYMBOL_DEPTH; k++) begin
-      if (sym1_mem[k][39:36] == TAG_END)
-        break;
-      if (sym1_mem[k][39:36] == TAG_REQUIRED)
-        last_required[1] = k;
-    end
-    $display("test %s: %0d and %0d symbols required, clk_core period %0.3f ns", test_name,
-             last_required[0] + 1, last_required[1] + 1, period_ns);
     clk_core = 1'b0;
     fork
       forever begin
@@ -1413,43 +1618,60 @@ module grackle_tb;
     join_none
   end
 
-  // CHIP RESET, LOCK, THEN THE SCRIPT
+  // CHIP RESET, LOCK, THEN THE SCRIPT OF EACH CASE
   initial begin : run
     int pc;
     logic [127:0] op;
+    string next_case;
 
     #1;
-    repeat (16)
+    while (case_names.size() > 0) begin
+      next_case = case_names.pop_front();
+      traffic_on = 1'b0;
+      edge_check_on = 1'b0;
+      core_pin_next = 1'b0;
+      half_pin_next = 1'b0;
+      qtr_pin_next = 1'b0;
+      repeat (16)
+        tick();
+      case_name = next_case;
+      clear_bench();
+      load_case();
+      core_pin_next = 1'b1;
+      half_pin_next = 1'b1;
+      qtr_pin_next = 1'b1;
       tick();
-    core_pin_next = 1'b1;
-    half_pin_next = 1'b1;
-    qtr_pin_next = 1'b1;
-    tick();
-    wait_lock();
-    repeat (8)
-      tick();
-    t0 = cyc - (cyc % 4);
-    tcyc = cyc - t0;
-    traffic_on = 1'b1;
-    edge_check_on = 1'b1;
+      wait_lock();
+      repeat (8)
+        tick();
+      t0 = cyc - (cyc % 4);
+      tcyc = cyc - t0;
+      traffic_on = 1'b1;
+      edge_check_on = 1'b1;
 
-    pc = 0;
-    forever begin
-      op = script_mem[pc];
-      pc = pc + 1;
-      case (op[127:120])
-        OP_END: begin
-          repeat (600)
-            tick();
-          if (!(channel_done(0) && channel_done(1)))
-            fail("symbols missing at the end");
-          finish_run();
-        end
-        OP_RESET: reset_pins(op[119:96], op[95:64], op[63:32], pc);
-        OP_READ_SEQUENCE: read_sequence(op[119:96], op[95:64], op[63:32], op[31:0], pc);
-        default: execute(op);
-      endcase
+      pc = 0;
+      op = script_mem[0];
+      while (op[127:120] != OP_END && !case_abandoned) begin
+        op = script_mem[pc];
+        pc = pc + 1;
+        case (op[127:120])
+          OP_END: ;
+          OP_RESET: reset_pins(op[119:96], op[95:64], op[63:32], pc);
+          OP_READ_SEQUENCE: read_sequence(op[119:96], op[95:64], op[63:32], op[31:0], pc);
+          OP_READ_CHOICE: read_choice(op[119:96], op[95:64], pc);
+          default: execute(op);
+        endcase
+      end
+      if (!case_abandoned) begin
+        repeat (600)
+          tick();
+        if (!(channel_done(0) && channel_done(1)))
+          fail("symbols missing at the end");
+      end
+      if (case_names.size() > 0)
+        close_case();
     end
+    finish_run();
   end
 
 endmodule
