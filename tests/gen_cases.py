@@ -1245,7 +1245,7 @@ def map_train():
 
 def gaps_together():
     # Both gaps end on the same index in the same cycle. The later update must end within one
-    # pass (256 cycles) of the 2,560 cycles after the gap end that the specification plans.
+    # pass (256 cycles) of the 2,420 cycles after the gap end that the specification gives.
     case = Case("gaps_together", 15)
     case.set_channel(0, constellation=1, min_count=2)
     case.set_channel(1, constellation=1, min_count=2)
@@ -1262,7 +1262,7 @@ def gaps_together():
     case.run_model()
     case.op(OP_UPDATE_WAIT, 0, 20000, 1)
     case.op(OP_UPDATE_WAIT, 1, 20000, 1)
-    case.op(OP_UPDATE_BOUND, 0x103, 0, 2560 - 256, 2560 + 256)
+    case.op(OP_UPDATE_BOUND, 0x103, 0, 2420 - 256, 2420 + 256)
     case.wait_symbols()
     case.final_checks()
     case.op(OP_END)
