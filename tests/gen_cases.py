@@ -704,6 +704,15 @@ def r5_divsync():
     case.op(OP_MAP_READY_WAIT, 0, 64)
     case.read(STATUS, 0x3, mask=0xF)
     case.read(channel_register(0, EST_STATUS), 0)
+
+    # Core and clk_qtr resets together, clk_half and the lock untouched
+    case.write(channel_register(1, THRESH), 0x3A5)
+    case.reset(0x5, 0, 24, during=1)
+    case.read(channel_register(1, THRESH), 0x3A5)
+    case.op(OP_MAP_READY_WAIT, 0, 64)
+    case.read(STATUS, 0x3, mask=0x3)
+    case.read(channel_register(1, THRESH), 0x3A5)
+
     case.reset(0x7, 0, 16)
     case.read(STATUS, 0x1)
     case.read(IRQ_STATUS, 0)
