@@ -138,6 +138,32 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 972 "clock nets at double width and spacing: $kept; beside a macro, default rule: $single"
 
+# The multiplexers, root buffers and top-branch delay buffers stand in a cluster of about
+# 80 x 30 um at the clock entry. Double-rule nets with pins in it gave the same 200-track
+# overflow per gcell there, in four gcells, and the router then took one 25-iteration round
+# per net to drop their rule (run grt_s1, 47 delay buffers). Clock nets with a pin within
+# 100 um of the clk_core pin keep the default rule, the root buffers' wires included.
+set entry_box [[[ord::get_db_block] findBTerm clk_core] getBBox]
+set entry_x [expr {([$entry_box xMin] + [$entry_box xMax]) / 2}]
+set entry_y [expr {([$entry_box yMin] + [$entry_box yMax]) / 2}]
+set reach [expr {round(100.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set at_entry 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {abs([$box xMin] - $entry_x) < $reach && abs([$box yMin] - $entry_y) < $reach} {
+      $net setNonDefaultRule NULL
+      incr at_entry
+      incr kept -1
+      break
+    }
+  }
+}
+utl::info FLW 974 "clock nets at the clock entry set to the default rule: $at_entry"
+
 # LEAF NETS
 # The nets that reach the registers' and macros' clock pins are short (a leaf spans 60 um at
 # most), so the double rule buys them little resistance, and it costs pin access: in run
