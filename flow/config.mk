@@ -123,8 +123,10 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 25 -congestion_report_ite
 # signoff_p_route); the round is repeated while the check finds any, up to three times.
 export SKIP_ANTENNA_REPAIR           = 1
 export POST_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route_antennas.tcl
-export SKIP_ANTENNA_REPAIR_POST_DRT  = 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
+# The rounds after the detailed route run in POST_DETAIL_ROUTE_TCL, with the repair guarded
+# against diodes that find no site (flow/antennas.tcl).
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+export POST_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/route_post.tcl
 # The detailed route is bounded, so that a database is always written. Unbounded, the
 # equalizer's dense rows of variant k took two hours to reach 330 violations and lost only a
 # fifth of them a pass (run route_k). Variant p's route fell from 88,310 violations to 50 in

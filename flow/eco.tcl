@@ -18,6 +18,7 @@
 # new, resized and moved cells lose their wires.
 set_thread_count $::env(THREADS)
 set step $::env(STEP)
+source [file join [file dirname [info script]] antennas.tcl]
 if {$step eq "shift"} {
   set corners [list $::env(CORNER)]
 } elseif {$step eq "balance"} {
@@ -635,7 +636,7 @@ if {$step eq "func"} {
     # incremental route sees the overflow that the ECO's global route allowed above, and
     # without -allow_congestion it marks the guides congested, which the detailed router then
     # refuses (DRT-0352 in the first antenna round of run eco6).
-    repair_antennas -ratio_margin 30 -allow_congestion
+    grackle_repair_antennas 3 -ratio_margin 30 -allow_congestion
     global_connect
     grackle_detailed_route [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt {*}$route_args]
   }

@@ -34,53 +34,8 @@ global_route -end_incremental -congestion_report_file \
   [file join $::env(REPORTS_DIR) congestion_post_repair_design.rpt]
 global_connect
 
-# The repair legalizes its diodes as it goes. In variant s it stopped when three diodes found
-# no site (DPL-0036, run grt_s2). Diodes left overlapping another cell are then taken out
-# again, their nets named, and the rest legalized; the antenna rounds after the detailed
-# route and the ECO take up those nets.
-if {[catch {repair_antennas -iterations 5 -ratio_margin 30 {*}$antenna_args} message]} {
-  utl::warn FLW 975 "antenna repair stopped: $message"
-  set block [ord::get_db_block]
-  set occupied {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match ANTENNA_* [$inst getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set clash 0
-    if {[dict exists $occupied [$box yMin]]} {
-      foreach entry [dict get $occupied [$box yMin]] {
-        lassign $entry x1 x2 other
-        if {$other ne $inst && $x1 < [$box xMax] && $x2 > [$box xMin]} {
-          set clash 1
-          break
-        }
-      }
-    }
-    if {!$clash && [$inst isPlaced]} {
-      continue
-    }
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal]} {
-        lappend nets [[$iterm getNet] getName]
-      }
-    }
-    utl::info FLW 976 "diode [$inst getName] at ([expr {[$box xMin] / 1000.0}], [expr {[$box yMin] / 1000.0}]) um on $nets removed"
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-  utl::info FLW 977 "diodes removed after the antenna repair: $removed"
-  detailed_placement
-}
+source [file join [file dirname [info script]] antennas.tcl]
+grackle_repair_antennas 5 -iterations 5 -ratio_margin 30 {*}$antenna_args
 check_placement -verbose
 
 # The diodes come without supply connections (33,252 pins on no net in run signoff_place_k).
