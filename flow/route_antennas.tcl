@@ -35,7 +35,7 @@ global_route -end_incremental -congestion_report_file \
 global_connect
 
 source [file join [file dirname [info script]] antennas.tcl]
-grackle_repair_antennas 5 -iterations 5 -ratio_margin 30 {*}$antenna_args
+grackle_repair_antennas 12 -iterations 5 -ratio_margin 30 {*}$antenna_args
 check_placement -verbose
 
 # The diodes come without supply connections (33,252 pins on no net in run signoff_place_k).
