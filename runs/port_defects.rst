@@ -90,11 +90,13 @@ figure                           previous RTL     now
 ``eq_symbol_cycles_busy_mean``   3.020            3.016
 ``notch_update_cycles``          2,244            2,214
 lines / branches covered         99.37 / 98.87%   99.48 / 99.01%
-mutants (all / control)          29/30, 18/20     28/30, 18/20
+mutants (all / control)          29/30, 18/20     29/30, 18/20
 ===============================  ===============  =========
 
-The mutant figures are from the run before the test that catches survivor
-23 (a pair of reset pins read as a chip reset) was added. Two survivors
+The figures of the present RTL come from the CI rehearsal on ``9192e68``
+(``signoff run --only lock,design,bench,coverage,mutants``). Before the
+test that catches a pair of reset pins read as a chip reset (survivor 23)
+was added, the mutants read 28 of 30. Two survivors
 are equivalent at the ports, by reasoning that no tool has proved. The
 lock synchronizer's second stage without reset (26) clears one core edge
 later, while every port is still held in reset. ``since_gap`` without
