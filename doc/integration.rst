@@ -8,7 +8,7 @@ with eight SRAM macros inside. It runs on one clock entry, ``clk_core`` at
 balances its clock against the neighbours and times it.
 
 The views described here come from the routed layout of flow variant
-``r_eco_eco_eco_eco``: variant ``r`` (current RTL, flow of ``1d075d7``,
+``r_eco_eco_eco_eco``: variant ``r`` (RTL of ``762aed6``, flow of ``1d075d7``,
 detailed route to 0 violations) after four rounds of the ECO stage on the
 routed database, each on the parasitics extracted from the round before
 (runs ``eco_r4``, ``eco_r6``, ``eco_r8`` and ``eco_r9``). The views were
@@ -20,6 +20,13 @@ requirements' insertion delay at ss, skew within ``clk_core`` at ss by
 0.009 ns, and the utilization target (see "Open items"). The views are
 written again by ``make handoff`` from whatever layout the flow produced
 last, so the figures below change with the next routed variant.
+
+The RTL has changed since that layout (commit ``2772a6c``: burst map
+queueing, burst windows, estimation blocks, the order of the notch passes
+and the equalizer's read-ahead). The ports, their positions, the clocks,
+the modes and the power grid are the same, but the figures in these notes
+are of the previous layout until the layout of the present RTL, variant
+``s``, has been signed off and its views written.
 
 Hand-off views
 --------------
