@@ -13,128 +13,108 @@ block, `grackle_ier`, in sky130hd at 75 MHz, with eight SRAM macros.
 
 ## Targets and results
 
-The figures come from variant `r_eco_eco_eco_eco` and the full sign-off run
-`signoff_r_eco4_rec` on it (`make signoff-run FLOW_VARIANT=r_eco_eco_eco_eco RECORD=--record
-SIGNOFF_OUT=build/signoff_r_eco4_rec`, sign-off configuration and pending list of commit
-`7afbb42`, main figures in `runs/signoff.csv`), which reads **SIGNOFF PASS**: 29 checks pass,
-none fails, and frozen, rebuilt, levels, faults and record do not apply. The own clock and
-crossing reports (`make timing-reports`, run `timing_r_eco4`), the scan shift (`scan_r_eco4`)
-and the hand-off views (`make handoff`, run `handoff_r_eco4`) were run on the same database
-with the parasitics of `signoff_r_eco4_par`, an extraction of it by the same sign-off command.
-
-The variant is variant `r` (RTL of commit `762aed6`, RTL freeze at `9817781`, flow of commit
-`1d075d7`, rebuilt from synthesis in run `rebuild_r`) after four rounds of the ECO stage on the
-routed database, each on the extraction of the round before: `eco_r4` (ECO code of `36f3b07`),
-`eco_r6` (`131c0d7`), `eco_r8` (`d35ddc2`) and `eco_r9` (`fce400f`); their records are in
-`runs/eco_r.rst`. `make signoff` runs the same four rounds with the ECO code of HEAD, so a
-clean rebuild does not give this layout bit for bit; that rebuild has not been run.
-
-Sign-off passes, but the own clock report misses three of the requirements' targets:
-insertion delay at ss, skew within clk_core at ss (by 0.009 ns) and the utilization. They
-stand as the project's own rows in `signoff/pending`, and no release is declared (see Status).
-Runs are listed in `runs/runs.csv`, with records in `runs/`, each with the commit it was built
-from. Earlier figures: variant `r` without the ECO in `runs/signoff_r_route.rst`, `p` in
-`runs/signoff_p_route.rst`, `n`, `m` and `k` in their records, and `i` (the frozen RTL) in
-`runs/signoff_full.rst`.
+The RTL changed at commit `2772a6c` (burst map queueing and lateness, burst windows of any
+length and distance, estimation blocks overwritten or met by an update, the order of the
+notch passes, the divided-clock model and the equalizer's read-ahead; run record
+`runs/port_defects.rst`), and the SRAM address and mask pins are now held to 0.5 ns. The RTL,
+bench, coverage and mutant figures below come from the sign-off command's checks on the RTL
+of `9192e68`, run in the CI rehearsal of that commit. That RTL is being laid out again from
+synthesis as variant `s` (`make finish FLOW_VARIANT=s NUM_CORES=12`, flow of `bed25b2`); its
+state is given under Status, and it has not been signed off. The layout figures in the table
+are therefore those of variant `r_eco_eco_eco_eco`, the layout of the previous RTL (RTL of
+`762aed6`, four ECO rounds, full sign-off run `signoff_r_eco4_rec` with SIGNOFF PASS,
+`runs/signoff_r_eco4_rec.rst`), marked "previous layout"; they do not describe the present
+design. Runs are listed in `runs/runs.csv`, with records in `runs/`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 75 MHz at ss, 1.60 V, 100 C | setup met at every corner in func (+0.151 ns at ss, in the spectral estimator) and shift (+2.241 ns at ss); hold met in func (+0.073 ns at ff) and shift (+0.063 ns at ff) | `signoff_r_eco4_rec`, slack; `runs/reports/worst_paths_r_eco4.rst` |
-| FFT engine | a filter block every 512 core cycles | 512 | bench `workload`, `signoff_r_eco4_rec` |
-| equalizer | a symbol every 3 clk_half cycles | 3 in a backlog, from the symbol port (`eq_symbol_cycles`); 3 at the equalizer input with the RTL-only probe; 3.02 as the busy-period mean | bench `workload`, `signoff_r_eco4_rec`, run record "Top-level testbench" |
-| notch update | at most 2,500 core cycles | 2,244 (uncontended 1,549) | bench `workload`, `signoff_r_eco4_rec` |
-| size | about 42,000 cells (corrected plan: about 120,000) | 118,770 cells at 6 taps; the size check passes | `signoff_r_eco4_rec` |
-| outline | 1.3:1 at 46% | die 3,099.48 x 2,390.88 um (the specification's area and aspect goals pass); utilization 49.1% after routing, **missed** (46% +/- 1) | `signoff_r_eco4_rec`, `runs/reports/clocks_routed_r_eco4.rst` |
-| insertion delay | clk_core 3.5 ns, divided 4.0 ns | mean clock arrival at the registers with extracted parasitics, **missed at ss**: clk_core 4.346 (3.874 to 4.603), clk_half 4.200 (3.970 to 4.464), clk_qtr 4.530 (4.450 to 4.561) ns; at tt 2.358, 2.196, 2.365 ns (view sessions' mean arrival); at ff 1.580, 1.460, 1.573 ns | `timing_r_eco4`, `runs/reports/clocks_routed_r_eco4.rst`; tt from `handoff_r_eco4` |
-| skew | 0.6 ns within a domain and at crossings | at ss within clk_core 0.609 ns (**missed**), clk_half 0.494, clk_qtr 0.111 ns; at the crossings at most 0.525 ns (clk_core to clk_half). At ff every figure within 0.255 ns. Own clock report at ss and ff only | `timing_r_eco4`, `runs/reports/clocks_routed_r_eco4.rst` |
-| crossings | every path class between and within the three clocks timed, no multicycle | every class meets setup and hold at ss and ff (worst setup between clocks +1.166 ns clk_core to clk_half at ss, worst hold +0.398 ns clk_qtr to clk_core at ff); no multicycle path | `timing_r_eco4`, `runs/reports/crossings_routed_r_eco4.rst` |
-| clock slew | 150 ps at register clock pins at tt | met (126.6 ps); port registers within 0.449 ns of the mean arrival at ss (0.5 ns limit) | `signoff_r_eco4_rec`, clocks |
-| routing | met1 to met4, supply met4 and met5 at 180 um | global routing without overflow; detailed route to 0 violations, also after each ECO round; sign-off's routing check passes | `rebuild_r`, `eco_r9`, `signoff_r_eco4_rec` |
-| DRC, LVS | clean | DRC by the kit's deck clean (metal density not checked); LVS clean | `signoff_r_eco4_rec` |
-| antennas | none | 0 nets | `signoff_r_eco4_rec`, antenna |
-| slew and capacitance | the kit's limits | 0 pins over at ss, tt and ff in both modes (worst 0.880 ns, an SRAM address pin at ss; two `pt_out` ports at 0.99 ns in an own session on the same extraction); capacitance and fanout within every limit | `signoff_r_eco4_rec`, electrical; `runs/eco_r.rst` |
-| port budgets, uncertainty, derates, drivers, loads | the specification's | `sdc`, `constrained` and `exceptions` pass | `signoff_r_eco4_rec`, CI |
-| static IR drop | 3% per rail | 0.21% (3.7 mV), with ideal supplies on every met5 pin shape | `signoff_r_eco4_rec` |
-| power | (reported) | 196.5 mW (SRAMs 77.6 mW, clock 46.8 mW, leakage 0.12 mW) on the workload at tt | `signoff_r_eco4_rec` |
-| scan | eight balanced chains | eight chains of 1,609 or 1,610 flops; a 1,650-bit pattern shifts through every chain of the final netlist (3,268 cycles, Icarus) | `make scan-shift FLOW_VARIANT=r_eco_eco_eco_eco` (`scan_r_eco4`) |
-| coverage | 90% of lines and branches | 99.37% of lines, 98.87% of branches | `signoff_r_eco4_rec`, CI |
-| mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 18 of 20 in control logic | `signoff_r_eco4_rec`, CI |
-| logic checks | rtl, equiv, structure, gatesim | rtl, equiv, structure and gatesim (24 of 24) pass on the final netlist | `signoff_r_eco4_rec` |
-| hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC, reports | all written; 12 of 12 timing views within tolerance of flat timing (2,136 port checks each); the check refused both wrong views | `handoff_r_eco4` |
+| FFT engine | a filter block every 512 core cycles | 512 | bench `workload` |
+| equalizer | a symbol every 3 clk_half cycles | 3 in a backlog made by holding `sym_ready` low until the equalizer input FIFO is full (`eq_symbol_cycles`); 3.016 as the busy-period mean | bench `stall,eq_backlog`, `workload` |
+| notch update | at most 2,500 core cycles | 2,214; the later of two updates whose gaps end together finishes 2,421 cycles after the gap end (2,913 before the change) | bench `workload`, `gaps_together` |
+| coverage | 90% of lines and branches | 99.48% of lines, 99.01% of branches | CI rehearsal of `9192e68` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 18 of 20 in control logic | CI rehearsal of `9192e68` |
+| size | about 42,000 cells (corrected plan: about 120,000) | 120,884 cells after synthesis of variant `s` (the size check allows 126,000; not yet run on it) | `synth_s` |
+| SRAM address and mask pins | 0.5 ns | at most 0.484 ns at ss in the placement of variant `s` (placement estimate); not yet judged on a routed layout | `place_s` |
+| global routing | without overflow | variant `s`: none, 2 antenna nets left after the repair | `grt_s5` |
+| clock | 75 MHz at ss, 1.60 V, 100 C | previous layout: setup +0.151 ns at ss, hold +0.073 ns (func) and +0.063 ns (shift) at ff | `signoff_r_eco4_rec` |
+| outline | 1.3:1 at 46% | die 3,099.48 x 2,390.88 um; previous layout 49.1% after routing, **missed** | `signoff_r_eco4_rec`, `timing_r_eco4` |
+| insertion delay | clk_core 3.5 ns, divided 4.0 ns | previous layout, **missed at ss**: 4.346, 4.200, 4.530 ns mean; at ff 1.580, 1.460, 1.573 ns | `timing_r_eco4` |
+| skew | 0.6 ns within a domain and at crossings | previous layout: within clk_core 0.609 ns at ss (**missed**), every other figure met | `timing_r_eco4` |
+| routing, DRC, LVS, antennas | clean | previous layout: clean, 0 antenna nets | `signoff_r_eco4_rec` |
+| slew and capacitance | the kit's limits | previous layout: 0 pins over (SRAM address pins were then judged at 1.0 ns; worst 0.880 ns) | `signoff_r_eco4_rec` |
+| static IR drop, power | 3% per rail | previous layout: 0.21% with ideal supplies on every met5 pin shape (the drop along the straps is about 1.3% more, doc/integration.rst); 196.5 mW at tt | `signoff_r_eco4_rec` |
+| scan, hand-off views | eight balanced chains; views per mode and corner | previous layout: shift simulation passes; 12 of 12 views within tolerance | `scan_r_eco4`, `handoff_r_eco4` |
 
 ## Status
 
-The recorded full sign-off run `signoff_r_eco4_rec` of variant `r_eco_eco_eco_eco` reads
-**SIGNOFF PASS**. The project's own clock report on the same layout misses the requirements'
-insertion delay at ss, skew within clk_core at ss and the utilization target; these are listed
-in `signoff/pending` as the project's own rows, so the design does not meet every target of
-the requirements. No release is declared: release 1.0 calls for one `make signoff` from a
-clean checkout of the release commit, which rebuilds the flow and the four ECO rounds (an estimated six
-to seven hours on 8 cores, from the times of runs `rebuild_r`, `eco_r4` to `eco_r9` and
-`signoff_r_eco4_rec`), and that has not been run. `signoff run --release` has not
-been run either.
+The RTL of commit `2772a6c` passes every RTL check that the project runs: the sign-off
+command's design, bench (12 runs, now with a case for each mended defect), coverage and mutant
+checks, every unit test and the four-state simulation. The mended defects, their causes and
+the cases that show them are in `runs/port_defects.rst`. The layout of that RTL is not finished: see the first open item.
+
+No release is declared, and the design is not signed off: only a sign-off run of the layout of
+the present RTL can do that, after the ECO rounds that `make signoff` runs (an estimated six to
+seven hours on 8 cores, from the times of the runs of variant `r`).
 
 Closed:
 
-* Specification, interface, unit interfaces and four review tables (`doc/`), the third and
-  fourth on the floorplan and the clock distribution (C1 to C12, D1 to D11).
-* The reference model, bit-exact at the ports (53 tests pass; 4 expected failures stay
-  in as listed misses).
-* The whole RTL at full size, with unit tests for every unit; RTL freeze at `9817781`.
-* The top-level testbench: 12 runs, all passing on the RTL and, by `gatesim`, on the final
-  netlist. Coverage and mutants pass and join CI.
-* The floorplan: memories in two columns and an input row, every macro's top edge on the
-  router's grid, the channels between stacked memories kept free of logic (global routing
-  without overflow at density 0.44), and no row piece without a tap.
-* Routing, DRC, LVS and antennas: the detailed route reaches 0 violations, each ECO round
-  routes to 0, and sign-off's routing, drc, lvs and antenna checks pass.
-* Timing: setup and hold in func and shift at ss, tt and ff on the extracted parasitics of
-  the final layout, after four ECO rounds (shift-mode hold repair at each corner, top-branch
-  balance of the clock trees, slow-net mending, setup and hold repair).
-* Slew, capacitance and fanout within every limit at every corner in both modes.
-* Port skew: every port register within 0.5 ns of its domain's mean arrival at ss.
-* The clock distribution as specified: root multiplexers and root buffers fixed at the entry,
-  every clock gate copied per leaf cluster, a tree built by script from the clock pins up,
-  the top branches balanced in front of their root buffers and again on the extracted
-  parasitics by the ECO; clock-pin slew at tt is met.
-* Crossings: every class between the clocks meets setup and hold at ss and ff, with no
-  multicycle path.
-* The logic checks on the final netlist: rtl, equiv, structure and gatesim (24 of 24).
-  Synthesis feeds bit 0 of the equalizer's newest feedback level from a constant, because
-  every level is odd; the four registers are listed as recoded with the reference's bit 0.
-* Scan: eight chains stitched by location with lockup latches; the shift simulation passes
-  on the final netlist (run `scan_r_eco4`).
-* Hand-off: `make handoff` writes the GDS, the LEF, a Liberty view for each mode at ss, tt
-  and ff (each in a session of its own), the netlist, the SPEF of each corner, the SDC of each
-  mode and the crossing and clock reports; `make check-views` compares every view with flat
-  timing and is seen to fail on two wrong views. On the final layout (run `handoff_r_eco4`)
-  12 of 12 views are within tolerance. Integration notes are in `doc/integration.rst`.
+* Specification, interface, unit interfaces and review tables (`doc/`), with the rules that a
+  reader needed on resets, the burst map's lead and long intervals, the sample rate,
+  register read-back, interrupts of sticky flags, the equalizer's step sizes for each
+  constellation (a sweep of the reference model, `runs/eq_steps.txt`) and the drop along the
+  met5 straps at the measured power.
+* The reference model, bit-exact at the ports (53 tests pass; 4 expected failures stay in as
+  listed misses).
+* The RTL at full size with unit tests for every unit. Burst map entries are judged late at
+  their handshake (an entry whose handshake comes at least one clk_core cycle before its first
+  sample is in time) and queued per channel at once, 16 entries of bursts and long gaps a
+  channel; burst windows of up to 65,534 samples and any distance ahead work; a channel comes
+  back after the first long gap that follows an overflow; an estimation block is either
+  accumulated whole or dropped whole; the second of two updates whose gaps end together
+  finishes 2,421 cycles after the gap end; the RTL simulates each clk_core to divided-clock
+  crossing as the balanced trees do; the equalizer's input reads 16 samples ahead.
+* The top-level testbench: 12 runs (cases chained in some), all passing on the RTL; coverage
+  99.48% of lines and 99.01% of branches; mutants 29 of 30 and 18 of 20.
+* The SRAM address and mask pins are held to 0.5 ns by the flow and by sign-off (run-time
+  Liberty copies with that limit); the placement of variant `s` holds them to 0.484 ns at ss.
 
-Open (each with its figure in `signoff/pending`):
+Open:
 
-* Insertion delay misses 3.5 and 4.0 ns at ss: means 4.346, 4.200 and 4.530 ns, latest
-  registers 4.603, 4.464 and 4.561 ns; met at ff. The delay stages in front of the early root
-  buffers bring every top branch to the latest one, and the ECO's balance step only takes
-  stages off late branches.
-* Skew within clk_core at ss: 0.609 ns against 0.6 ns, from `u_core_sync.stage2` (on the
-  branch of `clock_root_core`, 0.124 ns after the earliest large branch in the balance step
-  of `eco_r9`, under its threshold of 0.6 of a stage) to `u_weight_ola/reorder_w_en`; met at ff.
-* Utilization 49.1% against 46% +/- 1: the outline is held by the specification's die area
-  goal, and the cells grew past the 1.36 mm2 planned at RTL freeze through the clock tree,
-  hold and slew repair and the ECO.
-* Slew margin on the pass-through bus: `pt_out[105]` and `pt_out[110]` read 0.99 ns at ss
-  against the 1 ns limit in an own session on the final extraction. Their output flops stand
-  about 1.4 mm from the east edge, the wires run side by side, and each ECO round's route
-  moved an unmended neighbour by up to 0.08 ns. Placing the output buffers at the east edge
-  is the cause fix; it was not made.
-* The recorded layout came from ECO rounds run at four commits; `make signoff` from a clean
-  checkout (flow and four rounds with HEAD's code) has not been run, so no release.
-* The equalizer's rate figure comes from the symbol port, where a late symbol can look like
-  a backlog; the probe at the equalizer input is built only outside sign-off, because the
-  sign-off rules refuse references into the design.
-* The flow's detailed-route stage sets no placement padding for tie cells, so its antenna
-  repair can legalize cells beside them (13 conb_1 within their padding in variant `r`); the
-  kit's deck found no npc.2 error from it.
+* The layout of the present RTL. Variant `s` is built from synthesis with the flow of
+  `bed25b2`: global routing without overflow, 2 antenna nets left (`grt_s5`). Its detailed route fell from 99,680 to 567 violations in four passes (`route_s`, still running when these lines were written). The ECO
+  rounds, the sign-off run, the own clock and crossing reports, the scan shift and the
+  hand-off views have not been run on it, so no figure of the present design's timing, slew,
+  antennas, DRC, LVS, IR drop or power exists yet. Getting there took five global-route runs:
+  the clock entry's double-rule nets overflowed (`grt_s1`; nets within 100 um of the
+  `clk_core` pin now keep the default rule, root buffers' wires included, whose effect on
+  insertion and skew has not been measured), and the antenna repair stopped on diodes with no
+  site beside the blocked north-west corner (`grt_s2` to `grt_s4`; such diodes are now
+  legalized within 1,000 um of their pin and their nets routed again, so a few diodes stand
+  far from the pin they protect).
+* Insertion delay at ss, skew within clk_core at ss (0.609 ns) and utilization (49.1%) were
+  missed on the previous layout; they stand in `signoff/pending` with those figures until
+  variant `s` is measured.
+* Slew margin on the pass-through bus (previous layout): `pt_out[105]` and `pt_out[110]`
+  read 0.99 ns at ss against 1 ns; placing the output buffers at the east edge is the cause
+  fix, not made.
+* Weaknesses found while mending and not mended (`runs/port_defects.rst`): `hit_fetch` can set
+  the overflow flag without an overwrite at very low or paused input rates (found by reading
+  the RTL, not reproduced); an illegal burst entry that starts inside a long gap holds its
+  channel's windows until the next long gap; a `sym_ready` stall that stops just short of an
+  overflow can leave the 16-entry queue full, so that entries wait for `map_ready`.
+* Mutants: two survivors (the lock synchronizer's second stage without reset, `since_gap`
+  without reset) are equivalent at the ports by reasoning that no tool has proved; a third
+  changes only the order between channels, which the interface leaves free.
+* Sign-off's gate-level simulation updates the divider flops in the same scheduling region as
+  every other flop, so on a netlist the clk_core to divided-clock crossings are taken one
+  cycle earlier than on the RTL and in silicon. The bench is built to pass with either timing,
+  which was shown on the RTL with the old clock model; `gatesim` has not run on a netlist of
+  the present RTL.
+* The bench's runs take about 57 s, over the 40 s that the sign-off command notes as making
+  gate-level simulation and mutants slow; `long_windows` alone takes 19 s, because a burst
+  of 32,770 samples at 10.24 Msps needs about 240,000 core cycles.
+* No release: `make signoff` from a clean checkout and `signoff run --release` have not been
+  run.
 * The design is one level, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
