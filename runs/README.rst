@@ -42,5 +42,7 @@ record                                  subject
 ``placed_timing.rst``                   placed timing at ss: RTL changes and full repair
 ``views.rst``                           hand-off views and their check against flat timing
 ``eco_r.rst``                           the ECO rounds on variant r and their sign-off runs
-``signoff_r_eco4_rec.rst``              the recorded sign-off run of the final layout (SIGNOFF PASS)
+``signoff_r_eco4_rec.rst``              the recorded sign-off run of the previous RTL's final layout
+``port_defects.rst``                    defects at the ports, the clock model and the SRAM pins; variant ``s``
+``reports/signoff_s_part.txt``          partial sign-off of variant ``s`` before any ECO round
 ======================================  ==============================================

@@ -9,7 +9,7 @@ decision-feedback equalizer trained on each preamble. It also carries the
 node's 144-bit downstream payload bus through two registers. It is one flat
 block, `grackle_ier`, in sky130hd at 75 MHz, with eight SRAM macros.
 
-![variant r_eco_eco_eco_eco routed: the six column memories at the west and east edges, the two input memories in a row under the framer, the logic region between the columns, and the met5 straps across the die](runs/images/routed_r_eco4_small.png)
+![variant s routed (the present RTL, before any ECO round): the six column memories at the west and east edges, the two input memories in a row under the framer, the logic region between the columns, and the met5 straps across the die](runs/images/routed_s_small.png)
 
 ## Targets and results
 
@@ -19,9 +19,10 @@ notch passes, the divided-clock model and the equalizer's read-ahead; run record
 `runs/port_defects.rst`), and the SRAM address and mask pins are now held to 0.5 ns. The RTL,
 bench, coverage and mutant figures below come from the sign-off command's checks on the RTL
 of `9192e68`, run in the CI rehearsal of that commit. That RTL is being laid out again from
-synthesis as variant `s` (`make finish FLOW_VARIANT=s NUM_CORES=12`, flow of `bed25b2`); its
-state is given under Status, and it has not been signed off. The layout figures in the table
-are therefore those of variant `r_eco_eco_eco_eco`, the layout of the previous RTL (RTL of
+synthesis as variant `s` (`make finish FLOW_VARIANT=s NUM_CORES=12`, flow of `bed25b2`) and
+routed, and a partial sign-off run (`signoff_s_part`, below) judged it before any ECO round;
+it has not been signed off. The other layout figures in the table are those of variant
+`r_eco_eco_eco_eco`, the layout of the previous RTL (RTL of
 `762aed6`, four ECO rounds, full sign-off run `signoff_r_eco4_rec` with SIGNOFF PASS,
 `runs/signoff_r_eco4_rec.rst`), marked "previous layout"; they do not describe the present
 design. Runs are listed in `runs/runs.csv`, with records in `runs/`.
@@ -36,6 +37,7 @@ design. Runs are listed in `runs/runs.csv`, with records in `runs/`.
 | size | about 42,000 cells (corrected plan: about 120,000) | 120,884 cells after synthesis of variant `s` (the size check allows 126,000; not yet run on it) | `synth_s` |
 | SRAM address and mask pins | 0.5 ns | at most 0.484 ns at ss in the placement of variant `s` (placement estimate); not yet judged on a routed layout | `place_s` |
 | global routing | without overflow | variant `s`: none, 2 antenna nets left after the repair | `grt_s5` |
+| routed layout of the present RTL, before ECO | sign-off | detailed route to 0 violations; size, placement, macros, grid and parasitics pass; **setup -3.269 ns at ss** (83 endpoints), **hold down to -0.118 ns** (shift, ff), **820 pins over the slew limit at ss** (two SRAM address pins at 0.518 and 0.508 ns against 0.5), **1 antenna net**; the ECO rounds have not run | `route_s`, `signoff_s_part` |
 | clock | 75 MHz at ss, 1.60 V, 100 C | previous layout: setup +0.151 ns at ss, hold +0.073 ns (func) and +0.063 ns (shift) at ff | `signoff_r_eco4_rec` |
 | outline | 1.3:1 at 46% | die 3,099.48 x 2,390.88 um; previous layout 49.1% after routing, **missed** | `signoff_r_eco4_rec`, `timing_r_eco4` |
 | insertion delay | clk_core 3.5 ns, divided 4.0 ns | previous layout, **missed at ss**: 4.346, 4.200, 4.530 ns mean; at ff 1.580, 1.460, 1.573 ns | `timing_r_eco4` |
@@ -50,7 +52,7 @@ design. Runs are listed in `runs/runs.csv`, with records in `runs/`.
 The RTL of commit `2772a6c` passes every RTL check that the project runs: the sign-off
 command's design, bench (12 runs, now with a case for each mended defect), coverage and mutant
 checks, every unit test and the four-state simulation. The mended defects, their causes and
-the cases that show them are in `runs/port_defects.rst`. The layout of that RTL is not finished: see the first open item.
+the cases that show them are in `runs/port_defects.rst`. The layout of that RTL is routed but not closed: see the first open item.
 
 No release is declared, and the design is not signed off: only a sign-off run of the layout of
 the present RTL can do that, after the ECO rounds that `make signoff` runs (an estimated six to
@@ -81,10 +83,15 @@ Closed:
 Open:
 
 * The layout of the present RTL. Variant `s` is built from synthesis with the flow of
-  `bed25b2`: global routing without overflow, 2 antenna nets left (`grt_s5`). Its detailed route fell from 99,680 to 567 violations in four passes (`route_s`, still running when these lines were written). The ECO
-  rounds, the sign-off run, the own clock and crossing reports, the scan shift and the
-  hand-off views have not been run on it, so no figure of the present design's timing, slew,
-  antennas, DRC, LVS, IR drop or power exists yet. Getting there took five global-route runs:
+  `bed25b2`: global routing without overflow, 2 antenna nets left (`grt_s5`), detailed route
+  to 0 violations, 1 antenna net after three rounds (`route_s`, 62 minutes at 12 threads). A
+  partial sign-off run before any ECO round (`signoff_s_part`: size, placement, macros, grid,
+  routing, antenna, parasitics, slack, clocks, electrical) finds setup -3.269 ns at ss, hold
+  misses down to -0.118 ns, 820 slew pins over at ss, two SRAM address pins just over 0.5 ns
+  and 1 antenna net, each in `signoff/pending`; variant `r` stood at -0.160 ns and 1,280 slew
+  pins at the same point. The four ECO rounds, the full sign-off run (DRC, LVS, power, IR,
+  crossings and the logic checks among them), the own clock and crossing reports, the scan
+  shift and the hand-off views have not been run on it. Getting there took five global-route runs:
   the clock entry's double-rule nets overflowed (`grt_s1`; nets within 100 um of the
   `clk_core` pin now keep the default rule, root buffers' wires included, whose effect on
   insertion and skew has not been measured), and the antenna repair stopped on diodes with no
