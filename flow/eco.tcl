@@ -100,6 +100,36 @@ set ::eco_near_um 200.0
 set ::eco_group_um 300.0
 set ::eco_repeat_um 600.0
 
+# Cells among NAMES that overlap another standard cell in their row. Rows hold single-height
+# cells only; macros lie outside the rows and are skipped.
+proc grackle_overlapping {names} {
+  set block [ord::get_db_block]
+  set index {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend index [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set found {}
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach entry [dict get $index [$box yMin]] {
+      lassign $entry x0 x1 other
+      if {$other ne $inst && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
 proc grackle_xy {pin} {
   lassign [sta::pin_location $pin] x y
   return [list [expr {$x * 1e6}] [expr {$y * 1e6}]]
@@ -493,8 +523,13 @@ if {$step eq "shift"} {
   # keeps the repaired pins clear of the 1 ns limit at ss, which sign-off reads on its own
   # extraction.
   repair_design -slew_margin 10 -cap_margin 10
+  # No gate cloning: in the first round on variant s the repair cloned 19 gates of u_bf1ii's
+  # butterfly, and the legalization, which found no room beside their drivers, put three
+  # mux2_2 clones 1,365 to 1,395 um from a pin of their nets (run eco_s1d, read on its
+  # result); the setup estimate went from -0.71 ns after the repair to -2.89 ns after the
+  # legalization.
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
   unset_case_analysis [get_ports scan_en]
   # As before global routing (flow/route_setup.tcl), test enable pins, whose hold no
   # sign-off mode checks, are left out of the hold repair.
@@ -503,7 +538,7 @@ if {$step eq "shift"} {
   repair_timing -hold -hold_margin 0.05
   unset_path_exceptions -hold -to $test_enables
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_gate_cloning
   unset_case_analysis [get_ports scan_en]
 }
 # Only new and resized cells are legalized: every other placed cell is locked for the
@@ -512,6 +547,18 @@ if {$step eq "shift"} {
 # Tie cells (conb_1) stay free, since the flow's routed database can hold some within their
 # padding (13 in the database of variant r, which check_placement refused, run eco_r1); the
 # legalization moves those, and their nets are routed again like those of any moved cell.
+# Cells that the database holds as FIRM are released to PLACED first: the detailed placement
+# does not move a FIRM cell, and in the first round on variant s (run eco_s1) resized FIRM
+# cells of u_bf1ii's butterfly stayed on their neighbours (DPL-0033).
+set intended [cell_state]
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+utl::info FLW 972 "ECO $step: $released FIRM cells released to PLACED"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -527,6 +574,87 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+# With every unchanged cell locked, a new or resized cell that finds no room beside its place
+# can be moved far: in the first round on variant s up to 360 um, and the setup estimate went
+# from -0.71 ns after the repair to -2.89 ns after the legalization (run eco_s1c). Such a cell,
+# and any left on a neighbour, goes back to where the repair put it and is legalized again
+# with the cells within a window around it free, the window widening on each try; every
+# other cell stays locked, so that only the wires near those cells are routed again. In run
+# eco_s1d this did not help: 86, then 59 and 57 cells still moved more than 10 um, with the
+# largest move still 360.5 um and the estimate still -2.89 ns. Which cells these are, and
+# whether the repair put them on a macro or outside the rows, has not been read; the message
+# below names the first 20 for that.
+set free_names {}
+dict for {name state} [cell_state] {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+    lappend free_names $name
+  }
+}
+set displacement_limit [ord::microns_to_dbu 10]
+foreach window_um {10 20 40} {
+  set returned {}
+  foreach name $free_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $intended $name]} {
+      continue
+    }
+    lassign [dict get $intended $name] master x y
+    lassign [$inst getLocation] now_x now_y
+    if {abs($now_x - $x) + abs($now_y - $y) > $displacement_limit} {
+      $inst setLocation $x $y
+      lappend returned $inst
+    }
+  }
+  set overlapping [lsort -unique [concat $returned [grackle_overlapping $free_names]]]
+  if {[llength $overlapping] == 0} {
+    break
+  }
+  utl::info FLW 971 "ECO $step: [llength $returned] cells moved more than 10 um and [expr {[llength $overlapping] - [llength $returned]}] others overlapping, legalized again with the cells within $window_um um free; first moved: [lmap inst [lrange $returned 0 19] {list [$inst getName] [dict get $intended [$inst getName]]}]"
+  # Windows are looked up by bins of 50 um, each window entered in every bin that it touches.
+  set window [ord::microns_to_dbu $window_um]
+  set bin [ord::microns_to_dbu 50]
+  set bins {}
+  foreach inst $overlapping {
+    set box [$inst getBBox]
+    set w [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+      [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+    for {set i [expr {[lindex $w 0] / $bin}]} {$i <= [lindex $w 2] / $bin} {incr i} {
+      for {set j [expr {[lindex $w 1] / $bin}]} {$j <= [lindex $w 3] / $bin} {incr j} {
+        dict lappend bins "$i,$j" $w
+      }
+    }
+  }
+  # A cell's status (PLACED, or FIRM) is set back after.
+  set statuses {}
+  set freed 0
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status ni {PLACED FIRM}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]"
+    set near 0
+    if {[dict exists $bins $key]} {
+      foreach w [dict get $bins $key] {
+        if {[$box xMax] > [lindex $w 0] && [$box xMin] < [lindex $w 2]
+            && [$box yMax] > [lindex $w 1] && [$box yMin] < [lindex $w 3]} {
+          set near 1
+          break
+        }
+      }
+    }
+    lappend statuses $inst $status
+    $inst setPlacementStatus [expr {$near ? "PLACED" : "LOCKED"}]
+    incr freed $near
+  }
+  utl::info FLW 953 "ECO $step: $freed cells free for the legalization"
+  detailed_placement
+  foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  report_worst_slack -max
 }
 check_placement -verbose
 report_worst_slack -max
