@@ -18,14 +18,16 @@ length and distance, estimation blocks overwritten or met by an update, the orde
 notch passes, the divided-clock model and the equalizer's read-ahead; run record
 `runs/port_defects.rst`), and the SRAM address and mask pins are now held to 0.5 ns. The RTL,
 bench, coverage and mutant figures below come from the sign-off command's checks on the RTL
-of `9192e68`, run in the CI rehearsal of that commit. That RTL is being laid out again from
-synthesis as variant `s` (`make finish FLOW_VARIANT=s NUM_CORES=12`, flow of `bed25b2`) and
-routed, and a partial sign-off run (`signoff_s_part`, below) judged it before any ECO round;
-it has not been signed off. The other layout figures in the table are those of variant
-`r_eco_eco_eco_eco`, the layout of the previous RTL (RTL of
-`762aed6`, four ECO rounds, full sign-off run `signoff_r_eco4_rec` with SIGNOFF PASS,
-`runs/signoff_r_eco4_rec.rst`), marked "previous layout"; they do not describe the present
-design. Runs are listed in `runs/runs.csv`, with records in `runs/`.
+of `9192e68`, run in the CI rehearsal of that commit; the full sign-off run `signoff_s_eco`
+(commit `6eba47b`) passed the same checks again. That RTL was laid out again from synthesis
+as variant `s` (`make finish FLOW_VARIANT=s NUM_CORES=12`, flow of `bed25b2`), judged by a
+partial sign-off run before any ECO round (`signoff_s_part`), given one ECO round (variant
+`s_eco`, ECO of `6eba47b`, runs `eco_s1` to `eco_s1d`) and judged by a full sign-off run on
+that (`signoff_s_eco`, not recorded): **SIGNOFF FAIL**. It has not been signed off. The
+layout figures marked "previous layout" are those of variant `r_eco_eco_eco_eco`, the layout
+of the previous RTL (RTL of `762aed6`, four ECO rounds, full sign-off run `signoff_r_eco4_rec`
+with SIGNOFF PASS, `runs/signoff_r_eco4_rec.rst`); they do not describe the present design.
+Runs are listed in `runs/runs.csv`, with records in `runs/`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -34,10 +36,11 @@ design. Runs are listed in `runs/runs.csv`, with records in `runs/`.
 | notch update | at most 2,500 core cycles | 2,214; the later of two updates whose gaps end together finishes 2,421 cycles after the gap end (2,913 before the change) | bench `workload`, `gaps_together` |
 | coverage | 90% of lines and branches | 99.48% of lines, 99.01% of branches | CI rehearsal of `9192e68` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 18 of 20 in control logic | CI rehearsal of `9192e68` |
-| size | about 42,000 cells (corrected plan: about 120,000) | 120,884 cells after synthesis of variant `s` (the size check allows 126,000; not yet run on it) | `synth_s` |
-| SRAM address and mask pins | 0.5 ns | at most 0.484 ns at ss in the placement of variant `s` (placement estimate); not yet judged on a routed layout | `place_s` |
+| size | about 42,000 cells (corrected plan: about 120,000) | 120,884 cells after synthesis of variant `s`; the size check passes | `synth_s`, `signoff_s_eco` |
+| SRAM address and mask pins | 0.5 ns | variant `s_eco`: no address or mask pin over 0.5 ns at any corner; before the ECO two were over (0.518 and 0.508 ns at ss) | `signoff_s_eco`, `signoff_s_part` |
 | global routing | without overflow | variant `s`: none, 2 antenna nets left after the repair | `grt_s5` |
-| routed layout of the present RTL, before ECO | sign-off | detailed route to 0 violations; size, placement, macros, grid, parasitics, routing and clocks pass (clock-pin slew 144.7 ps at tt; mean arrival at ss 4.439, 4.227 and 4.587 ns, so insertion is still missed); utilization 50.1%; **setup -3.269 ns at ss** (83 endpoints), **hold down to -0.118 ns** (shift, ff), **820 pins over the slew limit at ss** (two SRAM address pins at 0.518 and 0.508 ns against 0.5), **1 antenna net**; the ECO rounds have not run | `route_s`, `signoff_s_part` |
+| routed layout of the present RTL, before ECO | sign-off | detailed route to 0 violations; setup -3.269 ns at ss (83 endpoints), hold down to -0.118 ns (shift, ff), 820 pins over the slew limit at ss, 1 antenna net | `route_s`, `signoff_s_part` |
+| routed layout of the present RTL, one ECO round (`s_eco`) | sign-off | **SIGNOFF FAIL**. Pass: size, placement, macros, grid, power (209.3 mW at tt), IR (0.21% with ideal supplies on the met5 pins), parasitics, routing, DRC (0), LVS, crossings, gatesim, the RTL and logic checks, every hold check (worst +0.020 ns, shift at ff); utilization 50.2%; mean clock arrival at ss 4.290, 4.263 and 4.623 ns. The record check fails, since `runs/signoff.csv` holds the figures of the previous layout. Miss: **setup -7.717 ns at ss** (100 endpoints; the round's gate clones of `u_bf1ii`, legalized up to 1.4 mm from their nets, made it worse than before the round), **194 pins over the slew limit at ss** and 9 over a capacitance limit (worst 5.818 ns, on the clone's net), **2 antenna nets**, **clock-pin slew 160.16 ps at tt** on `u_clock_reset.qtr_q` against 150 ps | `eco_s1d`, `signoff_s_eco` |
 | clock | 75 MHz at ss, 1.60 V, 100 C | previous layout: setup +0.151 ns at ss, hold +0.073 ns (func) and +0.063 ns (shift) at ff | `signoff_r_eco4_rec` |
 | outline | 1.3:1 at 46% | die 3,099.48 x 2,390.88 um; previous layout 49.1% after routing, **missed** | `signoff_r_eco4_rec`, `timing_r_eco4` |
 | insertion delay | clk_core 3.5 ns, divided 4.0 ns | previous layout, **missed at ss**: 4.346, 4.200, 4.530 ns mean; at ff 1.580, 1.460, 1.573 ns | `timing_r_eco4` |
@@ -52,7 +55,9 @@ design. Runs are listed in `runs/runs.csv`, with records in `runs/`.
 The RTL of commit `2772a6c` passes every RTL check that the project runs: the sign-off
 command's design, bench (12 runs, now with a case for each mended defect), coverage and mutant
 checks, every unit test and the four-state simulation. The mended defects, their causes and
-the cases that show them are in `runs/port_defects.rst`. The layout of that RTL is routed but not closed: see the first open item.
+the cases that show them are in `runs/port_defects.rst`. The layout of that RTL is routed and
+has had one ECO round, but is not closed: setup, slew, antenna and one clock-pin slew miss
+(see the first open items).
 
 No release is declared, and the design is not signed off: only a sign-off run of the layout of
 the present RTL can do that, after the ECO rounds that `make signoff` runs (an estimated six to
@@ -83,22 +88,31 @@ Closed:
 Open:
 
 * The layout of the present RTL. Variant `s` is built from synthesis with the flow of
-  `bed25b2`: global routing without overflow, 2 antenna nets left (`grt_s5`), detailed route
-  to 0 violations, 1 antenna net after three rounds (`route_s`, 62 minutes at 12 threads). A
-  partial sign-off run before any ECO round (`signoff_s_part`: size, placement, macros, grid,
-  routing, antenna, parasitics, slack, clocks, electrical) finds setup -3.269 ns at ss, hold
-  misses down to -0.118 ns, 820 slew pins over at ss, two SRAM address pins just over 0.5 ns
-  and 1 antenna net; routing and clocks pass. The run reads SIGNOFF FAIL, because the rows
-  for these three checks were written into `signoff/pending` after it had started. Variant `r`
-  stood at -0.160 ns and 1,280 slew pins at the same point. The four ECO rounds, the full sign-off run (DRC, LVS, power, IR,
-  crossings and the logic checks among them), the own clock and crossing reports, the scan
-  shift and the hand-off views have not been run on it. Getting there took five global-route runs:
-  the clock entry's double-rule nets overflowed (`grt_s1`; nets within 100 um of the
-  `clk_core` pin now keep the default rule, root buffers' wires included, whose effect on
-  insertion and skew has not been measured), and the antenna repair stopped on diodes with no
-  site beside the blocked north-west corner (`grt_s2` to `grt_s4`; such diodes are now
-  legalized within 1,000 um of their pin and their nets routed again, so a few diodes stand
-  far from the pin they protect).
+  `bed25b2`: global routing without overflow (`grt_s5`), detailed route to 0 violations and
+  1 antenna net (`route_s`, 62 minutes at 12 threads). Before any ECO round
+  (`signoff_s_part`) it had setup -3.269 ns at ss, hold misses down to -0.118 ns, 820 slew
+  pins over at ss and 1 antenna net; variant `r` stood at -0.160 ns and 1,280 slew pins at
+  the same point. The worst paths run from `u_bf1i/out_pos` through `u_bf1ii`'s butterfly,
+  whose cells lie far apart (wire buffers driving 300 to 600 fF on the path), and their
+  launch comes from `clock_root_core_3`, whose root buffer drives 600 fF at 0.78 ns of slew.
+* One ECO round (`s_eco`) took four tries (`eco_s1` to `eco_s1d`, `runs/runs.csv`): the
+  legalization left resized cells on their neighbours, because the routed database holds
+  5,275 cells as FIRM, which the detailed placement does not move; these are now released.
+  The round then cut the slew pins from 820 to 194, removed every hold miss and brought the
+  SRAM address pins under 0.5 ns, but setup went from -3.269 to **-7.717 ns**: the setup
+  repair cloned 19 gates of `u_bf1ii`, and the legalization, which found no room beside
+  their drivers, put three `mux2_2` clones 1,365 to 1,395 um from a pin of their nets. The
+  net of `u_bf1ii/u_butterfly/_1767_` (an `o21ai_0`, now driving one of those clones over
+  110 fF) reads 5.818 ns of slew and 5.02 ns of delay at ss. The ECO's setup repair no
+  longer clones (`6eba47b`). A second round with that change (`eco_s2`) had reached
+  -2.14 ns in its repair estimate and -2.89 ns after the legalization when this README was
+  written; in it the slow-net pass's repeaters were again moved more than 10 um, many from
+  places over the top SRAMs, where the straight line from a driver to its loads crosses
+  the macros, so the cause fix is to place those repeaters beside the macros. The round
+  has not been judged by sign-off.
+* The clock pin of `u_clock_reset.qtr_q` reads 160.16 ps of slew at tt on `s_eco` against
+  150 ps (144.7 ps before the round); sign-off's clocks check failed on it in
+  `signoff_s_eco`, and it now has a pending row. Its cause has not been read.
 * Insertion delay at ss, skew within clk_core at ss (0.609 ns) and utilization (49.1%) were
   missed on the previous layout; they stand in `signoff/pending` with those figures until
   variant `s` is measured.
