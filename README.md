@@ -23,7 +23,7 @@ of `9192e68`, run in the CI rehearsal of that commit; the full sign-off run `sig
 as variant `s` (`make finish FLOW_VARIANT=s NUM_CORES=12`, flow of `bed25b2`), judged by a
 partial sign-off run before any ECO round (`signoff_s_part`), given one ECO round (variant
 `s_eco`, ECO of `6eba47b`, runs `eco_s1` to `eco_s1d`) and judged by a full sign-off run on
-that (`signoff_s_eco`, not recorded): **SIGNOFF FAIL**. It has not been signed off. The
+that (`signoff_s_eco`, not recorded): **SIGNOFF FAIL**. A second round (variant `s_eco_eco`, run `eco_s2`) was judged only by a partial run (`signoff_s_eco2_part`). The layout has not been signed off. The
 layout figures marked "previous layout" are those of variant `r_eco_eco_eco_eco`, the layout
 of the previous RTL (RTL of `762aed6`, four ECO rounds, full sign-off run `signoff_r_eco4_rec`
 with SIGNOFF PASS, `runs/signoff_r_eco4_rec.rst`); they do not describe the present design.
@@ -41,6 +41,7 @@ Runs are listed in `runs/runs.csv`, with records in `runs/`.
 | global routing | without overflow | variant `s`: none, 2 antenna nets left after the repair | `grt_s5` |
 | routed layout of the present RTL, before ECO | sign-off | detailed route to 0 violations; setup -3.269 ns at ss (83 endpoints), hold down to -0.118 ns (shift, ff), 820 pins over the slew limit at ss, 1 antenna net | `route_s`, `signoff_s_part` |
 | routed layout of the present RTL, one ECO round (`s_eco`) | sign-off | **SIGNOFF FAIL**. Pass: size, placement, macros, grid, power (209.3 mW at tt), IR (0.21% with ideal supplies on the met5 pins), parasitics, routing, DRC (0), LVS, crossings, gatesim, the RTL and logic checks, every hold check (worst +0.020 ns, shift at ff); utilization 50.2%; mean clock arrival at ss 4.290, 4.263 and 4.623 ns. The record check fails, since `runs/signoff.csv` holds the figures of the previous layout. Miss: **setup -7.717 ns at ss** (100 endpoints; the round's gate clones of `u_bf1ii`, legalized up to 1.4 mm from their nets, made it worse than before the round), **194 pins over the slew limit at ss** and 9 over a capacitance limit (worst 5.818 ns, on the clone's net), **2 antenna nets**, **clock-pin slew 160.16 ps at tt** on `u_clock_reset.qtr_q` against 150 ps | `eco_s1d`, `signoff_s_eco` |
+| routed layout of the present RTL, two ECO rounds (`s_eco_eco`) | sign-off | partial run (parasitics, placement, antenna, slack, electrical, clocks; routing stopped unfinished): placement passes, **0 antenna nets**, every hold check met; **setup -2.628 ns at ss** (42 endpoints, `u_bf1i/out_pos[5]` to `u_bf1ii/out_data[3]`), **491 pins over the slew limit at ss** and 21 over a capacitance limit (worst 9.143 ns at antenna diodes; load-split buffers of the setup repair among the worst capacitance pins), **clock-pin slew 162.09 ps at tt** on `qtr_q`; DRC, LVS, power and IR not run on it | `eco_s2`, `signoff_s_eco2_part` |
 | clock | 75 MHz at ss, 1.60 V, 100 C | previous layout: setup +0.151 ns at ss, hold +0.073 ns (func) and +0.063 ns (shift) at ff | `signoff_r_eco4_rec` |
 | outline | 1.3:1 at 46% | die 3,099.48 x 2,390.88 um; previous layout 49.1% after routing, **missed** | `signoff_r_eco4_rec`, `timing_r_eco4` |
 | insertion delay | clk_core 3.5 ns, divided 4.0 ns | previous layout, **missed at ss**: 4.346, 4.200, 4.530 ns mean; at ff 1.580, 1.460, 1.573 ns | `timing_r_eco4` |
@@ -56,7 +57,7 @@ The RTL of commit `2772a6c` passes every RTL check that the project runs: the si
 command's design, bench (12 runs, now with a case for each mended defect), coverage and mutant
 checks, every unit test and the four-state simulation. The mended defects, their causes and
 the cases that show them are in `runs/port_defects.rst`. The layout of that RTL is routed and
-has had one ECO round, but is not closed: setup, slew, antenna and one clock-pin slew miss
+has had two ECO rounds, but is not closed: setup, slew and one clock-pin slew miss
 (see the first open items).
 
 No release is declared, and the design is not signed off: only a sign-off run of the layout of
@@ -104,15 +105,20 @@ Open:
   their drivers, put three `mux2_2` clones 1,365 to 1,395 um from a pin of their nets. The
   net of `u_bf1ii/u_butterfly/_1767_` (an `o21ai_0`, now driving one of those clones over
   110 fF) reads 5.818 ns of slew and 5.02 ns of delay at ss. The ECO's setup repair no
-  longer clones (`6eba47b`). A second round with that change (`eco_s2`) had reached
-  -2.14 ns in its repair estimate and -2.89 ns after the legalization when this README was
-  written; in it the slow-net pass's repeaters were again moved more than 10 um, many from
-  places over the top SRAMs, where the straight line from a driver to its loads crosses
-  the macros, so the cause fix is to place those repeaters beside the macros. The round
-  has not been judged by sign-off.
-* The clock pin of `u_clock_reset.qtr_q` reads 160.16 ps of slew at tt on `s_eco` against
-  150 ps (144.7 ps before the round); sign-off's clocks check failed on it in
-  `signoff_s_eco`, and it now has a pending row. Its cause has not been read.
+  longer clones (`6eba47b`). A second round with that change (`eco_s2`, variant
+  `s_eco_eco`) reached -2.14 ns in its repair estimate and -2.89 ns after the legalization;
+  in it the slow-net pass's repeaters were again moved more than 10 um, many from places
+  over the top SRAMs, where the straight line from a driver to its loads crosses the macros,
+  so the cause fix is to place those repeaters beside the macros (not made). A partial
+  sign-off run on it (`signoff_s_eco2_part`) reads setup -2.628 ns at ss, every hold check
+  met, 0 antenna nets, but 491 slew pins at ss (worst 9.143 ns), more than after the first
+  round; the repair's load-split buffers (`split20660`, 498.7 fF) are among the worst
+  capacitance pins. DRC, LVS, power and IR have not been run on `s_eco_eco`, and its
+  routing check was stopped unfinished.
+* The clock pin of `u_clock_reset.qtr_q` reads 160.16 ps of slew at tt on `s_eco` and
+  162.09 ps on `s_eco_eco` against 150 ps (144.7 ps before the rounds); sign-off's clocks
+  check failed on it in `signoff_s_eco`, and it now has a pending row. Its cause has not
+  been read.
 * Insertion delay at ss, skew within clk_core at ss (0.609 ns) and utilization (49.1%) were
   missed on the previous layout; they stand in `signoff/pending` with those figures until
   variant `s` is measured.
