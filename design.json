@@ -79,16 +79,16 @@
     "plusargs": [
       "+test=workload",
       "+test=r5_divsync,r2_ports",
-      "+test=r3_tail",
-      "+test=r4_gaps",
+      "+test=r3_tail,map_hold_gaps",
+      "+test=r4_gaps,update_spacing",
       "+test=r6_estimation",
       "+test=axi_meet,reset_core",
-      "+test=reset_half",
+      "+test=reset_half,map_hold_bursts",
       "+test=short_gaps_powerup,reset_qtr",
-      "+test=stall,eq_backlog",
+      "+test=stall,eq_backlog,map_order",
       "+test=long_windows",
       "+test=map_ahead,map_train,map_lead,gaps_together,gaps_overflow",
-      "+test=estimation_meets,estimation_stall"
+      "+test=estimation_meets,estimation_stall,update_wait,upd_cycles_gap"
     ]
   },
   "spec": "doc/specification.rst",

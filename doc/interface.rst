@@ -100,9 +100,24 @@ filtered like idle time.
 Each entry passes to its channel's queue in the ``clk_core`` cycle after
 its handshake. A channel holds up to 16 entries of bursts and long gaps
 together, each until its interval has left the equalizer input FIFO, and
-at most four of them are long gaps that have not yet ended. ``map_ready`` is low while the clk_qtr or the core domain is
-in reset, and while any of these queues has fewer than two free places
-(fewer than one when no entry was taken at the last clk_qtr edge).
+at most four of them are long gaps that have not yet ended. An entry whose
+own channel has no free place waits in the port until one frees, and is
+judged late against the samples that have arrived by the cycle it enters
+the queue. ``map_ready`` is low while the clk_qtr or the core domain is in
+reset, and while the entry taken last waits (up to the clk_qtr edge after
+it has entered its queue). The other channel's queue never holds an entry
+off.
+
+The MAC must hand the entries of both channels in the order in which their
+first samples arrive at the pins. The block then takes every entry in
+time, because an entry waits only while its own channel holds 16 entries
+or four long gaps, all of which start before it. The oldest of 16 bursts
+of at least 32 samples ended at least 480 samples before the waiting entry
+starts, and an interval leaves the equalizer input FIFO at most about 400
+samples after its end while ``sym_ready`` keeps pace with the symbols. The
+oldest of four long gaps ends before the second one starts. Entries of one
+channel can still be handed up to 32,767 samples ahead, and then wait in
+the port for their turn.
 
 Soft symbols
 ~~~~~~~~~~~~

@@ -519,8 +519,9 @@ What a reset of one domain alone does:
 * ``rst_qtr_n``: the map port and the symbol port return to reset, with
   ``map_ready`` and ``sym_valid`` low, and the symbol FIFO empties.
   Meanwhile the equalizer drops its symbols. An entry taken at the clk_qtr
-  edge where the reset asserts is dropped without count; every earlier
-  entry has reached the core's queue by then.
+  edge where the reset asserts is dropped without count, and so is an
+  entry that waits in the port for a place in its channel's queue. Every
+  earlier entry has reached the core's queue by then.
 
 Each side of a crossing sees the other domain's reset as a synchronous
 signal and treats the crossing as empty while it is asserted.

@@ -13,8 +13,11 @@ module frame_channel
   input  logic [15:0] map_start,
   input  logic [15:0] map_len,
   output logic        map_late,
-  output logic        map_room_one,  // both queues can take one more entry
-  output logic        map_room_two,  // both queues can take two more entries
+  output logic        map_room,      // the offered entry has a place
+  output logic        win_one,       // window queue has one free place
+  output logic        win_two,
+  output logic        gap_one,       // long gap queue has one free place
+  output logic        gap_two,
 
   output logic        fblk_valid,
   output logic [8:0]  fblk_addr,
@@ -69,12 +72,12 @@ module frame_channel
   end
 
   // MAP ENTRIES
-  // The entry is offered in the first clk_core cycle after its handshake, when index_next
-  // counts every sample at the pins up to and including the handshake edge. An entry is late
-  // when its first sample is among them. The port holds ready low unless both queues have
-  // room, so an entry in time is always queued.
+  // The entry is offered in the first clk_core cycle after its handshake in which its queues
+  // have a place, held steady until then. index_next counts every sample at the pins up to
+  // and including that cycle's edge, and the entry is late when its first sample is among them.
   logic        late;
   logic        long_gap;
+  logic        win_use;               // bursts and long gaps take a window
   logic        gap_push;
   logic        win_push;
   logic [15:0] lead;
@@ -88,11 +91,15 @@ module frame_channel
   assign late = lead[15];
   assign long_gap = map_kind && (map_len[15:8] != 8'd0);
 
-  assign win_push = map_valid && !late && (!map_kind || long_gap);
+  assign win_use = !map_kind || long_gap;
+  assign win_push = map_valid && !late && win_use;
   assign gap_push = map_valid && !late && long_gap;
   assign map_late = map_valid && late;
-  assign map_room_one = win_room_one && gap_room_one;
-  assign map_room_two = win_room_two && gap_room_two;
+  assign map_room = (!win_use || win_room_one) && (!long_gap || gap_room_one);
+  assign win_one = win_room_one;
+  assign win_two = win_room_two;
+  assign gap_one = gap_room_one;
+  assign gap_two = gap_room_two;
 
   // LONG GAP QUEUE
   logic        gap_valid;

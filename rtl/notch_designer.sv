@@ -721,14 +721,13 @@ module notch_designer
 
   // CYCLE COUNTS
   // A block is counted from the cycle its last word left the engine, one before the bus
-  // register shows it.
+  // register shows it. No block is accumulated while the channel's update runs, so the last
+  // one before the update is its own.
   logic [1:0][15:0] since_block;
-  logic [1:0][15:0] since_gap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       since_block <= '0;
-      since_gap <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (block_done[c]) begin
@@ -736,16 +735,56 @@ module notch_designer
         end else if (since_block[c] != 16'hffff) begin
           since_block[c] <= since_block[c] + 16'd1;
         end
-        if (gap_end[c]) begin
+      end
+    end
+  end
+
+  // Each gap end is timed from its own cycle until it is skipped or its update ends, so a
+  // gap that ends while an earlier one waits or runs does not restart the earlier count.
+  // Two are held at most, because an update ends within about 3,750 cycles of its gap end
+  // and a long gap lasts at least 1,875 cycles. since_gap times the oldest.
+  logic [1:0][15:0] since_gap;
+  logic [1:0][15:0] since_next;
+  logic [1:0][2:0]  gaps_held;
+  logic [1:0]       gap_leaves;
+
+  function automatic logic [15:0] step(logic [15:0] count);
+    return (count == 16'hffff) ? count : count + 16'd1;
+  endfunction
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      gaps_held[c] = {1'b0, gap_count[c]} + {2'b00, upd_active[c]};
+      gap_leaves[c] = skip[c] || count_clear[c];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_gap <= '0;
+      since_next <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (gap_leaves[c]) begin
+          since_gap[c] <= (gap_end[c] && gaps_held[c] == 3'd1) ? 16'd1 : step(since_next[c]);
+        end else if (gap_end[c] && gaps_held[c] == 3'd0) begin
           since_gap[c] <= 16'd1;
-        end else if (since_gap[c] != 16'hffff) begin
-          since_gap[c] <= since_gap[c] + 16'd1;
+        end else begin
+          since_gap[c] <= step(since_gap[c]);
+        end
+        if (gap_end[c] && gaps_held[c] == (gap_leaves[c] ? 3'd2 : 3'd1)) begin
+          since_next[c] <= 16'd1;
+        end else begin
+          since_next[c] <= step(since_next[c]);
         end
       end
     end
   end
 
   // STATUS
+  // The channel's held filter blocks are released when its NF pass starts, and the response is
+  // marked valid at its first word. Every F pass that follows reads each response word after
+  // it has been written, and the earlier release keeps the update inside the input buffer's time.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upd_resolved <= 2'b00;
@@ -756,12 +795,14 @@ module notch_designer
       notched <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        upd_resolved[c] <= skip_seen[c] || count_clear[c];
+        upd_resolved[c] <= skip_seen[c] || (nd_pass_start && forward && pass_ch == c[0]);
         if (skip_seen[c]) begin
           upd_skip_cnt[c] <= upd_skip_cnt[c] + 16'd1;
         end
-        if (count_clear[c]) begin
+        if (nf_word && bus_pos == 8'd0 && bus_ch == c[0]) begin
           resp_valid[c] <= 1'b1;
+        end
+        if (count_clear[c]) begin
           upd_done_cnt[c] <= upd_done_cnt[c] + 16'd1;
           upd_cycles[c] <= {since_gap[c], since_block[c]};
           notched[c] <= notch_held[c];

@@ -67,9 +67,16 @@ module sample_framer
   logic             entry_toggle;
   logic             entry_seen;     // entry_toggle one cycle later
   logic             entry_new;
+  logic             entry_wait;     // the entry in the port register has no place yet
+  logic             entry_held;
+  logic             entry_moving;
+  logic             entry_stays;
   logic [MAP_W-1:0] entry_data;
-  logic [1:0]       room_one;
-  logic [1:0]       room_two;
+  logic [1:0]       win_one;
+  logic [1:0]       win_two;
+  logic [1:0]       gap_one;
+  logic [1:0]       gap_two;
+  logic [1:0]       room;
   logic [1:0]       offer;
   logic [1:0]       late;
 
@@ -77,8 +84,12 @@ module sample_framer
     .qclk         (qclk),
     .qrst_n       (qrst_n),
     .core_rst_n   (rst_n),
-    .room_one     (room_one == 2'b11),
-    .room_two     (room_two == 2'b11),
+    .win_one      (win_one),
+    .win_two      (win_two),
+    .gap_one      (gap_one),
+    .gap_two      (gap_two),
+    .entry_moving (entry_moving),
+    .entry_stays  (entry_stays),
     .map_valid    (map_valid),
     .map_ready    (map_ready),
     .map_data     (map_data),
@@ -89,14 +100,25 @@ module sample_framer
   // ENTRY ROUTING
   // entry_seen has no reset and follows the toggle in every cycle, so a reset of either
   // domain never shows a stale entry as new. A clk_qtr reset clears the toggle at once, and
-  // its reset level keeps that change from counting.
+  // its reset level keeps that change from counting and drops an entry that waits.
   always_ff @(posedge clk) begin
     entry_seen <= entry_toggle;
   end
 
   assign entry_new = (entry_toggle != entry_seen) && qrst_n;
-  assign offer[0] = entry_new && !entry_data[0];
-  assign offer[1] = entry_new && entry_data[0];
+  assign entry_held = entry_new || (entry_wait && qrst_n);
+  assign entry_moving = entry_held && room[entry_data[0]];
+  assign entry_stays = entry_held && !room[entry_data[0]];
+  assign offer[0] = entry_moving && !entry_data[0];
+  assign offer[1] = entry_moving && entry_data[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_wait <= 1'b0;
+    end else begin
+      entry_wait <= entry_stays;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,8 +142,11 @@ module sample_framer
       .map_start    (entry_data[17:2]),
       .map_len      (entry_data[33:18]),
       .map_late     (late[c]),
-      .map_room_one (room_one[c]),
-      .map_room_two (room_two[c]),
+      .map_room     (room[c]),
+      .win_one      (win_one[c]),
+      .win_two      (win_two[c]),
+      .gap_one      (gap_one[c]),
+      .gap_two      (gap_two[c]),
       .fblk_valid   (fblk_valid[c]),
       .fblk_addr    (fblk_addr[c]),
       .fblk_count   (fblk_count[c]),

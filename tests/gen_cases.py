@@ -355,14 +355,16 @@ class Case:
 
     # END CHECKS
     def final_checks(self, status_extra=0, irq=True, averages=8, estimated=(0, 1),
-                     status_mask=0xFFFFFFFF):
-        # Channels left out of estimated ran estimation blocks that the engine may skip. The
-        # status mask also applies to IRQ_STATUS, whose bits 4 and 5 are the overflow flags too.
+                     status_mask=0xFFFFFFFF, counted=(0, 1)):
+        # Channels left out of estimated ran estimation blocks that the engine may skip, and
+        # those left out of counted may have skipped updates too. The status mask also applies
+        # to IRQ_STATUS, whose bits 4 and 5 are the overflow flags too.
         last = self.results[-1]
         for chan in range(2):
             result = last[chan]
-            self.read(channel_register(chan, UPD_COUNT),
-                      (result.updates_done & 0xFFFF) | (result.updates_skipped << 16))
+            if chan in counted:
+                self.read(channel_register(chan, UPD_COUNT),
+                          (result.updates_done & 0xFFFF) | (result.updates_skipped << 16))
             self.read(channel_register(chan, NOTCHED), result.notched)
             if chan not in estimated:
                 continue
@@ -1448,10 +1450,270 @@ def eq_backlog():
     case.op(OP_END)
     return case, None
 
+def lay_out(lane, items, tail=240):
+    """Entries given by sample index, (kind, start, length), with idle samples between and after."""
+    for kind, start, length in items:
+        assert start >= lane.index, (lane.chan, start, lane.index)
+        lane.idle(start - lane.index)
+        if kind == "gap":
+            lane.gap(length)
+        else:
+            lane.burst(length // 2)
+    lane.idle(tail)
+
+
+def fill_bursts(lane, end, shortest=32, longest=160):
+    """Bursts back to back up to index end, idle samples where no burst fits."""
+    while end - lane.index >= shortest:
+        length = 2 * lane.case.rng.randrange(shortest // 2, longest // 2 + 1)
+        if end - lane.index - length < shortest:
+            length = end - lane.index - (end - lane.index) % 2
+        lane.burst(length // 2)
+    lane.idle(end - lane.index)
+
+
+def same_masks(case):
+    """Every update of a channel notches the same bins, so its response, and with it every
+    symbol, is the same whichever of them the engine skips."""
+    for result in case.results[-1]:
+        masks = [update["design"]["mask"] for update in result.updates if update["done"]]
+        assert all(mask == masks[0] for mask in masks), case.name
+
+
+def map_hold(name, seed, entries):
+    # Channel 0 hands over its entries long before its first sample, then channel 1 the entry
+    # of a burst that starts 1,100 cycles later.
+    case = Case(name, seed)
+    case.set_channel(0, constellation=1, preamble=8)
+    case.set_channel(1, constellation=1)
+    case.op(OP_WATCHDOG, 0, 40000)
+    signals = [Signal(case.rng, tones=[(30.0, 1500.0, 0.0)]), Signal(case.rng)]
+    lanes = case.segment([2400, 1201], signals)
+    lane = lanes[0]
+    lane.idle(200)
+    for _ in range(entries[1]):
+        if entries[0] == "gap":
+            lane.gap(300)
+        else:
+            lane.burst(32)
+        lane.idle(64)
+    for number, (_, start, _) in enumerate(lane.entries):
+        lane.forced_offers[start] = 4 * number
+    lane.burst(50)
+    lane.idle(240)
+    lane = lanes[1]
+    lane.idle(150)
+    lane.burst(32)
+    lane.idle(240)
+    lane.forced_offers[150] = lane.time(150) - 1100
+
+    # Channel 0's queue keeps every entry until well after channel 1's burst has begun.
+    assert lanes[0].time(200) > lanes[1].time(150) + 1000
+    case.configure()
+    case.op(OP_DEADLINE, 0, 1150)
+    case.run_model()
+    case.wait_symbols()
+    case.final_checks()
+    case.op(OP_END)
+    return case, None
+
+
+def map_hold_gaps():
+    return map_hold("map_hold_gaps", 23, ("gap", 4))
+
+
+def map_hold_bursts():
+    # Sixteen entries fill channel 0's queue.
+    return map_hold("map_hold_bursts", 24, ("burst", 16))
+
+
+def map_order():
+    # Both channels at the full rate with bursts of 32 samples back to back and long gaps among
+    # them. Every entry is offered from the start, both channels' entries in the order of their
+    # first samples, so each is handed over as soon as the port takes it.
+    case = Case("map_order", 25, lead=1 << 30)
+    case.set_channel(0, constellation=1, preamble=8, min_count=2)
+    case.set_channel(1, constellation=1, preamble=8, min_count=2)
+    case.op(OP_WATCHDOG, 0, 40000)
+    signals = [Signal(case.rng, tones=[(70.0, 2000.0, 0.0)]),
+               Signal(case.rng, tones=[(180.0, 2000.0, 0.0)])]
+    lanes = case.segment([1200, 1203], signals)
+    for lane in lanes:
+        lane.idle(4 + 6 * lane.chan)
+        while lane.index < 2200:
+            for _ in range(case.rng.randrange(4, 13)):
+                lane.burst(16)
+            lane.gap(case.rng.choice((256, 256 + 2 * case.rng.randrange(100), 512 + case.rng.randrange(200))))
+        for _ in range(4):
+            lane.burst(16)
+        lane.idle(240)
+    case.configure()
+    case.op(OP_DEADLINE, 0, 1150)
+    case.run_model()
+    case.wait_symbols()
+    case.final_checks()
+    case.op(OP_END)
+    offers = sorted((case.offer_time(lane, start), lane.time(start)) for lane in lanes
+                    for _, start, _ in lane.entries)
+    assert all(offer == 0 for offer, _ in offers)
+    return case, None
+
+
+def update_wait():
+    # Both channels at the full rate, each update decided on one block. Channel 0's second gap
+    # ends while channel 1's updates and filter blocks hold the engine.
+    case = Case("update_wait", 26)
+    case.set_channel(0, constellation=1, min_count=1)
+    case.set_channel(1, constellation=1, min_count=1)
+    case.op(OP_WATCHDOG, 0, 40000)
+    signals = [Signal(case.rng, tones=[(60.0, 2000.0, 0.0)]),
+               Signal(case.rng, tones=[(200.0, 2000.0, 0.0)])]
+    lanes = case.segment([1200, 1241], signals)
+    lay_out(lanes[0], [("gap", 145, 268), ("gap", 413, 256), ("burst", 669, 86),
+                       ("burst", 758, 160), ("burst", 995, 298)])
+    lay_out(lanes[1], [("gap", 0, 274), ("gap", 274, 256), ("burst", 530, 56),
+                       ("burst", 623, 80), ("burst", 749, 272)])
+    case.configure()
+    case.op(OP_DEADLINE, 0, 1150)
+    case.run_model()
+    same_masks(case)
+    waits(case, lanes, optional=(0, 1))
+    case.wait_symbols()
+    case.final_checks(irq=False, estimated=(), counted=())
+    skip_choice(case, lanes, [0, 1])
+    case.op(OP_END)
+    return case, None
+
+
+def update_spacing():
+    # Channel 0's only gap ends 2,975 cycles after channel 1's first, and channel 1's second
+    # gap begins 499 samples after its first ends. Bursts fill the rest at the full rate.
+    case = Case("update_spacing", 27)
+    case.set_channel(0, constellation=1, min_count=1)
+    case.set_channel(1, constellation=1, min_count=1)
+    case.op(OP_WATCHDOG, 0, 40000)
+    signals = [Signal(case.rng, tones=[(90.0, 2000.0, 0.0)]),
+               Signal(case.rng, tones=[(20.0, 2000.0, 0.0)])]
+    lanes = case.segment([1200, 1200], signals)
+    lane = lanes[1]
+    lane.idle(10)
+    fill_bursts(lane, 600)
+    lane.gap(316)
+    first_end = lane.index
+    fill_bursts(lane, first_end + 499)
+    lane.gap(303)
+    fill_bursts(lane, lane.index + 600)
+    lane.idle(240)
+    lane = lanes[0]
+    end = next(index for index in range(4000) if lane.time(index) >= lanes[1].time(first_end) + 2975)
+    lane.idle(10)
+    fill_bursts(lane, end - 523)
+    lane.gap(523)
+    fill_bursts(lane, lanes[1].index - 240)
+    lane.idle(240)
+    case.configure()
+    case.op(OP_DEADLINE, 0, 1150)
+    case.run_model()
+    same_masks(case)
+    waits(case, lanes, optional=(1,))
+    case.wait_symbols()
+    case.final_checks(irq=False, estimated=(0,), counted=(0,))
+    skip_choice(case, lanes, [1])
+    case.op(OP_END)
+    return case, None
+
+
+def waits(case, lanes, optional=()):
+    """Wait for each update in the order of the gap ends, then read the overflow flags. The last
+    update of a channel in optional may be skipped and is not waited for."""
+    updates = []
+    for lane in lanes:
+        for number, (start, length) in enumerate(lane.gaps):
+            updates.append((lane.time(start + length), lane.chan, number + 1))
+    for _, chan, count in sorted(updates):
+        if chan in optional and count == len(lanes[chan].gaps):
+            continue
+        case.op(OP_UPDATE_WAIT, chan, 20000, count)
+    case.wait(max(time for time, _, _ in updates) + 4500)
+    case.read(STATUS, 0, mask=0x30)
+
+
+def skip_choice(case, lanes, channels):
+    """Registers after the run, read as a choice: each channel in channels has either done its
+    last update or skipped the only block of its last gap and that gap's update with it."""
+    reads = [(IRQ_STATUS, 0x0F)]
+    states = {}
+    for chan in channels:
+        whole = case.results[-1][chan]
+        bins = sorted(set([70, 129, 255] + [k for k in range(65, 256) if whole.averages[k]][:4]))
+        reads += [(channel_register(chan, UPD_COUNT), END), (channel_register(chan, EST_STATUS), 0xFFFF)]
+        reads += [(average_address(chan, k), END) for k in bins]
+        lane = lanes[chan]
+        end = sum(lane.gaps[-2])
+        samples = [[], []]
+        samples[chan] = lane.words[:end]
+        prefix = simulate(samples, [(chan,) + entry for entry in lane.entries if entry[1] < end],
+                          case.config, keep_filtered=False)[chan]
+        assert lane.gaps[-1][1] < 512 and prefix.count == 0
+        assert whole.updates_done == prefix.updates_done + 1
+        done = [whole.updates_done & 0xFFFF | whole.updates_skipped << 16, whole.count]
+        skipped = [prefix.updates_done | (prefix.updates_skipped + 1) << 16, 1 << 8]
+        states[chan] = [done + [whole.averages[k] for k in bins],
+                        skipped + [prefix.averages[k] for k in bins]]
+    outcomes = []
+    for pattern in range(1 << len(channels)):
+        irq = 0
+        values = []
+        for chan in range(2):
+            result = case.results[-1][chan]
+            skip = chan in channels and pattern >> channels.index(chan) & 1
+            irq |= (result.updates_done > 0) << chan
+            irq |= (result.updates_skipped > 0 or skip) << (2 + chan)
+            if chan in channels:
+                values += states[chan][skip]
+        outcomes.append([irq] + values)
+    case.read_choice(reads, outcomes)
+
+
+def upd_cycles_gap():
+    # Channel 1's second gap ends while its first update still runs. The engine may skip that
+    # gap's block and then its update, so UPD_CYCLES must count from the gap and the last block
+    # of the update that ended last, not of the last gap.
+    case = Case("upd_cycles_gap", 28)
+    case.set_channel(0, constellation=1, min_count=1)
+    case.set_channel(1, constellation=1, min_count=1)
+    case.op(OP_WATCHDOG, 0, 40000)
+    signals = [Signal(case.rng, tones=[(40.0, 2000.0, 0.0)]),
+               Signal(case.rng, tones=[(150.0, 2000.0, 0.0)])]
+    lanes = case.segment([1200, 1160], signals)
+    lay_out(lanes[0], [("gap", 0, 257), ("gap", 257, 256), ("burst", 513, 40),
+                       ("burst", 553, 98), ("burst", 707, 290)])
+    lay_out(lanes[1], [("gap", 49, 263), ("gap", 312, 256), ("burst", 568, 76),
+                       ("burst", 686, 298), ("burst", 1018, 266)])
+    case.configure()
+    case.op(OP_DEADLINE, 0, 1150)
+    case.run_model()
+    same_masks(case)
+    case.wait_symbols()
+
+    # The update's NI and NF passes, 256 engine cycles each, follow its last estimation block
+    # and the decision at its gap end. The first filter block after the second gap waits for
+    # the response, and its first sample is overwritten 512 samples after that gap's end.
+    first, second = (sum(gap) for gap in lanes[1].gaps)
+    latest = lanes[1].time(second + 512) - lanes[1].time(first)
+    case.op(OP_UPDATE_BOUND, 0x102, 0, 512, latest)
+    case.op(OP_UPDATE_BOUND, 0x002, 0, 512, latest)
+    case.final_checks(irq=False, estimated=(0,), counted=(0,))
+    skip_choice(case, lanes, [1])
+    case.op(OP_END)
+    return case, None
+
+
 BUILDERS = [workload, r2_ports, r3_tail, r4_gaps, r5_divsync, r6_estimation, reset_core,
             reset_half, reset_qtr, axi_meet, short_gaps_powerup, stall, long_windows, map_ahead,
             map_train, map_lead, gaps_together, gaps_overflow, estimation_meets, estimation_stall,
-            eq_backlog]
+            eq_backlog, map_hold_gaps, map_hold_bursts, map_order, update_wait, update_spacing,
+            upd_cycles_gap]
 
 
 def main():
