@@ -107,7 +107,9 @@ module fft_engine
 
   // SCHEDULER STATE
   logic [2:0]  last_kind;          // kind of the pass chosen last
-  logic        f_turn;             // channel preferred for the next F pass
+  logic        last_ch;
+  logic [1:0]  upd_passes;         // NI pass of the channel chosen, the pass after its NF not yet
+  logic        f_turn;             // channel preferred for the next F pass, first of an NF pair
   logic        e_turn;             // channel preferred for the next E pass
   pass_t [1:0] spec_q;              // spectra written or being written, waiting for their I pass
   logic        spec_rp;
@@ -128,6 +130,7 @@ module fft_engine
   logic        f_ch;
   logic        e_ok;
   logic        e_ch;
+  logic [1:0]  e_valid;
 
   assign can_choose = !fe_active && !fe_ahead && !nd_pass;
   assign real_inside = (ip_valid && ip.kind != PASS_Z) || oq_real != '0;
@@ -136,10 +139,16 @@ module fft_engine
   assign i_ok = spec_cnt != 2'd0 && !(last_kind == PASS_F && spec_cnt == 2'd1);
   assign f_ok = fblk_valid != 2'b00 && spec_cnt != 2'd2;
   assign f_ch = fblk_valid[f_turn] ? f_turn : !f_turn;
-  // An update that waits behind an E pass must not be held off by further E passes.
-  assign e_ok = eblk_valid != 2'b00 && !(nd_pass_req && last_kind == PASS_E);
-  assign e_ch = eblk_valid[e_turn] ? e_turn : !e_turn;
+  // An update that waits behind an E pass must not be held off by further E passes. An E pass
+  // of a channel whose NI or NF pass is being chosen waits until the pass after its NF pass,
+  // because its first word would leave while the update runs and the block would be dropped.
+  assign e_valid = eblk_valid & ~upd_passes;
+  assign e_ok = e_valid != 2'b00 && !(nd_pass_req && last_kind == PASS_E);
+  assign e_ch = e_valid[e_turn] ? e_turn : !e_turn;
 
+  // Estimation blocks go ahead of filter blocks, because a channel's update, and with it the
+  // blocks it holds, waits for its gap's last estimation block. A waiting spectrum's I pass
+  // goes last, since it holds no input buffer words.
   always_comb begin
     pick = spec_q[spec_rp];
     pick.kind = PASS_I;
@@ -150,8 +159,10 @@ module fft_engine
     end else if (nd_ok) begin
       pick.kind = nd_pass_type;
       pick.ch = nd_pass_ch;
-    end else if (i_ok) begin
-      pick.kind = PASS_I;
+    end else if (e_ok) begin
+      pick.kind = PASS_E;
+      pick.ch = e_ch;
+      pick_addr = eblk_addr[e_ch];
     end else if (f_ok) begin
       pick.kind = PASS_F;
       pick.ch = f_ch;
@@ -159,10 +170,8 @@ module fft_engine
       pick.close = fblk_close[f_ch];
       pick.first = fblk_first[f_ch];
       pick_addr = fblk_addr[f_ch];
-    end else if (e_ok) begin
-      pick.kind = PASS_E;
-      pick.ch = e_ch;
-      pick_addr = eblk_addr[e_ch];
+    end else if (i_ok) begin
+      pick.kind = PASS_I;
     end else if (real_inside) begin
       pick.kind = PASS_Z;
     end else begin
@@ -317,6 +326,8 @@ module fft_engine
       fe_cnt <= '0;
       fe_done_sent <= 1'b0;
       last_kind <= PASS_Z;
+      last_ch <= 1'b0;
+      upd_passes <= 2'b00;
       f_turn <= 1'b0;
       e_turn <= 1'b0;
       spec_rp <= 1'b0;
@@ -354,6 +365,13 @@ module fft_engine
         fe_active <= pick.kind != PASS_NI && pick.kind != PASS_NF;
         fe_ahead <= !ip_free;
         last_kind <= pick.kind;
+        last_ch <= pick.ch;
+        if (last_kind == PASS_NF) begin
+          upd_passes[last_ch] <= 1'b0;
+        end
+        if (pick.kind == PASS_NI) begin
+          upd_passes[pick.ch] <= 1'b1;
+        end
         case (pick.kind)
           PASS_F: begin
             f_turn <= !pick.ch;
@@ -361,6 +379,11 @@ module fft_engine
           end
           PASS_E: begin
             e_turn <= !pick.ch;
+          end
+          PASS_NF: begin
+            if (last_kind != PASS_NF) begin
+              f_turn <= pick.ch;
+            end
           end
           PASS_I: begin
             spec_rp <= !spec_rp;

@@ -418,6 +418,12 @@ module tb_notch;
                     when, expected(channel, base + 1)));
   endtask
 
+  logic [1:0] update_resolved;
+
+  always @(posedge clk) begin
+    update_resolved <= dut.u_notch_designer.skip_seen | dut.u_notch_designer.count_clear;
+  end
+
   always @(posedge clk) begin
     if (rst_n) begin
       for (int c = 0; c < 2; c++) begin
@@ -428,7 +434,7 @@ module tb_notch;
       active_seen = dut.upd_active;
 
       for (int c = 0; c < 2; c++) begin
-        if (upd_resolved[c]) begin
+        if (update_resolved[c]) begin
           int base;
           base = record_index[c] * RECORD_WORDS;
           if (expected(c, base)[0]) begin
