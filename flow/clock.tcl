@@ -44,6 +44,24 @@ foreach domain {half qtr} {
   $clock_pin connect $root_net
   utl::info FLW 961 "[$divider getName] clocked from the root net [$root_net getName]"
 }
+
+# ROOT DRIVER
+# The core multiplexer is a logic cell. With the dividers, the root buffers and their first
+# delay stages on its output, about 50 fF with the wire, its edge reached the dividers' clock
+# pins at 160 ps at tt, over the 150 ps limit. A clock buffer beside it drives the root net
+# instead, so the three clocks still start behind the same stages.
+set core_mux [dict get $muxes core]
+set root_driver [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] \
+  clock_root_core_driver]
+$root_driver setLocation [[$core_mux getBBox] xMin] [expr {[[$core_mux getBBox] yMin] - round(2.72 * $dbu)}]
+$root_driver setPlacementStatus PLACED
+set mux_net [odb::dbNet_create $block clock_root_core_mux]
+$mux_net setSigType CLOCK
+[$core_mux findITerm X] disconnect
+[$core_mux findITerm X] connect $mux_net
+[$root_driver findITerm A] connect $mux_net
+[$root_driver findITerm X] connect $root_net
+utl::info FLW 959 "[$root_driver getName] drives the root net [$root_net getName]"
 estimate_parasitics -placement
 
 # BALANCE OF THE THREE TREES
@@ -95,7 +113,7 @@ set ::delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 set ::block $block
 set ::dbu $dbu
 set ::muxes $muxes
-set ::core_feed_net [[[dict get $muxes core] findITerm X] getNet]
+set ::core_feed_net $root_net
 set means [mean_arrivals $register_pins]
 utl::info FLW 962 "mean clock arrival before balancing: $means"
 proc add_delay_buffer {mux name} {

@@ -100,6 +100,12 @@ set ::eco_near_um 200.0
 set ::eco_group_um 300.0
 set ::eco_repeat_um 600.0
 
+# A repeater's place on the straight way from the driver can lie over a macro: in the first
+# round on variant s the legalization moved such repeaters up to 360 um, off their way. The
+# place moves along the way instead, to the nearest point on a row outside every macro's halo
+# (MACRO_PLACE_HALO in flow/config.mk).
+set ::eco_macro_halo_um 40.0
+
 # Cells among NAMES that overlap another standard cell in their row. Rows hold single-height
 # cells only; macros lie outside the rows and are skipped.
 proc grackle_overlapping {names} {
@@ -137,6 +143,76 @@ proc grackle_xy {pin} {
 
 proc grackle_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# ROW AREA FOR REPEATERS
+# Row pieces by their bottom edge, in database units, and the macros' boxes grown by the halo,
+# in microns.
+proc grackle_row_area {} {
+  set block [ord::get_db_block]
+  set ::eco_dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set ::eco_row_pieces {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend ::eco_row_pieces [$box yMin] [list [expr {[$box xMin] / $::eco_dbu}] \
+      [expr {[$box xMax] / $::eco_dbu}]]
+  }
+  set ::eco_row_base [[$block getCoreArea] yMin]
+  set ::eco_row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+  set halo $::eco_macro_halo_um
+  set ::eco_halo_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend ::eco_halo_boxes [list [expr {[$box xMin] / $::eco_dbu - $halo}] \
+        [expr {[$box yMin] / $::eco_dbu - $halo}] [expr {[$box xMax] / $::eco_dbu + $halo}] \
+        [expr {[$box yMax] / $::eco_dbu + $halo}]]
+    }
+  }
+}
+
+# True where a buffer placed at XY lies on a row and outside every macro's halo. A margin of
+# 10 um is kept from a row piece's right end for the buffer's width.
+proc grackle_on_rows {xy} {
+  lassign $xy x y
+  foreach box $::eco_halo_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return 0
+    }
+  }
+  set offset [expr {round($y * $::eco_dbu) - $::eco_row_base}]
+  set key [expr {$::eco_row_base + ($offset / $::eco_row_pitch) * $::eco_row_pitch}]
+  if {$offset < 0 || ![dict exists $::eco_row_pieces $key]} {
+    return 0
+  }
+  foreach piece [dict get $::eco_row_pieces $key] {
+    lassign $piece x1 x2
+    if {$x >= $x1 && $x <= $x2 - 10.0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The point at fraction F of the way from A to B, or else the nearest one along the way that
+# lies on a row outside every macro's halo, in steps of 0.5% of the way. Where no point of the
+# way does, the point at F.
+proc grackle_along {a b f} {
+  lassign $a ax ay
+  lassign $b bx by
+  for {set step 0} {$step <= 200} {incr step} {
+    foreach g [list [expr {$f - 0.005 * $step}] [expr {$f + 0.005 * $step}]] {
+      if {$g < 0.0 || $g > 1.0} {
+        continue
+      }
+      set xy [list [expr {$ax + $g * ($bx - $ax)}] [expr {$ay + $g * ($by - $ay)}]]
+      if {[grackle_on_rows $xy]} {
+        return $xy
+      }
+    }
+  }
+  return [list [expr {$ax + $f * ($bx - $ax)}] [expr {$ay + $f * ($by - $ay)}]]
 }
 
 proc grackle_centre {points} {
@@ -232,6 +308,7 @@ proc grackle_repair_slow_nets {report} {
     dict set nets [get_full_name $net] [lindex $drivers 0]
   }
   close $stream
+  grackle_row_area
   set ::eco_buffers 0
   set sized 0
   set count 0
@@ -298,9 +375,7 @@ proc grackle_repair_slow_nets {report} {
       if {$distance > $::eco_near_um} {
         set repeaters [expr {max(1, int($distance / $::eco_repeat_um))}]
         for {set i $repeaters} {$i >= 1} {incr i -1} {
-          set f [expr {double($i) / ($repeaters + 1)}]
-          set xy [list [expr {[lindex $origin 0] + $f * ([lindex $centre 0] - [lindex $origin 0])}] \
-            [expr {[lindex $origin 1] + $f * ([lindex $centre 1] - [lindex $origin 1])}]]
+          set xy [grackle_along $origin $centre [expr {double($i) / ($repeaters + 1)}]]
           set target [grackle_insert $driver sky130_fd_sc_hd__buf_8 $xy eco_repeat_${count}_ $target]
         }
       }

@@ -115,8 +115,8 @@ foreach {side stack} $columns {
 }
 
 # Input row: the two input buffers either side of the centre line, 100 um apart, mirrored so
-# that their write port faces the framer and their read port the FFT engine, with about 260 um for
-# the framer above them.
+# that their write port faces the framer and their read port the FFT engine, with about 260 um
+# above them that global placement keeps free (see the pass-through channel below).
 set input_top [snap_top [expr {$framer_top - 264.0}]]
 foreach {role offset} {mem_in0 -733.10 mem_in1 50.00} {
   set left [expr {round(($centre_x + $offset) / 0.46) * 0.46}]
@@ -203,7 +203,13 @@ utl::info FLW 911 "$shortened rows cut back under the north corners"
 # placer ignores soft and partial blockages, and the detailed placer treats a partial one as
 # full, so the channel is blocked outright for global placement and made soft after it (see
 # payload.tcl), when the stages are moved in.
-hard_blockage 0 $framer_top $core_width $core_height
+#
+# The blockage reaches down to the input buffers' top edge. The band above them is closed off
+# by the input row and the north corners, except for the gap between the two buffers, and
+# logic that the placer spreads into it has its nets run around the row: with the band open,
+# 277 nets of the FFT butterflies and equalizer taps crossed the row after global placement
+# (variant s), and the worst setup path at sign-off crossed it four times.
+hard_blockage 0 $input_top $core_width $core_height
 
 # Channels inside the columns. The 60 um between two stacked macros carries both macros' read
 # data out to the logic, and the placer filled it with logic: at a target density of 0.44 the

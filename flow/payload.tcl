@@ -23,6 +23,7 @@ proc through_buffers {net direction} {
     if {[$master isSequential]} {
       lappend found $inst
     } elseif {[string match *buf* [$master getName]]} {
+      lappend ::stage_buffers $inst
       foreach other [$inst getITerms] {
         set next [$other getNet]
         if {$next eq "NULL" || [$next getSigType] ne "SIGNAL" || $next eq $net} {
@@ -42,8 +43,9 @@ proc place_stage {port_pattern direction offset_x} {
   set flops {}
   foreach bterm [$block getBTerms] {
     if {[string match $port_pattern [$bterm getName]]} {
+      set ::stage_buffers {}
       foreach inst [through_buffers [$bterm getNet] $direction] {
-        lappend flops [list [bit_of [$bterm getName]] $inst]
+        lappend flops [list [bit_of [$bterm getName]] $inst $::stage_buffers]
       }
     }
   }
@@ -57,13 +59,23 @@ proc place_stage {port_pattern direction offset_x} {
   set centre_x [expr {([$core xMin] + [$core xMax]) / 2 + round($offset_x * $dbu)}]
   set x0 [expr {$centre_x - $per_row * $pitch_x / 2}]
   set y0 [expr {[$core yMax] - round(160.0 * $dbu)}]
+  # The port buffers go in the same order into the sixteen rows above the flops, one row apart.
+  # The placer keeps them out of the blocked band and puts them below the input row, where
+  # each bit's wire would cross the row twice.
   set index 0
+  set moved 0
   foreach entry [lsort -integer -decreasing -index 0 $flops] {
-    set inst [lindex $entry 1]
-    $inst setLocation [expr {$x0 + ($index % $per_row) * $pitch_x}] [expr {$y0 + ($index / $per_row) * $pitch_y}]
+    lassign $entry bit inst buffers
+    set x [expr {$x0 + ($index % $per_row) * $pitch_x}]
+    set y [expr {$y0 + ($index / $per_row) * $pitch_y}]
+    $inst setLocation $x $y
+    foreach buffer $buffers {
+      $buffer setLocation $x [expr {$y + ($rows + 1) * $pitch_y}]
+      incr moved
+    }
     incr index
   }
-  utl::info FLW 920 "$port_pattern stage: $index flops moved to $offset_x um from the centre line"
+  utl::info FLW 920 "$port_pattern stage: $index flops and $moved port buffers moved to $offset_x um from the centre line"
 }
 
 # The channel's blockage kept logic out during global placement. From here on it is soft, so
