@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] payload.tcl]
+source [file join [file dirname [info script]] samples.tcl]
 source [file join [file dirname [info script]] clock_root.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] channels.tcl]
