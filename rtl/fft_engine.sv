@@ -35,6 +35,7 @@ module fft_engine
   output logic             nd_src_take,
   output logic [1:0]       e_pending,
   output logic [1:0]       fclose_done,
+  input  logic [1:0]       gap_lead,       // channel holding the oldest unresolved gap end
 
   output logic             eng_adv,
   output logic             eng_out_valid,
@@ -127,8 +128,10 @@ module fft_engine
   logic        nd_ok;
   logic        i_ok;
   logic        f_ok;
+  logic        f_first;
   logic        f_ch;
   logic        e_ok;
+  logic        e_first;
   logic        e_ch;
   logic [1:0]  e_valid;
 
@@ -138,13 +141,16 @@ module fft_engine
   assign nd_ok = nd_pass_req && last_kind != PASS_E;
   assign i_ok = spec_cnt != 2'd0 && !(last_kind == PASS_F && spec_cnt == 2'd1);
   assign f_ok = fblk_valid != 2'b00 && spec_cnt != 2'd2;
-  assign f_ch = fblk_valid[f_turn] ? f_turn : !f_turn;
+  // The channel with the oldest unresolved gap end goes first, otherwise the channels take turns
+  assign f_first = gap_lead != 2'b00 ? gap_lead[1] : f_turn;
+  assign f_ch = fblk_valid[f_first] ? f_first : !f_first;
   // An update that waits behind an E pass must not be held off by further E passes. An E pass
   // of a channel whose NI or NF pass is being chosen waits until the pass after its NF pass,
   // because its first word would leave while the update runs and the block would be dropped.
   assign e_valid = eblk_valid & ~upd_passes;
   assign e_ok = e_valid != 2'b00 && !(nd_pass_req && last_kind == PASS_E);
-  assign e_ch = e_valid[e_turn] ? e_turn : !e_turn;
+  assign e_first = gap_lead != 2'b00 ? gap_lead[1] : e_turn;
+  assign e_ch = e_valid[e_first] ? e_first : !e_first;
 
   // Estimation blocks go ahead of filter blocks, because a channel's update, and with it the
   // blocks it holds, waits for its gap's last estimation block. A waiting spectrum's I pass

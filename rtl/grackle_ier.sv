@@ -129,6 +129,7 @@ module grackle_ier
   logic [31:0]       spec_rd_data;
   logic              ola_stall;
   logic [1:0]        e_pending;
+  logic [1:0]        gap_lead;
   logic [1:0]        fclose_done;
   logic              nd_pass_req;
   logic [2:0]        nd_pass_type;
@@ -142,6 +143,7 @@ module grackle_ier
   logic [8:0]        resp_wr_addr;
   logic [31:0]       resp_wr_data;
   logic [1:0]        resp_valid;
+  logic [1:0]        resp_shown;
 
   logic [1:0][11:0]  thresh;
   logic [1:0][7:0]   min_count;
@@ -250,6 +252,7 @@ module grackle_ier
     .nd_src_take   (nd_src_take),
     .e_pending     (e_pending),
     .fclose_done   (fclose_done),
+    .gap_lead      (gap_lead),
     .eng_adv       (eng_adv),
     .eng_out_valid (eng_out_valid),
     .eng_out_type  (eng_out_type),
@@ -317,10 +320,12 @@ module grackle_ier
     .fclose_done   (fclose_done),
     .eblk_lost     (eblk_lost),
     .upd_resolved  (upd_resolved),
+    .gap_lead      (gap_lead),
     .resp_wr_en    (resp_wr_en),
     .resp_wr_addr  (resp_wr_addr),
     .resp_wr_data  (resp_wr_data),
     .resp_valid    (resp_valid),
+    .resp_shown    (resp_shown),
     .thresh        (thresh),
     .min_count     (min_count),
     .avg_rd_req    (avg_rd_req),
@@ -430,7 +435,7 @@ module grackle_ier
     .avg_rd_data   (avg_rd_data),
     .locked        (locked),
     .div_error     (div_error),
-    .resp_valid    (resp_valid),
+    .resp_valid    (resp_shown),
     .overflow      (overflow),
     .est_count     (est_count),
     .est_skip      (est_skip),

@@ -23,11 +23,13 @@ module notch_designer
   input  logic [1:0]       e_pending,
   input  logic [1:0]       fclose_done,
   output logic [1:0]       upd_resolved,
+  output logic [1:0]       gap_lead,     // channel holding the oldest unresolved gap end
 
   output logic             resp_wr_en,
   output logic [8:0]       resp_wr_addr,
   output logic [31:0]      resp_wr_data,
   output logic [1:0]       resp_valid,
+  output logic [1:0]       resp_shown,   // STATUS copy, set when the update is counted
 
   input  logic [1:0][11:0] thresh,
   input  logic [1:0][7:0]  min_count,
@@ -142,7 +144,7 @@ module notch_designer
   end
 
   assign start = floor_state == FLOOR_IDLE && want != 2'b00;
-  assign start_ch = want[1] && (!want[0] || turn);
+  assign start_ch = want[1] && (!want[0] || (gap_lead != 2'b00 ? gap_lead[1] : turn));
   assign count_clear = response_done;
 
   always_ff @(posedge clk) begin
@@ -213,13 +215,24 @@ module notch_designer
 
   // NF ORDER
   // An update whose NI pass has been fed waits for its NF feed. When both channels wait, the
-  // one fed first goes first.
+  // one with the older gap end goes first. An NF pass already requested keeps its channel,
+  // because the gap order can change before its feed starts.
   logic [1:0] waiting;
   logic       older;
+  logic       nf_first;
   logic       nf_ch;
   logic       nf_ready;
 
-  assign nf_ch = waiting[older] ? older : !older;
+  always_comb begin
+    if (plan_valid && !plan_ni) begin
+      nf_first = plan_ch;
+    end else if (gap_lead != 2'b00) begin
+      nf_first = gap_lead[1];
+    end else begin
+      nf_first = older;
+    end
+  end
+  assign nf_ch = waiting[nf_first] ? nf_first : !nf_first;
   assign close_ready = credit[nf_ch] == 2'b01;
   assign nf_ready = waiting[nf_ch] && close_ready;
   assign taps_begun = ni_last[nf_ch] || (!tap_reach[nf_ch][9] && (tap_reach[nf_ch][8] || tap_reach[nf_ch][7:6] == 2'b11));
@@ -781,14 +794,37 @@ module notch_designer
     end
   end
 
+  // GAP ORDER
+  // since_gap times the oldest gap end that a channel holds, unresolved or with its update
+  // running, so the compare names the channel whose first filter block after a gap is due
+  // first. The estimation, floor, notch and filter choices all follow it.
+  logic [1:0] gap_held;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      gap_held[c] = gap_seen[c] || upd_active[c];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_lead <= 2'b00;
+    end else begin
+      gap_lead[0] <= gap_held[0] && (!gap_held[1] || since_gap[0] >= since_gap[1]);
+      gap_lead[1] <= gap_held[1] && (!gap_held[0] || since_gap[1] > since_gap[0]);
+    end
+  end
+
   // STATUS
   // The channel's held filter blocks are released when its NF pass starts, and the response is
   // marked valid at its first word. Every F pass that follows reads each response word after
   // it has been written, and the earlier release keeps the update inside the input buffer's time.
+  // STATUS shows the flag only when the update is counted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upd_resolved <= 2'b00;
       resp_valid <= 2'b00;
+      resp_shown <= 2'b00;
       upd_done_cnt <= '0;
       upd_skip_cnt <= '0;
       upd_cycles <= '0;
@@ -803,6 +839,7 @@ module notch_designer
           resp_valid[c] <= 1'b1;
         end
         if (count_clear[c]) begin
+          resp_shown[c] <= 1'b1;
           upd_done_cnt[c] <= upd_done_cnt[c] + 16'd1;
           upd_cycles[c] <= {since_gap[c], since_block[c]};
           notched[c] <= notch_held[c];

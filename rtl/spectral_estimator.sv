@@ -25,11 +25,13 @@ module spectral_estimator
   input  logic [1:0]       fclose_done,
   input  logic [1:0]       eblk_lost,      // last estimation block read had samples overwritten
   output logic [1:0]       upd_resolved,
+  output logic [1:0]       gap_lead,
 
   output logic             resp_wr_en,
   output logic [8:0]       resp_wr_addr,
   output logic [31:0]      resp_wr_data,
   output logic [1:0]       resp_valid,
+  output logic [1:0]       resp_shown,
 
   input  logic [1:0][11:0] thresh,
   input  logic [1:0][7:0]  min_count,
@@ -586,10 +588,12 @@ module spectral_estimator
     .e_pending     (e_pending),
     .fclose_done   (fclose_done),
     .upd_resolved  (upd_resolved),
+    .gap_lead      (gap_lead),
     .resp_wr_en    (resp_wr_en),
     .resp_wr_addr  (resp_wr_addr),
     .resp_wr_data  (resp_wr_data),
     .resp_valid    (resp_valid),
+    .resp_shown    (resp_shown),
     .thresh        (thresh),
     .min_count     (min_count),
     .est_count     (est_count),

@@ -41,6 +41,7 @@ module tb_engine;
   logic              nd_src_take;
   logic [1:0]        e_pending;
   logic [1:0]        fclose_done;
+  logic [1:0]        gap_lead = 2'b00;   // channels take turns
   logic              eng_adv;
   logic              eng_out_valid;
   logic [2:0]        eng_out_type;

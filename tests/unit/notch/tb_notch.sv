@@ -51,6 +51,8 @@ module tb_notch;
   logic [1:0]       fclose_done;
   logic [1:0]       eblk_lost = 2'b00;     // no overwrites in these vectors
   logic [1:0]       upd_resolved;
+  logic [1:0]       gap_lead;
+  logic [1:0]       resp_shown;
   logic             resp_wr_en;
   logic [8:0]       resp_wr_addr;
   logic [31:0]      resp_wr_data;
