@@ -191,10 +191,14 @@ The scheduler chooses the next pass at each pass boundary, in this order:
 
 1. the I pass that a lockstep rule below has committed;
 2. an NI or NF pass of an update in progress;
-3. the I pass of the waiting spectrum, when allowed;
-4. the oldest ready filter block (F), the channels taking turns;
-5. the waiting estimation block (E);
+3. the waiting estimation block (E);
+4. the oldest ready filter block (F);
+5. the I pass of the waiting spectrum, when allowed;
 6. a flush pass (Z), if any output is still inside.
+
+Estimation blocks go ahead of filter blocks, because a channel's first
+filter block after a long gap waits for the gap's update, and the update
+waits for the gap's last estimation block.
 
 Its rules:
 
@@ -210,7 +214,7 @@ Its rules:
   between I output and overlap-add, which keeps its read and write orders
   in step.
 * No F pass of channel ``c`` starts while channel ``c`` has an update
-  requested or running.
+  requested or running, up to the start of its NF pass.
 * An NF pass of channel ``c`` starts only after every filter block of
   ``c`` from before the update request has finished its F pass output.
 * The pass just before an NI or NF pass is never an E pass, because both
@@ -220,8 +224,13 @@ Its rules:
   sample is about to be overwritten. A block whose pass has started and
   whose unread samples are overwritten sets the channel's overflow flag,
   is not accumulated and is counted as skipped.
-* F passes take the channels in turn, and so do E passes. While an NI or
+* A channel holds a gap end from the end of the gap until the gap's
+  update is skipped or counted. When both channels have an E block, or
+  both a ready filter block, the channel holding the older gap end goes
+  first; when neither holds one, the channels take turns. While an NI or
   NF pass waits and the last pass was E, no further E pass is chosen.
+* No E pass of a channel is chosen from its NI pass until the pass after
+  its NF pass.
 
 Weighting and overlap-add
 -------------------------
@@ -241,8 +250,10 @@ j     R8[j]                 j     R8[j]
 ====  ====================  ====  ====================
 
 ``Y = (sat16(rsh(Re(X*H), 15)), sat16(rsh(Im(X*H), 15)))``. The
-response-valid flag is cleared by a core reset and set when an update's
-last ``H`` word is written.
+response-valid flag is cleared by a core reset and set when the first
+``H`` word of an update is written. An F pass that follows the NF pass
+reads each ``H`` word after it has been written. ``STATUS`` shows the flag
+from the cycle in which the update is counted.
 
 The I pass gives ``y[n]`` at position ``p``, ``n = bitrev8(p)``. For a
 block of ``m`` new samples (``m = 192`` for an ordinary block), the
@@ -321,9 +332,12 @@ estimation pass takes about 530 of them). The requirement allows 2,500.
 
 An estimation block of a channel whose first word leaves the engine while
 its own update runs is dropped whole and not counted, because words 0 to 64
-hold taps then. A skip resolves at once. When both channels have an update,
-the second one's floor pass runs beside the first NI pass, and the second
-NI pass goes between the first NI and NF passes (NI0, NI1, NF0, NF1).
+hold taps then. A skip resolves at once. When both channels are ready
+for an update, the one holding the older gap end takes the floor unit
+first, and when both wait for their NF pass, the older goes first. An NF
+pass keeps its channel once it has been requested. The second update's
+floor pass runs beside the first NI pass, and the second NI pass goes
+between the first NI and NF passes.
 While an NI pass runs, the designer requests the pass after it, and the
 engine stalls for its first words. Port 1 of ``mem_avg`` serves the
 estimator first, then the designer's mask and tap reads, then the average
@@ -338,6 +352,17 @@ starts only with a credit in hand.
 When both channels' gaps end together, the second update finishes about
 2,070 cycles after the gap end (run ``r4_gaps``), and about 2,420 when both
 gaps end right behind their last estimation blocks.
+
+At 10.24 Msps a channel's first filter block after a long gap must be
+read within about 3,750 cycles of the gap end, before its first sample
+is overwritten. With one gap end held on each channel the wait is about
+3,400 cycles at most (about 2,300 for the channel's own chain, the pass
+under way, a committed I pass and two notch passes of the other channel).
+The heaviest random full-rate traffic measured came to 505 of the 512
+samples. Two long gaps of one channel that end within one update of
+each other, while the other channel also updates, can take longer: the
+second update waits for the first one's NF pass, and the buffer then
+overflows (case ``gaps_crowded``).
 
 Equalizer
 ---------
