@@ -108,7 +108,7 @@ clean-flow:
 		$(WORK_HOME)/objects/sky130hd/grackle_ier/$(FLOW_VARIANT)
 
 # TESTS
-.PHONY: ci test-model test-units test-fourstate signoff-bench signoff-early
+.PHONY: ci test-model test-units test-fourstate test-misses signoff-bench signoff-early
 
 test-model:
 	python3 -m pytest -q tests/unit/model
@@ -128,6 +128,40 @@ test-fourstate:
 	tests/fourstate/run.sh
 	tests/fourstate/run_bad.sh
 
+# Every case in MISSES must still fail; one that passes is printed as FIXED and fails the target.
+MISSES     ?= tests/misses.txt
+MISSES_DIR  = build/misses
+BENCH_FILES = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_PERIOD = $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+BENCH_MACROS = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['macros']))")
+
+test-misses:
+	rm -rf $(MISSES_DIR)
+	mkdir -p $(MISSES_DIR)
+	for macro in $(BENCH_MACROS); do \
+		sed 's/VERBOSE = 1/VERBOSE = 0/' $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$$macro.v || exit 1; \
+	done > $(MISSES_DIR)/models.sv
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(MISSES_DIR)/obj --cc --main --exe \
+		--prefix Vbench --top-module grackle_tb -o bench --x-initial unique --x-assign unique \
+		--output-groups 3 --output-split-cfuncs 1000 -Itb -Irtl -I. $(MISSES_DIR)/models.sv tests/unit/clocks/cell_models.sv \
+		$(BENCH_FILES) \
+		> $(MISSES_DIR)/build.log 2>&1 || { tail -20 $(MISSES_DIR)/build.log; exit 1; }
+	$(MAKE) -s -C $(MISSES_DIR)/obj -f Vbench.mk -j 3 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+		>> $(MISSES_DIR)/build.log 2>&1 || { tail -20 $(MISSES_DIR)/build.log; exit 1; }
+	@status=0; \
+	for name in $$(sed 's/#.*//' $(MISSES)); do \
+		[ -d tests/cases/$$name ] || { echo "no vectors for $$name in tests/cases"; status=1; continue; }; \
+		log=$(MISSES_DIR)/$$name.log; \
+		timeout 600 $(MISSES_DIR)/obj/bench +test=$$name +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		if [ $$? -eq 0 ] && [ "$$(grep -v "^- " $$log | tail -1)" = "BENCH PASS" ] && ! grep -qE "BENCH FAIL|^ERROR|%Error" $$log; then \
+			echo "FIXED $$name"; status=1; \
+		else \
+			echo "MISS $$name: $$(grep -m1 -E "^ERROR|BENCH FAIL|%Error" $$log || echo "no error line, see $$log")"; \
+		fi; \
+	done; \
+	exit $$status
+
 SIGNOFF_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-bench: views
@@ -136,7 +170,7 @@ signoff-bench: views
 signoff-early: views
 	signoff run signoff/grackle_ier.toml -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff_ci_early
 
-ci: test-model test-units test-fourstate signoff-bench ci-flow signoff-early
+ci: test-model test-units test-fourstate test-misses signoff-bench ci-flow signoff-early
 
 # SIGN-OFF AND HAND-OFF
 # make signoff rebuilds the layout from the checkout, runs the sign-off command in full and the

@@ -81,7 +81,7 @@
       "+test=r5_divsync,r2_ports",
       "+test=r3_tail,map_hold_gaps",
       "+test=r4_gaps,update_spacing",
-      "+test=r6_estimation",
+      "+test=r6_estimation,update_order",
       "+test=axi_meet,reset_core",
       "+test=reset_half,map_hold_bursts",
       "+test=short_gaps_powerup,reset_qtr",

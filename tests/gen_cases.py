@@ -1623,6 +1623,76 @@ def update_spacing():
     return case, None
 
 
+def update_order():
+    # Four long gaps on each channel, most of them back to back, the two channels' gap ends
+    # interleaved and bursts filling the rest at the full rate. Each update competes with the
+    # other channel's backlog and updates.
+    case = Case("update_order", 2129)
+    case.set_channel(0, constellation=1, min_count=1)
+    case.set_channel(1, constellation=1, min_count=1)
+    case.op(OP_WATCHDOG, 0, 40000)
+    signals = [Signal(case.rng, tones=[(90.0, 2000.0, 0.0)]),
+               Signal(case.rng, tones=[(20.0, 2000.0, 0.0)])]
+    lanes = case.segment([1200, 1205], signals)
+    lay_out(lanes[0], [("burst", 5, 38), ("burst", 48, 240), ("burst", 289, 80), ("gap", 369, 262),
+                       ("burst", 634, 46), ("gap", 681, 278), ("gap", 959, 276), ("gap", 1235, 288),
+                       ("burst", 1528, 126), ("burst", 1656, 86), ("burst", 1748, 114),
+                       ("burst", 1862, 108), ("burst", 1971, 32), ("burst", 2003, 270),
+                       ("burst", 2280, 40), ("burst", 2332, 246)], tail=0)
+    lay_out(lanes[1], [("burst", 2, 56), ("burst", 64, 80), ("gap", 168, 275), ("gap", 446, 262),
+                       ("burst", 708, 184), ("burst", 892, 92), ("burst", 994, 84), ("gap", 1079, 276),
+                       ("gap", 1355, 257), ("burst", 1624, 240), ("burst", 1872, 274),
+                       ("burst", 2150, 228), ("burst", 2383, 194)], tail=0)
+    for lane in lanes:
+        lane.idle(2818 - lane.index)
+    case.configure()
+    case.op(OP_DEADLINE, 0, 1150)
+    case.run_model()
+    same_masks(case)
+    waits(case, lanes, optional=(0, 1))
+    case.wait_symbols()
+    case.final_checks(irq=False, estimated=(), counted=())
+    skip_choice(case, lanes, [0, 1])
+    case.op(OP_END)
+    return case, None
+
+
+def gaps_crowded():
+    # Three one-block gaps close together on channel 0 while channel 1's long gaps and updates
+    # hold the engine, both channels at the full rate. Channel 1's samples start 2,099 cycles
+    # after channel 0's.
+    case = Case("gaps_crowded", 7142)
+    case.set_channel(0, constellation=1, min_count=1)
+    case.set_channel(1, constellation=1, min_count=1)
+    case.op(OP_WATCHDOG, 0, 60000)
+    signals = [Signal(case.rng, tones=[(90.0, 2000.0, 0.0)]),
+               Signal(case.rng, tones=[(20.0, 2000.0, 0.0)])]
+    lanes = case.segment([1200, 3299], signals)
+    lay_out(lanes[0], [("burst", 4, 72), ("burst", 79, 232), ("gap", 312, 256), ("gap", 568, 256),
+                       ("gap", 838, 256), ("burst", 1103, 154), ("gap", 1276, 564),
+                       ("burst", 1841, 140), ("burst", 1983, 144), ("burst", 2137, 50),
+                       ("gap", 2188, 307), ("burst", 2503, 104), ("burst", 2613, 180)], tail=0)
+    lay_out(lanes[1], [("burst", 8, 252), ("burst", 272, 144), ("gap", 417, 519), ("gap", 964, 292),
+                       ("gap", 1272, 257), ("gap", 1529, 256), ("burst", 1788, 82),
+                       ("gap", 1888, 513), ("burst", 2403, 170), ("burst", 2576, 144),
+                       ("burst", 2726, 74)], tail=0)
+    for lane in lanes:
+        lane.idle(3040 - lane.index)
+    case.configure()
+    case.op(OP_DEADLINE, 0, 1150)
+    case.run_model()
+    same_masks(case)
+
+    # The skip choice covers a last gap of one block. Channel 1's last gap holds two, so its
+    # update counts are not read.
+    waits(case, lanes, optional=(0,))
+    case.wait_symbols()
+    case.final_checks(irq=False, estimated=(), counted=())
+    skip_choice(case, lanes, [0])
+    case.op(OP_END)
+    return case, None
+
+
 def waits(case, lanes, optional=()):
     """Wait for each update in the order of the gap ends, then read the overflow flags. The last
     update of a channel in optional may be skipped and is not waited for."""
@@ -1713,7 +1783,7 @@ BUILDERS = [workload, r2_ports, r3_tail, r4_gaps, r5_divsync, r6_estimation, res
             reset_half, reset_qtr, axi_meet, short_gaps_powerup, stall, long_windows, map_ahead,
             map_train, map_lead, gaps_together, gaps_overflow, estimation_meets, estimation_stall,
             eq_backlog, map_hold_gaps, map_hold_bursts, map_order, update_wait, update_spacing,
-            upd_cycles_gap]
+            upd_cycles_gap, update_order, gaps_crowded]
 
 
 def main():
