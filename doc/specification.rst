@@ -638,15 +638,24 @@ macro                       orientation     x (um, core)                        
   strips, which carry only the read port's address and enable, have soft
   blockages, and so has the 100 um gap between the input buffers.
 * The input buffers are mirrored so that their write port faces the
-  framer and their read port faces the engine. The framer has the 258 um
-  between them and the pass-through channel (1,949 to 2,206 um).
+  sample pins and their read port faces the engine. The 258 um between
+  them and the pass-through channel (1,949 to 2,206 um) is blocked with
+  the channel for global placement. That band is closed off by the input
+  row and the north corners, and logic spread into it had its nets run
+  round the row: 277 nets of the butterflies and equalizer taps crossed
+  the row after global placement of variant ``s``, and its worst setup
+  path crossed it four times. After global placement the 66 sample pin
+  registers are placed in the band above the gap between the input
+  buffers, under the sample pins and within the clock reach, and the
+  resizer buffers their wires to the write pins.
 * No register may lie more than 2.5 mm (Manhattan) from the clock entry at
   the south edge centre. Above 930 um, where the core's sides leave that
   reach, the corners are blocked in 40 um steps and their rows cut back,
   so that no tap cell stands outside a usable row.
 * The pass-through channel is blocked outright for global placement and
   made soft after it, when the two payload stages are moved in 130 um
-  either side of the centre line, 16 rows of nine flops each. The detailed
+  either side of the centre line, 16 rows of nine flops each, with each
+  bit's port buffer in the rows above its flop. The detailed
   placer treats a partial blockage as a full one, and the global placer
   ignores soft ones.
 * The 144-bit bus enters on the west edge and leaves on the east edge on
@@ -677,9 +686,11 @@ The clock enters at the south edge centre. The three clock multiplexers,
 their root buffers and the two divider flops are fixed
 there before the tree is built, because the flow's tree builder and
 detailed placer would otherwise move them towards their sinks. The
-divider flops are clocked from the core multiplexer's output, ahead of the
-root buffer, so that the divided clocks start from the root and not from a
-leaf of the core tree. The dividers are therefore about one tree insertion
+divider flops are clocked from the core root net, ahead of the root
+buffers, so that the divided clocks start from the root and not from a
+leaf of the core tree. A ``clkbuf_16`` beside the core multiplexer drives
+that net, because the multiplexer, a logic cell, gave the divider flops'
+clock pins 160 ps of slew at tt against 150 ps with its 50 fF load. The dividers are therefore about one tree insertion
 earlier than every other register, by design.
 
 Below each root buffer the tree is built level by level from the
@@ -765,8 +776,8 @@ slew instead of 0.32 ns, so the divider flops take that size. Whichever trees
 then arrive earlier on average get delay buffers (``clkbuf_2``) after
 their multiplexer, up to the latest tree's mean insertion delay, so that
 the crossings see the same 0.4 ns. In clk_core they stand between the
-multiplexer and the root buffers, so that the divider flops keep the
-multiplexer's output.
+root net and the root buffers, so that the divider flops keep the root
+net.
 
 The built tree is recorded in ``runs/`` (record "Clock tree"), with its
 insertion, skew and slew against these budgets.
