@@ -44,6 +44,6 @@ record                                  subject
 ``eco_r.rst``                           the ECO rounds on variant r and their sign-off runs
 ``signoff_r_eco4_rec.rst``              the recorded sign-off run of the previous RTL's final layout
 ``port_defects.rst``                    defects at the ports, the clock model and the SRAM pins; variant ``s``
-``map_update_defects.rst``               map port, update order and update cycle count; variant ``u``
+``map_update_defects.rst``              map port, update order and update cycle count; variant ``u``
 ``reports/signoff_s_part.txt``          partial sign-off of variant ``s`` before any ECO round
 ======================================  ==============================================
