@@ -2,8 +2,8 @@
 # The channels inside the memory columns are blocked outright for global placement (see
 # flow/floorplan.tcl). From here on they are soft, so that the detailed placer may put the
 # antenna repair's diodes and the odd repair buffer beside the macros' pins there. A channel
-# is a hard blockage whose bottom edge lies on one macro's top edge and whose top edge on
-# another macro's bottom edge, within a micron.
+# is a hard blockage whose bottom edge lies on one macro's top edge, or on the core's bottom
+# edge under a column, and whose top edge on another macro's bottom edge, within a micron.
 set block [ord::get_db_block]
 set near [expr {[$block getDbUnitsPerMicron]}]
 set macro_boxes {}
@@ -27,15 +27,17 @@ proc channel_edge {box edge macro_boxes near} {
   }
   return 0
 }
+set core_bottom [[$block getCoreArea] yMin]
 set softened 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {[$blockage isSoft]} {
     continue
   }
-  if {[channel_edge $box bottom $macro_boxes $near] && [channel_edge $box top $macro_boxes $near]} {
+  set on_bottom [expr {abs([$box yMin] - $core_bottom) <= $near}]
+  if {([channel_edge $box bottom $macro_boxes $near] || $on_bottom) && [channel_edge $box top $macro_boxes $near]} {
     $blockage setSoft
     incr softened
   }
 }
-utl::info FLW 922 "$softened channel blockages between stacked macros made soft"
+utl::info FLW 922 "$softened channel blockages beside the column macros made soft"

@@ -235,6 +235,17 @@ foreach {side stack} $columns {
   }
 }
 
+# Channels under the columns. The 60 um between each column's bottom macro and the core's south
+# edge carries that macro's write port. Global placement of variant u put about 2,700 cells of
+# the weighting logic into the strip under mem_resp, and global routing overflowed in and over
+# the macro (1,650 gcells after 20 iterations, run grt_u1). These strips are blocked for global
+# placement like the channels inside the columns, and soft after it (flow/channels.tcl).
+foreach role {mem_resp mem_tail} {
+  lassign $box($role) x1 y1 x2 y2
+  hard_blockage $x1 0 $x2 $y1
+  utl::info FLW 913 [format "channel under %s blocked: (%.2f, 0) to (%.2f, %.2f) core" $role $x1 $x2 $y1]
+}
+
 # Channels without capture flops: the strips between the columns and the core's west and east
 # edges, whose macro edges carry only the read port's address and enable, and the gap
 # between the input buffers.
