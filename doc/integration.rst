@@ -21,12 +21,14 @@ requirements' insertion delay at ss, skew within ``clk_core`` at ss by
 written again by ``make handoff`` from whatever layout the flow produced
 last, so the figures below change with the next routed variant.
 
-The RTL has changed since that layout (commit ``2772a6c``: burst map
-queueing, burst windows, estimation blocks, the order of the notch passes
-and the equalizer's read-ahead). The ports, their positions, the clocks,
-the modes and the power grid are the same, but the figures in these notes
-are of the previous layout until the layout of the present RTL, variant
-``s``, has been signed off and its views written.
+The RTL has changed since that layout (commits ``2772a6c`` and ``0c97fa5``:
+burst map queueing and order, burst windows, estimation blocks, the order
+of the engine's and the designer's passes, the update cycle count and the
+equalizer's read-ahead). The ports, their positions, the clocks, the modes
+and the power grid are the same, but the figures in these notes are of the
+previous layout until the layout of the present RTL, variant ``u``, has
+been routed, signed off and its views written. The one change a MAC sees
+is the order rule for burst map entries (interface, Burst map).
 
 Hand-off views
 --------------
