@@ -44,7 +44,7 @@ in `runs/runs.csv`, with records in `runs/`.
 | mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 17 of 20 in control logic | `signoff_rtl_0c97` |
 | size | about 42,000 cells (corrected plan: about 120,000) | 121,839 cells after synthesis of variant `u` | `synth_u` |
 | clock | 75 MHz at ss, 1.60 V, 100 C | previous layout: setup +0.151 ns at ss, hold +0.073 ns (func) and +0.063 ns (shift) at ff | `signoff_r_eco4_rec` |
-| outline | 1.3:1 at 46% | die 3,099.48 x 2,390.88 um; variant `u` 47.9% after placement; previous layout 49.1% after routing, **missed** | `place_u`, `timing_r_eco4` |
+| outline | 1.3:1 at 46% | die 3,099.48 x 2,390.88 um; variant `u` 47.8% after placement, before the hold buffers; previous layout 49.1% after routing, **missed** | `place_u2`, `timing_r_eco4` |
 | insertion delay | clk_core 3.5 ns, divided 4.0 ns | previous layout, **missed at ss**: 4.346, 4.200, 4.530 ns mean; at ff 1.580, 1.460, 1.573 ns | `timing_r_eco4` |
 | skew | 0.6 ns within a domain and at crossings | previous layout: within clk_core 0.609 ns at ss (**missed**), every other figure met | `timing_r_eco4` |
 | routing, DRC, LVS, antennas | clean | previous layout: clean, 0 antenna nets | `signoff_r_eco4_rec` |
@@ -77,8 +77,9 @@ Open:
 
 * The layout of the present RTL, variant `u` (RTL of `0c97fa5`, flow of `ab02a8e`): placed
   (setup estimate +0.03 ns at ss, utilization 47.8%, the floorplan check passes, run
-  `place_u2`) and globally routed without overflow (`grt_u2`); its detailed route was started
-  and had not finished when work stopped, so nothing after global routing has been judged.
+  `place_u2`), globally routed without overflow (`grt_u2`) and detailed-routed to 0
+  violations (`route_u`); the antenna rounds after the route had not finished when work
+  stopped, so no final database was written and nothing after global routing has been judged.
   `make finish FLOW_VARIANT=u` continues from the saved global-route database; the ECO rounds,
   the sign-off run, the scan shift, the own clock reports and the hand-off views follow
   (`make signoff`). A first try (`grt_u1`) did not converge in global routing, because global
@@ -89,7 +90,7 @@ Open:
   162.09 ps at tt (`signoff_s_eco2_part`). The causes read on it are mended in the flow (the
   band above the input row, which the worst path crossed four times, is blocked for global
   placement; a `clkbuf_16` drives the core root net), but no routed layout of the present flow
-  has been measured by sign-off yet. A flow trial, variant `t` (RTL of `b86adcd`, flow of `ead8214`), globally routed without overflow (`grt_t`), was in its detailed route as well.
+  has been measured by sign-off yet. A flow trial, variant `t` (RTL of `b86adcd`, flow of `ead8214`), globally routed without overflow (`grt_t`) and detailed-routed to 0 violations, was in its antenna rounds as well (`route_t`).
 
 * Input overflow: two or three long gaps of one channel that end within one update of each
   other, while the other channel also updates, still overflow that channel's input buffer
