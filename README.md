@@ -90,7 +90,11 @@ Open:
   162.09 ps at tt (`signoff_s_eco2_part`). The causes read on it are mended in the flow (the
   band above the input row, which the worst path crossed four times, is blocked for global
   placement; a `clkbuf_16` drives the core root net), but no routed layout of the present flow
-  has been measured by sign-off yet. A flow trial, variant `t` (RTL of `b86adcd`, flow of `ead8214`), globally routed without overflow (`grt_t`) and detailed-routed to 0 violations, was in its antenna rounds as well (`route_t`).
+  has been measured by sign-off yet. A flow trial, variant `t` (RTL of `b86adcd`, flow of `ead8214`,
+  without the two later placement changes), was routed to 0 violations (`route_t`); a partial
+  sign-off run on it before any ECO round (`signoff_t_part`, parasitics and slack only) reads
+  setup -0.420 ns at ss on 29 endpoints (variant `s` read -3.269 ns at the same point) and hold
+  -0.117 ns in shift at ff on 21 endpoints.
 
 * Input overflow: two or three long gaps of one channel that end within one update of each
   other, while the other channel also updates, still overflow that channel's input buffer
