@@ -78,7 +78,7 @@
     "seconds": 8,
     "plusargs": [
       "+test=workload",
-      "+test=r5_divsync,r2_ports",
+      "+test=r5_divsync,r2_ports,gaps_crowded",
       "+test=r3_tail,map_hold_gaps",
       "+test=r4_gaps,update_spacing",
       "+test=r6_estimation,update_order",
@@ -88,7 +88,8 @@
       "+test=stall,eq_backlog,map_order",
       "+test=long_windows",
       "+test=map_ahead,map_train,map_lead,gaps_together,gaps_overflow",
-      "+test=estimation_meets,estimation_stall,update_wait,upd_cycles_gap"
+      "+test=estimation_meets,estimation_stall,update_wait,upd_cycles_gap",
+      "+test=map_symbol_hold,map_symbol_hold_long,fetch_pause"
     ]
   },
   "spec": "doc/specification.rst",

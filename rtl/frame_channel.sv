@@ -45,7 +45,7 @@ module frame_channel
   output logic [7:0]  est_skip
 );
 
-  localparam int WINDOWS = 16;
+  localparam int WINDOWS = 36;
 
   // SAMPLE INDEX
   logic [15:0] index;
@@ -153,11 +153,14 @@ module frame_channel
   end
 
   // BURST WINDOW QUEUE
-  // A window leaves when its burst has passed the equalizer FIFO output, up to about 400
-  // samples after the burst ends. Sixteen windows cover back-to-back bursts of 32 samples at
-  // 10.24 Msps with their entries up to 3,000 cycles ahead. Each long gap is queued here as
-  // well, in order with the bursts, so that the FIFO output can tell where its stream
-  // restarts. It leaves when the first filtered sample after the gap reaches that output.
+  // A window leaves when its burst has passed the equalizer FIFO output. Until an input buffer
+  // overflows, however long sym_ready is held, that output trails index by at most 1,056
+  // samples (512 in the input buffer, a spectrum and an I block of 192 each, 128 FIFO words and
+  // the group delay of 32). An entry that finds the queue full therefore starts at least
+  // 35 x 32 = 1,120 samples after the oldest window ends, which leaves before the entry's first
+  // sample arrives. Each long gap is queued here as well, in order with the bursts, so that
+  // the FIFO output can tell where its stream restarts. It leaves when the first filtered
+  // sample after the gap reaches that output.
   logic [32:0] win_head;
 
   shift_queue #(.W(33), .DEPTH(WINDOWS)) u_win_queue (
@@ -229,9 +232,11 @@ module frame_channel
 
   // UPDATE HOLD
   // Each block carries the number of long gaps ended before it and waits until as many
-  // updates have resolved. Two bits suffice because at most two updates are outstanding.
-  logic [1:0] gaps_ended;
-  logic [1:0] updates_resolved;
+  // updates have resolved. Up to four gap ends can wait (one update and three skipped behind
+  // it), and a released block can see up to three more resolutions before its take, so the counts
+  // compare as signed 3-bit differences.
+  logic [2:0] gaps_ended;
+  logic [2:0] updates_resolved;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,10 +244,10 @@ module frame_channel
       updates_resolved <= '0;
     end else begin
       if (cls_valid && cls_last) begin
-        gaps_ended <= gaps_ended + 2'd1;
+        gaps_ended <= gaps_ended + 3'd1;
       end
       if (upd_resolved) begin
-        updates_resolved <= updates_resolved + 2'd1;
+        updates_resolved <= updates_resolved + 3'd1;
       end
     end
   end
@@ -252,14 +257,14 @@ module frame_channel
   logic [15:0] queue_first [4];
   logic [7:0]  queue_count [4];
   logic [3:0]  queue_close;
-  logic [1:0]  queue_gen [4];
+  logic [2:0]  queue_gen [4];
   logic [2:0]  done_ptr;
   logic [2:0]  take_ptr;
   logic [2:0]  write_ptr;
   logic [2:0]  used;
   logic        queue_room;
   logic [1:0]  head;
-  logic [1:0]  head_wait;
+  logic [2:0]  head_wait;
   logic        block_lost;
 
   assign used = write_ptr - done_ptr;
@@ -268,7 +273,7 @@ module frame_channel
   assign head_wait = updates_resolved - queue_gen[head];
   assign block_lost = block_push && !queue_room;
 
-  assign fblk_valid = (take_ptr != write_ptr) && !head_wait[1];
+  assign fblk_valid = (take_ptr != write_ptr) && !head_wait[2];
   assign fblk_first = queue_first[head];
   assign fblk_addr = queue_first[head][8:0];
   assign fblk_count = queue_count[head];
@@ -304,14 +309,17 @@ module frame_channel
   // OVERWRITE CHECK
   // Writes advance one index at a time, so a waiting block is first hit at its first sample
   // and the block being fetched at its next unread sample. Its earlier samples are already
-  // read and may be overwritten.
+  // read and may be overwritten. After the last read, fetch_addr rests one past the block
+  // until fblk_done, and a write there overwrites nothing of this block.
   logic       hit_block;
   logic       hit_fetch;
   logic [1:0] slot_age;
   logic [2:0] waiting;
+  logic [8:0] fetch_end;             // one past the block being fetched
 
   assign waiting = write_ptr - take_ptr;
-  assign hit_fetch = (take_ptr != done_ptr) && queue_count[done_ptr[1:0]] != 8'd0 && (index[8:0] == fetch_addr);
+  assign fetch_end = queue_first[done_ptr[1:0]][8:0] + {1'b0, queue_count[done_ptr[1:0]]};
+  assign hit_fetch = (take_ptr != done_ptr) && (fetch_addr != fetch_end) && (index[8:0] == fetch_addr);
 
   always_comb begin
     hit_block = 1'b0;

@@ -123,8 +123,11 @@ module notch_designer
   // sees: a block's last word keeps the pipeline busy for several cycles, and a served
   // update sets the compare together with clearing the count.
   logic [1:0][7:0] minimum;
-  logic [1:0][1:0] gap_count;     // gap ends not yet resolved, one resolution each
-  logic [1:0] gap_seen;
+  logic [1:0] gap_seen;           // gap end accepted, not yet resolved
+  logic [1:0][1:0] gap_behind;    // gap ends skipped behind the held one, not yet resolved
+  logic [1:0] held;
+  logic [1:0] accept;
+  logic [1:0] drop;
   logic [1:0] ready;
   logic [1:0] below;
   logic [1:0] skip;
@@ -140,6 +143,17 @@ module notch_designer
       ready[c] = gap_seen[c] && !e_pending[c] && !pipe_busy[c] && !upd_active[c];
       skip[c] = ready[c] && below[c];
       want[c] = ready[c] && !below[c];
+    end
+  end
+
+  // A gap end that comes while the channel still holds an earlier one has its update skipped.
+  // The skip resolves once the earlier update has ended, so the channel's blocks are released
+  // in gap order, and a channel never has more than one update waiting for the engine.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      held[c] = gap_seen[c] || upd_active[c] || gap_behind[c] != 2'd0;
+      accept[c] = gap_end[c] && !held[c];
+      drop[c] = gap_behind[c] != 2'd0 && !gap_seen[c] && !upd_active[c];
     end
   end
 
@@ -163,27 +177,23 @@ module notch_designer
           below[c] <= est_count[c] == 8'd0 || est_count[c] < minimum[c];
         end
       end
-      skip_seen <= skip;
-    end
-  end
-
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      gap_seen[c] = gap_count[c] != 2'd0;
+      skip_seen <= skip | drop;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gap_count <= '0;
+      gap_seen <= 2'b00;
+      gap_behind <= '0;
       upd_active <= 2'b00;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        if (gap_end[c] && !(skip[c] || (start && start_ch == c[0]))) begin
-          gap_count[c] <= gap_count[c] + 2'd1;
-        end else if (!gap_end[c] && (skip[c] || (start && start_ch == c[0]))) begin
-          gap_count[c] <= gap_count[c] - 2'd1;
+        if (accept[c]) begin
+          gap_seen[c] <= 1'b1;
+        end else if (skip[c] || (start && start_ch == c[0])) begin
+          gap_seen[c] <= 1'b0;
         end
+        gap_behind[c] <= gap_behind[c] + {1'b0, gap_end[c] && held[c]} - {1'b0, drop[c]};
         if (start && start_ch == c[0]) begin
           upd_active[c] <= 1'b1;
         end else if (count_clear[c]) begin
@@ -752,51 +762,26 @@ module notch_designer
     end
   end
 
-  // Each gap end is timed from its own cycle until it is skipped or its update ends, so a
-  // gap that ends while an earlier one waits or runs does not restart the earlier count.
-  // Two are held at most, because an update ends within about 3,750 cycles of its gap end
-  // and a long gap lasts at least 1,875 cycles. since_gap times the oldest.
+  // An accepted gap end is the only one its channel holds until its update ends or is skipped.
   logic [1:0][15:0] since_gap;
-  logic [1:0][15:0] since_next;
-  logic [1:0][2:0]  gaps_held;
-  logic [1:0]       gap_leaves;
-
-  function automatic logic [15:0] step(logic [15:0] count);
-    return (count == 16'hffff) ? count : count + 16'd1;
-  endfunction
-
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      gaps_held[c] = {1'b0, gap_count[c]} + {2'b00, upd_active[c]};
-      gap_leaves[c] = skip[c] || count_clear[c];
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       since_gap <= '0;
-      since_next <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        if (gap_leaves[c]) begin
-          since_gap[c] <= (gap_end[c] && gaps_held[c] == 3'd1) ? 16'd1 : step(since_next[c]);
-        end else if (gap_end[c] && gaps_held[c] == 3'd0) begin
+        if (accept[c]) begin
           since_gap[c] <= 16'd1;
-        end else begin
-          since_gap[c] <= step(since_gap[c]);
-        end
-        if (gap_end[c] && gaps_held[c] == (gap_leaves[c] ? 3'd2 : 3'd1)) begin
-          since_next[c] <= 16'd1;
-        end else begin
-          since_next[c] <= step(since_next[c]);
+        end else if (since_gap[c] != 16'hffff) begin
+          since_gap[c] <= since_gap[c] + 16'd1;
         end
       end
     end
   end
 
   // GAP ORDER
-  // since_gap times the oldest gap end that a channel holds, unresolved or with its update
-  // running, so the compare names the channel whose first filter block after a gap is due
+  // since_gap times the gap end that a channel holds, unresolved or with its update running,
+  // so the compare names the channel whose first filter block after a gap is due
   // first. The estimation, floor, notch and filter choices all follow it.
   logic [1:0] gap_held;
 

@@ -1523,8 +1523,7 @@ def map_hold_gaps():
 
 
 def map_hold_bursts():
-    # Sixteen entries fill channel 0's queue.
-    return map_hold("map_hold_bursts", 24, ("burst", 16))
+    return map_hold("map_hold_bursts", 24, ("burst", 18))
 
 
 def map_order():
@@ -1682,67 +1681,119 @@ def gaps_crowded():
     case.op(OP_DEADLINE, 0, 1150)
     case.run_model()
     same_masks(case)
-
-    # The skip choice covers a last gap of one block. Channel 1's last gap holds two, so its
-    # update counts are not read.
     waits(case, lanes, optional=(0,))
     case.wait_symbols()
     case.final_checks(irq=False, estimated=(), counted=())
-    skip_choice(case, lanes, [0])
+    skip_choice(case, lanes, [0, 1])
     case.op(OP_END)
     return case, None
 
 
+# An update holds its channel from its gap end to its last response write: up to 3,750 cycles
+# until its first filter block is read, and the NF pass behind it.
+UPDATE_HOLD = 4300
+
+
+def hold_choices(lane):
+    """Long gaps (numbered from 0) whose update the designer may skip because the channel may
+    still hold an earlier gap end, and estimation blocks (numbered from 0 over the lane) that
+    may be dropped or skipped while an earlier update of the channel runs."""
+    ends = [lane.time(start + length) for start, length in lane.gaps]
+    held = []
+    lost = []
+    number = 0
+    for gap, (start, length) in enumerate(lane.gaps):
+        earlier = ends[:gap]
+        if any(ends[gap] - end < UPDATE_HOLD for end in earlier):
+            held.append(gap)
+        for block in range(length // 256):
+            ready = lane.time(start + 256 * block + 255)
+            if any(ready - end < UPDATE_HOLD for end in earlier):
+                lost.append(number)
+            number += 1
+    return held, lost
+
+
+def uncertain_updates(lane):
+    """Long gaps whose update may be skipped: held ones, and those whose every block may be lost."""
+    held, lost = hold_choices(lane)
+    uncertain = set(held)
+    number = 0
+    for gap, (start, length) in enumerate(lane.gaps):
+        blocks = range(number, number + length // 256)
+        if all(block in lost for block in blocks):
+            uncertain.add(gap)
+        number += length // 256
+    return uncertain
+
+
 def waits(case, lanes, optional=()):
-    """Wait for each update in the order of the gap ends, then read the overflow flags. The last
-    update of a channel in optional may be skipped and is not waited for."""
+    """Wait for each update that the channel is sure to do, in the order of the gap ends, then
+    read the overflow flags. The last update of a channel in optional may be skipped and is not
+    waited for, nor is an update that hold_choices allows to be skipped."""
     updates = []
     for lane in lanes:
+        uncertain = uncertain_updates(lane)
         for number, (start, length) in enumerate(lane.gaps):
-            updates.append((lane.time(start + length), lane.chan, number + 1))
-    for _, chan, count in sorted(updates):
-        if chan in optional and count == len(lanes[chan].gaps):
-            continue
-        case.op(OP_UPDATE_WAIT, chan, 20000, count)
-    case.wait(max(time for time, _, _ in updates) + 4500)
+            if number in uncertain or (lane.chan in optional and number == len(lane.gaps) - 1):
+                continue
+            updates.append((lane.time(start + length), lane.chan))
+    done = [0, 0]
+    for _, chan in sorted(updates):
+        done[chan] += 1
+        case.op(OP_UPDATE_WAIT, chan, 20000, done[chan])
+    ends = [lane.time(sum(gap)) for lane in lanes for gap in lane.gaps]
+    case.wait(max(ends) + 4500)
     case.read(STATUS, 0, mask=0x30)
 
 
 def skip_choice(case, lanes, channels):
-    """Registers after the run, read as a choice: each channel in channels has either done its
-    last update or skipped the only block of its last gap and that gap's update with it."""
-    reads = [(IRQ_STATUS, 0x0F)]
-    states = {}
+    """Registers after the run, read as a choice for each channel in channels: any update that
+    hold_choices allows may have been skipped, and any block it allows may have been dropped
+    (not counted) or skipped (counted in EST_STATUS). Every outcome must notch the same bins."""
+    samples = [lane.words for lane in lanes]
+    entries = [(lane.chan,) + entry for lane in lanes for entry in lane.entries]
+    flags = set()
     for chan in channels:
         whole = case.results[-1][chan]
+        mask = next(update["design"]["mask"] for update in whole.updates if update["done"])
         bins = sorted(set([70, 129, 255] + [k for k in range(65, 256) if whole.averages[k]][:4]))
-        reads += [(channel_register(chan, UPD_COUNT), END), (channel_register(chan, EST_STATUS), 0xFFFF)]
+        reads = [(channel_register(chan, UPD_COUNT), END), (channel_register(chan, EST_STATUS), 0xFFFF)]
         reads += [(average_address(chan, k), END) for k in bins]
-        lane = lanes[chan]
-        end = sum(lane.gaps[-2])
-        samples = [[], []]
-        samples[chan] = lane.words[:end]
-        prefix = simulate(samples, [(chan,) + entry for entry in lane.entries if entry[1] < end],
-                          case.config, keep_filtered=False)[chan]
-        assert lane.gaps[-1][1] < 512 and prefix.count == 0
-        assert whole.updates_done == prefix.updates_done + 1
-        done = [whole.updates_done & 0xFFFF | whole.updates_skipped << 16, whole.count]
-        skipped = [prefix.updates_done | (prefix.updates_skipped + 1) << 16, 1 << 8]
-        states[chan] = [done + [whole.averages[k] for k in bins],
-                        skipped + [prefix.averages[k] for k in bins]]
-    outcomes = []
-    for pattern in range(1 << len(channels)):
-        irq = 0
-        values = []
-        for chan in range(2):
-            result = case.results[-1][chan]
-            skip = chan in channels and pattern >> channels.index(chan) & 1
-            irq |= (result.updates_done > 0) << chan
-            irq |= (result.updates_skipped > 0 or skip) << (2 + chan)
-            if chan in channels:
-                values += states[chan][skip]
-        outcomes.append([irq] + values)
-    case.read_choice(reads, outcomes)
+        held, lost = hold_choices(lanes[chan])
+        outcomes = []
+        for held_count in range(len(held) + 1):
+            for held_gaps in combinations(held, held_count):
+                for lost_count in range(len(lost) + 1):
+                    for lost_blocks in combinations(lost, lost_count):
+                        choice = [(), ()]
+                        choice[chan] = lost_blocks
+                        skipped = [(), ()]
+                        skipped[chan] = held_gaps
+                        result = simulate(samples, entries, case.config, keep_filtered=False,
+                                          held_gaps=skipped, lost_blocks=choice)[chan]
+                        assert all(update["design"]["mask"] == mask
+                                   for update in result.updates if update["done"]), case.name
+                        flags.add((chan, result.updates_done > 0, result.updates_skipped > 0))
+                        counts = result.updates_done | result.updates_skipped << 16
+                        averages = [result.averages[k] for k in bins]
+                        assert None not in averages, case.name
+                        for counted in range(lost_count + 1):
+                            values = [counts, result.count | counted << 8] + averages
+                            if values not in outcomes:
+                                outcomes.append(values)
+        case.read_choice(reads, outcomes)
+
+    # IRQ_STATUS from each channel's outcomes
+    pairs = []
+    for chan, result in enumerate(case.results[-1]):
+        if chan in channels:
+            pairs.append(sorted(set((done, skip) for c, done, skip in flags if c == chan)))
+        else:
+            pairs.append([(result.updates_done > 0, result.updates_skipped > 0)])
+    outcomes = [[first[0] | second[0] << 1 | first[1] << 2 | second[1] << 3]
+                for first in pairs[0] for second in pairs[1]]
+    case.read_choice([(IRQ_STATUS, 0x0F)], outcomes)
 
 
 def upd_cycles_gap():
@@ -1773,8 +1824,128 @@ def upd_cycles_gap():
     latest = lanes[1].time(second + 512) - lanes[1].time(first)
     case.op(OP_UPDATE_BOUND, 0x102, 0, 512, latest)
     case.op(OP_UPDATE_BOUND, 0x002, 0, 512, latest)
-    case.final_checks(irq=False, estimated=(0,), counted=(0,))
-    skip_choice(case, lanes, [1])
+    case.final_checks(irq=False, estimated=(), counted=())
+    skip_choice(case, lanes, [0, 1])
+    case.op(OP_END)
+    return case, None
+
+
+def symbol_hold(name, seed, hold):
+    # Channel 0 carries bursts of 32 samples back to back at the full rate, channel 1 bursts of
+    # 64 samples at a quarter of it. Every entry is offered from the start, in the order of first
+    # samples, and sym_ready is held low once channel 0 has reached index 1,236.
+    case = Case(name, seed, lead=1 << 30)
+    case.set_channel(0, constellation=1, preamble=8)
+    case.set_channel(1, constellation=1, preamble=8)
+    case.op(OP_WATCHDOG, 0, 50000)
+    signals = [Signal(case.rng, tones=[(60.0, 2000.0, 0.0)]),
+               Signal(case.rng, tones=[(150.0, 2000.0, 0.0)])]
+    lanes = case.segment([1200, 1203], signals)
+    lane = lanes[0]
+    lane.idle(300)
+    while lane.index < 3300:
+        lane.burst(16)
+    lane.idle(240)
+    last = lane.time(lane.index)
+    lane = lanes[1]
+    lane.pace(4 * STEP_NUM, STEP_DEN)
+    lane.idle(60)
+    while lane.time(lane.index) < last:
+        lane.burst(32)
+        lane.idle(case.rng.randrange(40, 81))
+    lane.idle(240)
+
+    case.configure()
+    case.op(OP_DEADLINE, 0, 1150)
+    case.run_model()
+    start = lanes[0].time(1236)
+    case.wait(start)
+    case.op(OP_SYM_READY, 2)
+    case.wait(start + hold)
+    case.op(OP_SYM_READY, 0)
+    case.wait_symbols()
+    case.final_checks()
+    case.op(OP_END)
+    return case, None
+
+
+def map_symbol_hold():
+    return symbol_hold("map_symbol_hold", 27, 1781)
+
+
+def map_symbol_hold_long():
+    # From index 1,344 on, channel 0's blocks wait in its input buffer behind a spectrum in
+    # mem_reorder and a block in the reorder time half, so the write of index 1,856 would be
+    # the first to overwrite an unread sample. It comes 4,541 cycles after the hold starts, and
+    # the engine needs a few hundred cycles after the release to fetch the oldest waiting block.
+    return symbol_hold("map_symbol_hold_long", 28, 4000)
+
+
+def fetch_pause():
+    # Idle samples at the full rate on channel 0. The first sample of each filter block after
+    # the first comes a set number of cycles after the last sample of the block before, stepped
+    # by one from 180 to 212 and by ten elsewhere from 120 to 330. STATUS and irq are checked
+    # after every block's fetch.
+    case = Case("fetch_pause", 29)
+    case.set_channel(0, constellation=1)
+    case.set_channel(1, constellation=1)
+    case.op(OP_WATCHDOG, 0, 90000)
+    lanes = case.segment([1200, 1203], [Signal(case.rng), Signal(case.rng)])
+    lane = lanes[0]
+    pauses = sorted(set(range(120, 331, 10)) | set(range(180, 213)))
+    assert 195 in pauses and 196 in pauses
+    arrivals = []
+    for pause in pauses:
+        lane.idle(192)
+        last = lane.time(lane.index - 1)
+        lane.pace(STEP_NUM, STEP_DEN, pause=last + pause - lane.time(lane.index))
+        assert lane.time(lane.index) == last + pause
+        arrivals.append(lane.time(lane.index))
+    lane.idle(240)
+    case.configure()
+    case.write(IRQ_ENABLE, 0x30)
+    case.op(OP_DEADLINE, 0, 1150)
+    case.run_model()
+    for arrival in arrivals:
+        case.wait(arrival + 700)
+        case.read(STATUS, 0, mask=0x30)
+        case.op(OP_IRQ_PIN, 0)
+    case.wait_symbols()
+    case.final_checks()
+    case.op(OP_END)
+    return case, None
+
+
+def map_queue_full():
+    # Both channels at the full rate. Channel 0 has a long gap and then 40 bursts of 32 samples
+    # back to back, channel 1 bursts of 64 samples with idle samples between them. Every entry
+    # is offered from the start in the order of first samples, so channel 0's queue fills and
+    # its 37th entry waits in the port, with channel 1's later entries behind it.
+    case = Case("map_queue_full", 30, lead=1 << 30)
+    case.set_channel(0, constellation=1, preamble=8, min_count=1)
+    case.set_channel(1, constellation=1, preamble=8)
+    case.op(OP_WATCHDOG, 0, 40000)
+    signals = [Signal(case.rng, tones=[(90.0, 2000.0, 0.0)]),
+               Signal(case.rng, tones=[(200.0, 2000.0, 0.0)])]
+    lanes = case.segment([1200, 1203], signals)
+    lane = lanes[0]
+    lane.idle(20)
+    lane.gap(256)
+    for _ in range(40):
+        lane.burst(16)
+    lane.idle(240)
+    last = lane.time(lane.index)
+    lane = lanes[1]
+    lane.idle(60)
+    while lane.time(lane.index) < last:
+        lane.burst(32)
+        lane.idle(case.rng.randrange(40, 81))
+    lane.idle(240)
+    case.configure()
+    case.op(OP_DEADLINE, 0, 1150)
+    case.run_model()
+    case.wait_symbols()
+    case.final_checks()
     case.op(OP_END)
     return case, None
 
@@ -1783,7 +1954,8 @@ BUILDERS = [workload, r2_ports, r3_tail, r4_gaps, r5_divsync, r6_estimation, res
             reset_half, reset_qtr, axi_meet, short_gaps_powerup, stall, long_windows, map_ahead,
             map_train, map_lead, gaps_together, gaps_overflow, estimation_meets, estimation_stall,
             eq_backlog, map_hold_gaps, map_hold_bursts, map_order, update_wait, update_spacing,
-            upd_cycles_gap, update_order, gaps_crowded]
+            upd_cycles_gap, update_order, gaps_crowded, map_symbol_hold,
+            map_symbol_hold_long, fetch_pause, map_queue_full]
 
 
 def main():

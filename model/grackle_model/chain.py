@@ -14,9 +14,14 @@ matches it modulo 2**16, so consecutive entries must lie less than
 
 The gap samples after the last whole estimation block belong to neither
 the stream nor the estimator. Stream samples that do not yet fill a block
-when the input ends are not emitted. Every estimation block is taken to
-run (none is skipped), so each update is decided after its gap's last
-block and takes effect at the gap end.
+when the input ends are not emitted. Each update is decided after its
+gap's last block and takes effect at the gap end.
+
+Which updates the designer skips because the channel still held an earlier
+gap end, and which estimation blocks the engine drops or skips, depend on
+timing. They are given by number: held_gaps counts the channel's long gaps
+from 0, lost_blocks its estimation blocks from 0. Every other block is
+accumulated and every other update is decided on the count.
 """
 
 from dataclasses import dataclass, field
@@ -125,7 +130,8 @@ def _sample_word(sample):
     return unpack(sample)
 
 
-def simulate_channel(chan, samples, entries, config, ff_taps=FF_TAPS, keep_filtered=True):
+def simulate_channel(chan, samples, entries, config, ff_taps=FF_TAPS, keep_filtered=True,
+                     held_gaps=(), lost_blocks=()):
     """Run one channel. `entries` is its list of (kind, start, length)."""
     config = ChannelConfig.coerce(config)
     placed = _resolve(entries)
@@ -192,11 +198,12 @@ def simulate_channel(chan, samples, entries, config, ff_taps=FF_TAPS, keep_filte
         gap_block.append(word)
         if len(gap_block) < LONG_GAP:
             continue
-        notch.accumulate(gap_block)
+        if result.estimation_blocks not in lost_blocks:
+            notch.accumulate(gap_block)
         result.estimation_blocks += 1
         gap_block = []
         if offset + 1 == (gap_length // LONG_GAP) * LONG_GAP:
-            record = notch.update()
+            record = notch.update(held=gap_index in held_gaps)
             record["gap_start"] = gap_start & 0xFFFF
             record["gap_length"] = gap_length
             result.updates.append(record)
@@ -213,13 +220,15 @@ def simulate_channel(chan, samples, entries, config, ff_taps=FF_TAPS, keep_filte
     return result
 
 
-def simulate(samples, map_entries, config=None, ff_taps=FF_TAPS, keep_filtered=True):
+def simulate(samples, map_entries, config=None, ff_taps=FF_TAPS, keep_filtered=True,
+             held_gaps=((), ()), lost_blocks=((), ())):
     """Run both channels.
 
     samples: [list0, list1] of 32-bit sample words (or (i, q) tuples),
     index 0 first after a core reset. map_entries: (chan, kind, start,
     length) tuples or 34-bit map_data words, each channel's in order.
     config: None or two ChannelConfig (or dicts keyed by register name).
+    held_gaps, lost_blocks: for each channel, as for simulate_channel.
     Returns a list of two ChannelResult.
     """
     configs = list(config) if config is not None else [None, None]
@@ -229,5 +238,6 @@ def simulate(samples, map_entries, config=None, ff_taps=FF_TAPS, keep_filtered=T
             entry = decode_map(entry)
         chan, kind, start, length = entry
         per_channel[chan].append((kind, start, length))
-    return [simulate_channel(c, samples[c], per_channel[c], configs[c], ff_taps, keep_filtered)
+    return [simulate_channel(c, samples[c], per_channel[c], configs[c], ff_taps, keep_filtered,
+                             held_gaps[c], lost_blocks[c])
             for c in range(2)]

@@ -130,12 +130,14 @@ class NotchChannel:
     def accumulate(self, block):
         self.estimator.accumulate(block)
 
-    def update(self):
-        """Decide and run an update. Returns a record of what happened."""
+    def update(self, held=False):
+        """Decide and run an update. Returns a record of what happened. A gap end that comes
+        while the channel still holds an earlier one (held) has its update skipped whatever
+        the count."""
         estimator = self.estimator
         count = estimator.count
         record = {"count": count}
-        if count < self.min_count:
+        if held or count < self.min_count:
             self.updates_skipped += 1
             record["done"] = False
             return record

@@ -103,6 +103,9 @@ module tb_sample_framer;
     return {8'ha0 + 8'(c), 8'h5c, 16'(index)};
   endfunction
 
+  // Samples by which the equalizer FIFO output can trail a channel's input before an overflow
+  localparam int LAG = 1056;
+
   // SCENARIO
   // Per channel: long gaps, bursts, and the expected blocks derived from them.
   typedef struct {
@@ -121,12 +124,15 @@ module tb_sample_framer;
   int          gap_last [2][$];
   int          resolve_delay [2];
   int          read_spacing [2];        // cycles per estimation read, 1 for back to back
+  int          block_pause [2];         // cycles without samples after every 192nd, 0 for none
+  int          pause_step [2];          // added to the pause after each block
   int          window_latency [2];      // samples after a window ends before it pops, -1 at random
   bit          window_hold [2];         // no window pops
   bit          engine_on [2];
   bit          estimate_on [2];
 
   int sent [2];                       // samples driven so far in the phase
+  time resume [2];                    // no sample is driven before this time
   time drive_time [2][int];
   bit go;
   int gaps_seen [2];
@@ -189,10 +195,13 @@ module tb_sample_framer;
         @(posedge clk);
         #1;
         smp_valid[c] = 1'b0;
-        if (phase_run && go && sent[c] < n_samples[c] && ($time / 10) % period[c] == 0) begin
+        if (phase_run && go && sent[c] < n_samples[c] && ($time / 10) % period[c] == 0 && $time >= resume[c]) begin
           smp_valid[c] = 1'b1;
           smp_data[c] = sample_word(c, sent[c]);
           drive_time[c][sent[c]] = $time;
+          if (block_pause[c] != 0 && sent[c] % 192 == 191) begin
+            resume[c] = $time + 10 * (block_pause[c] + pause_step[c] * (sent[c] / 192));
+          end
           sent[c]++;
         end
       end
@@ -240,12 +249,9 @@ module tb_sample_framer;
           #1;
           fblk_take[c] = 1'b1;
           for (int k = 0; k <= count; k++) begin
-            if (k < count) begin
-              in_rd_en[c] = 1'b1;
-              in_rd_addr[c] = 9'((addr + k) % 512);
-            end else begin
-              in_rd_en[c] = 1'b0;
-            end
+            // After the last read the address rests one past the block, as the engine's does.
+            in_rd_en[c] = k < count;
+            in_rd_addr[c] = 9'((addr + k) % 512);
             @(posedge clk);
             if (k > 0 && in_rd_data[c] != sample_word(c, first + k - 1)) begin
               fail($sformatf("ch%0d sample %0d read %h", c, first + k - 1, in_rd_data[c]));
@@ -424,6 +430,7 @@ module tb_sample_framer;
     for (int c = 0; c < 2; c++) begin
       derive(c);
       sent[c] = 0;
+      resume[c] = 0;
       gaps_seen[c] = 0;
       resolved[c] = 0;
       taken_e[c] = 0;
@@ -495,6 +502,8 @@ module tb_sample_framer;
       estimate_on[c] = 1'b1;
       resolve_delay[c] = 100;
       read_spacing[c] = 1;
+      block_pause[c] = 0;
+      pause_step[c] = 0;
       window_latency[c] = -1;
       window_hold[c] = 1'b0;
     end
@@ -680,6 +689,47 @@ module tb_sample_framer;
     join_none
     finish_phase("phase E", -1, 0, 1'b1, 1'b0, 0);
     read_spacing[0] = 1;
+
+    // Phase F: the input pauses after each filter block for 180 to 211 cycles, so that one
+    // write lands on the address after the block between its last read and fblk_done
+    core_reset();
+    expect_win_start[0] = '{};
+    expect_win_len[0] = '{};
+    expect_win_gap[0] = '{};
+    n_samples[0] = 32 * 192;
+    n_samples[1] = 0;
+    period[0] = 1;
+    gap_start[0] = '{};
+    gap_len[0] = '{};
+    block_pause[0] = 180;
+    pause_step[0] = 1;
+    start_phase();
+    go = 1'b1;
+    finish_phase("phase F", 0, 0, 1'b0, 1'b0, 0);
+    block_pause[0] = 0;
+    pause_step[0] = 0;
+
+    // Phase G: back-to-back bursts of 32 samples, each window held until LAG samples after
+    // its burst, and every entry offered as soon as ready allows
+    core_reset();
+    n_samples[0] = 100 + 64 * 32 + LAG + 200;
+    period[0] = 2;
+    n_samples[1] = 0;
+    window_latency[0] = LAG;
+    for (int k = 0; k < 64; k++) begin
+      expect_win_start[0].push_back(100 + 32 * k);
+      expect_win_len[0].push_back(32);
+      expect_win_gap[0].push_back(1'b0);
+    end
+    start_phase();
+    go = 1'b1;
+    fork
+      for (int k = 0; k < 64; k++) begin
+        send_entry(0, 1'b0, 100 + 32 * k, 32);
+      end
+    join_none
+    finish_phase("phase G", 0, 0, 1'b0, 1'b0, 0);
+    window_latency[0] = -1;
 
     if (errors == 0) begin
       $display("PASS tb_sample_framer");

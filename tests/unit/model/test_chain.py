@@ -60,3 +60,14 @@ def test_update_skipped_then_done():
     assert result.updates_done == 1 and result.updates_skipped == 1
     assert result.count == 0 and result.resp_valid
     assert result.close_blocks == 2
+
+
+def test_held_update_skipped_and_lost_block():
+    rng = np.random.default_rng(3)
+    words = [pack((int(a), int(b))) for a, b in rng.integers(-500, 501, (3000, 2))]
+    entries = [(0, 1, 0, 256), (0, 1, 256, 512), (0, 1, 1000, 256)]
+    config = [ChannelConfig(min_count=1), None]
+    result = simulate([words, []], entries, config, held_gaps=((1,), ()), lost_blocks=((1,), ()))[0]
+    assert [(u["done"], u["count"]) for u in result.updates] == [(True, 1), (False, 1), (True, 2)]
+    assert result.updates_done == 2 and result.updates_skipped == 1
+    assert result.estimation_blocks == 4

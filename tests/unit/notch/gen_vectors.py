@@ -82,13 +82,14 @@ class Scenario:
     def filter_pass(self, channel, close=False):
         self.script.append((OP_F << 28) | (int(close) << 1) | channel)
 
-    def gap_end(self, channel):
+    def gap_end(self, channel, held=False):
+        """Gap end; a held one comes while the channel still holds an earlier gap end."""
         self.script.append((OP_GAP_END << 28) | channel)
         estimator = self.channels[channel].estimator
         window = estimator.window_contents()
         count = estimator.count
         read_back = not self.whole[channel]
-        record = self.channels[channel].update()
+        record = self.channels[channel].update(held=held)
         if record["done"]:
             self.whole[channel] = False
         self.resolved[channel] += 1
@@ -249,6 +250,18 @@ def build(seed):
     s.filter_pass(1, close=True)
     s.estimate(1, s.tone_block(ingress1, 1000.0))
     s.gap_end(1)
+    s.wait_resolved(1)
+
+    # A gap end that comes while the channel's update runs has its update skipped, and the
+    # skip resolves after that update
+    s.filter_pass(1, close=True)
+    s.estimate(1, s.tone_block(ingress1, 1000.0))
+    s.gap_end(1)
+    s.wait_active(1)
+    s.gap_end(1, held=True)
+    s.wait_nf(1)
+    s.filter_pass(1, close=True)
+    s.estimate(1, s.tone_block(ingress1, 1000.0))
     s.wait_resolved(1)
 
     # Both gaps end together right behind their last blocks, without stalls. The second

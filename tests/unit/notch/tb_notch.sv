@@ -75,8 +75,8 @@ module tb_notch;
   logic [31:0] script [0:1023];
   logic [31:0] e_words [0:65535];
   logic [31:0] config_words [0:5];
-  logic [31:0] expect0 [0:RECORD_WORDS * 8 - 1];
-  logic [31:0] expect1 [0:RECORD_WORDS * 8 - 1];
+  logic [31:0] expect0 [0:RECORD_WORDS * 10 - 1];
+  logic [31:0] expect1 [0:RECORD_WORDS * 10 - 1];
   string       vector_dir;
   int          stall_percent = 25;
 
@@ -289,7 +289,7 @@ module tb_notch;
         end
       end
       for (int c = 0; c < 2; c++) begin
-        if (gap_end[c]) begin
+        if (gap_end[c] && !dut.u_notch_designer.held[c]) begin
           gap_cycle[c] = cycle;
         end
       end
