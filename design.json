@@ -89,7 +89,7 @@
       "+test=long_windows",
       "+test=map_ahead,map_train,map_lead,gaps_together,gaps_overflow",
       "+test=estimation_meets,estimation_stall,update_wait,upd_cycles_gap",
-      "+test=map_symbol_hold,map_symbol_hold_long,fetch_pause"
+      "+test=map_symbol_hold,map_symbol_hold_long,fetch_pause,map_queue_full"
     ]
   },
   "spec": "doc/specification.rst",

@@ -98,26 +98,31 @@ closes the filter stream and is used for estimation; a shorter gap is
 filtered like idle time.
 
 Each entry passes to its channel's queue in the ``clk_core`` cycle after
-its handshake. A channel holds up to 16 entries of bursts and long gaps
+its handshake. A channel holds up to 36 entries of bursts and long gaps
 together, each until its interval has left the equalizer input FIFO, and
 at most four of them are long gaps that have not yet ended. An entry whose
-own channel has no free place waits in the port until one frees, and is
-judged late against the samples that have arrived by the cycle it enters
-the queue. ``map_ready`` is low while the clk_qtr or the core domain is in
-reset, and while the entry taken last waits (up to the clk_qtr edge after
-it has entered its queue). The other channel's queue never holds an entry
-off.
+own channel has no free place waits in the port until one frees.
+``map_ready`` is low while the clk_qtr or the core domain is in reset, and
+while the entry taken last waits (up to the clk_qtr edge after it has
+entered its queue). The other channel's queue never holds an entry off.
 
-The MAC must hand the entries of both channels in the order in which their
-first samples arrive at the pins. The block then takes every entry in
-time, because an entry waits only while its own channel holds 16 entries
-or four long gaps, all of which start before it. The oldest of 16 bursts
-of at least 32 samples ended at least 480 samples before the waiting entry
-starts, and an interval leaves the equalizer input FIFO at most about 400
-samples after its end while ``sym_ready`` keeps pace with the symbols. The
-oldest of four long gaps ends before the second one starts. Entries of one
-channel can still be handed up to 32,767 samples ahead, and then wait in
-the port for their turn.
+An entry that waits gets its place before its first sample arrives, so an
+entry taken in time is never dropped. It waits only while its channel
+holds 36 entries or four long gaps, all of which start before it. The
+oldest of 36 intervals of at least 32 samples ends at least 1,120 samples
+before the waiting entry starts. Until an input buffer overflows, the
+equalizer input FIFO output trails the channel's input by at most 1,056
+samples, however long ``sym_ready`` is held: 512 in the input buffer, a
+waiting spectrum and an I block of 192 each, 128 FIFO words and the group
+delay of 32. The oldest of four long gaps ends before the second one
+starts. After an overflow, a waiting entry can find its first sample
+already taken, and it is then dropped and counted.
+
+An entry that waits also holds off the entries behind it, so the MAC must
+hand the entries of both channels in the order in which their first
+samples arrive at the pins. The block then takes every entry in time.
+Entries of one channel can still be handed up to 32,767 samples ahead,
+and then wait in the port for their turn.
 
 Soft symbols
 ~~~~~~~~~~~~
@@ -204,7 +209,10 @@ offset  name          type  reset       fields
                                         decision +-(S-1) by the sign of ``y``
 0x10    EST_STATUS    RO    0           7:0 block count, 15:8 estimation blocks skipped
                                         since the last core reset (saturating)
-0x14    UPD_COUNT     RO    0           15:0 updates done, 31:16 updates skipped
+0x14    UPD_COUNT     RO    0           15:0 updates done, 31:16 updates skipped, either
+                                        with the block count below ``MIN_COUNT`` at
+                                        the gap end or for a gap that ends while the
+                                        channel still holds an earlier one
 0x18    UPD_CYCLES    RO    0           15:0 cycles of the last update from the last
                                         word of its last estimation block, 31:16 from
                                         its gap end, each to its last response write

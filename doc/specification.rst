@@ -74,7 +74,9 @@ Data flow
    65 taps, runs the notch forward pass (NF) and writes ``H[k]`` into
    ``mem_resp``. The channel's first filter block after the gap waits
    until the response is written. Otherwise the update is skipped and
-   counted, and the averages carry on into the next long gap.
+   counted, and the averages carry on into the next long gap. So is the
+   update of a gap that ends while the channel still holds an earlier gap
+   end.
 8. The equalizer on clk_half takes the burst samples of both channels,
    two per symbol, and sends one soft symbol per symbol through a
    four-entry FIFO to the clk_qtr symbol port.
@@ -225,7 +227,9 @@ Its rules:
   whose unread samples are overwritten sets the channel's overflow flag,
   is not accumulated and is counted as skipped.
 * A channel holds a gap end from the end of the gap until the gap's
-  update is skipped or counted. When both channels have an E block, or
+  update is skipped or counted. A gap end that comes while the channel
+  holds one is not held itself, and its update is skipped (Notch
+  designer). When both channels have an E block, or
   both a ready filter block, the channel holding the older gap end goes
   first; when neither holds one, the channels take turns. While an NI or
   NF pass waits and the last pass was E, no further E pass is chosen.
@@ -353,16 +357,25 @@ When both channels' gaps end together, the second update finishes about
 2,070 cycles after the gap end (run ``r4_gaps``), and about 2,420 when both
 gaps end right behind their last estimation blocks.
 
+A gap end that comes while its channel still holds an earlier one,
+unresolved or with its update running, has its update skipped and
+counted, whatever the block count. The skip resolves in the cycle after
+the earlier update is skipped or writes its last response word, so the
+channel's filter blocks are released in gap order and a channel never has
+more than one update waiting for the engine. The averages and the count
+are kept, and blocks of the skipped gap that run after the earlier update
+count toward the next one. At 10.24 Msps the second of two back-to-back
+one-block gaps is therefore skipped.
+
 At 10.24 Msps a channel's first filter block after a long gap must be
 read within about 3,750 cycles of the gap end, before its first sample
-is overwritten. With one gap end held on each channel the wait is about
-3,400 cycles at most (about 2,300 for the channel's own chain, the pass
-under way, a committed I pass and two notch passes of the other channel).
-The heaviest random full-rate traffic measured came to 505 of the 512
-samples. Two long gaps of one channel that end within one update of
-each other, while the other channel also updates, can take longer: the
-second update waits for the first one's NF pass, and the buffer then
-overflows (case ``gaps_crowded``).
+is overwritten. Each channel holds one gap end at most, so the wait is
+about 3,400 cycles at most: about 2,300 for the channel's own chain, the
+pass under way, a committed I pass and two notch passes of the other
+channel. This is a count of passes, not a proof. The heaviest of 390
+random full-rate layouts came to 449 of the 512 samples, and case
+``gaps_crowded``, three one-block gaps of one channel while the other
+channel updates, to 378.
 
 Equalizer
 ---------

@@ -1917,13 +1917,14 @@ def fetch_pause():
 
 
 def map_queue_full():
-    # Both channels at the full rate. Channel 0 has a long gap and then 40 bursts of 32 samples
-    # back to back, channel 1 bursts of 64 samples with idle samples between them. Every entry
-    # is offered from the start in the order of first samples, so channel 0's queue fills and
-    # its 37th entry waits in the port, with channel 1's later entries behind it.
+    # Both channels at the full rate, each with a long gap and then bursts of 32 samples back
+    # to back. Every entry is offered from the start in the order of first samples, so both
+    # queues fill and channel 0's 37th entry waits in the port with everything behind it. A
+    # channel's first window, its gap, leaves only after the channel's update, 2,800 to 3,900
+    # cycles after the gap end.
     case = Case("map_queue_full", 30, lead=1 << 30)
     case.set_channel(0, constellation=1, preamble=8, min_count=1)
-    case.set_channel(1, constellation=1, preamble=8)
+    case.set_channel(1, constellation=1, preamble=8, min_count=1)
     case.op(OP_WATCHDOG, 0, 40000)
     signals = [Signal(case.rng, tones=[(90.0, 2000.0, 0.0)]),
                Signal(case.rng, tones=[(200.0, 2000.0, 0.0)])]
@@ -1936,10 +1937,10 @@ def map_queue_full():
     lane.idle(240)
     last = lane.time(lane.index)
     lane = lanes[1]
-    lane.idle(60)
+    lane.idle(4)
+    lane.gap(256)
     while lane.time(lane.index) < last:
-        lane.burst(32)
-        lane.idle(case.rng.randrange(40, 81))
+        lane.burst(16)
     lane.idle(240)
     case.configure()
     case.op(OP_DEADLINE, 0, 1150)
