@@ -77,10 +77,10 @@
     ],
     "seconds": 8,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,map_symbol_hold,map_symbol_hold_long",
       "+test=r5_divsync,r2_ports,gaps_crowded",
       "+test=r3_tail,map_hold_gaps",
-      "+test=r4_gaps,update_spacing",
+      "+test=r4_gaps,update_spacing,fetch_pause,map_queue_full",
       "+test=r6_estimation,update_order",
       "+test=axi_meet,reset_core",
       "+test=reset_half,map_hold_bursts",
@@ -88,8 +88,7 @@
       "+test=stall,eq_backlog,map_order",
       "+test=long_windows",
       "+test=map_ahead,map_train,map_lead,gaps_together,gaps_overflow",
-      "+test=estimation_meets,estimation_stall,update_wait,upd_cycles_gap",
-      "+test=map_symbol_hold,map_symbol_hold_long,fetch_pause,map_queue_full"
+      "+test=estimation_meets,estimation_stall,update_wait,upd_cycles_gap"
     ]
   },
   "spec": "doc/specification.rst",
