@@ -43,6 +43,7 @@ module grackle_tb;
   localparam logic [7:0] OP_UPDATE_BOUND = 8'h1A;
   localparam logic [7:0] OP_BACKLOG = 8'h1B;
   localparam logic [7:0] OP_PACE_FIGURE = 8'h1C;
+  localparam logic [7:0] OP_MAP_TAKEN = 8'h1D;
 
   // SYMBOL TAGS
   localparam logic [3:0] TAG_REQUIRED = 4'h0;
@@ -1267,6 +1268,11 @@ module grackle_tb;
           fail("no span was measured");
         else
           $display("FIGURE eq_symbol_cycles %0.1f", real'(pace_worst) / 2.0);
+      end
+
+      OP_MAP_TAKEN: begin
+        if (map_ptr != a || !map_valid || map_ready)
+          fail($sformatf("%0d map entries taken, expected %0d with the next one held off", map_ptr, a));
       end
 
       OP_WRITE_PAIR: write_pair(a[11:0], a[27:16], b, c, int'(flags[7:0]));

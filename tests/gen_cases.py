@@ -89,6 +89,7 @@ OP_READ_CHOICE = 0x19
 OP_UPDATE_BOUND = 0x1A
 OP_BACKLOG = 0x1B
 OP_PACE_FIGURE = 0x1C
+OP_MAP_TAKEN = 0x1D
 
 OKAY = 0
 SLVERR = 2
@@ -1944,6 +1945,8 @@ def map_queue_full():
     lane.idle(240)
     case.configure()
     case.op(OP_DEADLINE, 0, 1150)
+    case.wait(3000)
+    case.op(OP_MAP_TAKEN, 0, 73)
     case.run_model()
     case.wait_symbols()
     case.final_checks()
