@@ -95,10 +95,10 @@ symbol every three clk_half cycles, 12.5 Msym/s against the 10.24 Msym/s
 needed. Non-burst samples are dropped at the FIFO output at one per
 cycle, so they cost the equalizer nothing.
 
-The design synthesizes to 118,778 cells (1.12 mm2) at ``FF_TAPS`` = 6,
-the smallest tap count in the accepted range of 6 to 10 (run synth_j). The
-planned size is therefore about 120,000 cells, not the requirements'
-estimate of 42,000. The equalizer alone is about 54,000 cells, because it
+The design synthesizes to 125,733 cells (1.25 mm2 without the macros) at
+``FF_TAPS`` = 6, the smallest tap count in the accepted range of 6 to 10
+(run synth_v). The size is therefore about 126,000 cells, not the
+requirements' estimate of 42,000. The equalizer alone is about 54,000 cells, because it
 keeps three multipliers a tap busy so that it takes a symbol every three
 clk_half cycles during training, where the first estimate assumed about
 2,800 cells a tap. No function was added for size. The sign-off size check

@@ -61,9 +61,9 @@ case                       checks                                             RT
                            cycles after each filter block's last sample       0x11 and ``irq``
 ``gaps_crowded``           three one-block gaps of channel 0 while channel    fail, STATUS 0x1d, 576 of
                            1 updates                                          512 samples unread
-``map_queue_full``         both channels at 10.24 Msps, a long gap then       fail, map entry 34 taken at
-                           32-sample bursts back to back, every entry         6,984 (due by 6,857), wrong
-                           offered at once: channel 0's 37th entry waits in   channel 1 symbols
+``map_queue_full``         both channels at 10.24 Msps, a long gap then       fail, 33 entries taken at
+                           32-sample bursts back to back, every entry         cycle 3,000; map entry 34
+                           offered at once: channel 0's 37th entry waits in   taken at 6,984 (due by 6,857)
                            the port 5,760 cycles and is taken 5,368 cycles
                            before its first sample
 ``map_hold_bursts``        18 burst entries of channel 0 while it is idle,    fail, channel 1 entry taken
@@ -72,9 +72,9 @@ case                       checks                                             RT
 
 On the old RTL ``map_queue_full`` fails with ``sym_ready`` always high: the
 first window of each channel is a long gap, which leaves only after its
-update, so 16 places did not cover even a port that keeps pace. No bench
-check reads ``map_ready``; the wait in the port was seen with a print in a
-scratch copy of the bench.
+update, so 16 places did not cover even a port that keeps pace. At cycle
+3,000 the bench reads 73 entries taken and the next one held off with
+``map_ready`` low (33 taken on the old RTL).
 
 The framer's unit bench has two new phases, a pause of 180 to 211 cycles
 after each block (``overflow 01`` on the old RTL) and 64 back-to-back

@@ -13,36 +13,38 @@ block, `grackle_ier`, in sky130hd at 75 MHz, with eight SRAM macros.
 
 ## Targets and results
 
-The RTL is that of commit `0c97fa5`. Its last change mends the burst map port (an entry waits
-only for a place in its own channel's queue, under a stated order of entries for the MAC), the
-engine's pass order after a long gap (estimation blocks ahead of filter blocks, the older gap
-end first where the channels compete) and `UPD_CYCLES` (timed from the update's own gap end);
-run record `runs/map_update_defects.rst`. The earlier mends of that RTL line are in
-`runs/port_defects.rst`. The RTL, bench, coverage and mutant figures below come from the
-sign-off command's checks on `0c97fa5` (run `signoff_rtl_0c97`, `signoff run --only
-lock,design,bench,coverage,mutants`).
+The RTL is that of commit `d171965`. Its last change gives each channel's burst map queue 36
+places, so that an entry taken in time is never dropped however long `sym_ready` is held while
+no input buffer overflows; skips the update of a long gap that ends while its channel still
+holds an earlier gap end, so that a channel never has more than one update waiting for the
+engine; and counts a write at the engine's fetch address as an overflow only while the block
+being fetched has unread samples (run record `runs/symbol_hold_defects.rst`). The earlier mends
+of that RTL line are in `runs/map_update_defects.rst` and `runs/port_defects.rst`. The RTL,
+bench, coverage and mutant figures below come from the sign-off command's checks on `f0dc653`
+(run `signoff_rtl_b`, `signoff run --only lock,design,bench,coverage,mutants`).
 
 That RTL has not been laid out to a routed database yet, so **the design is not signed off**.
-Its layout, variant `u`, is built from synthesis (`make finish FLOW_VARIANT=u`), with the
-flow changes of this RTL line: the band above the input row and the strips under the column
-macros blocked for global placement, the sample pin registers placed above the gap between
-the input buffers, the port buffers of the pass-through bus placed with their stage flops, and
-a clock buffer on the core root net. The state of that run is given under Status. The layout
-figures marked "previous layout" are those of variant `r_eco_eco_eco_eco`, the layout of an
-earlier RTL (`762aed6`, four ECO rounds, full sign-off run `signoff_r_eco4_rec` with SIGNOFF
-PASS, `runs/signoff_r_eco4_rec.rst`); they do not describe the present design. Runs are listed
-in `runs/runs.csv`, with records in `runs/`.
+Its layout, variant `v`, is built from synthesis (`make finish FLOW_VARIANT=v`) with the flow
+of `ab02a8e`: the band above the input row and the strips under the column macros blocked for
+global placement, the sample pin registers placed above the gap between the input buffers, the
+port buffers of the pass-through bus placed with their stage flops, and a clock buffer on the
+core root net. The state of that run is given under Status. Variant `u` is the same flow on the
+RTL of `0c97fa5`, routed to measure the flow and the ECO stage. The layout figures marked
+"previous layout" are those of variant `r_eco_eco_eco_eco`, the layout of an earlier RTL
+(`762aed6`, four ECO rounds, full sign-off run `signoff_r_eco4_rec` with SIGNOFF PASS,
+`runs/signoff_r_eco4_rec.rst`); they do not describe the present design. Runs are listed in
+`runs/runs.csv`, with records in `runs/`.
 
 | target | required | measured | run |
 |---|---|---|---|
 | FFT engine | a filter block every 512 core cycles | 512 | bench `workload` |
 | equalizer | a symbol every 3 clk_half cycles | 3 in a backlog made by holding `sym_ready` low until the equalizer input FIFO is full (`eq_symbol_cycles`); 3.015 as the busy-period mean | bench `stall,eq_backlog`, `workload` |
 | notch update | at most 2,500 core cycles | 2,268; the later of two updates whose gaps end together finishes within 2,420 +- 256 cycles of the gap end | bench `workload`, `gaps_together` |
-| no input overflow at full rate | traffic within the requirements never overflows | **missed** for long gaps of one channel that end within one update of each other while the other channel updates (case `gaps_crowded`, 576 of 512 samples, a listed miss); every bench case and 236 of 240 random full-rate layouts pass without overflow (the other four differ only in a skipped update) | `signoff_rtl_0c97`, `make test-misses`, `runs/map_update_defects.rst` |
-| burst map entries taken in time | every entry of a MAC that follows the interface | both channels at 10.24 Msps, 32-sample bursts back to back and long gaps, entries in the order of their first samples: MAP_LATE 0 | bench `map_order` |
-| coverage | 90% of lines and branches | 99.49% of lines, 98.93% of branches | `signoff_rtl_0c97` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 17 of 20 in control logic | `signoff_rtl_0c97` |
-| size | about 42,000 cells (corrected plan: about 120,000) | 121,839 cells after synthesis of variant `u` | `synth_u` |
+| no input overflow at full rate | traffic within the requirements never overflows | every bench case; `gaps_crowded` (three one-block gaps of one channel while the other updates) leaves at most 378 of 512 samples unread; 390 random full-rate layouts without overflow, the worst at 449 | `signoff_rtl_b`, `runs/symbol_hold_defects.rst` |
+| burst map entries taken in time | every entry of a MAC that follows the interface | MAP_LATE 0 with both channels at 10.24 Msps, 32-sample bursts back to back and long gaps, entries in the order of their first samples, with `sym_ready` held low up to 4,000 cycles, and with channel 0's 37th entry waiting in the port | bench `map_order`, `map_symbol_hold`, `map_symbol_hold_long`, `map_queue_full` |
+| coverage | 90% of lines and branches | 99.49% of lines, 99.03% of branches | `signoff_rtl_b` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 18 of 20 in control logic | `signoff_rtl_b` |
+| size | about 42,000 cells (corrected plan: about 126,000) | 125,733 cells after synthesis of variant `v` | `synth_v` |
 | clock | 75 MHz at ss, 1.60 V, 100 C | previous layout: setup +0.151 ns at ss, hold +0.073 ns (func) and +0.063 ns (shift) at ff | `signoff_r_eco4_rec` |
 | outline | 1.3:1 at 46% | die 3,099.48 x 2,390.88 um; variant `u` 47.8% after placement, before the hold buffers; previous layout 49.1% after routing, **missed** | `place_u2`, `timing_r_eco4` |
 | insertion delay | clk_core 3.5 ns, divided 4.0 ns | previous layout, **missed at ss**: 4.346, 4.200, 4.530 ns mean; at ff 1.580, 1.460, 1.573 ns | `timing_r_eco4` |
@@ -63,13 +65,15 @@ Closed:
   met5 straps at the measured power.
 * The reference model, bit-exact at the ports (53 tests pass; 4 expected failures stay in as
   listed misses).
-* The RTL at full size with unit tests for every unit. Burst map entries are judged late when
-  they enter their channel's queue; each channel holds 16 entries of bursts and long gaps, and
-  an entry whose channel is full waits in the port without holding off the other channel.
-  Burst windows of up to 65,534 samples and any distance ahead work; a channel comes back
-  after the first long gap that follows an overflow; an estimation block is either
-  accumulated whole or dropped whole; the RTL simulates each clk_core to divided-clock
-  crossing as the balanced trees do; the equalizer's input reads 16 samples ahead.
+* The RTL at full size with unit tests for every unit. Each channel's burst map queue holds
+  36 entries of bursts and long gaps; an entry whose channel is full waits in the port without
+  holding off the other channel, and always finds its place before its first sample while no
+  input buffer has overflowed. A long gap that ends while its channel holds an earlier gap end
+  has its update skipped, so a channel's first filter block after a gap is read within the input
+  buffer's time. Burst windows of up to 65,534 samples and any distance ahead work; a channel
+  comes back after the first long gap that follows an overflow; an estimation block is either
+  accumulated whole or dropped whole; the RTL simulates each clk_core to divided-clock crossing
+  as the balanced trees do; the equalizer's input reads 16 samples ahead.
 * The top-level testbench: 12 runs (cases chained in some), all passing on the RTL, with a
   case for each mended defect that fails on the RTL before its mend.
 
@@ -96,33 +100,31 @@ Open:
   setup -0.420 ns at ss on 29 endpoints (variant `s` read -3.269 ns at the same point) and hold
   -0.117 ns in shift at ff on 21 endpoints.
 
-* Input overflow: two or three long gaps of one channel that end within one update of each
-  other, while the other channel also updates, still overflow that channel's input buffer
-  (`gaps_crowded`, listed in `tests/misses.txt`, run by `make test-misses`). No bound below
-  the buffer's 3,750 cycles has been proved for every legal spacing of long gaps; the
-  heaviest random traffic measured left 7 samples of margin. Mending it needs a rule for an
-  update that would come too late, which changes what the registers show.
+* Update wait: the bound of about 3,400 cycles from a gap end to its channel's first filter
+  block, against the input buffer's 3,750, is a count of passes and has not been proved; the
+  heaviest of 390 random full-rate layouts left 63 samples of margin.
 * Burst map: a MAC that hands one channel's entries ahead of an entry of the other channel
-  whose first sample comes earlier breaks the interface's order rule, and then more than 17
-  queued entries of one channel hold the other channel's entry off.
+  whose first sample comes earlier breaks the interface's order rule, and then more than 37
+  entries of one channel hold the other channel's entry off.
 * Insertion delay at ss, skew within clk_core at ss (0.609 ns) and utilization (49.1%) were
   missed on the previous layout; they stand in `signoff/pending` with those figures.
 * Slew margin on the pass-through bus (previous layout): `pt_out[105]` and `pt_out[110]`
   read 0.99 ns at ss against 1 ns; the port buffers now stand with their stage flops.
-* Weaknesses found and not mended (`runs/port_defects.rst`): `hit_fetch` can set the
-  overflow flag without an overwrite at very low or paused input rates (found by reading the
-  RTL, not reproduced); an illegal burst entry that starts inside a long gap holds its
-  channel's windows until the next long gap; a `sym_ready` stall that stops just short of an
-  overflow can leave the 16-entry queue full, so that entries wait for `map_ready`.
-* Mutants: three survivors (the lock synchronizer's second stage without reset, `since_gap`
-  without reset, `since_gap` loaded with 1 when the only held gap end leaves) are equivalent
-  at the ports by reasoning that no tool has proved; a fourth changes only the order between
-  channels, which the interface leaves free.
+* Weaknesses found and not mended (`runs/port_defects.rst`, `runs/symbol_hold_defects.rst`):
+  an illegal burst entry that starts inside a long gap holds its channel's windows until the
+  next long gap; after an overflow, an entry that waited in the port can find its first sample
+  taken and is dropped as late; the model does not simulate which
+  gap ends are skipped, so the update cases accept any skip allowed within 4,300 cycles of an
+  earlier gap end of the channel.
+* Mutants: two survivors (the lock synchronizer's second stage without reset, `since_gap`
+  without reset) are equivalent at the ports by reasoning that no tool has proved; a third
+  (survivor 100, the equalizer's `accept` inverted in the logic of `last_ch`) changes only the
+  order between channels, which the interface leaves free.
 * Sign-off's gate-level simulation updates the divider flops in the same scheduling region as
   every other flop, so on a netlist the clk_core to divided-clock crossings are taken one
   cycle earlier than on the RTL and in silicon. The bench is built to pass with either timing.
   `gatesim` has not run on a netlist of the present RTL.
-* The bench's runs take about 53 s, over the 40 s that the sign-off command notes as making
+* The bench's runs take 63 to 77 s in sign-off's runs, with the machine's load, over the 40 s that the sign-off command notes as making
   gate-level simulation and mutants slow; `long_windows` alone takes 19 s, because a burst
   of 32,770 samples at 10.24 Msps needs about 240,000 core cycles.
 * No release: `make signoff` from a clean checkout and `signoff run --release` have not been
