@@ -9,7 +9,7 @@ decision-feedback equalizer trained on each preamble. It also carries the
 node's 144-bit downstream payload bus through two registers. It is one flat
 block, `grackle_ier`, in sky130hd at 75 MHz, with eight SRAM macros.
 
-![variant s routed (the RTL before the last mends, before any ECO round): the six column memories at the west and east edges, the two input memories in a row under the framer, the logic region between the columns, and the met5 straps across the die](runs/images/routed_s_small.png)
+![variant v routed (the present RTL, before any ECO round): the six column memories at the west and east edges, the two input memories in a row under the framer, the logic region between the columns, and the met5 straps across the die](runs/images/routed_v_small.png)
 
 ## Targets and results
 
@@ -45,12 +45,12 @@ RTL of `0c97fa5`, routed to measure the flow and the ECO stage. The layout figur
 | coverage | 90% of lines and branches | 99.49% of lines, 99.03% of branches | `signoff_rtl_b` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 18 of 20 in control logic | `signoff_rtl_b` |
 | size | about 42,000 cells (corrected plan: about 126,000) | 125,733 cells after synthesis of variant `v` | `synth_v` |
-| clock | 75 MHz at ss, 1.60 V, 100 C | previous layout: setup +0.151 ns at ss, hold +0.073 ns (func) and +0.063 ns (shift) at ff | `signoff_r_eco4_rec` |
-| outline | 1.3:1 at 46% | die 3,099.48 x 2,390.88 um; variant `u` 47.8% after placement, before the hold buffers; previous layout 49.1% after routing, **missed** | `place_u2`, `timing_r_eco4` |
+| clock | 75 MHz at ss, 1.60 V, 100 C | **not met yet**: variant `v` before any ECO round, setup -0.584 ns at ss, hold -0.169 ns in shift at ff; variant `u` (RTL of `0c97fa5`) after one ECO round, setup -0.056 ns at ss, hold met; previous layout: setup +0.151 ns, hold +0.073 ns (func) and +0.063 ns (shift) at ff | `signoff_v_part`, `signoff_u_eco_part`, `signoff_r_eco4_rec` |
+| outline | 1.3:1 at 46% | die 3,099.48 x 2,390.88 um; variant `v` 48.8% after placement, before the hold buffers (46.9% after global placement); previous layout 49.1% after routing, **missed** | `place_v`, `timing_r_eco4` |
 | insertion delay | clk_core 3.5 ns, divided 4.0 ns | previous layout, **missed at ss**: 4.346, 4.200, 4.530 ns mean; at ff 1.580, 1.460, 1.573 ns | `timing_r_eco4` |
 | skew | 0.6 ns within a domain and at crossings | previous layout: within clk_core 0.609 ns at ss (**missed**), every other figure met | `timing_r_eco4` |
-| routing, DRC, LVS, antennas | clean | previous layout: clean, 0 antenna nets | `signoff_r_eco4_rec` |
-| slew and capacitance | the kit's limits, SRAM address and mask pins 0.5 ns | previous layout: 0 pins over (SRAM address pins were then judged at 1.0 ns; worst 0.880 ns) | `signoff_r_eco4_rec` |
+| routing, DRC, LVS, antennas | clean | variant `v` before any ECO round: one met4 spacing violation in the router's check, 4 antenna nets (DRC and LVS not run); previous layout: clean, 0 antenna nets | `final_v`, `signoff_v_part`, `signoff_r_eco4_rec` |
+| slew and capacitance | the kit's limits, SRAM address and mask pins 0.5 ns | variant `v` before any ECO round: 843 slew pins at ss; previous layout: 0 pins over (SRAM address pins were then judged at 1.0 ns; worst 0.880 ns) | `signoff_v_part`, `signoff_r_eco4_rec` |
 | static IR drop, power | 3% per rail | previous layout: 0.21% with ideal supplies on every met5 pin shape (the drop along the straps is about 1.3% more, doc/integration.rst); 196.5 mW at tt | `signoff_r_eco4_rec` |
 | scan, hand-off views | eight balanced chains; views per mode and corner | previous layout: shift simulation passes; 12 of 12 views within tolerance | `scan_r_eco4`, `handoff_r_eco4` |
 
@@ -79,27 +79,30 @@ Closed:
 
 Open:
 
-* The layout of the present RTL, variant `u` (RTL of `0c97fa5`, flow of `ab02a8e`): placed
-  (setup estimate +0.03 ns at ss, utilization 47.8%, the floorplan check passes, run
-  `place_u2`), globally routed without overflow (`grt_u2`) and detailed-routed to 0
-  violations (`route_u`); the antenna rounds after the route had not finished when work
-  stopped, so no final database was written and nothing after global routing has been judged.
-  `make finish FLOW_VARIANT=u` continues from the saved global-route database; the ECO rounds,
-  the sign-off run, the scan shift, the own clock reports and the hand-off views follow
-  (`make signoff`). A first try (`grt_u1`) did not converge in global routing, because global
-  placement put about 2,700 cells of the weighting logic into the strip under `mem_resp`; the
-  strips under the column macros are now blocked for global placement.
-* Setup, slew and clock-pin slew: the last judged layout, variant `s_eco_eco` of the previous
-  RTL, missed setup by 2.628 ns at ss, had 491 slew pins over at ss and a clock-pin slew of
-  162.09 ps at tt (`signoff_s_eco2_part`). The causes read on it are mended in the flow (the
-  band above the input row, which the worst path crossed four times, is blocked for global
-  placement; a `clkbuf_16` drives the core root net), but no routed layout of the present flow
-  has been measured by sign-off yet. A flow trial, variant `t` (RTL of `b86adcd`, flow of `ead8214`,
-  without the two later placement changes), was routed to 0 violations (`route_t`); a partial
-  sign-off run on it before any ECO round (`signoff_t_part`, parasitics and slack only) reads
-  setup -0.420 ns at ss on 29 endpoints (variant `s` read -3.269 ns at the same point) and hold
-  -0.117 ns in shift at ff on 21 endpoints.
-
+* The layout of the present RTL, variant `v` (RTL of `d171965`, flow of `ab02a8e`, built from
+  synthesis by `make finish FLOW_VARIANT=v`): 125,733 cells after synthesis; placed with a
+  setup estimate of +0.06 ns at ss (`place_v`); utilization 48.8% after placement, over the
+  floorplan check's 48% (46.9% after global placement, which `make ci` checks); globally routed
+  without overflow with 1,409 hold buffers (`grt_v`); detailed-routed in 20 passes to one
+  violation, a met4 spacing on a net at `mem_resp`, with 4 antenna nets left after three antenna
+  rounds (`final_v`). A partial sign-off run before any ECO round (`signoff_v_part`, parasitics,
+  slack, electrical and antenna) reads setup -0.584 ns at ss on 46 endpoints, hold -0.169 ns in
+  shift at ff on 25 endpoints, 843 pins over the slew limit at ss and 4 antenna nets. Its first
+  ECO round (`make eco FLOW_VARIANT=v` on that extraction) ran the balance and shift steps; the
+  func step added 277 cells, routed 1,737 nets again to 0 violations and went through two antenna
+  rounds, and then reported a pin without an access point (DRT-1231,
+  `u_reg_port/preamble[459]` RESET_B), so `make eco` started the step again with that net's wire
+  destroyed. That second try had not finished when work stopped, so there is no `v_eco` database,
+  and the ECO round, the sign-off run, the scan shift, the clock reports and the hand-off views
+  of the present RTL are still to come (`make signoff`).
+* Variant `u`, the same flow on the RTL of `0c97fa5`, was routed to measure the flow: before any
+  ECO round (`signoff_u_part`) it reads setup -0.332 ns at ss on 14 endpoints, hold -0.099 ns in
+  shift at ff, 656 slew pins at ss, 2 antenna nets at `mem_resp`, and the clock checks pass, so the
+  `clkbuf_16` on the core root net mends the clock-pin slew of the earlier layouts. One ECO round
+  (`make eco`, with its repeaters now kept off the macro halos) gives variant `u_eco`, which reads
+  setup -0.056 ns at ss on 3 endpoints, every hold check met (+0.049 ns), 217 slew pins at ss and
+  none at tt or ff, and no antenna net (`signoff_u_eco_part`). DRC, LVS, power, IR, the clock
+  checks after the ECO and the full sign-off were not run on it.
 * Update wait: the bound of about 3,400 cycles from a gap end to its channel's first filter
   block, against the input buffer's 3,750, is a count of passes and has not been proved; the
   heaviest of 390 random full-rate layouts left 63 samples of margin.
