@@ -45,12 +45,12 @@ RTL of `0c97fa5`, routed to measure the flow and the ECO stage. The layout figur
 | coverage | 90% of lines and branches | 99.49% of lines, 99.03% of branches | `signoff_rtl_b` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 18 of 20 in control logic | `signoff_rtl_b` |
 | size | about 42,000 cells (corrected plan: about 126,000) | 125,733 cells after synthesis of variant `v` | `synth_v` |
-| clock | 75 MHz at ss, 1.60 V, 100 C | **not met yet**: variant `v` before any ECO round, setup -0.584 ns at ss, hold -0.169 ns in shift at ff; variant `u` (RTL of `0c97fa5`) after one ECO round, setup -0.056 ns at ss, hold met; previous layout: setup +0.151 ns, hold +0.073 ns (func) and +0.063 ns (shift) at ff | `signoff_v_part`, `signoff_u_eco_part`, `signoff_r_eco4_rec` |
+| clock | 75 MHz at ss, 1.60 V, 100 C | **not met yet**: variant `v_eco` (present RTL, one ECO round), setup -0.264 ns at ss on 3 endpoints, every hold check met (+0.038 ns); previous layout: setup +0.151 ns, hold +0.073 ns (func) and +0.063 ns (shift) at ff | `signoff_v_eco_part`, `signoff_r_eco4_rec` |
 | outline | 1.3:1 at 46% | die 3,099.48 x 2,390.88 um; variant `v` 48.8% after placement, before the hold buffers (46.9% after global placement); previous layout 49.1% after routing, **missed** | `place_v`, `timing_r_eco4` |
 | insertion delay | clk_core 3.5 ns, divided 4.0 ns | previous layout, **missed at ss**: 4.346, 4.200, 4.530 ns mean; at ff 1.580, 1.460, 1.573 ns | `timing_r_eco4` |
 | skew | 0.6 ns within a domain and at crossings | previous layout: within clk_core 0.609 ns at ss (**missed**), every other figure met | `timing_r_eco4` |
-| routing, DRC, LVS, antennas | clean | variant `v` before any ECO round: one met4 spacing violation in the router's check, 4 antenna nets (DRC and LVS not run); previous layout: clean, 0 antenna nets | `final_v`, `signoff_v_part`, `signoff_r_eco4_rec` |
-| slew and capacitance | the kit's limits, SRAM address and mask pins 0.5 ns | variant `v` before any ECO round: 843 slew pins at ss; previous layout: 0 pins over (SRAM address pins were then judged at 1.0 ns; worst 0.880 ns) | `signoff_v_part`, `signoff_r_eco4_rec` |
+| routing, DRC, LVS, antennas | clean | variant `v_eco`: 0 violations in the router's check, no antenna net (DRC and LVS not run); previous layout: clean, 0 antenna nets | `eco_v`, `signoff_v_eco_part`, `signoff_r_eco4_rec` |
+| slew and capacitance | the kit's limits, SRAM address and mask pins 0.5 ns | variant `v_eco`: **missed**, 123 slew pins at ss and 18 at tt (worst 2.434 ns at ss), 3 capacitance pins at ss; previous layout: 0 pins over | `signoff_v_eco_part`, `signoff_r_eco4_rec` |
 | static IR drop, power | 3% per rail | previous layout: 0.21% with ideal supplies on every met5 pin shape (the drop along the straps is about 1.3% more, doc/integration.rst); 196.5 mW at tt | `signoff_r_eco4_rec` |
 | scan, hand-off views | eight balanced chains; views per mode and corner | previous layout: shift simulation passes; 12 of 12 views within tolerance | `scan_r_eco4`, `handoff_r_eco4` |
 
@@ -87,14 +87,16 @@ Open:
   violation, a met4 spacing on a net at `mem_resp`, with 4 antenna nets left after three antenna
   rounds (`final_v`). A partial sign-off run before any ECO round (`signoff_v_part`, parasitics,
   slack, electrical and antenna) reads setup -0.584 ns at ss on 46 endpoints, hold -0.169 ns in
-  shift at ff on 25 endpoints, 843 pins over the slew limit at ss and 4 antenna nets. Its first
-  ECO round (`make eco FLOW_VARIANT=v` on that extraction) ran the balance and shift steps; the
-  func step added 277 cells, routed 1,737 nets again to 0 violations and went through two antenna
-  rounds, and then reported a pin without an access point (DRT-1231,
-  `u_reg_port/preamble[459]` RESET_B), so `make eco` started the step again with that net's wire
-  destroyed. That second try had not finished when work stopped, so there is no `v_eco` database,
-  and the ECO round, the sign-off run, the scan shift, the clock reports and the hand-off views
-  of the present RTL are still to come (`make signoff`).
+  shift at ff on 25 endpoints, 843 pins over the slew limit at ss and 4 antenna nets. One ECO
+  round (`make eco FLOW_VARIANT=v` on that extraction, `eco_v`) gives variant `v_eco`: the func
+  step's first try stopped on a pin without an access point (DRT-1231, `u_reg_port/preamble[459]`
+  RESET_B), and the retry with that net's wire destroyed added 277 cells and routed 1,737 nets
+  to 0 violations. A partial sign-off run on it (`signoff_v_eco_part`) reads setup -0.264 ns at ss
+  on 3 endpoints (`u_weight_ola/s4_im[1]` to `reorder_w_data[18]`), every hold check met
+  (+0.038 ns), 123 pins over the slew limit at ss and 18 at tt, 3 over a capacitance limit at ss,
+  and no antenna net. DRC, LVS, power, IR, the clock checks, gate-level simulation, a second ECO
+  round, the full sign-off run, the scan shift, the clock reports and the hand-off views of the
+  present RTL are still to come (`make signoff`).
 * Variant `u`, the same flow on the RTL of `0c97fa5`, was routed to measure the flow: before any
   ECO round (`signoff_u_part`) it reads setup -0.332 ns at ss on 14 endpoints, hold -0.099 ns in
   shift at ff, 656 slew pins at ss, 2 antenna nets at `mem_resp`, and the clock checks pass, so the
