@@ -88,7 +88,7 @@
       "+test=stall,eq_backlog,map_order",
       "+test=long_windows",
       "+test=map_ahead,map_train,map_lead,gaps_together,gaps_overflow",
-      "+test=estimation_meets,estimation_stall,update_wait,upd_cycles_gap"
+      "+test=estimation_meets,estimation_stall,update_wait,upd_cycles_gap,map_overflow_other"
     ]
   },
   "spec": "doc/specification.rst",

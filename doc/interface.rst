@@ -101,28 +101,38 @@ Each entry passes to its channel's queue in the ``clk_core`` cycle after
 its handshake. A channel holds up to 36 entries of bursts and long gaps
 together, each until its interval has left the equalizer input FIFO, and
 at most four of them are long gaps that have not yet ended. An entry whose
-own channel has no free place waits in the port until one frees.
-``map_ready`` is low while the clk_qtr or the core domain is in reset, and
-while the entry taken last waits (up to the clk_qtr edge after it has
-entered its queue). The other channel's queue never holds an entry off.
+own channel has no free place waits in the port until one frees, or until
+its channel's input comes within 16 samples of its start. In the second
+case it is dropped and counted in ``MAP_LATE``, and the port takes the next
+entry. ``map_ready`` is low while the clk_qtr or the core domain is in
+reset, and while the entry taken last waits (up to the clk_qtr edge after
+it has entered its queue or been dropped). The other channel's queue never
+holds an entry off.
 
-An entry that waits gets its place before its first sample arrives, so an
-entry taken in time is never dropped. It waits only while its channel
-holds 36 entries or four long gaps, all of which start before it. The
-oldest of 36 intervals of at least 32 samples ends at least 1,120 samples
-before the waiting entry starts. Until an input buffer overflows, the
-equalizer input FIFO output trails the channel's input by at most 1,056
-samples, however long ``sym_ready`` is held: 512 in the input buffer, a
-waiting spectrum and an I block of 192 each, 128 FIFO words and the group
-delay of 32. The oldest of four long gaps ends before the second one
-starts. After an overflow, a waiting entry can find its first sample
-already taken, and it is then dropped and counted.
+While its channel's input buffer has not overflowed, an entry that waits
+gets its place at least 64 samples before its start, so an entry taken in
+time is never dropped. It waits only while its channel holds 36 entries or
+four long gaps, all of which start before it. The oldest of 36 intervals
+of at least 32 samples ends at least 1,120 samples before the waiting
+entry starts. Until the channel's input buffer overflows, the equalizer
+input FIFO output trails the channel's input by at most 1,056 samples,
+however long ``sym_ready`` is held: 512 in the input buffer, a waiting
+spectrum and an I block of 192 each, 128 FIFO words and the group delay of
+32. The oldest of four long gaps ends before the second one starts. After
+an overflow, and while ``sym_ready`` stays low, that bound no longer
+holds, and the overflowed channel's entries that find no place are dropped
+16 samples ahead of their starts.
 
 An entry that waits also holds off the entries behind it, so the MAC must
 hand the entries of both channels in the order in which their first
-samples arrive at the pins. The block then takes every entry in time.
-Entries of one channel can still be handed up to 32,767 samples ahead,
-and then wait in the port for their turn.
+samples arrive at the pins. The block then takes every entry in time,
+except the entries dropped as above. A waiting entry leaves the port at
+least 16 samples of its own channel before its first sample, and so
+before the first samples of the entries behind it, which leaves time for
+the next handshake at any sample rate that the Sample ports allow. An
+entry of a channel that has not overflowed is therefore never dropped
+because of the other channel. Entries of one channel can still be handed
+up to 32,767 samples ahead, and then wait in the port for their turn.
 
 Soft symbols
 ~~~~~~~~~~~~

@@ -13,6 +13,7 @@ module frame_channel
   input  logic [15:0] map_start,
   input  logic [15:0] map_len,
   output logic        map_late,
+  output logic        map_near,      // the entry in the port starts within 16 samples, or has started
   output logic        map_room,      // the offered entry has a place
   output logic        win_one,       // window queue has one free place
   output logic        win_two,
@@ -95,6 +96,7 @@ module frame_channel
   assign win_push = map_valid && !late && win_use;
   assign gap_push = map_valid && !late && long_gap;
   assign map_late = map_valid && late;
+  assign map_near = late || (lead[15:4] == 12'd0);
   assign map_room = (!win_use || win_room_one) && (!long_gap || gap_room_one);
   assign win_one = win_room_one;
   assign win_two = win_room_two;

@@ -71,6 +71,7 @@ module sample_framer
   logic             entry_held;
   logic             entry_moving;
   logic             entry_stays;
+  logic             entry_drop;     // the held entry has no place and starts within 16 samples
   logic [MAP_W-1:0] entry_data;
   logic [1:0]       win_one;
   logic [1:0]       win_two;
@@ -79,6 +80,7 @@ module sample_framer
   logic [1:0]       room;
   logic [1:0]       offer;
   logic [1:0]       late;
+  logic [1:0]       near;
 
   map_port u_map_port (
     .qclk         (qclk),
@@ -107,8 +109,13 @@ module sample_framer
 
   assign entry_new = (entry_toggle != entry_seen) && qrst_n;
   assign entry_held = entry_new || (entry_wait && qrst_n);
+  // An entry without a place waits only until its channel's input comes within 16 samples of
+  // its start. Until that channel's input buffer overflows it gets its place at least 64 samples
+  // before its start, so only an entry of a channel that has overflowed is dropped here. The
+  // drop frees the port for the entries behind it, whose first samples come later.
   assign entry_moving = entry_held && room[entry_data[0]];
-  assign entry_stays = entry_held && !room[entry_data[0]];
+  assign entry_drop = entry_held && !room[entry_data[0]] && near[entry_data[0]];
+  assign entry_stays = entry_held && !room[entry_data[0]] && !near[entry_data[0]];
   assign offer[0] = entry_moving && !entry_data[0];
   assign offer[1] = entry_moving && entry_data[0];
 
@@ -123,7 +130,7 @@ module sample_framer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_late <= '0;
-    end else if ((late != 2'b00) && (map_late != 8'hff)) begin
+    end else if (((late != 2'b00) || entry_drop) && (map_late != 8'hff)) begin
       map_late <= map_late + 8'd1;
     end
   end
@@ -142,6 +149,7 @@ module sample_framer
       .map_start    (entry_data[17:2]),
       .map_len      (entry_data[33:18]),
       .map_late     (late[c]),
+      .map_near     (near[c]),
       .map_room     (room[c]),
       .win_one      (win_one[c]),
       .win_two      (win_two[c]),

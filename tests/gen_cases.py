@@ -218,6 +218,7 @@ class Case:
         self.results = []
         self.symbol_tags = None
         self.late = []              # (offer time, taken before, map word): dropped as late
+        self.dropped = 0            # entries taken that are then dropped and counted in MAP_LATE
 
     # CONFIGURATION
     def set_channel(self, chan, constellation=1, mu_ff=14, mu_fb=12, preamble=24,
@@ -375,7 +376,7 @@ class Case:
         status = 0x1 | status_extra
         status |= (last[0].resp_valid << 2) | (last[1].resp_valid << 3)
         self.read(STATUS, status, mask=status_mask)
-        self.read(MAP_LATE, len(self.late))
+        self.read(MAP_LATE, len(self.late) + self.dropped)
         if irq:
             bits = 0
             for chan in range(2):
@@ -385,7 +386,7 @@ class Case:
                 bits |= (skipped > 0) << (2 + chan)
             if status_extra & 2:
                 bits |= 0x40
-            if self.late:
+            if self.late or self.dropped:
                 bits |= 0x80
             bits |= status_extra & 0x30
             self.read(IRQ_STATUS, bits, mask=status_mask)
@@ -1954,12 +1955,70 @@ def map_queue_full():
     return case, None
 
 
+def map_overflow_other():
+    # Channel 0 carries 90 bursts of 32 samples back to back at the full rate, a long gap at
+    # index 3,180 and 40 more bursts, channel 1 ten bursts of 64 samples at a quarter of that
+    # rate, neither with a preamble. Every entry is offered from the start in the order of first
+    # samples, and sym_ready is held low for 8,976 cycles from channel 0's index 1,222, so that
+    # channel 0 overflows while its entry at 2,092 waits in the port. Unless a waiting entry is
+    # dropped once its start is near, the port stays held past the first sample of channel 1's
+    # burst at 550 and takes that entry late.
+    case = Case("map_overflow_other", 135, lead=1 << 30)
+    case.set_channel(0, constellation=1, preamble=0)
+    case.set_channel(1, constellation=1, preamble=0)
+    case.op(OP_WATCHDOG, 0, 60000)
+    signals = [Signal(case.rng, tones=[(60.0, 2000.0, 0.0)]),
+               Signal(case.rng, tones=[(150.0, 2000.0, 0.0)])]
+    lanes = case.segment([1200, 1203], signals)
+    lane = lanes[0]
+    lane.idle(300)
+    for _ in range(90):
+        lane.burst(16)
+    gap = lane.gap(300)
+    for _ in range(40):
+        lane.burst(16)
+    lane.idle(240)
+    lane = lanes[1]
+    lane.pace(4 * STEP_NUM, STEP_DEN)
+    lane.idle(60)
+    for number in range(10):
+        if number:
+            lane.idle(case.rng.randrange(40, 81))
+        lane.burst(32)
+    lane.idle(240)
+    assert gap == 3180 and lanes[1].bursts[4][0] == 550
+
+    # Channel 0's entries from 2,092 to 2,444 come within 16 samples of their starts before the
+    # release at index 2,447, and the one at 2,476 gets its place after it.
+    held = 1222
+    case.dropped = 12
+
+    case.configure()
+    case.op(OP_DEADLINE, 0, 1150)
+    case.run_model()
+    start = lanes[0].time(held)
+    case.wait(start)
+    case.read(STATUS, 0x0, mask=0x30)
+    case.op(OP_SYM_READY, 2)
+    case.wait(start + 8976)
+    case.op(OP_SYM_READY, 0)
+    case.read(STATUS, 0x10, mask=0x30)
+    case.wait_symbols()
+    case.final_checks(status_extra=0x10)
+    case.op(OP_END)
+
+    # Channel 0's output is undefined from its overflow to the end of its gap
+    def rule(lane, burst, n, segment):
+        return TAG_ANY if lane.chan == 0 and held <= burst[0] < gap else TAG_REQUIRED
+    return case, rule
+
+
 BUILDERS = [workload, r2_ports, r3_tail, r4_gaps, r5_divsync, r6_estimation, reset_core,
             reset_half, reset_qtr, axi_meet, short_gaps_powerup, stall, long_windows, map_ahead,
             map_train, map_lead, gaps_together, gaps_overflow, estimation_meets, estimation_stall,
             eq_backlog, map_hold_gaps, map_hold_bursts, map_order, update_wait, update_spacing,
             upd_cycles_gap, update_order, gaps_crowded, map_symbol_hold,
-            map_symbol_hold_long, fetch_pause, map_queue_full]
+            map_symbol_hold_long, fetch_pause, map_queue_full, map_overflow_other]
 
 
 def main():
