@@ -13,15 +13,17 @@ block, `grackle_ier`, in sky130hd at 75 MHz, with eight SRAM macros.
 
 ## Targets and results
 
-The RTL is that of commit `d171965`. Its last change gives each channel's burst map queue 36
-places, so that an entry taken in time is never dropped however long `sym_ready` is held while
-no input buffer overflows; skips the update of a long gap that ends while its channel still
-holds an earlier gap end, so that a channel never has more than one update waiting for the
-engine; and counts a write at the engine's fetch address as an overflow only while the block
-being fetched has unread samples (run record `runs/symbol_hold_defects.rst`). The earlier mends
-of that RTL line are in `runs/map_update_defects.rst` and `runs/port_defects.rst`. The RTL,
-bench, coverage and mutant figures below come from the sign-off command's checks on `f0dc653`
-(run `signoff_rtl_b`, `signoff run --only lock,design,bench,coverage,mutants`).
+The RTL is that of commit `2e69625`. Its last change drops a burst map entry that waits in the
+port for a place once its channel's input comes within 16 samples of its start, so that a
+channel whose input buffer has overflowed under a held `sym_ready` no longer holds the other
+channel's entries past their first samples (run record `runs/map_overflow_defect.rst`). The
+change before it (`d171965`, `runs/symbol_hold_defects.rst`) gives each channel's burst map queue
+36 places, skips the update of a long gap that ends while its channel still holds an earlier gap
+end, and counts a write at the engine's fetch address as an overflow only while the block being
+fetched has unread samples. The earlier mends of that RTL line are in
+`runs/map_update_defects.rst` and `runs/port_defects.rst`. The RTL, bench, coverage and mutant
+figures below come from the sign-off command's checks on `2e69625` (run `signoff_rtl_c`,
+`signoff run --only lock,design,bench,coverage,mutants`).
 
 That RTL has not been laid out to a routed database yet, so **the design is not signed off**.
 Its layout, variant `v`, is built from synthesis (`make finish FLOW_VARIANT=v`) with the flow
@@ -40,10 +42,10 @@ RTL of `0c97fa5`, routed to measure the flow and the ECO stage. The layout figur
 | FFT engine | a filter block every 512 core cycles | 512 | bench `workload` |
 | equalizer | a symbol every 3 clk_half cycles | 3 in a backlog made by holding `sym_ready` low until the equalizer input FIFO is full (`eq_symbol_cycles`); 3.015 as the busy-period mean | bench `stall,eq_backlog`, `workload` |
 | notch update | at most 2,500 core cycles | 2,268; the later of two updates whose gaps end together finishes within 2,420 +- 256 cycles of the gap end | bench `workload`, `gaps_together` |
-| no input overflow at full rate | traffic within the requirements never overflows | every bench case; `gaps_crowded` (three one-block gaps of one channel while the other updates) leaves at most 378 of 512 samples unread; 390 random full-rate layouts without overflow, the worst at 449 | `signoff_rtl_b`, `runs/symbol_hold_defects.rst` |
-| burst map entries taken in time | every entry of a MAC that follows the interface | MAP_LATE 0 with both channels at 10.24 Msps, 32-sample bursts back to back and long gaps, entries in the order of their first samples, with `sym_ready` held low up to 4,000 cycles, and with channel 0's 37th entry waiting in the port | bench `map_order`, `map_symbol_hold`, `map_symbol_hold_long`, `map_queue_full` |
-| coverage | 90% of lines and branches | 99.49% of lines, 99.03% of branches | `signoff_rtl_b` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 18 of 20 in control logic | `signoff_rtl_b` |
+| no input overflow at full rate | traffic within the requirements never overflows | every bench case; `gaps_crowded` (three one-block gaps of one channel while the other updates) leaves at most 378 of 512 samples unread; 390 random full-rate layouts without overflow, the worst at 449 | `signoff_rtl_c`, `runs/symbol_hold_defects.rst` |
+| burst map entries taken in time | every entry of a MAC that follows the interface | MAP_LATE 0 with both channels at 10.24 Msps, 32-sample bursts back to back and long gaps, entries in the order of their first samples, with `sym_ready` held low up to 4,000 cycles, and with channel 0's 37th entry waiting in the port; with `sym_ready` held 8,976 cycles until channel 0 overflows, every channel 1 entry in time and only channel 0's entries dropped (MAP_LATE 12) | bench `map_order`, `map_symbol_hold`, `map_symbol_hold_long`, `map_queue_full`, `map_overflow_other` |
+| coverage | 90% of lines and branches | 99.49% of lines, 99.03% of branches | `signoff_rtl_c` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 18 of 20 in control logic | `signoff_rtl_c` |
 | size | about 42,000 cells (corrected plan: about 126,000) | 125,733 cells after synthesis of variant `v` | `synth_v` |
 | clock | 75 MHz at ss, 1.60 V, 100 C | **not met yet**: variant `v_eco` (present RTL, one ECO round), setup -0.264 ns at ss on 3 endpoints, every hold check met (+0.038 ns); previous layout: setup +0.151 ns, hold +0.073 ns (func) and +0.063 ns (shift) at ff | `signoff_v_eco_part`, `signoff_r_eco4_rec` |
 | outline | 1.3:1 at 46% | die 3,099.48 x 2,390.88 um; variant `v` 48.8% after placement, before the hold buffers (46.9% after global placement); previous layout 49.1% after routing, **missed** | `place_v`, `timing_r_eco4` |
@@ -67,8 +69,10 @@ Closed:
   listed misses).
 * The RTL at full size with unit tests for every unit. Each channel's burst map queue holds
   36 entries of bursts and long gaps; an entry whose channel is full waits in the port without
-  holding off the other channel, and always finds its place before its first sample while no
-  input buffer has overflowed. A long gap that ends while its channel holds an earlier gap end
+  holding off the other channel, and always finds its place before its first sample while its
+  channel's input buffer has not overflowed; after an overflow it leaves the port 16 samples
+  ahead of its start, dropped, so it never holds the other channel's entries past their first
+  samples. A long gap that ends while its channel holds an earlier gap end
   has its update skipped, so a channel's first filter block after a gap is read within the input
   buffer's time. Burst windows of up to 65,534 samples and any distance ahead work; a channel
   comes back after the first long gap that follows an overflow; an estimation block is either
@@ -117,8 +121,11 @@ Open:
   read 0.99 ns at ss against 1 ns; the port buffers now stand with their stage flops.
 * Weaknesses found and not mended (`runs/port_defects.rst`, `runs/symbol_hold_defects.rst`):
   an illegal burst entry that starts inside a long gap holds its channel's windows until the
-  next long gap; after an overflow, an entry that waited in the port can find its first sample
-  taken and is dropped as late; the model does not simulate which
+  next long gap; after an overflow under a held `sym_ready`, the overflowed channel's entries
+  that find no place are dropped 16 samples ahead of their starts, which can drop one entry that
+  would still have found its place just in time (a hold of 6,333 cycles in the sweep of
+  `runs/map_overflow_defect.rst`); the 16-sample drop point against the 64-sample bound rests on
+  the interface's derivation and has no proof; the model does not simulate which
   gap ends are skipped, so the update cases accept any skip allowed within 4,300 cycles of an
   earlier gap end of the channel.
 * Mutants: two survivors (the lock synchronizer's second stage without reset, `since_gap`
