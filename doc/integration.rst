@@ -21,16 +21,18 @@ requirements' insertion delay at ss, skew within ``clk_core`` at ss by
 written again by ``make handoff`` from whatever layout the flow produced
 last, so the figures below change with the next routed variant.
 
-The RTL has changed since that layout (commits ``2772a6c``, ``0c97fa5`` and
-``d171965``: burst map queueing and order, a queue of 36 map entries a
-channel, burst windows, estimation blocks, the order of the engine's and the
-designer's passes, the update skipped for a gap that ends while its channel
-holds an earlier one, the update cycle count, the overflow check and the
-equalizer's read-ahead). The ports, their positions, the clocks, the modes
-and the power grid are the same, but the figures in these notes are of the
-previous layout until the layout of the present RTL, variant ``v``, has
-been routed, signed off and its views written. A MAC sees two changes: the
-order rule for burst map entries (interface, Burst map), and updates
+The RTL has changed since that layout (commits ``2772a6c``, ``0c97fa5``,
+``d171965`` and ``2e69625``: burst map queueing and order, a queue of 36 map
+entries a channel, burst windows, estimation blocks, the order of the
+engine's and the designer's passes, the update skipped for a gap that ends
+while its channel holds an earlier one, the update cycle count, the
+overflow check, the equalizer's read-ahead, and the drop of a waiting map
+entry 16 samples ahead of its start). The ports, their positions, the
+clocks, the modes and the power grid are the same, but the figures in these
+notes are of the previous layout until the layout of the present RTL,
+variant ``w``, has been signed off and its views written. A MAC sees three
+changes: the order rule for burst map entries, the drop of an overflowed
+channel's waiting entries (both in interface, Burst map), and updates
 skipped and counted in ``UPD_COUNT`` for long gaps that end while their
 channel still holds an earlier gap end.
 

@@ -9,7 +9,7 @@ decision-feedback equalizer trained on each preamble. It also carries the
 node's 144-bit downstream payload bus through two registers. It is one flat
 block, `grackle_ier`, in sky130hd at 75 MHz, with eight SRAM macros.
 
-![variant v routed (the present RTL, before any ECO round): the six column memories at the west and east edges, the two input memories in a row under the framer, the logic region between the columns, and the met5 straps across the die](runs/images/routed_v_small.png)
+![variant w_eco routed (the present RTL after one ECO round): the six column memories at the west and east edges, the two input memories in a row under the framer, the logic region between the columns, and the met5 straps across the die](runs/images/routed_w_eco_small.png)
 
 ## Targets and results
 
@@ -25,17 +25,19 @@ fetched has unread samples. The earlier mends of that RTL line are in
 figures below come from the sign-off command's checks on `2e69625` (run `signoff_rtl_c`,
 `signoff run --only lock,design,bench,coverage,mutants`).
 
-That RTL has not been laid out to a routed database yet, so **the design is not signed off**.
-Its layout, variant `v`, is built from synthesis (`make finish FLOW_VARIANT=v`) with the flow
-of `ab02a8e`: the band above the input row and the strips under the column macros blocked for
-global placement, the sample pin registers placed above the gap between the input buffers, the
-port buffers of the pass-through bus placed with their stage flops, and a clock buffer on the
-core root net. The state of that run is given under Status. Variant `u` is the same flow on the
-RTL of `0c97fa5`, routed to measure the flow and the ECO stage. The layout figures marked
-"previous layout" are those of variant `r_eco_eco_eco_eco`, the layout of an earlier RTL
-(`762aed6`, four ECO rounds, full sign-off run `signoff_r_eco4_rec` with SIGNOFF PASS,
-`runs/signoff_r_eco4_rec.rst`); they do not describe the present design. Runs are listed in
-`runs/runs.csv`, with records in `runs/`.
+That RTL is laid out as variant `w`, built from synthesis (`make finish FLOW_VARIANT=w`) with
+the flow of `ab02a8e`: the band above the input row and the strips under the column macros
+blocked for global placement, the sample pin registers placed above the gap between the input
+buffers, the port buffers of the pass-through bus placed with their stage flops, and a clock
+buffer on the core root net. One ECO round on the routed database (`make eco FLOW_VARIANT=w`
+on the parasitics of `signoff_w_part`) gives variant `w_eco`. The full sign-off run on `w_eco`
+(`signoff_w_eco_rec`, `make signoff-run FLOW_VARIANT=w_eco RECORD=--record`) gives SIGNOFF
+FAIL, so **the design is not signed off**: setup, slew and capacitance are not closed, and two nets
+at SRAM pins break an antenna rule (see Status). Every figure of `w` and `w_eco` below is of the RTL of `2e69625` and
+the scripts of that commit. The layout figures marked "previous layout" are those of variant
+`r_eco_eco_eco_eco`, the layout of an earlier RTL (`762aed6`, four ECO rounds, full sign-off
+run `signoff_r_eco4_rec` with SIGNOFF PASS, `runs/signoff_r_eco4_rec.rst`); they do not
+describe the present design. Runs are listed in `runs/runs.csv`, with records in `runs/`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -46,15 +48,15 @@ RTL of `0c97fa5`, routed to measure the flow and the ECO stage. The layout figur
 | burst map entries taken in time | every entry of a MAC that follows the interface | MAP_LATE 0 with both channels at 10.24 Msps, 32-sample bursts back to back and long gaps, entries in the order of their first samples, with `sym_ready` held low up to 4,000 cycles, and with channel 0's 37th entry waiting in the port; with `sym_ready` held 8,976 cycles until channel 0 overflows, every channel 1 entry in time and only channel 0's entries dropped (MAP_LATE 12) | bench `map_order`, `map_symbol_hold`, `map_symbol_hold_long`, `map_queue_full`, `map_overflow_other` |
 | coverage | 90% of lines and branches | 99.49% of lines, 99.03% of branches | `signoff_rtl_c` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30 over all modules, 18 of 20 in control logic | `signoff_rtl_c` |
-| size | about 42,000 cells (corrected plan: about 126,000) | 125,733 cells after synthesis of variant `v` | `synth_v` |
-| clock | 75 MHz at ss, 1.60 V, 100 C | **not met yet**: variant `v_eco` (present RTL, one ECO round), setup -0.264 ns at ss on 3 endpoints, every hold check met (+0.038 ns); previous layout: setup +0.151 ns, hold +0.073 ns (func) and +0.063 ns (shift) at ff | `signoff_v_eco_part`, `signoff_r_eco4_rec` |
-| outline | 1.3:1 at 46% | die 3,099.48 x 2,390.88 um; variant `v` 48.8% after placement, before the hold buffers (46.9% after global placement); previous layout 49.1% after routing, **missed** | `place_v`, `timing_r_eco4` |
-| insertion delay | clk_core 3.5 ns, divided 4.0 ns | previous layout, **missed at ss**: 4.346, 4.200, 4.530 ns mean; at ff 1.580, 1.460, 1.573 ns | `timing_r_eco4` |
-| skew | 0.6 ns within a domain and at crossings | previous layout: within clk_core 0.609 ns at ss (**missed**), every other figure met | `timing_r_eco4` |
-| routing, DRC, LVS, antennas | clean | variant `v_eco`: 0 violations in the router's check, no antenna net (DRC and LVS not run); previous layout: clean, 0 antenna nets | `eco_v`, `signoff_v_eco_part`, `signoff_r_eco4_rec` |
-| slew and capacitance | the kit's limits, SRAM address and mask pins 0.5 ns | variant `v_eco`: **missed**, 123 slew pins at ss and 18 at tt (worst 2.434 ns at ss), 3 capacitance pins at ss; previous layout: 0 pins over | `signoff_v_eco_part`, `signoff_r_eco4_rec` |
-| static IR drop, power | 3% per rail | previous layout: 0.21% with ideal supplies on every met5 pin shape (the drop along the straps is about 1.3% more, doc/integration.rst); 196.5 mW at tt | `signoff_r_eco4_rec` |
-| scan, hand-off views | eight balanced chains; views per mode and corner | previous layout: shift simulation passes; 12 of 12 views within tolerance | `scan_r_eco4`, `handoff_r_eco4` |
+| size | about 42,000 cells (corrected plan: about 126,000) | 125,962 cells after synthesis of variant `w` | `synth_w`, `signoff_w_eco_rec` |
+| clock | 75 MHz at ss, 1.60 V, 100 C | **not met**: variant `w_eco`, setup -0.183 ns at ss in func on 12 endpoints (`u_clock_reset.u_core_sync.stage2` to `u_dfe/hold_sample[12]` DE), every hold check met (+0.016 ns in shift at ff ns); previous layout: setup +0.151 ns, hold +0.073 ns (func) and +0.063 ns (shift) at ff | `signoff_w_eco_rec`, `signoff_r_eco4_rec` |
+| outline | 1.3:1 at 46% | die 3,099.48 x 2,390.88 um (1.296:1); variant `w` 48.8% after placement, `w_eco` 51.2% after the ECO, **missed** | `place_w`, `timing_w_eco` |
+| insertion delay | clk_core 3.5 ns, divided 4.0 ns | variant `w_eco`, **missed at ss**: 4.305, 4.292, 5.105 ns mean (latest 4.887, 4.690, 5.144); at ff 1.570, 1.501, 1.773 ns mean | `timing_w_eco` |
+| skew | 0.6 ns within a domain and at crossings | variant `w_eco` at ss, **missed**: within clk_core 0.688 ns, clk_core to clk_qtr 1.092 ns, clk_half to clk_qtr 0.898 ns, clk_qtr to clk_core 0.957 ns, clk_qtr to clk_half 0.884 ns; within clk_half 0.540 ns and clk_qtr 0.062 ns met; every figure at ff met | `timing_w_eco` |
+| routing, DRC, LVS, antennas | clean | variant `w_eco`: routing, DRC and LVS pass; **2 antenna nets** at SRAM pins (`mem_in1` addr0[6] on met4, `mem_resp` csb1 on met3) | `signoff_w_eco_rec` |
+| slew and capacitance | the kit's limits, SRAM address and mask pins 0.5 ns | variant `w_eco`: **missed**, 58 slew pins at ss, 11 at tt and 2 at ff (worst 2.88 ns at ss, `u_dfe/eco_repeat_1_19573/A`), 2 capacitance pins at ss (ECO cells `split19746`, `hold19752`); SRAM address and mask pins met, the worst 0.475 ns at ss (`mem_in1` addr0[0]; a scratch STA read of the same extraction) | `signoff_w_eco_rec` |
+| static IR drop, power | 3% per rail | variant `w_eco`: 0.21% with ideal supplies on every met5 pin shape (the drop along the straps is about 1.3% more, doc/integration.rst); 208.8 mW at tt | `signoff_w_eco_rec` |
+| scan, hand-off views | eight balanced chains; views per mode and corner | variant `w_eco`: 8 chains of 1,941 to 1,942 flops, the shift simulation passes (3,932 cycles) and refuses a cut link and a missing lockup latch; hand-off views only of the previous layout (12 of 12 within tolerance) | `scan_w_eco`, `handoff_r_eco4` |
 
 ## Status
 
@@ -83,40 +85,42 @@ Closed:
 
 Open:
 
-* The layout of the present RTL, variant `v` (RTL of `d171965`, flow of `ab02a8e`, built from
-  synthesis by `make finish FLOW_VARIANT=v`): 125,733 cells after synthesis; placed with a
-  setup estimate of +0.06 ns at ss (`place_v`); utilization 48.8% after placement, over the
-  floorplan check's 48% (46.9% after global placement, which `make ci` checks); globally routed
-  without overflow with 1,409 hold buffers (`grt_v`); detailed-routed in 20 passes to one
-  violation, a met4 spacing on a net at `mem_resp`, with 4 antenna nets left after three antenna
-  rounds (`final_v`). A partial sign-off run before any ECO round (`signoff_v_part`, parasitics,
-  slack, electrical and antenna) reads setup -0.584 ns at ss on 46 endpoints, hold -0.169 ns in
-  shift at ff on 25 endpoints, 843 pins over the slew limit at ss and 4 antenna nets. One ECO
-  round (`make eco FLOW_VARIANT=v` on that extraction, `eco_v`) gives variant `v_eco`: the func
-  step's first try stopped on a pin without an access point (DRT-1231, `u_reg_port/preamble[459]`
-  RESET_B), and the retry with that net's wire destroyed added 277 cells and routed 1,737 nets
-  to 0 violations. A partial sign-off run on it (`signoff_v_eco_part`) reads setup -0.264 ns at ss
-  on 3 endpoints (`u_weight_ola/s4_im[1]` to `reorder_w_data[18]`), every hold check met
-  (+0.038 ns), 123 pins over the slew limit at ss and 18 at tt, 3 over a capacitance limit at ss,
-  and no antenna net. DRC, LVS, power, IR, the clock checks, gate-level simulation, a second ECO
-  round, the full sign-off run, the scan shift, the clock reports and the hand-off views of the
-  present RTL are still to come (`make signoff`).
-* Variant `u`, the same flow on the RTL of `0c97fa5`, was routed to measure the flow: before any
-  ECO round (`signoff_u_part`) it reads setup -0.332 ns at ss on 14 endpoints, hold -0.099 ns in
-  shift at ff, 656 slew pins at ss, 2 antenna nets at `mem_resp`, and the clock checks pass, so the
-  `clkbuf_16` on the core root net mends the clock-pin slew of the earlier layouts. One ECO round
-  (`make eco`, with its repeaters now kept off the macro halos) gives variant `u_eco`, which reads
-  setup -0.056 ns at ss on 3 endpoints, every hold check met (+0.049 ns), 217 slew pins at ss and
-  none at tt or ff, and no antenna net (`signoff_u_eco_part`). DRC, LVS, power, IR, the clock
-  checks after the ECO and the full sign-off were not run on it.
+* The layout of the present RTL, variant `w` (RTL of `2e69625`, flow of `ab02a8e`, built from
+  synthesis by `make finish FLOW_VARIANT=w`): 125,962 cells after synthesis; placed with a setup
+  estimate of -0.02 ns at ss (`place_w`); utilization 48.8% after placement, over the floorplan
+  check's 48% (`make ci` checks the 46.9% after global placement); globally routed without
+  overflow with 1,560 hold buffers (`grt_w`); detailed-routed in 18 passes to 0 violations,
+  with antenna rounds of 98, 7 and 3 nets (`final_w`). Before any ECO round (`signoff_w_part`,
+  `signoff_w_full`) it reads setup -0.388 ns at ss on 24 endpoints, hold -0.174 ns in shift at
+  tt, 668 slew pins at ss and 1 antenna net, and DRC, LVS, IR, power, clocks and gate-level
+  simulation pass.
+* One ECO round (`make eco FLOW_VARIANT=w`, `eco_w`) gives variant `w_eco`: 6 delay stages taken
+  off the clock tree, 25 hold buffers in shift mode, 158 nets over a slew or capacitance limit
+  mended, 282 cells added in func and 1,314 nets routed again to 0 violations; the ECO's own
+  estimate left setup at -0.092 ns (RSZ-0062). The full sign-off run on it
+  (`signoff_w_eco_rec`, recorded in `runs/signoff.csv`) gives SIGNOFF FAIL with these items open:
+  setup -0.183 ns at ss on 12 endpoints; 58 slew pins at ss, 11 at tt and 2 at ff, all in the
+  logic (the worst behind an ECO repeater in `u_dfe`); 2 capacitance pins at ss on ECO cells;
+  and 2 antenna nets at SRAM pins. Every other check passes, DRC, LVS, IR, power, clocks,
+  crossings, the comparisons with the synthesized netlist and with the RTL, and gate-level
+  simulation among them. A second ECO round, on the parasitics of `signoff_w_eco_rec`, is the next step
+  (`make eco FLOW_VARIANT=w_eco`); it has not been run. The hand-off views were not written for
+  this layout.
+* The sign-off command's `rtl` check (the final netlist against the RTL) passes on `w_eco`, with
+  62 of 47,447 compare points resting on random cycles, but failed on `w` before the ECO
+  (`signoff_w_full`): 519 of 14,428 registers were not proved, with channel 0's window queue
+  registers (`slot[i][j]` in the RTL, `slot[n]` in the netlist) and `eblk_done` and `fblk_done`
+  left without partners. Both netlists are proved equal to the same synthesized netlist
+  (`equiv`). The cause of the difference was not found.
 * Update wait: the bound of about 3,400 cycles from a gap end to its channel's first filter
   block, against the input buffer's 3,750, is a count of passes and has not been proved; the
   heaviest of 390 random full-rate layouts left 63 samples of margin.
 * Burst map: a MAC that hands one channel's entries ahead of an entry of the other channel
   whose first sample comes earlier breaks the interface's order rule, and then more than 37
   entries of one channel hold the other channel's entry off.
-* Insertion delay at ss, skew within clk_core at ss (0.609 ns) and utilization (49.1%) were
-  missed on the previous layout; they stand in `signoff/pending` with those figures.
+* Insertion delay at ss, skew within clk_core and at the crossings with clk_qtr at ss, and
+  utilization are missed on `w_eco` (the project's clock report, `timing_w_eco`); they stand in
+  `signoff/pending` with those figures.
 * Slew margin on the pass-through bus (previous layout): `pt_out[105]` and `pt_out[110]`
   read 0.99 ns at ss against 1 ns; the port buffers now stand with their stage flops.
 * Weaknesses found and not mended (`runs/port_defects.rst`, `runs/symbol_hold_defects.rst`):
@@ -135,7 +139,7 @@ Open:
 * Sign-off's gate-level simulation updates the divider flops in the same scheduling region as
   every other flop, so on a netlist the clk_core to divided-clock crossings are taken one
   cycle earlier than on the RTL and in silicon. The bench is built to pass with either timing.
-  `gatesim` has not run on a netlist of the present RTL.
+  `gatesim` passes on the netlists of `w` and `w_eco`.
 * The bench's runs take 63 to 77 s in sign-off's runs, with the machine's load, over the 40 s that the sign-off command notes as making
   gate-level simulation and mutants slow; `long_windows` alone takes 19 s, because a burst
   of 32,770 samples at 10.24 Msps needs about 240,000 core cycles.
